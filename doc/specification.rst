@@ -1,0 +1,467 @@
+Stonechat-TJD specification
+===========================
+
+Stonechat-TJD is the pattern-dependent transition-jitter trellis detector of a HAMR read channel.
+It takes two equalized 6-bit samples per core cycle and returns two decided bits per core cycle,
+with sector markers, at 850 MHz on ASAP7. Each branch metric weights the squared error of its data
+pattern by the inverse of that pattern's noise variance and adds the log of the variance, because
+transition jitter makes the noise depend on the written pattern. The variances adapt from the
+detector's own delayed decisions, per head and zone.
+
+The block is one flat level, ``tjd``. Ports and registers are specified in the Stonechat-TJD interface
+specification; this note covers function, arithmetic, timing of
+events in steps, clocks and resets, and the physical plan.
+
+Steps and the step rule
+-----------------------
+
+We call one trellis step a *step*. Step ``k`` carries samples ``y[2k]`` (``smp_sample0``) and
+``y[2k+1]`` (``smp_sample1``), and its decision is the bit pair ``b[2k]`` (``dec_bits[0]``) and
+``b[2k+1]`` (``dec_bits[1]``). A step is either real or fill:
+
+- A *real* step is a core cycle with ``smp_valid`` high while ``CTRL.ENABLE`` is 1 and the core is
+  out of reset.
+- A *fill* step is inserted by the detector after a gap, with both samples 0 (see `Gaps and fill`_).
+
+Steps are numbered from 0 after each core reset. All detector state advances only on steps: the
+branch-metric unit, branch adders, add-compare-select, survivor banks, tracebacks, sample delay
+line, adaptation, lookup round-robin and zone logic. A stream with gaps therefore gives exactly the
+same decisions, markers and variances as the same steps without gaps, and only the output cycle
+moves. Every data-path register bank is loaded through a clock gate whose enable is the step strobe.
+SRAM read data that is needed later is captured into a holding register in the cycle after the
+read, so nothing depends on a macro output staying stable.
+
+Trellis
+-------
+
+The pattern of sample ``n`` is ``p(n) = {b[n-4], b[n-3], b[n-2], b[n-1], b[n]}`` with ``b[n]`` as
+bit 0, so each sample has 32 patterns. A state holds the last four bits: after step ``k`` it is
+``S = {b[2k-2], b[2k-1], b[2k], b[2k+1]}``. The four predecessors of a new state ``S'`` are
+``{j, S'[3:2]}`` for ``j = 0..3``, where ``j = {b[2k-4], b[2k-3]}``. The 6-bit branch index is
+``{j, S'}``. Sample 0 is scored under pattern ``branch[5:1]`` and sample 1 under ``branch[4:0]``.
+
+The parameter ``STATES`` (8 or 16, default 16) sets the state count. With ``STATES = 8`` states
+hold three bits, patterns four bits and branches five bits, and everything below scales with it.
+Throughput is two bits per cycle either way. ``STATES`` is chosen at the first synthesis so that
+the placed-instance count comes nearest 50,000 (see `Size and the sizing parameter`_).
+
+Arithmetic
+----------
+
+All widths are those of the RTL and the reference model, which agree bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Definition
+   * - Sample ``y``, target ``t``
+     - 6-bit signed
+     - -32 to 31
+   * - Error ``e``
+     - 7-bit signed
+     - ``y - T[p]``, -63 to 63
+   * - Squared error ``sq``
+     - 10 bits
+     - ``(e * e) >> 2``, 0 to 992
+   * - Weight ``W``, log term ``L``
+     - 8 bits each
+     - from the lookup, per pattern
+   * - Lane metric ``m``
+     - 10 bits
+     - ``min(1023, ((sq * W[p]) >> 3) + L[p])``
+   * - Branch metric
+     - 11 bits
+     - ``m0[branch[5:1]] + m1[branch[4:0]]``
+   * - Path metric
+     - 14 bits
+     - modulo ``2^14``, all 0 after reset
+
+The path-metric width follows from the spread bound. Any state reaches any other in two radix-4
+steps, so the spread of the path metrics is at most ``2 x 2046 = 4092``. A candidate adds one
+branch metric, so two metrics differ by less than ``4092 + 2046 = 6138 < 2^13``, and a 14-bit
+modulo comparison is exact.
+
+The add-compare-select step forms four candidates ``c_j = PM[{j, S'[3:2]}] + BM[{j, S'}]`` modulo
+``2^14``. ``a < b`` means that bit 13 of ``(a - b) mod 2^14`` is set. The winner is the candidate
+with the smallest metric, with ties to the lowest ``j``, so ``j`` wins when ``c_j < c_i`` for every
+``i < j`` and not ``c_i < c_j`` for every ``i > j``. The new path metric is ``c_j`` and the decision
+of state ``S'`` is ``j``. The survivor word of a step holds the decision of state ``s`` in bits
+``[2s+1:2s]``.
+
+Variances and their code
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The working variance ``v[p]`` of each pattern is a 20-bit unsigned fixed-point number with 12
+integer and 8 fraction bits, in units of 1/256 LSB squared. Its reset value is 1024 (4.0 LSB
+squared). For each adapted sample with error ``e = y - TA[p]`` against the adaptation's own copy of
+the targets, the update is
+
+``v <= v - (v >> mu) + ((e * e) << (8 - mu))``
+
+with ``mu`` from 1 to 8 (``ADAPT.MU + 1``). The fraction bits keep small steps from rounding away,
+which a plain integer variance does not (at ``mu = 6`` a true variance of 16 settled near 0.5).
+The squared error is at most 3,969, so ``v`` never exceeds ``3969 x 256 = 1,016,064`` and 20 bits
+hold it without saturation. The two samples of a step share a pattern only for 00000 and 11111.
+That entry then takes one combined update,
+
+``v <= v - 2 * (v >> mu) + ((e0 * e0 + e1 * e1) << (8 - mu))``
+
+with both error terms formed ahead of the register, so the variance loop holds one shift and one
+carry-propagate add.
+
+The zone table and the lookup use an 8-bit floating code of ``v`` with a 4-bit exponent ``E``
+(bits 7:4) and a 4-bit mantissa ``M`` (bits 3:0), because a plain bit field cannot cover variances
+from about 1 to 4,000 LSB squared:
+
+- decode: ``E == 0 ? (M << 1) : ((16 + M) << E)``
+- encode: for ``v < 32``, ``E = 0`` and ``M = v >> 1``. Otherwise, with ``n`` the index of the top
+  set bit of ``v`` (5 to 19), ``E = n - 4`` and ``M = (v >> E) & 15``.
+
+Decoding an encoded value never exceeds the original. Code ``8'h60`` decodes to 1024.
+
+Lookup
+~~~~~~
+
+One lookup pair maps a code to its weight and log term, with ``d = decode(code)``:
+
+- ``W = 255`` for ``d = 0``, else ``min(255, floor((131072 + floor(d / 2)) / d))``
+- ``L = 0`` for ``d = 0``, else ``clamp(floor(16 ln(d / 256) + 40.5), 0, 255)``
+
+With these scales the lane metric is about ``16 e^2 / sigma^2 + 16 ln sigma^2 + 40``, twice the
+negative log-likelihood scaled by 8. The tables hold 256 entries each as logic, generated from the
+formulas by a script that is committed with them.
+
+The lookup runs round-robin over the patterns. Each step it reads entry ``rr`` of its source set,
+broadcasts pattern index, weight and log term to the branch-metric unit, and advances ``rr``. Every
+weight is therefore refreshed every 32 steps. Each branch-metric slice keeps its own copy of its
+pattern's weight, log term and target, so no wide register bank fans out across the trellis core.
+
+Target defaults
+~~~~~~~~~~~~~~~
+
+After reset the target of pattern ``p`` is
+``2a(p0) + 6a(p1) + 8a(p2) + 6a(p3) + 2a(p4)``, with ``a(b) = 2b - 1`` and ``pi`` bit ``i`` of
+``p`` (with ``STATES = 8``, ``2a(p0) + 6a(p1) + 6a(p2) + 2a(p3)``). The slices and the adaptation
+each hold a copy, and every ``TARGET`` write changes both.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Steps
+   * - Input register, sample fan-out
+     - tjd_input
+     - 1
+   * - Error, square, weight, log term, saturate
+     - tjd_bmu
+     - see below
+   * - 64 radix-4 branch metrics
+     - tjd_branch
+     - 1
+   * - Add-compare-select
+     - tjd_acs
+     - 1 (a loop)
+   * - Survivor write
+     - tjd_survivor
+     - 1
+   * - Block traceback and reversal
+     - tjd_traceback
+     - 4 x 128
+   * - Output register
+     - tjd_traceback
+     - 1
+
+The traceback works on blocks of 128 steps. Block ``h`` covers steps ``128h`` to ``128h + 127``
+and uses survivor bank ``h mod 4``, half ``(h div 4) mod 2``, so every word is used in turn. In the
+128-step period in which block ``h`` is written, the merge traceback runs through block ``h - 1``
+from state 0 at its last step, which gives the end state of block ``h - 2``. Block ``h - 3`` is
+decoded backwards from the end state found in the period before, and block ``h - 4`` leaves in
+forward order from the reversal buffer. A step therefore leaves ``4 x 128 = 512`` steps after it is
+written, and the four banks are one written, one merged, one waiting and one decoded. The merge depth
+of 128 steps (256 bits) is far beyond the survivor convergence of a 16-state trellis.
+
+The decode traceback takes the bits of a step with state ``S'`` as ``(S'[1], S'[0])`` and steps back
+to ``{d[S'], S'[3:2]}``. The reversal buffer holds 128 x 2 bits. Its address direction alternates
+from block to block, and each slot is read before it is written in the same step, so one buffer
+serves.
+
+Latency is counted from the cycle a step is on the input pins to the cycle its bits are on the
+output pins. On a gapless stream it is ``512 + P`` cycles, where ``P`` counts every other pipeline
+register, input and output included, and must stay within 24. The RTL's figures are in
+`Pipeline offsets`_. That leaves over 500 cycles of the 1,040-cycle target for input gaps and fill.
+
+Gaps and fill
+-------------
+
+The equalizer has no backpressure, and steps advance only on ``smp_valid``. A gap therefore delays
+the release of pending decisions by its length. After ``CTRL.FILL_GAP`` idle cycles (9 bits, reset
+value 256) the detector inserts fill steps until every pending real step has left the output pins.
+Fill steps carry zero samples, produce no output and are not adapted, and fill stops in the cycle a
+real step arrives. A step's latency is then at most ``512 + P`` plus the idle cycles that it waits,
+and each gap counts at most ``FILL_GAP`` of them. The 1,040-cycle target therefore holds at the end
+of every stream and for any gaps that add up to ``1040 - 512 - P`` cycles while a step is pending.
+
+- The idle count is the number of consecutive cycles without a real step. It saturates at 511 and
+  clears with every real step.
+- A cycle without a real step is a fill step when the idle count of the cycles before it has reached
+  ``FILL_GAP`` and fewer than ``FILL_DEPTH`` steps have passed since the last real step.
+  ``FILL_DEPTH`` is the number of steps that a real step needs to reach the output pins, so fill
+  stops exactly when the last real step has left. There is no fill before the first real step after
+  a reset.
+- ``FILL_GAP = 0`` starts fill in the first idle cycle.
+
+``dec_sector_start`` is asserted with the bits of the step that carried ``smp_sector_start``.
+``smp_zone`` is sampled only with ``smp_sector_start``. The real and sector flags travel with the
+samples in the delay line, and ``dec_valid`` stays low until the delay line has been written once
+since reset.
+
+Adaptation and zones
+--------------------
+
+The adaptation pairs each decided step with its own samples, delayed by the decision latency in
+steps (fill steps included), in two 256 x 64 banks. Each row holds four steps of 16 bits, so the
+banks form a circular buffer written once and read once in every four steps, in different slots.
+
+For a decided real step ``m``, with ``CTRL.ADAPT_EN`` set, the zone loaded and adaptation not
+suspended, the patterns are ``p0 = {b[2m-4] .. b[2m]}`` for sample 0 and
+``p1 = {b[2m-3] .. b[2m+1]}`` for sample 1, from the decided bits. Bits of fill steps count in the
+history, and bits before step 0 are taken as 0. When ``p0`` and ``p1`` differ each entry takes its
+own update, and when they are equal the entry takes the combined update.
+
+A zone change is seen twice:
+
+- At the branch-metric side, a real step whose sector start carries a zone other than the current
+  one, or the first sector start after a core reset, is a zone change. The new zone becomes current,
+  a count of zone changes in flight goes up, the step carries a zone-change flag down the delay line,
+  and the zone's row is read from the zone table into the 256-bit BMU variance set. While any change
+  is in flight the lookup serves the slices from the BMU set.
+- When the flagged step reaches the adaptation, about 530 steps later, the working set is written
+  back to the old zone's row (only if a zone was loaded and adaptation is not suspended) and the
+  count goes down. If no other change is in flight, the working set is loaded with the current zone's
+  row, the zone-loaded flag is set, and the lookup returns to the working set. If another change is
+  still in flight, adaptation is suspended until the last one arrives, so intermediate zones are
+  neither adapted nor written back.
+
+The round-robin restarts at pattern 0 whenever either set is loaded, so the first 32 steps after a
+load see a known mix of old and new weights, which the model reproduces. The zone-loaded flag is
+cleared by reset, so the first sector start after any core reset loads its row into both sets, and
+nothing is adapted or written back before it. Before that sector start the lookup serves the reset
+values (code ``8'h60`` in every entry, working variances 1024).
+
+A zone change less than 600 steps after the previous one is therefore handled as follows: the
+branch-metric side switches at once, and the adaptation writes back the zone that was being adapted,
+pauses through the intermediate zone and resumes with the newest zone.
+
+A target write while data flows takes effect at once in both copies. The adaptation then scores
+about 530 steps that were decided with the old target against the new one, which biases those
+variances for one decision latency. The model reproduces this transient.
+
+Zone-table port
+~~~~~~~~~~~~~~~
+
+The zone table is one single-port 64 x 256 macro. The detector's operations are issued only in step
+cycles, one per step, in the order write-back, working-set load, BMU-set load. A newer BMU-set load
+replaces one that has not been issued yet. Read data is captured in the cycle after the read and
+committed to its set at the second step edge after the read, which keeps the step rule. AHB
+zone-table commands use any cycle in which the detector issues nothing, so they wait for the
+detector.
+
+Pipeline offsets
+~~~~~~~~~~~~~~~~
+
+The RTL fixes these step offsets, and the model carries them as named constants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Steps
+   * - Input pins to output pins (``FILL_DEPTH``)
+     - stated from the RTL
+   * - Broadcast weight first used by a lane metric
+     - the step after the broadcast
+   * - Set load read to commit
+     - 2
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - core_clk
+     - core_clk
+     - 1.176 ns
+     - 10 ns
+     - everything but the AHB slave
+   * - hclk
+     - hclk
+     - 2.5 ns
+     - 10 ns
+     - tjd_ahb and its side of tjd_cdc_bridge
+
+The clocks are asynchronous. All configuration registers live in the core domain. An AHB access is
+carried by a 4-phase request and acknowledge handshake, with address and data held stable (a
+qualified crossing) and ``HREADYOUT`` low until the acknowledge returns. Every flop has a
+synchronous reset, except the holding registers of the crossing.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` is asynchronous at the pin and passes a two-flop reset synchronizer. While the
+synchronized reset is asserted, every core register returns to its reset value: configuration,
+targets, path metrics, pipelines, counters, the zone-loaded flag and the variance sets. Samples
+before the synchronized release are ignored, ``dec_valid`` is low, and steps that were pending are
+lost. The zone table keeps its contents.
+
+The AHB side sees a core-reset flag. The core drives it high during reset and for 8 core cycles
+after, which is more than two hclk periods, so a short core reset cannot be missed. The AHB side
+synchronizes it, answers ERROR to the outstanding transfer and to new ones while it is up, and then
+ignores the acknowledge until it has seen it low. After its reset the core side accepts a request
+only once it has seen the request low, so a cut handshake is never replayed. A write cut by a core
+reset may or may not have taken effect before the reset, and is then reset with everything else.
+
+AHB reset alone
+~~~~~~~~~~~~~~~
+
+``ahb_hresetn`` follows the AMBA convention. It is synchronous to hclk, timed with the AHB budget,
+and resets the AHB side directly, so a transfer in the first cycle after it rises is served. An AHB
+reset in the middle of a handshake drops the request at once. If the core side had already seen the
+request, the access completes once in the core domain and is never replayed. A read's data is lost.
+The holding registers are not reset and load only when a handshake starts, so a reset on one side
+never changes what the other side is still sampling. The detector keeps running through an AHB
+reset.
+
+Modes and scan
+--------------
+
+There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 by case analysis and both
+clocks run at 100 MHz. Full scan uses 16 chains. Chains do not cross clock domains, so the hclk flops
+form chain 15 and the core flops are balanced over chains 0 to 14. ASAP7's scan flop has only QN, so
+the chains invert. Every enabled register bank has a clock gate (ICG cell) whose test enable is tied
+to ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are
+stitched in the layout.
+
+Physical plan
+-------------
+
+Size and the sizing parameter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit estimates add up to about 55,000 cells before repair and clock tree. The figures of the
+first synthesis with ``STATES = 16`` and ``STATES = 8``, and the choice, are recorded with the
+synthesis runs.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Role
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - fakeram7_256x32
+     - survivor banks
+     - 4
+     - 8.36 x 42.0
+     - 1,404.5
+   * - fakeram_256x64
+     - sample delay
+     - 2
+     - 16.72 x 42.0
+     - 1,404.5
+   * - fakeram7_64x256
+     - zone table
+     - 1
+     - 33.25 x 46.8
+     - 1,556.1
+
+The macros take 4,365 um2. With a standard-cell area ``A`` (scan flops included) the core area at
+52% starting utilization is ``(A + 4365) / 0.52``, and at 1.3:1 the core is
+``sqrt(1.3 x area)`` wide. The planned 8,400 um2 of cells gives a core of about 180 x 138 um. The
+floorplan script derives the outline from the synthesized netlist, and the outline is fixed at RTL
+freeze.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data from west to east. Coordinates are those of the planned 180 x 138 um
+core, with the origin at the south-west corner, and scale with the real outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+   * - tjd_input and the sample pins
+     - west edge, y 60 to 85, inside the BMU region
+   * - tjd_bmu slices
+     - x 0 to 112, y 48 to 138, about 50% density
+   * - tjd_branch and tjd_acs
+     - x 112 to 147, y 54 to 138, about 45%
+   * - Survivor banks
+     - x 147.3 to 180, y 54 to 138, two columns of two with their pins facing across a 16 um channel
+       that holds tjd_survivor and tjd_traceback
+   * - Sample delay banks
+     - x 0 to 47.4, y 0 to 42, pins facing across a 14 um channel that holds tjd_delay
+   * - tjd_adapt, row buffer and arbitration
+     - x 47.4 to 100, y 0 to 48, at the zone table's pin edge, about 35%
+   * - Zone table
+     - x 100 to 133.3, y 0 to 46.8, flush south, pins facing west
+   * - tjd_ahb, tjd_cdc_bridge, tjd_regs, reversal and output
+     - x 133.3 to 180, y 0 to 54, under 25%
+
+Only the 32-bit register path and the row index and command cross the zone table, and its 512 data
+pins face the logic that uses them. Routing passes over the macros on M5 to M7. Channels at macro pin
+edges get partial placement blockages so that pin access does not congest. Macros are flush with the
+core edge where they meet it, because short rows beside a macro get no taps. Pins are placed by side:
+samples west, decisions east, AHB, clocks and resets south, scan north.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh with the
+block's supply pins on M9, sized for 3% static drop per rail with each SRAM at 1.2 mW (an estimate,
+since the models carry no power).
+
+Clock plan
+~~~~~~~~~~
+
+The core clock enters at the middle of the south edge. The tree must reach every flop and the seven
+SRAM clock pins within 350 ps at the slow corner, with the SRAMs on the register tree. The equalizer
+and the ECC front end are clocked at that depth, while sign-off counts port budgets from this block's
+mean arrival. We therefore build the tree to a band of 320 to 350 ps at the slow corner rather than to
+its minimum, and our own script reports the port registers' arrival against 350 ps. ``scan_en`` has
+its own buffer tree.
+
+Vt plan
+~~~~~~~
+
+The approved cell list removes every cell below x1 drive (xp2, xp25, xp33, xp5, xp67 and xp75 sizes)
+and every SLVT flop, latch and clock gate, and keeps tap, fill and decap cells. A build-time script
+writes filtered copies of the kit's Liberty and LEF, and every step reads only those. RVT is the base,
+LVT serves the BMU and ACS, and SLVT is kept to the ACS loop and clock buffers, under 28% of
+instances.
+
+Timing budget of the ACS loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the loop has 1,176 ps less 35 ps of uncertainty, about 60 ps of clock-to-Q, 25 ps
+of setup and the 5% derate, which leaves about 1,000 ps for logic and wire. We plan about 250 ps for
+the 14-bit add, 250 ps for the compares, 60 ps for the decode, 120 ps for the select with its fan-out
+and up to 100 ps of wire across the butterfly. Branch-metric differences are formed outside the loop
+so that each compare is one carry-save add and one sign.
