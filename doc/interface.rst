@@ -1,0 +1,273 @@
+Stonechat-TJD interface specification
+=====================================
+
+This note specifies what is seen at the ports and registers of ``tjd``, fully enough to verify
+the block from it. Function and timing in steps are in the Stonechat-TJD specification.
+
+Ports
+-----
+
+Budgets are the delays outside the block, counted from this block's mean clock arrival at its
+registers. Every input is driven by a BUFx2 (the clocks by a BUFx4) and every output sees 5 fF
+(``dec_`` outputs 10 fF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Side
+     - Direction
+     - Width
+     - Clock
+     - Budget
+   * - core_clk
+     - south
+     - in
+     - 1
+     - (clock)
+     - 1.176 ns period
+   * - core_rst_n
+     - south
+     - in
+     - 1
+     - asynchronous
+     - bounded by a maximum delay
+   * - hclk
+     - south
+     - in
+     - 1
+     - (clock)
+     - 2.5 ns period
+   * - smp_valid, smp_sector_start
+     - west
+     - in
+     - 1
+     - core_clk
+     - 530 ps input delay
+   * - smp_sample0, smp_sample1
+     - west
+     - in
+     - 6
+     - core_clk
+     - 530 ps input delay
+   * - smp_zone
+     - west
+     - in
+     - 6
+     - core_clk
+     - 530 ps input delay
+   * - dec_valid, dec_sector_start
+     - east
+     - out
+     - 1
+     - core_clk
+     - 650 ps output delay
+   * - dec_bits
+     - east
+     - out
+     - 2
+     - core_clk
+     - 650 ps output delay
+   * - ahb_hresetn
+     - south
+     - in
+     - 1
+     - hclk
+     - 1.25 ns input delay
+   * - ahb_hsel, ahb_hwrite, ahb_hready
+     - south
+     - in
+     - 1
+     - hclk
+     - 1.25 ns input delay
+   * - ahb_haddr
+     - south
+     - in
+     - 12
+     - hclk
+     - 1.25 ns input delay
+   * - ahb_htrans
+     - south
+     - in
+     - 2
+     - hclk
+     - 1.25 ns input delay
+   * - ahb_hsize
+     - south
+     - in
+     - 3
+     - hclk
+     - 1.25 ns input delay
+   * - ahb_hwdata
+     - south
+     - in
+     - 32
+     - hclk
+     - 1.25 ns input delay
+   * - ahb_hreadyout, ahb_hresp
+     - south
+     - out
+     - 1
+     - hclk
+     - 1.25 ns output delay
+   * - ahb_hrdata
+     - south
+     - out
+     - 32
+     - hclk
+     - 1.25 ns output delay
+   * - scan_en
+     - north
+     - in
+     - 1
+     - (static in func)
+     - 4 ns in shift
+   * - scan_in
+     - north
+     - in
+     - 16
+     - core_clk, hclk (chain 15)
+     - 4 ns in shift
+   * - scan_out
+     - north
+     - out
+     - 16
+     - core_clk, hclk (chain 15)
+     - 4 ns in shift
+
+Sample input
+~~~~~~~~~~~~
+
+Samples are two's complement. A step is taken in every core cycle with ``smp_valid`` high while
+``CTRL.ENABLE`` is 1 and the core is out of reset. There is no backpressure. ``smp_zone`` is sampled
+only in a cycle with ``smp_sector_start`` and ``smp_valid`` high. ``smp_sector_start`` marks the first
+step of a sector.
+
+Decision output
+~~~~~~~~~~~~~~~
+
+``dec_valid`` is high for one cycle per real step, in step order. ``dec_bits[0]`` is the decision for
+``smp_sample0`` of that step and ``dec_bits[1]`` for ``smp_sample1``. ``dec_sector_start`` is high with
+the bits of a step that carried ``smp_sector_start``. On a gapless stream the decision of a step is on
+the pins a fixed number of cycles after its samples were (``512 + P``, see the specification's section
+Pipeline and latency). Gaps delay it as described in the specification's section Gaps and fill, and
+the latency never exceeds 1,040 cycles while the gaps that a step waits through add up to at most
+``1040 - 512 - P`` cycles.
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+The slave takes 32-bit transfers (``HSIZE = 2``) to word-aligned addresses. A transfer is started by
+``HSEL``, ``HTRANS[1]`` and ``HREADY`` high. Any other size, an unmapped address, an entry beyond the
+pattern count and a write to a read-only register get an ERROR response (two cycles, ``HRESP`` high
+with ``HREADYOUT`` low and then high) and have no effect. A legal transfer holds ``HREADYOUT`` low
+until the core domain has acknowledged it, then gives OKAY, so every access takes several hclk cycles.
+Burst types are accepted as single transfers, and ``BUSY`` and ``IDLE`` transfers get OKAY with no
+effect. ``HRDATA`` is 0 except in the last cycle of a read.
+
+Registers
+---------
+
+Offsets are byte addresses from the slave's base. ``P`` is the pattern count (32 with
+``STATES = 16``, 16 with ``STATES = 8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ID
+     - RO
+     - [31:16] 0x544A, [15:8] version 0x01, [7:0] STATES
+     - 0x544A0110
+   * - 0x004
+     - CTRL
+     - RW
+     - [0] ENABLE, [1] ADAPT_EN, [24:16] FILL_GAP
+     - 0x01000001
+   * - 0x008
+     - ADAPT
+     - RW
+     - [2:0] MU, the adaptation step is MU + 1
+     - 0x00000005
+   * - 0x00C
+     - STATUS
+     - RO
+     - [0] zone loaded, [1] fill active, [2] zone change in flight, [13:8] current zone, [21:16]
+       adapted zone
+     - 0x00000000
+   * - 0x010
+     - ZT_CMD
+     - RW
+     - [5:0] ROW, [9:8] CMD (1 reads row ROW into ROWBUF, 2 writes ROWBUF into row ROW, 0 and 3 do
+       nothing); reads return ROW with CMD 0
+     - 0x00000000
+   * - 0x020 to 0x03C
+     - ROWBUF[0..7]
+     - RW
+     - word ``i`` holds the codes of patterns ``4i`` to ``4i + 3``, pattern ``4i + j`` in bits
+       ``[8j+7:8j]``
+     - 0x00000000
+   * - 0x080 to 0x0FC
+     - TARGET[0..P-1]
+     - RW
+     - [5:0] signed target of pattern ``p``; reads return it zero-extended
+     - the specification's target defaults
+   * - 0x100 to 0x17C
+     - VAR[0..P-1]
+     - RO
+     - [19:0] working variance ``v[p]``
+     - 0x00000400
+
+Unused bits read 0 and ignore writes. A ``ZT_CMD`` write completes only after its zone-table
+operation is done. With ``STATES = 8`` a row holds 16 codes in its low 128 bits, and ROWBUF words 4
+to 7 are stored but not used. The zone table is not initialized by reset, so every row that a sector
+will use must be written first.
+
+Collisions and ordering
+-----------------------
+
+Where two requests can meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AHB zone-table command against the detector's load or write-back
+     - The detector's operation goes first, and the AHB command waits for a cycle in which the
+       detector issues nothing. When both touch the same row in different cycles, the order is free:
+       a detector load sees either the old or the new row, and an AHB read sees either the old row
+       or the written-back one.
+   * - Two samples of one step on one variance (patterns 00000 and 11111)
+     - One combined update of that entry.
+   * - AHB write to the row of the zone being adapted
+     - The row is written. The working set is unchanged, and the next write-back of that zone
+       overwrites the row.
+   * - Zone change less than 600 steps after the previous one
+     - The branch-metric side switches at once. The adaptation writes back the zone it was adapting,
+       pauses through the intermediate zones and resumes with the newest zone, whose row it loads.
+   * - Target write in mid-traffic
+     - Both copies change at once. The slices use the new target from the next step on. The
+       adaptation scores the about 530 steps already decided with the old target against the new
+       one.
+   * - Fill against an arriving step
+     - A cycle with a real step is never a fill step, and fill stops in that cycle.
+   * - Core reset alone during a handshake
+     - The outstanding transfer ends with ERROR. A write may or may not have taken effect before the
+       reset and is reset with everything else. The request is never replayed after the reset.
+   * - Core reset alone during a write or a read
+     - As above. A read returns ERROR with ``HRDATA`` 0.
+   * - AHB reset alone during a handshake, write or read
+     - The transfer is abandoned. A write whose request the core had seen takes effect once and is
+       never replayed. The detector keeps running.
+   * - First cycle after an AHB reset
+     - A transfer in the first hclk cycle with ``ahb_hresetn`` high is served normally.
+   * - First cycle after a core reset
+     - Samples are ignored until the synchronized release, two core cycles after ``core_rst_n``
+       rises. AHB transfers get ERROR while the core-reset flag is up (at least 8 core cycles after
+       the release plus two hclk cycles of synchronization), and are served normally after it.
