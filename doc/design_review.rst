@@ -1,0 +1,112 @@
+Stonechat-TJD design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it, each working concrete
+failing cases through it. The table keeps each finding with its fix and the test or run that covers
+it. Bench runs are named by their plusargs (``test=NAME``), and the record of each layout run is in
+the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With 256-step traceback blocks the gapless latency is about 1,033 cycles, and an 8-cycle gap or
+       the idle wait before fill at a stream end pushes pending steps over 1,040 cycles. Only the
+       gapless run would have shown the figure.
+     - serious
+     - Blocks of 128 steps (latency ``512 + P``, ``P`` at most 24), ``FILL_GAP`` reset value 256 and
+       at most 511, and every bench run prints its worst latency, so the latency goal covers gaps and
+       stream ends.
+     - ``test=gaps_fill`` (gaps, fill, stream end, short ``FILL_GAP``); ``FIGURE latency_cycles`` in
+       every run
+   * - DR2
+     - A stored variance taken as the upper 8 bits of a 16-bit integer is always 0, and the integer
+       update drifts down, so every pattern gets the same weight.
+     - serious
+     - Working variance in fixed point with 12 integer and 8 fraction bits, and an 8-bit floating code
+       (4-bit exponent, 4-bit mantissa) in the zone table and the lookup.
+     - model unit tests of the update and the code against a floating-point reference;
+       ``test=workload`` (adaptation on, every variance read back)
+   * - DR3
+     - Two in-order updates of one variance in one cycle (patterns 00000 and 11111) make a loop of
+       two subtract-shift-add chains, longer than the cycle.
+     - serious
+     - One combined update per entry per step with the error terms formed ahead of the register, in
+       the RTL and the model alike.
+     - ``test=extremes`` (long runs of equal bits); placed slow-corner timing of the variance loop
+   * - DR4
+     - The zone table's 512 data pins faced west while the row buffer sat in the south-east, so about
+       520 nets crossed the macro on one layer.
+     - serious
+     - Row buffer, arbitration and both variance sets sit in tjd_adapt at the table's west pin edge.
+       Only the 32-bit register path crosses.
+     - global-route congestion map of the first placement
+   * - DR5
+     - The BMU region started at 66% density where the core averages 41%, and two region boxes
+       overlapped macros.
+     - serious
+     - Regions sized from unit cell areas at one density, boxes clear of macro outlines, corrected
+       from the first placement.
+     - density and congestion maps of the first placement; floorplan check in CI
+   * - DR6
+     - Port budgets count from this block's mean clock arrival, but the equalizer and ECC front end
+       are clocked at 350 ps, so a minimal tree makes the sample setup and the decision hold about
+       50 ps kinder than the real boundary.
+     - serious
+     - Core tree built to a band of 320 to 350 ps at the slow corner. Our insertion-delay script
+       reports the port registers' arrival against 350 ps, and the README states the remaining offset.
+     - insertion-delay script on every routed run
+   * - DR7
+     - A reset that clears the crossing's holding registers changes the address and data that the
+       other side is still sampling.
+     - serious
+     - Holding registers are not reset and load only when a handshake starts. The interface
+       specification states which cut transfers take effect.
+     - ``test=resets`` (each side reset during a write and during a read)
+   * - DR8
+     - A core reset that cuts a handshake can replay it, because the acknowledge is shorter than an
+       hclk period and the request stays high.
+     - serious
+     - After reset the core accepts a request only once it has seen the request low. The AHB side
+       answers ERROR while a stretched core-reset flag is up and ignores the acknowledge until it has
+       seen it low.
+     - ``test=resets`` (core reset pulses at each handshake phase)
+   * - DR9
+     - A transfer in the first hclk cycle after an asynchronous, internally synchronized reset meets a
+       slave still held in reset and completes OKAY without effect.
+     - serious
+     - ``ahb_hresetn`` is synchronous to hclk and resets the AHB side directly. ``core_rst_n`` stays
+       asynchronous with a synchronizer, and samples before its release are ignored.
+     - ``test=resets`` (a write and a read in the first cycle after each reset)
+   * - DR10
+     - After reset the current zone reads 0, so a first sector in zone 5 writes reset values back to
+       row 0, and a first sector in zone 0 never loads its row.
+     - serious
+     - A zone-loaded flag cleared by reset. The first sector start after any core reset loads its row
+       into both sets, and nothing is adapted or written back before it.
+     - ``test=zones`` (core reset in mid-traffic, then first sectors in zone 0 and in another zone)
+   * - DR11
+     - The size limit of 100,000 cells would pass three times the planned 50,000 logic cells.
+     - minor
+     - No change. The limit is a ceiling, and the README's size row holds the placed-instance count
+       against 50,000.
+     - README size row from each placed run
+   * - DR12
+     - A new zone's weights reach the slices over 32 steps, so up to 32 steps after a zone change mix
+       two zones.
+     - minor
+     - The round-robin restarts at pattern 0 on every set load, and the specification and the model
+       state the transient.
+     - ``test=zones`` against the model
+   * - DR13
+     - A target write while data flows biases the variances of about 530 steps that were decided with
+       the old target.
+     - minor
+     - The specification states the transient and the model reproduces it.
+     - ``test=targets`` (target write in mid-traffic)
