@@ -1,0 +1,24 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = SYNTH_OUT=$(SYNTH_DIR) KIT=$(KIT) TOP=$(TOP) STATES=$(STATES) RTL_FILES="$(RTL_FILES)" SDC=$(SDC_FUNC) \
+	$(SYNTH) $(SYNTH_SCRIPT)
+
+# LINT
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LINT_CMD = $(SYNTH) lint --top $(TOP) -G STATES=$(STATES) --rules chip --no-latches --no-async --rising-only \
+	--no-three-state $(foreach model,$(MACRO_MODELS) $(CELL_MODELS),--ours $(model)) $(RTL_FILES)
+
+# PLACE AND ROUTE
+PNR := laypnr
+PNR_CMD = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# SIMULATION
+SIM := poppy
+SIM_CMD = $(SIM) sim --threads $(THREADS)
+SIM_VERILATE = $(SIM) verilate
+
+# EQUIVALENCE
+EQCHECK := eqcheck
+EQCHECK_CMD = python3 tools/eqcheck.py --top $(TOP) --states $(STATES) --kit $(KIT) --netlist $(EQ_NETLIST) \
+	--stages $(SYNTH_DIR)/stages --work $(BUILD)/eqcheck --threads $(THREADS) $(RTL_FILES)
