@@ -1,0 +1,128 @@
+STATES ?= 16
+THREADS := 4
+TOP := tjd
+BUILD := build
+STAMPS := $(BUILD)/stamps
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+# SOURCES
+RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
+MACRO_MODELS := $(sort $(wildcard tests/models/*.sv))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# APPROVED CELL KIT
+KIT := $(BUILD)/kit
+RELEASE_AO := 211120
+RELEASE_INVBUF := 220122
+RELEASE_OA := 211120
+RELEASE_SIMPLE := 211120
+RELEASE_SEQ := 220123
+MACROS := fakeram7_256x32 fakeram_256x64 fakeram7_64x256
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT)/lib/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach tag,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# The kit has no SLVT sequential library, since every cell in it is removed.
+kit_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(if $(filter SLVT-SEQ,$(vt)-$(group)),,$(KIT)/lib/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_$(RELEASE_$(group)).lib)))
+LIB_SS := $(call kit_libs,SS) $(MACRO_LIBS)
+LIB_TT := $(call kit_libs,TT) $(MACRO_LIBS)
+LIB_FF := $(call kit_libs,FF) $(MACRO_LIBS)
+
+KIT_SOURCES := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_$(RELEASE_$(group)).lib*)))) \
+	$(foreach tag,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef $(PLATFORM)/lib/NLDM/$(macro).lib)
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth$(if $(filter-out 16,$(STATES)),_states$(STATES))
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# A stamp holds the hash of a stage's inputs and settings and is rewritten only when that hash
+# changes, so a stage reruns on new content and never on a new date alone.
+# $(call content_stamp,NAME,FILES,SETTINGS,STAMPS BEFORE)
+define content_stamp
+$(STAMPS)/$(1).hash: FORCE $(4)
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2) $(4); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# KIT
+$(eval $(call content_stamp,kit,scripts/approve_cells.py $(KIT_SOURCES),$(PLATFORM)))
+
+$(KIT)/approved_cells.txt: $(STAMPS)/kit.hash
+	python3 scripts/approve_cells.py --platform $(PLATFORM) --out $(KIT)
+
+kit: $(KIT)/approved_cells.txt
+
+# SYNTHESIS
+$(eval $(call content_stamp,synth-$(STATES),$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_CMD),$(STAMPS)/kit.hash))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth-$(STATES).hash $(KIT)/approved_cells.txt
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+
+synth: $(SYNTH_NETLIST)
+
+# LINT
+lint:
+	$(LINT_CMD)
+
+# MODEL, BENCH AND LAYOUT
+-include model/vectors.mk
+-include tb/bench.mk
+-include flow/flow.mk
+
+# CELL CHECKS
+# The checks read the last layout the flow wrote, or the synthesized netlist before there is one.
+CHECK_INPUT = $(or $(FLOW_DEF),$(FLOW_NETLIST),$(SYNTH_NETLIST))
+
+check-cells: $(CHECK_INPUT) $(KIT)/approved_cells.txt
+	python3 scripts/check_cells.py --kit $(KIT) $(CHECK_INPUT)
+
+slvt: $(CHECK_INPUT)
+	python3 scripts/slvt_share.py --limit 28 $(CHECK_INPUT)
+
+# Each check must pass its good case and fail its bad case with a finding (exit 1), not a crash.
+check-cases: $(KIT)/approved_cells.txt
+	python3 scripts/check_cells.py --kit $(KIT) tests/cases/cells/approved.v tests/cases/cells/approved.def
+	python3 scripts/check_cells.py --kit $(KIT) tests/cases/cells/removed.v; test $$? -eq 1
+	python3 scripts/check_cells.py --kit $(KIT) tests/cases/cells/removed.def; test $$? -eq 1
+	python3 scripts/slvt_share.py --limit 28 tests/cases/slvt/within.v
+	python3 scripts/slvt_share.py --limit 28 tests/cases/slvt/over.v; test $$? -eq 1
+
+# EQUIVALENCE
+EQ_NETLIST = $(or $(FLOW_NETLIST),$(SYNTH_NETLIST))
+
+eqcheck: $(EQ_NETLIST) $(KIT)/approved_cells.txt
+	$(EQCHECK_CMD)
+
+# SIGN-OFF
+EARLY_INPUT = $(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
+
+early: $(EARLY_INPUT)
+	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
+
+signoff: all
+	signoff run signoff/$(TOP).toml
+
+# TOP TARGETS
+test: lint check-cases $(if $(wildcard tb/bench.mk),bench)
+
+all: kit synth $(if $(wildcard model/vectors.mk),vectors) $(if $(wildcard tb/bench.mk),bench) \
+	$(if $(wildcard flow/flow.mk),flow) check-cells slvt eqcheck
+
+.PHONY: all kit synth lint check-cells slvt check-cases eqcheck early signoff test

@@ -1,0 +1,16 @@
+# CORE_CLK TO HCLK
+# Asynchronous clocks. Every crossing is a qualified handshake or a two-flop synchronizer, so the
+# bound only keeps the held data within one core period of its request. Hold has no meaning here.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# HCLK TO CORE_CLK
+# Same handshake in the other direction, bounded alike.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# CORE RESET
+# core_rst_n is asynchronous at the pin and only reaches the first flop of the reset synchronizer.
+# The bound keeps the pin's wire short, and there is no hold relation to any clock.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
