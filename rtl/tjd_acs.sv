@@ -1,0 +1,81 @@
+// Add-compare-select array with modulo path metrics, one trellis step per step strobe.
+module tjd_acs #(
+  parameter int STATES = 16
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic step,
+  input  logic branch_valid,
+  input  logic [4*STATES-1:0][10:0]   branch_metric,
+  input  logic [STATES-1:0][5:0][11:0] branch_difference,
+  output logic [2*STATES-1:0]          decision,
+  output logic                         decision_valid
+);
+
+  localparam int GROUPS = STATES / 4;
+
+  logic [STATES-1:0][13:0] path_metric;
+  logic [STATES-1:0][13:0] path_metric_next;
+  logic [2*STATES-1:0] decision_next;
+  logic update;
+  logic metric_clk;
+  logic valid_clk;
+
+  // NODES
+  for (genvar s = 0; s < STATES; s++) begin : g_node
+    logic [3:0][13:0] predecessor_metric;
+    logic [3:0][10:0] node_branch_metric;
+
+    for (genvar j = 0; j < 4; j++) begin : g_predecessor
+      assign predecessor_metric[j] = path_metric[j * GROUPS + s / 4];
+      assign node_branch_metric[j] = branch_metric[j * STATES + s];
+    end
+
+    tjd_acs_node u_node (
+      .path_metric       (predecessor_metric),
+      .branch_metric     (node_branch_metric),
+      .branch_difference (branch_difference[s]),
+      .path_metric_next  (path_metric_next[s]),
+      .decision          (decision_next[2*s +: 2])
+    );
+  end
+
+  // PATH METRICS AND SURVIVOR WORD
+  // Steps whose branch metrics are still pipeline fill after reset leave the metrics at 0.
+  assign update = step & branch_valid;
+
+  tjd_clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (update | rst),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk) begin
+    if (rst) begin
+      path_metric <= '0;
+      decision <= '0;
+    end else begin
+      path_metric <= path_metric_next;
+      decision <= decision_next;
+    end
+  end
+
+  // WORD VALID
+  tjd_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (step | rst),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    if (rst) begin
+      decision_valid <= 1'b0;
+    end else begin
+      decision_valid <= branch_valid;
+    end
+  end
+
+endmodule
