@@ -1,0 +1,57 @@
+# TESTBENCH
+BENCH_TOP := tjd_tb
+BENCH_SOURCES := tb/tjd_tb.sv
+BENCH_DIR := $(BUILD)/bench
+BENCH_PERIOD_NS := 1.176
+BENCH_RUNS ?= $(or $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null),workload gaps_fill zones regs resets extremes targets)
+BENCH_4STATE_RUNS ?= $(BENCH_RUNS)
+BENCH_TIMEOUT_S := 300
+BENCH_PLUSARGS ?=
+
+RTL_FILES ?= $(wildcard rtl/*.sv)
+MACRO_MODELS ?= $(sort $(wildcard tests/models/*.sv))
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+THREADS ?= 4
+
+BENCH_FILES := $(RTL_FILES) $(MACRO_MODELS) $(BENCH_SOURCES)
+BENCH_BINARY := $(BENCH_DIR)/obj/$(BENCH_TOP)
+
+# A run passes on exit 0 with BENCH PASS as its last own line and no BENCH FAIL.
+# Lines that start with "- " are the simulator's closing report.
+define bench_verdict
+if [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $$log && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; \
+then verdict=PASS; else verdict=FAIL; failed="$$failed $$run"; fi; \
+printf '%-10s %s  %s\n' $$run $$verdict "$$(grep '^FIGURE' $$log | tr '\n' ' ')"
+endef
+
+# TWO-STATE RUNS
+$(BENCH_BINARY): $(BENCH_FILES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+		$(BENCH_FILES) -v $(CELL_MODELS) > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_BINARY)
+	@failed=""; for run in $(BENCH_RUNS); do \
+		log=$(BENCH_DIR)/$$run.log; \
+		timeout $(BENCH_TIMEOUT_S) $(BENCH_BINARY) +test=$$run $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		$(bench_verdict); \
+	done; \
+	test -z "$$failed" || { echo "failing runs:$$failed (logs in $(BENCH_DIR))"; exit 1; }
+
+# FOUR-STATE RUNS
+$(BENCH_DIR)/files.f: $(BENCH_FILES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_FILES) "-v $(CELL_MODELS)" > $@
+
+bench-4state: $(BENCH_DIR)/files.f
+	@test -n "$(SIM_CMD)" || { echo "SIM_CMD, the four-state simulator command, is not set"; exit 1; }
+	@failed=""; for run in $(BENCH_4STATE_RUNS); do \
+		log=$(BENCH_DIR)/4state_$$run.log; \
+		timeout $(BENCH_TIMEOUT_S) $(SIM_CMD) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) \
+			+test=$$run $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		$(bench_verdict); \
+	done; \
+	test -z "$$failed" || { echo "failing runs:$$failed (logs in $(BENCH_DIR))"; exit 1; }
+
+.PHONY: bench bench-4state
