@@ -1,0 +1,73 @@
+# LAYOUT
+FLOW := $(BUILD)/flow
+FLOW_SETTINGS := flow/settings.tcl flow/reports.tcl
+FLOW_ENV = NETLIST=$(SYNTH_NETLIST) KIT_DIR=$(KIT) FLOW_BUILD=$(FLOW) SDC_FUNC=$(SDC_FUNC)
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# $(call run_stage,SCRIPT)
+define run_stage
+@mkdir -p $(FLOW)
+$(FLOW_ENV) $(PNR_CMD) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || { tail -40 $(FLOW)/$(1).log; exit 1; }
+endef
+
+# FLOORPLAN
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST),$(FLOW_ENV),$(STAMPS)/kit.hash))
+
+$(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.hash $(SYNTH_NETLIST)
+	$(call run_stage,floorplan)
+
+# SCAN FLOPS
+$(eval $(call content_stamp,scan-swap,flow/scan_swap.tcl $(FLOW_SETTINGS),,$(STAMPS)/floorplan.hash))
+
+$(FLOW)/2_scan_swap.odb: $(STAMPS)/scan-swap.hash $(FLOW)/1_floorplan.odb
+	$(call run_stage,scan_swap)
+
+# POWER GRID
+$(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS),,$(STAMPS)/scan-swap.hash))
+
+$(FLOW)/3_pdn.odb: $(STAMPS)/pdn.hash $(FLOW)/2_scan_swap.odb
+	$(call run_stage,pdn)
+
+# GLOBAL PLACEMENT
+$(eval $(call content_stamp,global-place,flow/global_place.tcl $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/pdn.hash))
+
+$(FLOW)/4_global_place.odb: $(STAMPS)/global-place.hash $(FLOW)/3_pdn.odb
+	$(call run_stage,global_place)
+
+# SCAN CHAINS
+$(eval $(call content_stamp,scan-stitch,flow/scan_stitch.tcl $(FLOW_SETTINGS),,$(STAMPS)/global-place.hash))
+
+$(FLOW)/5_scan_stitch.odb: $(STAMPS)/scan-stitch.hash $(FLOW)/4_global_place.odb
+	$(call run_stage,scan_stitch)
+
+# PLACEMENT
+$(eval $(call content_stamp,place,flow/place.tcl flow/maps.py $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/scan-stitch.hash))
+
+$(FLOW)/6_place.odb: $(STAMPS)/place.hash $(FLOW)/5_scan_stitch.odb
+	$(call run_stage,place)
+	python3 flow/maps.py $(FLOW)/reports/place
+	PICTURE_DEF=$(FLOW)/6_place.def PICTURE_PNG=$(FLOW)/reports/place/layout.png KIT_DIR=$(KIT) \
+		$(PICTURE_CMD) flow/picture.tcl > $(FLOW)/picture_place.log 2>&1
+
+$(FLOW)/6_place.v $(FLOW)/6_place.def: $(FLOW)/6_place.odb
+
+# CHECKS
+check-floorplan: $(FLOW)/6_place.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $(FLOW)/6_place.def \
+		--chains $(FLOW)/scan_chains.txt
+
+check-floorplan-cases:
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def tests/cases/floorplan/good.def \
+		--chains tests/cases/floorplan/good_chains.txt
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def tests/cases/floorplan/bad.def \
+		--chains tests/cases/floorplan/bad_chains.txt; test $$? -eq 1
+
+# RESULTS FOR OTHER TARGETS
+FLOW_NETLIST := $(FLOW)/6_place.v
+FLOW_PLACED_DEF := $(FLOW)/6_place.def
+
+floorplan: $(FLOW)/3_pdn.odb
+place: $(FLOW)/6_place.odb check-floorplan
+flow: place
+
+.PHONY: floorplan place flow check-floorplan check-floorplan-cases

@@ -1,0 +1,129 @@
+# CLOCK SUMMARY
+proc clock_slack {clock report_dir} {
+  set report $report_dir/endpoints_$clock.rpt
+  report_checks -path_delay max -path_group $clock -format end \
+    -group_path_count 1000000 -endpoint_path_count 1 > $report
+  set worst ""
+  set total 0.0
+  set failing 0
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {\s(-?[\d.]+)\s+\((MET|VIOLATED)\)$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+  }
+  close $channel
+  return [list $worst $total $failing]
+}
+
+proc report_stage_timing {report_dir} {
+  set summary [open $report_dir/summary.txt w]
+  foreach clock {core_clk hclk} {
+    lassign [clock_slack $clock $report_dir] worst total failing
+    if {$worst eq ""} {
+      error "no timed endpoints on $clock"
+    }
+    set line [format "%-9s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $clock $worst $total $failing]
+    puts $line
+    puts $summary $line
+  }
+  set area [expr {[rsz::design_area] * 1e12}]
+  set line [format "design area %.1f um2, utilization %.1f%%" $area [expr {100.0 * [rsz::utilization]}]]
+  puts $line
+  puts $summary $line
+  close $summary
+
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+    > $report_dir/worst_setup.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+  report_design_area > $report_dir/area.rpt
+}
+
+# MAPS
+# Cell density in square bins, and routing use over capacity per global
+# routing cell summed over the signal layers, both as plain grids for the
+# picture script.
+proc write_maps {report_dir {bin 4.32}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set columns [expr {int(ceil([$die xMax] / double($dbu) / $bin))}]
+  set rows [expr {int(ceil([$die yMax] / double($dbu) / $bin))}]
+  set area [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set column [expr {int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $bin)}]
+    set row [expr {int(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $bin)}]
+    dict incr area "$row,$column" [expr {[$master getWidth] * [$master getHeight]}]
+  }
+  set channel [open $report_dir/density.grid w]
+  puts $channel "bin $bin"
+  for {set row 0} {$row < $rows} {incr row} {
+    set values {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set used [expr {[dict exists $area "$row,$column"] ? [dict get $area "$row,$column"] : 0}]
+      lappend values [format %.3f [expr {$used / double($dbu * $dbu) / ($bin * $bin)}]]
+    }
+    puts $channel [join $values " "]
+  }
+  close $channel
+
+  set grid [$block getGCellGrid]
+  set lower {}
+  set upper {}
+  foreach name {M2 M3 M4} {
+    lappend lower [[ord::get_db_tech] findLayer $name]
+  }
+  foreach name {M5 M6 M7} {
+    lappend upper [[ord::get_db_tech] findLayer $name]
+  }
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+
+  # Over a macro only the layers above its obstruction count.
+  set covered [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y 0} {$y < [llength $ys]} {incr y} {
+      if {[lindex $ys $y] < [$box yMin] || [lindex $ys $y] >= [$box yMax]} {
+        continue
+      }
+      for {set x 0} {$x < [llength $xs]} {incr x} {
+        if {[lindex $xs $x] >= [$box xMin] && [lindex $xs $x] < [$box xMax]} {
+          dict set covered "$x,$y" 1
+        }
+      }
+    }
+  }
+
+  set channel [open $report_dir/congestion.grid w]
+  puts $channel "gcell [expr {([lindex $xs 1] - [lindex $xs 0]) / double($dbu)}]"
+  for {set y 0} {$y < [llength $ys]} {incr y} {
+    set values {}
+    for {set x 0} {$x < [llength $xs]} {incr x} {
+      set layers [expr {[dict exists $covered "$x,$y"] ? $upper : [concat $lower $upper]}]
+      set usage 0.0
+      set capacity 0.0
+      foreach layer $layers {
+        set usage [expr {$usage + [$grid getUsage $layer $x $y]}]
+        set capacity [expr {$capacity + [$grid getCapacity $layer $x $y]}]
+      }
+      lappend values [format %.3f [expr {$capacity > 0 ? $usage / $capacity : 0}]]
+    }
+    puts $channel [join $values " "]
+  }
+  close $channel
+}

@@ -1,0 +1,101 @@
+# KIT
+set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set vt_list {RVT LVT SLVT}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram7_64x256}
+
+set_thread_count 4
+
+# FLOORPLAN
+set core_aspect 1.3
+set core_utilization 0.52
+set core_margin 2.16
+set plan_width 180.0
+set plan_height 138.0
+set survivor_channel 16.0
+set delay_channel 14.0
+set pin_edge_keepout 3.0
+set pin_edge_density 25
+
+# TAPS
+set tap_distance 25
+set row_halo_x 0.54
+set row_halo_y 0.54
+
+# LAYERS
+set signal_layers M1-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# TIMING
+set sdc_file [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/func.sdc"}]
+
+proc read_timing {} {
+  global sdc_file platform_dir
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# PLACEMENT
+set place_density 0.60
+set scan_chains 16
+set setup_margin 0.0
+set hold_margin 0.010
+
+# CORNERS
+proc kit_libs {corner} {
+  global kit_dir vt_list
+  set libs {}
+  foreach vt $vt_list {
+    lappend libs {*}[lsort [glob -nocomplain $kit_dir/lib/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib]]
+  }
+  foreach macro $::macro_masters {
+    lappend libs $kit_dir/lib/$macro.lib
+  }
+  return $libs
+}
+
+proc read_libs {{corners {SS}}} {
+  if {[llength $corners] == 1} {
+    foreach lib [kit_libs [lindex $corners 0]] {
+      read_liberty $lib
+    }
+  } else {
+    define_corners {*}[string tolower $corners]
+    foreach corner $corners {
+      foreach lib [kit_libs $corner] {
+        read_liberty -corner [string tolower $corner] $lib
+      }
+    }
+  }
+}
+
+proc read_kit {{corners {SS}}} {
+  global kit_dir
+  read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+  foreach lef [lsort [glob $kit_dir/lef/asap7sc7p5t_28_*.lef]] {
+    read_lef $lef
+  }
+  foreach macro $::macro_masters {
+    read_lef $kit_dir/lef/$macro.lef
+  }
+  read_libs $corners
+}
+
+proc load_stage {stage {corners {SS}}} {
+  global flow_dir
+  read_libs $corners
+  read_db $flow_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+  global flow_dir
+  file mkdir $flow_dir
+  write_db $flow_dir/$stage.odb
+  write_def $flow_dir/$stage.def
+}
