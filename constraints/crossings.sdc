@@ -11,6 +11,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # CORE RESET
 # core_rst_n is asynchronous at the pin and only reaches the first flop of the reset synchronizer.
-# The bound keeps the pin's wire short, and there is no hold relation to any clock.
+# The input delay only gives the pin a launch clock. The bound keeps its wire short, and there is
+# no hold relation to any clock.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
