@@ -1,0 +1,628 @@
+import argparse
+import os
+import random
+import sys
+
+import tjd_model as tm
+from channel import Channel
+
+ITEM_CYCLES = 40          # longest AHB transfer in core cycles, the bench fails beyond it
+RESET_QUIET = 6           # idle cycles after each core reset release
+
+OP_END = 0
+OP_CYCLE = 1
+OP_WRITE = 2
+OP_READ = 3
+OP_CORE_RESET = 4
+OP_AHB_RESET = 5
+OP_WAIT_AHB = 6
+OP_MARK = 7
+
+ALLOW_OKAY = 1
+ALLOW_ERROR = 2
+ALLOW_BOTH = 3
+NOT_CHECKED = 0
+NO_REFERENCE = 0xFFFF
+
+
+class Run:
+    """One bench run: the stimulus, the model beside it and the expected results."""
+
+    def __init__(self, name, seed, states=16):
+        self.name = name
+        self.random = random.Random(seed)
+        self.detector = tm.Detector(states)
+        self.patterns = 2 * states
+        self.stim = []
+        self.expected = []
+        self.cycles = 0
+        self.queue_free = 0
+        self.windows = []
+        self.idle(RESET_QUIET)
+
+    @property
+    def core(self):
+        return self.detector.core
+
+    # SAMPLE STREAM
+
+    def sample(self, y0, y1, sector=0, zone=0):
+        real = int(self.core.enable)
+        word = (OP_CYCLE << 60) | (1 << 32) | (real << 29) | (1 << 28) | (sector << 24)
+        word |= ((zone & 63) << 16) | ((y1 & 63) << 8) | (y0 & 63)
+        self.stim.append(word)
+        self.detector.cycle(1, y0 & 63, y1 & 63, sector, zone)
+        self.tick()
+
+    def idle(self, count):
+        while count > 0:
+            chunk = min(count, 0xFFFF)
+            junk = self.random.getrandbits(25) & 0x13F3F3F
+            self.stim.append((OP_CYCLE << 60) | (chunk << 32) | junk)
+            for _ in range(chunk):
+                self.detector.cycle(0, 0, 0, 0, 0)
+                self.tick()
+            count -= chunk
+
+    def stream(self, channel, steps, sectors=(), bits=None):
+        """Feed steps from the channel; sectors maps a step index to its zone."""
+        sectors = dict(sectors)
+        for i in range(steps):
+            _, y0, y1 = channel.step(None if bits is None else bits(i))
+            if i in sectors:
+                self.sample(y0, y1, 1, sectors[i])
+            else:
+                self.sample(y0, y1)
+
+    def settle(self, channel):
+        """Stream on until the AHB queue can have drained."""
+        self.stream(channel, max(0, self.queue_free - self.cycles) + 8)
+
+    def drain(self):
+        self.idle(self.core.fill_gap + tm.FILL_DEPTH + 64)
+
+    def mark(self, code):
+        self.stim.append((OP_MARK << 60) | code)
+
+    def tick(self):
+        self.cycles += 1
+        still_open = []
+        for window in self.windows:
+            window.observe(self)
+            if window.last_cycle > self.cycles:
+                still_open.append(window)
+            else:
+                window.close(self)
+        self.windows = still_open
+
+    # AHB QUEUE
+
+    def queue_slot(self):
+        start = max(self.queue_free, self.cycles)
+        self.queue_free = start + ITEM_CYCLES
+        return self.queue_free
+
+    def pause_for(self, items):
+        waiting = max(0, self.queue_free - self.cycles) + items * ITEM_CYCLES
+        self.core.pause(waiting)
+        self.queue_free = self.cycles
+
+    def write(self, address, data, blocking=True, size=2, allowed=None):
+        self.stim.append((OP_WRITE << 60) | (int(blocking) << 56) | (size << 48)
+                         | (address << 32) | (data & 0xFFFFFFFF))
+        effect = allowed is None or allowed != ALLOW_ERROR
+        if blocking:
+            self.pause_for(1)
+            response, _, _ = self.detector.access(True, address, data, size)
+        elif not effect:
+            self.queue_slot()
+            response = tm.ERROR
+        else:
+            legal = self.detector.legal(True, address, size)
+            quiet = address == tm.ADDRESS_ZT_CMD or tm.ADDRESS_ROWBUF <= address < tm.ADDRESS_ROWBUF + 32
+            if legal and not quiet:
+                raise ValueError("%s: a non-blocking write to 0x%03x would move a step" % (self.name, address))
+            last = self.queue_slot()
+            response, _, _ = self.detector.access(True, address, data, size)
+            if address == tm.ADDRESS_ZT_CMD and (data >> 8) & 3 in (1, 2):
+                self.windows.append(RowWindow(self, data & 63, last))
+        if allowed is None:
+            allowed = ALLOW_OKAY if response == tm.OKAY else ALLOW_ERROR
+        self.expected.append((allowed, 0, 0, 0))
+
+    def read(self, address, blocking=True, size=2, allowed=None, alternative=None):
+        self.stim.append((OP_READ << 60) | (int(blocking) << 56) | (size << 48) | (address << 32))
+        if blocking:
+            self.pause_for(1)
+        else:
+            last = self.queue_slot()
+        response, value, mask = self.detector.access(False, address, 0, size)
+        if allowed is None:
+            allowed = ALLOW_OKAY if response == tm.OKAY else ALLOW_ERROR
+        if response != tm.OKAY:
+            mask = 0
+        other = value if alternative is None else alternative
+        index = len(self.expected)
+        self.expected.append((allowed, mask, value, other))
+        if not blocking and response == tm.OKAY:
+            self.windows.append(ReadWindow(index, address, last))
+
+    def wait_ahb(self):
+        self.stim.append(OP_WAIT_AHB << 60)
+        self.pause_for(0)
+
+    def core_reset(self, length=16, delay=NO_REFERENCE, quiet=RESET_QUIET + 40):
+        self.stim.append((OP_CORE_RESET << 60) | (delay << 16) | length)
+        self.flush_windows()
+        self.detector.core_reset()
+        self.queue_free = self.cycles
+        self.idle(quiet)
+
+    def ahb_reset(self, length=3, delay=NO_REFERENCE, blocking=False):
+        self.stim.append((OP_AHB_RESET << 60) | (int(blocking) << 56) | (delay << 16) | length)
+        self.expected.append((NOT_CHECKED, 0, 0, 0))
+        if blocking:
+            self.pause_for(1)
+        else:
+            self.queue_slot()
+
+    def flush_windows(self):
+        for window in self.windows:
+            window.close(self)
+        self.windows = []
+
+    # REGISTER HELPERS
+
+    def write_row(self, row, codes):
+        for i in range(8):
+            group = (list(codes) + [0] * 32)[4 * i:4 * i + 4]
+            self.write(tm.ADDRESS_ROWBUF + 4 * i, group[0] | (group[1] << 8) | (group[2] << 16) | (group[3] << 24))
+        self.write(tm.ADDRESS_ZT_CMD, (2 << 8) | row)
+
+    def read_row(self, row):
+        blocking = self.core.drained()
+        self.write(tm.ADDRESS_ZT_CMD, (1 << 8) | row, blocking=blocking)
+        for i in range(8):
+            self.read(tm.ADDRESS_ROWBUF + 4 * i, blocking=blocking)
+
+    def read_variances(self):
+        blocking = self.core.drained()
+        for p in range(self.patterns):
+            self.read(tm.ADDRESS_VAR + 4 * p, blocking=blocking)
+
+    def control(self, enable=1, adapt=1, fill_gap=256):
+        self.write(tm.ADDRESS_CTRL, enable | (adapt << 1) | (fill_gap << 16))
+
+    def targets(self, values):
+        for p, value in enumerate(values):
+            self.write(tm.ADDRESS_TARGET + 4 * p, value & 63)
+
+    # OUTPUT FILES
+
+    def finish(self, directory):
+        self.drain()
+        self.flush_windows()
+        self.stim.append(OP_END << 60)
+        self.detector.finish()
+        os.makedirs(directory, exist_ok=True)
+        header = "// generated by make vectors from model/gen_vectors.py, run %s; do not edit\n" % self.name
+        with open(os.path.join(directory, "stim.hex"), "w") as f:
+            f.write(header)
+            f.writelines("%016x\n" % word for word in self.stim)
+        with open(os.path.join(directory, "dec.hex"), "w") as f:
+            f.write(header)
+            segments = self.detector.segments
+            for index, (outputs, complete) in enumerate(segments):
+                for bits, sector in outputs:
+                    f.write("%02x\n" % ((sector << 2) | bits))
+                last = index == len(segments) - 1
+                f.write("%02x\n" % (0x80 | (int(last) << 6) | int(complete)))
+        with open(os.path.join(directory, "ahb.hex"), "w") as f:
+            f.write(header)
+            for allowed, mask, value, other in self.expected:
+                f.write("%01x%08x%08x%08x\n" % (allowed, mask, value & 0xFFFFFFFF, other & 0xFFFFFFFF))
+        assert len(self.stim) <= 65536 and len(self.expected) <= 4096
+        outputs = sum(len(s[0]) + 1 for s in self.detector.segments)
+        assert outputs <= 65536
+        return self.cycles, outputs, len(self.expected)
+
+
+class ReadWindow:
+    """A read queued during traffic: every value it may see until the queue reaches it."""
+
+    def __init__(self, index, address, last_cycle):
+        self.index = index
+        self.address = address
+        self.last_cycle = last_cycle
+        self.values = []
+
+    def observe(self, run):
+        _, value, _ = run.detector.access(False, self.address)
+        if value not in self.values:
+            self.values.append(value)
+
+    def close(self, run):
+        allowed, mask, value, other = run.expected[self.index]
+        seen = [value] + [v for v in self.values if v != value]
+        if len(seen) == 2:
+            other = seen[1]
+        elif len(seen) > 2:
+            for v in seen:
+                mask &= ~(v ^ value)
+        run.expected[self.index] = (allowed, mask, value, other)
+
+
+class RowWindow:
+    """A zone-table command queued during traffic must not meet a detector access to its row."""
+
+    def __init__(self, run, row, last_cycle):
+        self.row = row
+        self.first_step = run.core.steps
+        self.last_cycle = last_cycle
+        self.core = run.core
+
+    def observe(self, run):
+        pass
+
+    def close(self, run):
+        for step, kind, row in run.detector.table.accesses:
+            if step is not None and row == self.row and kind in ("read", "write") \
+                    and self.first_step - 2 <= step <= self.core.steps + 2:
+                raise ValueError("%s: zone-table command on row %d meets the detector at step %d"
+                                 % (run.name, row, step))
+
+
+# RUNS
+
+def run_workload(seed):
+    run = Run("workload", seed)
+    channel = Channel(seed, skew=1)
+    run.targets(channel.target)
+    run.write_row(3, channel.variance_codes(1.5))
+    run.write_row(7, channel.variance_codes(0.7))
+    run.write(tm.ADDRESS_ADAPT, 3)
+    run.control(enable=1, adapt=1)
+    sectors = {0: 3, 4096: 3, 8192: 7, 12288: 7}
+    total = 14000
+    for i in range(total):
+        if i == 600:
+            run.mark(1)
+        if i == total - 100:
+            run.mark(2)
+        _, y0, y1 = channel.step()
+        run.sample(y0, y1, int(i in sectors), sectors.get(i, 0))
+    run.drain()
+    run.read(tm.ADDRESS_STATUS)
+    run.read_variances()
+    run.read_row(3)
+    return run
+
+
+def run_gaps_fill(seed):
+    run = Run("gaps_fill", seed)
+    channel = Channel(seed)
+    run.write_row(0, channel.variance_codes())
+    run.control(enable=1, adapt=1)
+    gaps = [1, 2, 3, 7, 31, 100, 255, 256, 257, 300, 4, 600, 1, 1000, 128]
+    run.stream(channel, 200, {0: 0})
+    for gap in gaps:
+        run.idle(gap)
+        run.stream(channel, run.random.randrange(40, 400))
+    run.drain()
+    run.read(tm.ADDRESS_STATUS)
+    run.control(enable=1, adapt=1, fill_gap=8)
+    run.read(tm.ADDRESS_CTRL)
+    for gap in [5, 8, 9, 20, 3, 700, 9, 1]:
+        run.stream(channel, run.random.randrange(20, 300))
+        run.idle(gap)
+    run.stream(channel, 300)
+    run.drain()
+    run.control(enable=1, adapt=1, fill_gap=0)
+    for gap in [1, 2, 5, 1]:
+        run.stream(channel, run.random.randrange(20, 200))
+        run.idle(gap)
+    run.stream(channel, 200)
+    run.drain()
+    run.control(enable=1, adapt=1, fill_gap=511)
+    run.stream(channel, 300)
+    run.idle(400)
+    run.stream(channel, 300)
+    run.drain()
+    run.read_variances()
+    return run
+
+
+def run_zones(seed):
+    run = Run("zones", seed)
+    channel = Channel(seed, jitter=1.3)
+    scales = {0: 1.0, 1: 1.4, 2: 0.6, 5: 2.0, 9: 0.8, 33: 1.1}
+    for row, scale in scales.items():
+        run.write_row(row, channel.variance_codes(scale))
+    run.write(tm.ADDRESS_ADAPT, 4)
+    run.control(enable=1, adapt=1)
+
+    # zone changes, three of them within 600 steps
+    run.stream(channel, 300)
+    run.stream(channel, 5200, {0: 1, 800: 1, 2000: 2, 2300: 5, 2500: 9, 3200: 9, 4300: 1})
+    run.read(tm.ADDRESS_STATUS)
+    run.stream(channel, 2400, {100: 33, 500: 33})
+    run.read(tm.ADDRESS_STATUS)
+    run.stream(channel, 200)
+    run.core_reset()
+
+    # first sector after a core reset in zone 0
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 3000, {300: 0, 2000: 2})
+    run.read(tm.ADDRESS_STATUS)
+    run.stream(channel, 100)
+    run.core_reset()
+
+    # first sector after a core reset in another zone
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 2500, {0: 5, 1200: 5})
+    run.drain()
+    run.read(tm.ADDRESS_STATUS)
+    run.read_variances()
+    for row in sorted(scales):
+        run.read_row(row)
+    return run
+
+
+def run_regs(seed):
+    run = Run("regs", seed)
+    channel = Channel(seed)
+    patterns = run.patterns
+
+    # reset values of every register
+    for address in [tm.ADDRESS_ID, tm.ADDRESS_CTRL, tm.ADDRESS_ADAPT, tm.ADDRESS_STATUS, tm.ADDRESS_ZT_CMD]:
+        run.read(address)
+    for i in range(8):
+        run.read(tm.ADDRESS_ROWBUF + 4 * i)
+    for p in range(patterns):
+        run.read(tm.ADDRESS_TARGET + 4 * p)
+    run.read_variances()
+
+    # writes and read-back of every writable register
+    run.write(tm.ADDRESS_CTRL, 0xFFFFFFFC)
+    run.read(tm.ADDRESS_CTRL)
+    run.write(tm.ADDRESS_CTRL, 0x00A50003)
+    run.read(tm.ADDRESS_CTRL)
+    run.write(tm.ADDRESS_ADAPT, 0xFFFFFFF2)
+    run.read(tm.ADDRESS_ADAPT)
+    run.write(tm.ADDRESS_ZT_CMD, 0xFFFFFC2A)
+    run.read(tm.ADDRESS_ZT_CMD)
+    for i in range(8):
+        run.write(tm.ADDRESS_ROWBUF + 4 * i, run.random.getrandbits(32))
+    for i in range(8):
+        run.read(tm.ADDRESS_ROWBUF + 4 * i)
+    originals = list(run.core.target_adapt)
+    for p in range(patterns):
+        run.write(tm.ADDRESS_TARGET + 4 * p, run.random.getrandbits(32))
+    for p in range(patterns):
+        run.read(tm.ADDRESS_TARGET + 4 * p)
+    run.targets(originals)
+
+    # error responses
+    for size in (0, 1, 3):
+        run.read(tm.ADDRESS_CTRL, size=size)
+        run.write(tm.ADDRESS_CTRL, 0, size=size)
+    for address in (0x014, 0x018, 0x01C, 0x040, 0x07C, 0x180, 0x200, 0xFFC):
+        run.read(address)
+        run.write(address, 0x12345678)
+    run.write(tm.ADDRESS_ID, 0)
+    run.write(tm.ADDRESS_STATUS, 0xFFFFFFFF)
+    run.write(tm.ADDRESS_VAR, 0xFFFF)
+    run.write(tm.ADDRESS_VAR + 4 * (patterns - 1), 0xFFFF)
+    run.read(tm.ADDRESS_CTRL)
+    run.read(tm.ADDRESS_ID)
+
+    # zone table round trip
+    rows = {}
+    for row in (0, 4, 8, 12, 40, 63):
+        rows[row] = [run.random.randrange(0x20, 0xA0) for _ in range(32)]
+        run.write_row(row, rows[row])
+    for row in (63, 0, 40):
+        run.read_row(row)
+    run.write(tm.ADDRESS_ZT_CMD, (3 << 8) | 12)
+    run.write(tm.ADDRESS_ZT_CMD, 4)
+    run.read(tm.ADDRESS_ZT_CMD)
+    run.read_row(12)
+
+    # samples while disabled are dropped
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 300, {0: 4})
+    run.control(enable=0, adapt=1)
+    run.stream(channel, 60)
+    run.control(enable=1, adapt=1)
+    run.read(tm.ADDRESS_STATUS)
+    run.stream(channel, 500)
+
+    # zone-table commands against the detector's loads and write-backs
+    change = run.core.steps + 200
+    run.stream(channel, 200)
+    run.stream(channel, 1, {0: 8})
+    for offset in range(12):
+        run.write(tm.ADDRESS_ZT_CMD, (1 << 8) | 63, blocking=False)
+        run.read(tm.ADDRESS_ROWBUF + 4 * (offset % 8), blocking=False)
+        run.stream(channel, 2)
+    run.stream(channel, tm.ADAPT_LAG - 40)
+    for offset in range(20):
+        run.write(tm.ADDRESS_ZT_CMD, (1 << 8) | 40, blocking=False)
+        run.read(tm.ADDRESS_STATUS, blocking=False)
+        run.read(tm.ADDRESS_VAR + 4 * (offset % patterns), blocking=False)
+        run.stream(channel, 3)
+    for offset in range(6):
+        run.write(tm.ADDRESS_ROWBUF + 4 * offset, 0x30313233 + offset, blocking=False)
+        run.write(tm.ADDRESS_ZT_CMD, (2 << 8) | 63, blocking=False)
+        run.stream(channel, 4)
+    assert run.core.steps > change
+
+    # AHB write to the row of the zone being adapted
+    for i in range(8):
+        run.write(tm.ADDRESS_ROWBUF + 4 * i, 0x11111111 * (i + 1), blocking=False)
+    run.settle(channel)
+    assert run.core.adapt_zone == 8
+    run.write(tm.ADDRESS_ZT_CMD, (2 << 8) | 8)
+    run.stream(channel, 100)
+    run.read_row(8)
+    run.stream(channel, 600, {100: 0})
+    run.drain()
+    run.read_row(8)
+    run.read(tm.ADDRESS_STATUS)
+    run.read_variances()
+    return run
+
+
+def run_resets(seed):
+    run = Run("resets", seed)
+    channel = Channel(seed)
+    run.write_row(6, channel.variance_codes())
+    run.control(enable=1, adapt=1)
+
+    # core reset alone in mid-traffic, then a write and a read at once
+    run.stream(channel, 1500, {10: 6})
+    run.core_reset(length=16, quiet=0)
+    run.write(tm.ADDRESS_CTRL, 0x00400003, blocking=False, allowed=ALLOW_ERROR)
+    run.read(tm.ADDRESS_CTRL, blocking=False, allowed=ALLOW_BOTH)
+    run.wait_ahb()
+    run.idle(RESET_QUIET + 40)
+    run.read(tm.ADDRESS_CTRL)
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 1500, {0: 6})
+
+    # AHB reset alone in mid-traffic, then a write and a read at once
+    run.ahb_reset(length=3)
+    run.write(tm.ADDRESS_ROWBUF + 12, 0xA5A55A5A, blocking=False)
+    run.read(tm.ADDRESS_ROWBUF + 12, blocking=False)
+    run.stream(channel, 1200)
+    run.wait_ahb()
+
+    # AHB reset during a write and during a read
+    for delay in (1, 2, 3, 5, 8):
+        old = run.core.rowbuf[1]
+        new = 0x01020304 * delay
+        run.write(tm.ADDRESS_ROWBUF + 4, new, blocking=False, allowed=NOT_CHECKED)
+        run.ahb_reset(length=2, delay=delay)
+        run.wait_ahb()
+        run.read(tm.ADDRESS_ROWBUF + 4, alternative=old)
+        run.stream(channel, 50)
+        run.read(tm.ADDRESS_ID, blocking=False, allowed=NOT_CHECKED)
+        run.ahb_reset(length=2, delay=delay)
+        run.read(tm.ADDRESS_ADAPT, blocking=False)
+        run.stream(channel, 50)
+        run.wait_ahb()
+
+    # core reset during a write and during a read
+    run.stream(channel, 600)
+    run.write(tm.ADDRESS_ROWBUF + 8, 0x5555AAAA)
+    run.write(tm.ADDRESS_ROWBUF + 8, 0x0F0F0F0F, blocking=False, allowed=ALLOW_BOTH)
+    run.core_reset(length=16, delay=2)
+    run.read(tm.ADDRESS_ROWBUF + 8)
+    run.read(tm.ADDRESS_ID, blocking=False, allowed=ALLOW_BOTH)
+    run.core_reset(length=16, delay=3)
+    run.read(tm.ADDRESS_ID)
+
+    # core reset pulses at each phase of a zone-table write
+    for delay in range(0, 16):
+        old = [0x40 + ((delay + i) % 32) for i in range(32)]
+        new = [0x70 + ((3 * delay + i) % 32) for i in range(32)]
+        run.write_row(20, old)
+        for i in range(8):
+            group = new[4 * i:4 * i + 4]
+            run.write(tm.ADDRESS_ROWBUF + 4 * i, group[0] | (group[1] << 8) | (group[2] << 16) | (group[3] << 24))
+        run.write(tm.ADDRESS_ZT_CMD, (2 << 8) | 20, blocking=False, allowed=ALLOW_BOTH)
+        run.core_reset(length=1 + delay % 3, delay=delay)
+        run.write(tm.ADDRESS_ZT_CMD, (1 << 8) | 20)
+        for i in range(8):
+            a = sum(old[4 * i + j] << (8 * j) for j in range(4))
+            b = sum(new[4 * i + j] << (8 * j) for j in range(4))
+            run.read(tm.ADDRESS_ROWBUF + 4 * i, alternative=b if a == run.core.rowbuf[i] else a)
+
+    # traffic resumes in a new zone after the resets
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 1500, {5: 6})
+    run.read(tm.ADDRESS_STATUS)
+    run.read_variances()
+    return run
+
+
+def run_extremes(seed):
+    run = Run("extremes", seed)
+    channel = Channel(seed, floor=3.0, jitter=4.0)
+    run.write_row(2, channel.variance_codes(4.0))
+    run.write(tm.ADDRESS_ADAPT, 0)
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 800, {0: 2})
+    run.stream(channel, 400, bits=lambda i: (0, 0))
+    run.stream(channel, 400, bits=lambda i: (1, 1))
+    run.stream(channel, 300)
+    for i in range(200):
+        run.sample(31 if i % 2 else -32, -32 if i % 3 else 31)
+    run.stream(channel, 300)
+    run.write(tm.ADDRESS_ADAPT, 7)
+    run.stream(channel, 300, bits=lambda i: (1, 1))
+    run.stream(channel, 300, bits=lambda i: (0, 0))
+    run.stream(channel, 100, bits=lambda i: (i & 1, i & 1))
+    for i in range(300):
+        run.sample(31, 31)
+    for i in range(300):
+        run.sample(-32, -32)
+    run.stream(channel, 600)
+    run.read_variances()
+    run.drain()
+    run.read_variances()
+    run.read_row(2)
+    return run
+
+
+def run_targets(seed):
+    run = Run("targets", seed)
+    channel = Channel(seed, skew=2)
+    run.write_row(1, channel.variance_codes())
+    run.write(tm.ADDRESS_ADAPT, 3)
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 1500, {0: 1})
+    run.targets(channel.target[:4])
+    run.stream(channel, 1500)
+    run.idle(60)
+    for p in range(4, 8):
+        run.write(tm.ADDRESS_TARGET + 4 * p, channel.target[p] & 63)
+    run.stream(channel, 1500)
+    run.drain()
+    run.targets(channel.target)
+    run.stream(channel, 1500)
+    run.read_variances()
+    run.stream(channel, 800)
+    run.drain()
+    for p in range(run.patterns):
+        run.read(tm.ADDRESS_TARGET + 4 * p)
+    run.read_variances()
+    return run
+
+
+RUNS = {
+    "workload": (run_workload, 11),
+    "gaps_fill": (run_gaps_fill, 12),
+    "zones": (run_zones, 13),
+    "regs": (run_regs, 14),
+    "resets": (run_resets, 15),
+    "extremes": (run_extremes, 16),
+    "targets": (run_targets, 17),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench vectors from the reference model.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    args = parser.parse_args()
+    for name in args.runs:
+        builder, seed = RUNS[name]
+        run = builder(seed)
+        cycles, outputs, transfers = run.finish(os.path.join(args.out, name))
+        print("%-10s %6d cycles %6d outputs %5d transfers" % (name, cycles, outputs, transfers))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,204 @@
+import math
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tjd_model as tm
+from channel import Channel
+
+
+def noiseless_errors(states, steps, seed):
+    rng = random.Random(seed)
+    k = states.bit_length() - 1
+    mask = 2 * states - 1
+    bits = [rng.randrange(2) for _ in range(2 * steps)]
+
+    def pattern(n):
+        value = 0
+        for i in range(n - k, n + 1):
+            value = (value << 1) | (bits[i] if i >= 0 else 0)
+        return value & mask
+
+    detector = tm.Detector(states)
+    for step in range(steps):
+        y0 = tm.default_target(pattern(2 * step), states)
+        y1 = tm.default_target(pattern(2 * step + 1), states)
+        detector.cycle(1, y0 & 63, y1 & 63, 0, 0)
+    for _ in range(tm.FILL_DEPTH + 300):
+        detector.cycle(0, 0, 0, 0, 0)
+    detector.finish()
+    outputs = detector.segments[-1][0]
+    assert len(outputs) == steps
+    return sum(1 for step, (bits_out, _) in enumerate(outputs)
+               if bits_out != bits[2 * step] | (bits[2 * step + 1] << 1))
+
+
+class VarianceUpdate(unittest.TestCase):
+
+    def test_tracks_floating_reference(self):
+        rng = random.Random(5)
+        for mu in (1, 4, 6, 8):
+            for sigma in (0.7, 4.0, 20.0):
+                fixed = tm.VAR_RESET
+                exact = fixed / 256.0
+                total = 0.0
+                tracked = 0.0
+                count = 0
+                for n in range(6000):
+                    e = max(-63, min(63, int(round(rng.gauss(0.0, sigma)))))
+                    fixed = tm.update_variance(fixed, e * e, mu)
+                    exact += (e * e - exact) / 2 ** mu
+                    self.assertLessEqual(abs(fixed / 256.0 - exact), 2 ** mu / 256.0 + 1e-9)
+                    if n >= 3000:
+                        total += e * e
+                        tracked += fixed / 256.0
+                        count += 1
+                self.assertLess(fixed, 1 << 20)
+                if mu >= 4:
+                    mean = total / count
+                    self.assertLess(abs(tracked / count - mean), 0.1 * mean + 2 ** mu / 256.0)
+
+    def test_no_drift_at_small_variance(self):
+        fixed = tm.VAR_RESET
+        for n in range(4000):
+            fixed = tm.update_variance(fixed, 16 if n % 2 else 16, 6)
+        self.assertAlmostEqual(fixed / 256.0, 16.0, delta=0.25)
+
+    def test_combined_update(self):
+        rng = random.Random(9)
+        for _ in range(2000):
+            mu = rng.randrange(1, 9)
+            v = rng.randrange(0, 3969 * 256)
+            e0 = rng.randrange(-63, 64)
+            e1 = rng.randrange(-63, 64)
+            combined = tm.update_combined(v, e0 * e0, e1 * e1, mu)
+            self.assertEqual(combined, v - 2 * (v >> mu) + ((e0 * e0 + e1 * e1) << (8 - mu)))
+            self.assertGreaterEqual(combined, 0)
+            self.assertLess(combined, 1 << 20)
+            exact = v / 256.0
+            exact += (e0 * e0 - exact) / 2 ** mu
+            exact += (e1 * e1 - exact) / 2 ** mu
+            bound = 2 * 2 ** mu / 256.0 + v / 256.0 / 4 ** mu + 3969.0 / 2 ** (2 * mu)
+            self.assertLessEqual(abs(combined / 256.0 - exact), bound)
+
+    def test_core_uses_combined_update_for_equal_patterns(self):
+        core = tm.Core(tm.ZoneTable())
+        core.mu_field = 2
+        for history, combined in ((0x00, True), (0xFF, True), (0x55, False)):
+            core.history = history
+            before = list(core.variance)
+            after = core.adapt(7, -5, core.target_adapt)
+            p0 = (history >> 1) & 31
+            p1 = history & 31
+            e0 = 7 - core.target_adapt[p0]
+            e1 = -5 - core.target_adapt[p1]
+            if combined:
+                self.assertEqual(p0, p1)
+                self.assertEqual(after[p0], tm.update_combined(before[p0], e0 * e0, e1 * e1, 3))
+            else:
+                self.assertEqual(after[p0], tm.update_variance(before[p0], e0 * e0, 3))
+                self.assertEqual(after[p1], tm.update_variance(before[p1], e1 * e1, 3))
+
+
+class Code(unittest.TestCase):
+
+    def test_against_floating_reference(self):
+        for v in list(range(0, 4096)) + [random.Random(3).randrange(1 << 20) for _ in range(20000)]:
+            code = tm.encode(v)
+            self.assertLess(code, 256)
+            d = tm.decode(code)
+            self.assertLessEqual(d, v)
+            if v >= 32:
+                self.assertEqual(code >> 4, int(math.floor(math.log2(v))) - 4)
+                self.assertLess(v - d, v / 16.0)
+            else:
+                self.assertLessEqual(v - d, 1)
+
+    def test_monotonic_and_reset(self):
+        previous = -1
+        for v in range(1 << 20):
+            code = tm.encode(v)
+            self.assertGreaterEqual(code, previous)
+            previous = code
+        self.assertEqual(tm.decode(tm.CODE_RESET), tm.VAR_RESET)
+        self.assertEqual(tm.encode(tm.VAR_RESET), tm.CODE_RESET)
+
+    def test_lookup(self):
+        self.assertEqual(tm.WEIGHT[0], 255)
+        self.assertEqual(tm.LOG[0], 0)
+        self.assertEqual(tm.WEIGHT[tm.CODE_RESET], 128)
+        self.assertEqual(tm.LOG[tm.CODE_RESET], 62)
+        for code in range(1, 256):
+            d = tm.decode(code)
+            self.assertAlmostEqual(tm.WEIGHT[code], min(255.0, 131072.0 / d), delta=1.0)
+            expected = 16 * math.log(d / 256.0) + 40.5
+            self.assertTrue(0 <= tm.LOG[code] <= 255)
+            if 0 <= expected < 255:
+                self.assertEqual(tm.LOG[code], int(math.floor(expected)))
+
+
+class Trellis(unittest.TestCase):
+
+    def test_noiseless_stream_16_states(self):
+        self.assertEqual(noiseless_errors(16, 3000, 1), 0)
+
+    def test_noiseless_stream_8_states(self):
+        self.assertEqual(noiseless_errors(8, 2000, 2), 0)
+
+    def test_ties_go_to_the_lowest_predecessor(self):
+        self.assertEqual(tm.select([5, 5, 5, 5]), 0)
+        self.assertEqual(tm.select([7, 5, 5, 9]), 1)
+        self.assertEqual(tm.select([9, 9, 3, 3]), 2)
+        self.assertEqual(tm.select([8, 9, 10, 8]), 0)
+
+    def test_modulo_compare_wraps(self):
+        self.assertEqual(tm.select([2, 0x3FFE, 5, 0x3FFE]), 1)
+        self.assertEqual(tm.select([0x3F80, 0x0010, 0x3F00, 0x0005]), 2)
+
+    def test_noisy_stream_is_mostly_right(self):
+        channel = Channel(4, jitter=0.7)
+        detector = tm.Detector()
+        sent = []
+        for _ in range(3000):
+            bits, y0, y1 = channel.step()
+            sent.append(bits[0] | (bits[1] << 1))
+            detector.cycle(1, y0 & 63, y1 & 63, 0, 0)
+        for _ in range(tm.FILL_DEPTH + 300):
+            detector.cycle(0, 0, 0, 0, 0)
+        detector.finish()
+        outputs = [bits for bits, _ in detector.segments[-1][0]]
+        errors = sum(1 for a, b in zip(outputs, sent) if a != b)
+        self.assertLess(errors, 30)
+
+
+class Fill(unittest.TestCase):
+
+    def test_fill_starts_after_fill_gap_idle_cycles(self):
+        core = tm.Core(tm.ZoneTable())
+        core.fill_gap = 3
+        core.cycle(1, 0, 0, 0, 0)
+        for expected in (1, 1, 1, 2, 3):
+            core.cycle(0, 0, 0, 0, 0)
+            self.assertEqual(core.steps, expected)
+
+    def test_fill_stops_after_fill_depth(self):
+        core = tm.Core(tm.ZoneTable())
+        core.fill_gap = 0
+        core.cycle(1, 0, 0, 0, 0)
+        for _ in range(tm.FILL_DEPTH + 50):
+            core.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.steps, 1 + tm.FILL_DEPTH)
+
+    def test_no_fill_before_the_first_real_step(self):
+        core = tm.Core(tm.ZoneTable())
+        core.fill_gap = 0
+        for _ in range(100):
+            core.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.steps, 0)
+
+
+if __name__ == "__main__":
+    unittest.main()

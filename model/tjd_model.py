@@ -1,0 +1,512 @@
+import math
+
+# PIPELINE OFFSETS IN STEPS
+FILL_DEPTH = 524           # steps from the input register to the output pins
+ADAPT_LAG = 520            # step n adapts decided step n - ADAPT_LAG
+ADAPT_TARGET_LEAD = 0      # adaptation error formed this many steps before its update
+SET_COMMIT_STEPS = 2       # zone-table read in step r commits at the edge of step r + 2
+ZONE_LOAD_DELAY = 1        # working-set load issued this many steps after the write-back step
+ZONE_SKIP_STEPS = 2        # marked step and the one after it are not adapted
+
+BLOCK = 128
+IDLE_MAX = 511
+VAR_RESET = 1024
+CODE_RESET = 0x60
+
+ID_VALUE = 0x544A0100
+CTRL_RESET = 0x01000001
+ADAPT_RESET = 5
+
+OKAY = 0
+ERROR = 1
+
+
+# CODE AND LOOKUP
+
+def decode(code):
+    exponent = code >> 4
+    mantissa = code & 15
+    if exponent == 0:
+        return mantissa << 1
+    return (16 + mantissa) << exponent
+
+
+def encode(value):
+    if value < 32:
+        return value >> 1
+    exponent = value.bit_length() - 1 - 4
+    return (exponent << 4) | ((value >> exponent) & 15)
+
+
+def weight_of(code):
+    d = decode(code)
+    if d == 0:
+        return 255
+    return min(255, (131072 + d // 2) // d)
+
+
+def log_of(code):
+    d = decode(code)
+    if d == 0:
+        return 0
+    return max(0, min(255, math.floor(16 * math.log(d / 256) + 40.5)))
+
+
+WEIGHT = [weight_of(code) for code in range(256)]
+LOG = [log_of(code) for code in range(256)]
+
+
+# VARIANCE UPDATE
+
+def update_variance(v, e2, mu):
+    return v - (v >> mu) + (e2 << (8 - mu))
+
+
+def update_combined(v, e2_first, e2_second, mu):
+    return v - 2 * (v >> mu) + ((e2_first + e2_second) << (8 - mu))
+
+
+def less(a, b):
+    return bool((a - b) & 0x2000)
+
+
+def select(candidates):
+    """Index of the smallest modulo metric, ties to the lowest index."""
+    for j, c in enumerate(candidates):
+        earlier = all(less(c, candidates[i]) for i in range(j))
+        later = all(not less(candidates[i], c) for i in range(j + 1, len(candidates)))
+        if earlier and later:
+            return j
+    raise AssertionError("no winner among %s" % candidates)
+
+
+def signed6(value):
+    value &= 63
+    return value - 64 if value & 32 else value
+
+
+def default_target(pattern, states=16):
+    bipolar = [2 * ((pattern >> i) & 1) - 1 for i in range(5)]
+    if states == 16:
+        taps = [2, 6, 8, 6, 2]
+    else:
+        taps = [2, 6, 6, 2]
+    return sum(tap * bipolar[i] for i, tap in enumerate(taps))
+
+
+class TimingError(Exception):
+    pass
+
+
+class ZoneTable:
+    """Rows of 32 codes; None marks a code never written since power-up."""
+
+    def __init__(self):
+        self.rows = [[None] * 32 for _ in range(64)]
+        self.accesses = []
+
+    def read(self, row, patterns, step=None):
+        codes = self.rows[row][:patterns]
+        if None in codes:
+            raise ValueError("detector load of zone-table row %d before it was written" % row)
+        self.accesses.append((step, "read", row))
+        return list(codes)
+
+    def write(self, row, codes, step=None):
+        self.rows[row] = list(codes) + [None] * (32 - len(codes))
+        self.accesses.append((step, "write", row))
+
+
+class Core:
+    """Core domain from one core reset to the next, advanced one step at a time."""
+
+    def __init__(self, table, states=16):
+        self.states = states
+        self.k = states.bit_length() - 1
+        self.patterns = 2 * states
+        self.table = table
+        self.reset()
+
+    # RESET STATE
+
+    def reset(self):
+        patterns = self.patterns
+        self.enable = 1
+        self.adapt_enable = 0
+        self.fill_gap = 256
+        self.mu_field = ADAPT_RESET
+        self.zt_row = 0
+        self.rowbuf = [0] * 8
+        self.target_bmu = [default_target(p, self.states) for p in range(patterns)]
+        self.target_adapt = list(self.target_bmu)
+        self.weight = [WEIGHT[CODE_RESET]] * patterns
+        self.log = [LOG[CODE_RESET]] * patterns
+        self.metric = [0] * self.states
+        self.survivor = []
+        self.decided = []
+        self.samples = []
+        self.idle = 0
+        self.idle_spread = 0
+        self.fill_uncertain = False
+        self.since_real = FILL_DEPTH
+        self.steps = 0
+        self.fill_active = 0
+        self.history = 0
+
+        self.variance = [VAR_RESET] * patterns
+        self.bmu_set = [CODE_RESET] * patterns
+        self.round_robin = 0
+        self.bmu_zone = 0
+        self.zone_seen = 0
+        self.adapt_zone = 0
+        self.in_flight = 0
+        self.suspended = 0
+        self.zone_loaded = 0
+        self.skip_until = -1
+        self.bmu_load_row = None
+        self.work_load = None
+        self.write_back = None
+        self.commits = []
+        self.target_log = []
+
+    # CYCLE LEVEL INPUT
+
+    def cycle(self, valid, sample0, sample1, sector, zone):
+        real = bool(valid and self.enable)
+        if real:
+            if self.fill_uncertain and self.since_real < FILL_DEPTH:
+                raise TimingError("fill count depends on the length of a pause at step %d" % self.steps)
+            self.fill_uncertain = False
+            self.idle = 0
+            self.idle_spread = 0
+            self.since_real = 0
+            self.fill_active = 0
+            self.step(signed6(sample0), signed6(sample1), True, bool(sector), zone & 63)
+            return
+        fill = self.idle >= self.fill_gap and self.since_real < FILL_DEPTH
+        late = self.idle + self.idle_spread >= self.fill_gap and self.since_real < FILL_DEPTH
+        if fill != late:
+            # only a full drain makes the fill count independent of the pause
+            self.fill_uncertain = True
+        self.idle = min(IDLE_MAX, self.idle + 1)
+        self.fill_active = int(fill)
+        if fill:
+            self.since_real += 1
+            self.step(0, 0, False, False, 0)
+
+    def pause(self, cycles_max):
+        """An idle stretch of unknown length, up to cycles_max cycles, with no fill in it."""
+        if self.since_real < FILL_DEPTH and self.idle + self.idle_spread + cycles_max >= self.fill_gap:
+            raise TimingError("pause of up to %d cycles could start fill at step %d" % (cycles_max, self.steps))
+        self.idle_spread += cycles_max
+
+    def drained(self):
+        return self.since_real >= FILL_DEPTH
+
+    # ONE STEP
+
+    def step(self, y0, y1, real, sector, zone):
+        n = self.steps
+        k = self.k
+        states = self.states
+        patterns = self.patterns
+        mask = patterns - 1
+
+        # zone change at the branch-metric side
+        zone_change = real and sector and (not self.zone_seen or zone != self.bmu_zone)
+        self.samples.append((y0, y1, real, sector, zone_change))
+
+        # lane metrics
+        weight = self.weight
+        log = self.log
+        target = self.target_bmu
+        lane0 = [0] * patterns
+        lane1 = [0] * patterns
+        for p in range(patterns):
+            e = y0 - target[p]
+            lane0[p] = min(1023, ((((e * e) >> 2) * weight[p]) >> 3) + log[p])
+            e = y1 - target[p]
+            lane1[p] = min(1023, ((((e * e) >> 2) * weight[p]) >> 3) + log[p])
+
+        # add compare select
+        metric = self.metric
+        new_metric = [0] * states
+        word = 0
+        for s in range(states):
+            candidates = []
+            for j in range(4):
+                branch = (j << k) | s
+                previous = (j << (k - 2)) | (s >> 2)
+                candidates.append((metric[previous] + lane0[branch >> 1] + lane1[branch & mask]) & 0x3FFF)
+            winner = select(candidates)
+            new_metric[s] = candidates[winner]
+            word |= winner << (2 * s)
+        self.metric = new_metric
+        self.survivor.append(word)
+
+        # block traceback
+        if (n + 1) % BLOCK == 0 and n + 1 >= 2 * BLOCK:
+            self.traceback((n + 1) // BLOCK - 2)
+
+        # broadcast from the lookup source
+        source_codes = self.bmu_set if self.in_flight > 0 else [encode(v) for v in self.variance]
+        rr = self.round_robin
+        code = source_codes[rr]
+        self.weight[rr] = WEIGHT[code]
+        self.log[rr] = LOG[code]
+        self.round_robin = (rr + 1) % patterns
+
+        # adaptation of the decided step
+        next_variance = self.variance
+        work_request = None
+        decided = n - ADAPT_LAG
+        target_adapt = self.target_adapt
+        if ADAPT_TARGET_LEAD and self.target_log:
+            target_adapt = self.target_at(n - ADAPT_TARGET_LEAD)
+        if decided >= 0:
+            bits = self.decided[decided]
+            self.history = ((self.history << 2) | bits) & 0xFF
+            d_y0, d_y1, d_real, d_sector, d_zone_change = self.samples[decided]
+            if d_zone_change:
+                if self.zone_loaded and not self.suspended:
+                    self.write_back = (self.adapt_zone, [encode(v) for v in self.variance])
+                self.in_flight -= 1
+                if self.in_flight + int(zone_change) == 0:
+                    work_request = True
+                else:
+                    self.suspended = 1
+                self.skip_until = decided + ZONE_SKIP_STEPS - 1
+            elif (d_real and self.adapt_enable and self.zone_loaded and not self.suspended
+                  and decided > self.skip_until):
+                next_variance = self.adapt(d_y0, d_y1, target_adapt)
+
+        # branch-metric side zone change takes effect at this edge
+        if zone_change:
+            self.bmu_zone = zone
+            self.zone_seen = 1
+            self.in_flight += 1
+            self.bmu_load_row = (zone, n + 1)
+        if work_request:
+            self.adapt_zone = self.bmu_zone
+            self.zone_loaded = 1
+            self.suspended = 0
+            self.work_load = (self.bmu_zone, n + ZONE_LOAD_DELAY)
+
+        # zone-table port, one detector operation per step
+        self.zone_port(n)
+
+        # set commits win over the update at the same edge
+        committed = False
+        remaining = []
+        for when, kind, codes in self.commits:
+            if when == n:
+                committed = True
+                if kind == "bmu":
+                    self.bmu_set = codes
+                else:
+                    next_variance = [decode(c) for c in codes]
+            else:
+                remaining.append((when, kind, codes))
+        self.commits = remaining
+        self.variance = next_variance
+        if committed:
+            self.round_robin = 0
+
+        self.steps = n + 1
+
+    def zone_port(self, n):
+        if self.write_back is not None:
+            row, codes = self.write_back
+            self.write_back = None
+            self.table.write(row, codes, n)
+            return
+        if self.work_load is not None and self.work_load[1] <= n:
+            row = self.work_load[0]
+            self.work_load = None
+            self.commits.append((n + SET_COMMIT_STEPS, "work", self.table.read(row, self.patterns, n)))
+            return
+        if self.bmu_load_row is not None and self.bmu_load_row[1] <= n:
+            row = self.bmu_load_row[0]
+            self.bmu_load_row = None
+            self.commits.append((n + SET_COMMIT_STEPS, "bmu", self.table.read(row, self.patterns, n)))
+
+    def adapt(self, y0, y1, target):
+        k = self.k
+        mask = self.patterns - 1
+        pattern0 = (self.history >> 1) & mask
+        pattern1 = self.history & mask
+        mu = self.mu_field + 1
+        variance = list(self.variance)
+        e0 = y0 - target[pattern0]
+        e1 = y1 - target[pattern1]
+        if pattern0 == pattern1:
+            variance[pattern0] = update_combined(variance[pattern0], e0 * e0, e1 * e1, mu)
+        else:
+            variance[pattern0] = update_variance(variance[pattern0], e0 * e0, mu)
+            variance[pattern1] = update_variance(variance[pattern1], e1 * e1, mu)
+        assert max(variance[pattern0], variance[pattern1]) < (1 << 20)
+        return variance
+
+    # TRACEBACK OF ONE BLOCK
+
+    def traceback(self, block):
+        k = self.k
+        state = 0
+        for step in range((block + 2) * BLOCK - 1, (block + 1) * BLOCK - 1, -1):
+            choice = (self.survivor[step] >> (2 * state)) & 3
+            state = (choice << (k - 2)) | (state >> 2)
+        bits = [0] * BLOCK
+        for step in range((block + 1) * BLOCK - 1, block * BLOCK - 1, -1):
+            bits[step - block * BLOCK] = state & 3
+            choice = (self.survivor[step] >> (2 * state)) & 3
+            state = (choice << (k - 2)) | (state >> 2)
+        assert len(self.decided) == block * BLOCK
+        self.decided.extend(bits)
+
+    def target_at(self, step):
+        target = list(self.target_adapt)
+        for when, pattern, old in reversed(self.target_log):
+            if when > step:
+                target[pattern] = old
+        return target
+
+    def outputs_so_far(self):
+        """Real steps whose blocks are decided, as (dec_bits, sector) in order."""
+        result = []
+        for m in range(len(self.decided)):
+            y0, y1, real, sector, zone_change = self.samples[m]
+            if real:
+                state_bits = self.decided[m]
+                result.append((((state_bits & 1) << 1) | (state_bits >> 1), int(sector)))
+        return result
+
+    def real_steps(self):
+        return sum(1 for sample in self.samples if sample[2])
+
+    def pending(self):
+        return self.since_real < FILL_DEPTH
+
+# REGISTERS
+
+ADDRESS_ID = 0x000
+ADDRESS_CTRL = 0x004
+ADDRESS_ADAPT = 0x008
+ADDRESS_STATUS = 0x00C
+ADDRESS_ZT_CMD = 0x010
+ADDRESS_ROWBUF = 0x020
+ADDRESS_TARGET = 0x080
+ADDRESS_VAR = 0x100
+
+
+class Detector:
+    """The block seen from its pins: core resets, the zone table and the register map."""
+
+    def __init__(self, states=16):
+        self.states = states
+        self.patterns = 2 * states
+        self.table = ZoneTable()
+        self.core = Core(self.table, states)
+        self.segments = []
+
+    # SAMPLES AND RESETS
+
+    def cycle(self, valid, sample0, sample1, sector, zone):
+        self.core.cycle(valid, sample0, sample1, sector, zone)
+
+    def core_reset(self):
+        self.segments.append((self.core.outputs_so_far(), False))
+        self.core = Core(self.table, self.states)
+
+    def finish(self):
+        core = self.core
+        outputs = core.outputs_so_far()
+        if len(outputs) != core.real_steps():
+            raise TimingError("stream ends with %d of %d real steps decided" % (len(outputs), core.real_steps()))
+        self.segments.append((outputs, True))
+
+    # REGISTER ACCESS BETWEEN STEPS
+
+    def legal(self, write, address, size):
+        if size != 2 or address & 3:
+            return False
+        patterns = self.patterns
+        if address in (ADDRESS_ID, ADDRESS_STATUS):
+            return not write
+        if address in (ADDRESS_CTRL, ADDRESS_ADAPT, ADDRESS_ZT_CMD):
+            return True
+        if ADDRESS_ROWBUF <= address < ADDRESS_ROWBUF + 32:
+            return True
+        if ADDRESS_TARGET <= address < ADDRESS_TARGET + 4 * patterns:
+            return True
+        if ADDRESS_VAR <= address < ADDRESS_VAR + 4 * patterns:
+            return not write
+        return False
+
+    def access(self, write, address, data=0, size=2):
+        """Returns (response, value, mask); mask 0 where the value is unknown."""
+        if not self.legal(write, address, size):
+            return ERROR, 0, 0
+        if write:
+            self.write(address, data & 0xFFFFFFFF)
+            return OKAY, 0, 0
+        return self.read(address)
+
+    def read(self, address):
+        core = self.core
+        full = 0xFFFFFFFF
+        if address == ADDRESS_ID:
+            return OKAY, ID_VALUE | self.states, full
+        if address == ADDRESS_CTRL:
+            return OKAY, core.enable | (core.adapt_enable << 1) | (core.fill_gap << 16), full
+        if address == ADDRESS_ADAPT:
+            return OKAY, core.mu_field, full
+        if address == ADDRESS_STATUS:
+            value = (core.zone_loaded | (core.fill_active << 1) | (int(core.in_flight > 0) << 2)
+                     | (core.bmu_zone << 8) | (core.adapt_zone << 16))
+            return OKAY, value, full
+        if address == ADDRESS_ZT_CMD:
+            return OKAY, core.zt_row, full
+        if ADDRESS_ROWBUF <= address < ADDRESS_ROWBUF + 32:
+            word = core.rowbuf[(address - ADDRESS_ROWBUF) >> 2]
+            if word is None:
+                return OKAY, 0, 0
+            return OKAY, word, full
+        if ADDRESS_TARGET <= address < ADDRESS_VAR:
+            return OKAY, core.target_adapt[(address - ADDRESS_TARGET) >> 2] & 63, full
+        return OKAY, core.variance[(address - ADDRESS_VAR) >> 2], full
+
+    def write(self, address, data):
+        core = self.core
+        if address == ADDRESS_CTRL:
+            core.enable = data & 1
+            core.adapt_enable = (data >> 1) & 1
+            core.fill_gap = (data >> 16) & 0x1FF
+        elif address == ADDRESS_ADAPT:
+            core.mu_field = data & 7
+        elif address == ADDRESS_ZT_CMD:
+            core.zt_row = data & 63
+            command = (data >> 8) & 3
+            if command == 1:
+                codes = self.table.rows[core.zt_row]
+                self.table.accesses.append((core.steps, "ahb read", core.zt_row))
+                for i in range(8):
+                    group = codes[4 * i:4 * i + 4]
+                    if None in group:
+                        core.rowbuf[i] = None
+                    else:
+                        core.rowbuf[i] = group[0] | (group[1] << 8) | (group[2] << 16) | (group[3] << 24)
+            elif command == 2:
+                codes = []
+                for i in range(8):
+                    word = core.rowbuf[i]
+                    for j in range(4):
+                        codes.append(None if word is None else (word >> (8 * j)) & 255)
+                self.table.rows[core.zt_row] = codes
+                self.table.accesses.append((core.steps, "ahb write", core.zt_row))
+        elif ADDRESS_ROWBUF <= address < ADDRESS_ROWBUF + 32:
+            core.rowbuf[(address - ADDRESS_ROWBUF) >> 2] = data
+        elif ADDRESS_TARGET <= address < ADDRESS_VAR:
+            pattern = (address - ADDRESS_TARGET) >> 2
+            core.target_log.append((core.steps, pattern, core.target_adapt[pattern]))
+            core.target_bmu[pattern] = signed6(data)
+            core.target_adapt[pattern] = signed6(data)
