@@ -35,7 +35,7 @@ synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_design_area >> $out/cells.rpt
-report_checks -path_count 5000 -format end > $out/endpoints.rpt
+report_checks -path_count 200000 -format end > $out/endpoints.rpt
 report_checks -path_count 20 > $out/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 

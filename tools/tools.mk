@@ -22,3 +22,6 @@ SIM_VERILATE = $(SIM) verilate
 EQCHECK := eqcheck
 EQCHECK_CMD = python3 tools/eqcheck.py --top $(TOP) --states $(STATES) --kit $(KIT) --netlist $(EQ_NETLIST) \
 	--stages $(SYNTH_DIR)/stages --work $(BUILD)/eqcheck --threads $(THREADS) $(RTL_FILES)
+
+# SYNTHESIS REPORTS
+SYNTH_UNITS_CMD = python3 tools/unit_slack.py $(SYNTH_DIR)/endpoints.rpt

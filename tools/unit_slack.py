@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+import collections
+import re
+import sys
+
+ENDPOINT = re.compile(r"^Endpoint (\S+), slack (-?[\d.]+), from (\S+)")
+
+
+# Flattened names keep the instance path with dots, so the first part names the unit.
+def unit_of(pin):
+    name = pin.rsplit("/", 1)[0]
+    return name.split(".", 1)[0] if "." in name else "(top)"
+
+
+def main(report):
+    worst = {}
+    failing = collections.Counter()
+    with open(report) as handle:
+        for line in handle:
+            match = ENDPOINT.match(line)
+            if not match:
+                continue
+            endpoint, slack, start = match.group(1), float(match.group(2)), match.group(3)
+            unit = unit_of(endpoint)
+            if slack < 0:
+                failing[unit] += 1
+            if unit not in worst or slack < worst[unit][0]:
+                worst[unit] = (slack, start, endpoint)
+    if not worst:
+        print(f"unit_slack: no endpoints in {report}", file=sys.stderr)
+        return 2
+    print(f"{'unit':16s} {'worst ps':>9s} {'failing':>8s}  path")
+    for unit, (slack, start, endpoint) in sorted(worst.items(), key=lambda item: item[1][0]):
+        print(f"{unit:16s} {slack:9.1f} {failing[unit]:8d}  {start} -> {endpoint}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1]))
