@@ -73,6 +73,7 @@ $(eval $(call content_stamp,synth-$(STATES),$(RTL_FILES) $(SDC_FILES) $(SYNTH_SC
 $(SYNTH_NETLIST): $(STAMPS)/synth-$(STATES).hash $(KIT)/approved_cells.txt
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_UNITS_CMD) > $(SYNTH_DIR)/units.rpt
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
 
 synth: $(SYNTH_NETLIST)
