@@ -5,9 +5,10 @@ SYNTH_CMD = SYNTH_OUT=$(SYNTH_DIR) KIT=$(KIT) TOP=$(TOP) STATES=$(STATES) RTL_FI
 	$(SYNTH) $(SYNTH_SCRIPT)
 
 # LINT
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate cell is read as a black box from a declaration of its ports.
+LINT_CELLS := $(BUILD)/lint/cell_ports.sv
 LINT_CMD = $(SYNTH) lint --top $(TOP) -G STATES=$(STATES) --rules chip --no-latches --no-async --rising-only \
-	--no-three-state $(foreach model,$(MACRO_MODELS) $(CELL_MODELS),--ours $(model)) $(RTL_FILES)
+	--no-three-state --empty-blackboxes $(foreach model,$(MACRO_MODELS) $(LINT_CELLS),--ours $(model)) $(RTL_FILES)
 
 # PLACE AND ROUTE
 PNR := laypnr
