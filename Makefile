@@ -79,7 +79,11 @@ $(SYNTH_NETLIST): $(STAMPS)/synth-$(STATES).hash $(KIT)/approved_cells.txt
 synth: $(SYNTH_NETLIST)
 
 # LINT
-lint:
+$(BUILD)/lint/cell_ports.sv:
+	@mkdir -p $(@D)
+	printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\n' > $@
+
+lint: $(BUILD)/lint/cell_ports.sv
 	$(LINT_CMD)
 
 # MODEL, BENCH AND LAYOUT
