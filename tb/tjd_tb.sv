@@ -411,6 +411,7 @@ module tjd_tb;
   // AHB PROTOCOL
   bit ahb_checks_on = 1'b0;
   bit monitor_data_phase = 1'b0;
+  bit monitor_read = 1'b0;
   bit monitor_error_first = 1'b0;
 
   always @(posedge hclk) begin
@@ -427,11 +428,15 @@ module tjd_tb;
           fail("ERROR completed without its first cycle");
         if (!monitor_data_phase && (!ahb_hreadyout || ahb_hresp))
           fail("wait state or ERROR while no transfer is in its data phase");
+        if (ahb_hrdata !== 32'h0 && !(monitor_data_phase && monitor_read && ahb_hreadyout && !ahb_hresp))
+          fail($sformatf("hrdata 0x%08h outside the last cycle of a read", ahb_hrdata));
         monitor_error_first = ahb_hresp && !ahb_hreadyout;
         if (monitor_data_phase && ahb_hreadyout)
           monitor_data_phase = 1'b0;
-        if (ahb_hsel && ahb_htrans[1] && ahb_hready)
+        if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
           monitor_data_phase = 1'b1;
+          monitor_read = !ahb_hwrite;
+        end
       end
     end
   end
@@ -499,9 +504,12 @@ module tjd_tb;
   end
 
   // STREAM
+  bit off_grid = 1'b0;   // stream stands at a reset release, not DRIVE_NS after an edge
+
   task automatic next_core_edge();
     @(posedge core_clk);
     #(DRIVE_NS);
+    off_grid = 1'b0;
   endtask
 
   task automatic hold_samples();
@@ -537,6 +545,8 @@ module tjd_tb;
   endtask
 
   task automatic apply_cycles(input logic [63:0] word);
+    if (off_grid)
+      next_core_edge();
     for (int n = 0; n < word[47:32]; n++) begin
       smp_valid = word[28];
       smp_sector_start = word[24];
@@ -556,6 +566,8 @@ module tjd_tb;
   task automatic core_reset(input logic [63:0] word);
     int target;
     hold_samples();
+    if (off_grid)
+      next_core_edge();
     if (word[31:16] != 16'hFFFF && last_transfer >= 0) begin
       while (!ahb_item_started[last_transfer])
         next_core_edge();
@@ -573,7 +585,7 @@ module tjd_tb;
     core_rst_n = 1'b1;
     stream_segment++;
     segment_step_base[stream_segment] = steps_applied;
-    next_core_edge();
+    off_grid = 1'b1;
   endtask
 
   task automatic drain();
@@ -628,7 +640,7 @@ module tjd_tb;
     #(core_period_ns / 4.0);
     core_rst_n = 1'b1;
     output_checks_on = 1'b1;
-    next_core_edge();
+    off_grid = 1'b1;
 
     // COMMANDS
     line = 0;
