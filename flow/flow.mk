@@ -53,14 +53,21 @@ $(FLOW)/6_place.v $(FLOW)/6_place.def: $(FLOW)/6_place.odb
 
 # CHECKS
 check-floorplan: $(FLOW)/6_place.odb
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $(FLOW)/6_place.def \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --kit $(KIT) --def $(FLOW)/6_place.def \
 		--chains $(FLOW)/scan_chains.txt
 
-check-floorplan-cases:
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def tests/cases/floorplan/good.def \
-		--chains tests/cases/floorplan/good_chains.txt
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def tests/cases/floorplan/bad.def \
-		--chains tests/cases/floorplan/bad_chains.txt; test $$? -eq 1
+# The good case must pass, and each bad case must fail with a finding (exit 1), not a crash.
+FLOORPLAN_CASES := $(BUILD)/cases/floorplan
+
+check-floorplan-cases: $(KIT)/approved_cells.txt
+	python3 tests/cases/floorplan/make_cases.py --settings flow/settings.tcl --out $(FLOORPLAN_CASES)
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --kit $(KIT) \
+		--def $(FLOORPLAN_CASES)/good.def --chains $(FLOORPLAN_CASES)/good_chains.txt
+	for case in outline macro pin keepout chain layer; do \
+		python3 scripts/check_floorplan.py --settings flow/settings.tcl --kit $(KIT) \
+			--def $(FLOORPLAN_CASES)/$$case.def --chains $(FLOORPLAN_CASES)/$${case}_chains.txt; \
+		test $$? -eq 1 || { echo "bad case $$case was not caught"; exit 1; }; \
+	done
 
 # RESULTS FOR OTHER TARGETS
 FLOW_NETLIST := $(FLOW)/6_place.v

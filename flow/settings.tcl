@@ -43,6 +43,7 @@ proc read_timing {} {
 
 # PLACEMENT
 set place_density 0.60
+set placed_utilization_max 0.70
 set scan_chains 16
 set setup_margin 0.0
 set hold_margin 0.010
