@@ -445,7 +445,7 @@ def run_regs(seed):
         run.write(tm.ADDRESS_ZT_CMD, (1 << 8) | 63, blocking=False)
         run.read(tm.ADDRESS_ROWBUF + 4 * (offset % 8), blocking=False)
         run.stream(channel, 2)
-    run.stream(channel, tm.ADAPT_LAG - 40)
+    run.stream(channel, tm.DECIDED_LAG - 40)
     for offset in range(20):
         run.write(tm.ADDRESS_ZT_CMD, (1 << 8) | 40, blocking=False)
         run.read(tm.ADDRESS_STATUS, blocking=False)

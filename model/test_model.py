@@ -87,12 +87,11 @@ class VarianceUpdate(unittest.TestCase):
     def test_core_uses_combined_update_for_equal_patterns(self):
         core = tm.Core(tm.ZoneTable())
         core.mu_field = 2
-        for history, combined in ((0x00, True), (0xFF, True), (0x55, False)):
-            core.history = history
-            before = list(core.variance)
-            after = core.adapt(7, -5, core.target_adapt)
-            p0 = (history >> 1) & 31
-            p1 = history & 31
+        for sequence, combined in ((0x00, True), (0xFF, True), (0x55, False), (0x3E, False)):
+            before = [1000 + 37 * p for p in range(core.patterns)]
+            after = tm.apply_update(before, core.error_terms(sequence, 7, -5))
+            p0 = (sequence >> 1) & 31
+            p1 = sequence & 31
             e0 = 7 - core.target_adapt[p0]
             e1 = -5 - core.target_adapt[p1]
             if combined:
@@ -101,6 +100,8 @@ class VarianceUpdate(unittest.TestCase):
             else:
                 self.assertEqual(after[p0], tm.update_variance(before[p0], e0 * e0, 3))
                 self.assertEqual(after[p1], tm.update_variance(before[p1], e1 * e1, 3))
+            changed = [p for p in range(core.patterns) if after[p] != before[p]]
+            self.assertTrue(set(changed) <= {p0, p1})
 
 
 class Code(unittest.TestCase):

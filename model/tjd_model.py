@@ -1,12 +1,12 @@
 import math
 
 # PIPELINE OFFSETS IN STEPS
-FILL_DEPTH = 524           # steps from the input register to the output pins
-ADAPT_LAG = 520            # step n adapts decided step n - ADAPT_LAG
-ADAPT_TARGET_LEAD = 0      # adaptation error formed this many steps before its update
-SET_COMMIT_STEPS = 2       # zone-table read in step r commits at the edge of step r + 2
-ZONE_LOAD_DELAY = 1        # working-set load issued this many steps after the write-back step
-ZONE_SKIP_STEPS = 2        # marked step and the one after it are not adapted
+FILL_DEPTH = 522           # fill steps after the last real step, so that it reaches the pins
+DECIDED_LAG = 522          # decided step m reaches the adaptation in the cycle of step m + DECIDED_LAG
+UPDATE_STEPS = 2           # its variance update lands at the edge UPDATE_STEPS steps after arrival
+WRITE_BACK_STEP = 2        # write-back issued this many steps after a marked step arrives
+WORK_LOAD_STEP = 3         # working-set read issued this many steps after a marked step arrives
+SET_COMMIT_STEPS = 2       # a zone-table read in step r commits at the edge of step r + 2
 
 BLOCK = 128
 IDLE_MAX = 511
@@ -94,6 +94,22 @@ def default_target(pattern, states=16):
     return sum(tap * bipolar[i] for i, tap in enumerate(taps))
 
 
+class UpdateTerms(list):
+    """Terms of one variance update, with the step size they were formed with."""
+
+    def __init__(self, terms, mu):
+        super().__init__(terms)
+        self.mu = mu
+
+
+def apply_update(variance, terms):
+    variance = list(variance)
+    for pattern, decay, increment in terms:
+        variance[pattern] = variance[pattern] - decay * (variance[pattern] >> terms.mu) + increment
+        assert 0 <= variance[pattern] < (1 << 20)
+    return variance
+
+
 class TimingError(Exception):
     pass
 
@@ -158,16 +174,18 @@ class Core:
         self.round_robin = 0
         self.bmu_zone = 0
         self.zone_seen = 0
+        self.bmu_pending = False
         self.adapt_zone = 0
-        self.in_flight = 0
-        self.suspended = 0
         self.zone_loaded = 0
-        self.skip_until = -1
-        self.bmu_load_row = None
-        self.work_load = None
-        self.write_back = None
+        self.in_flight = 0
+        self.adapt_open = False
+        self.update_pipe = [None] * UPDATE_STEPS
+        self.marked_pipe = [False] * (WORK_LOAD_STEP + 1)
+        self.write_back_pipe = [False] * (WRITE_BACK_STEP + 1)
+        self.load_pipe = [False] * (WORK_LOAD_STEP + 1)
+        self.load_row = 0
+        self.read_last_step = False
         self.commits = []
-        self.target_log = []
 
     # CYCLE LEVEL INPUT
 
@@ -256,96 +274,93 @@ class Core:
         self.log[rr] = LOG[code]
         self.round_robin = (rr + 1) % patterns
 
-        # adaptation of the decided step
-        next_variance = self.variance
-        work_request = None
-        decided = n - ADAPT_LAG
-        target_adapt = self.target_adapt
-        if ADAPT_TARGET_LEAD and self.target_log:
-            target_adapt = self.target_at(n - ADAPT_TARGET_LEAD)
+        # decided step at the adaptation
+        decided = n - DECIDED_LAG
+        marked = False
+        update = None
         if decided >= 0:
             bits = self.decided[decided]
-            self.history = ((self.history << 2) | bits) & 0xFF
+            sequence = (self.history << 2) | bits
+            self.history = sequence & 0xFF
             d_y0, d_y1, d_real, d_sector, d_zone_change = self.samples[decided]
-            if d_zone_change:
-                if self.zone_loaded and not self.suspended:
-                    self.write_back = (self.adapt_zone, [encode(v) for v in self.variance])
-                self.in_flight -= 1
-                if self.in_flight + int(zone_change) == 0:
-                    work_request = True
-                else:
-                    self.suspended = 1
-                self.skip_until = decided + ZONE_SKIP_STEPS - 1
-            elif (d_real and self.adapt_enable and self.zone_loaded and not self.suspended
-                  and decided > self.skip_until):
-                next_variance = self.adapt(d_y0, d_y1, target_adapt)
-
-        # branch-metric side zone change takes effect at this edge
-        if zone_change:
-            self.bmu_zone = zone
-            self.zone_seen = 1
-            self.in_flight += 1
-            self.bmu_load_row = (zone, n + 1)
-        if work_request:
-            self.adapt_zone = self.bmu_zone
-            self.zone_loaded = 1
-            self.suspended = 0
-            self.work_load = (self.bmu_zone, n + ZONE_LOAD_DELAY)
+            marked = d_zone_change
+            if d_real and self.adapt_enable and self.adapt_open and not d_zone_change:
+                update = self.error_terms(sequence, d_y0, d_y1)
 
         # zone-table port, one detector operation per step
-        self.zone_port(n)
+        write_back_issue = self.write_back_pipe[WRITE_BACK_STEP]
+        work_read_issue = self.load_pipe[WORK_LOAD_STEP]
+        bmu_read_issue = (self.bmu_pending and not self.marked_pipe[WRITE_BACK_STEP]
+                          and not work_read_issue and not self.read_last_step)
+        assert not (write_back_issue and work_read_issue)
+        if write_back_issue:
+            self.table.write(self.adapt_zone, [encode(v) for v in self.variance], n)
+        elif work_read_issue:
+            self.commits.append((n + SET_COMMIT_STEPS, "work", self.load_row,
+                                 self.table.read(self.load_row, patterns, n)))
+        if bmu_read_issue:
+            self.commits.append((n + SET_COMMIT_STEPS, "bmu", self.bmu_zone,
+                                 self.table.read(self.bmu_zone, patterns, n)))
 
-        # set commits win over the update at the same edge
+        # variance update of the step that arrived UPDATE_STEPS ago
+        variance = self.variance
+        if self.update_pipe[0] is not None:
+            variance = apply_update(variance, self.update_pipe[0])
+        self.update_pipe = self.update_pipe[1:] + [update]
+
+        # set commits, the loaded working set wins over an update at the same edge
         committed = False
         remaining = []
-        for when, kind, codes in self.commits:
-            if when == n:
-                committed = True
-                if kind == "bmu":
-                    self.bmu_set = codes
-                else:
-                    next_variance = [decode(c) for c in codes]
+        for when, kind, row, codes in self.commits:
+            if when != n:
+                remaining.append((when, kind, row, codes))
+                continue
+            committed = True
+            if kind == "bmu":
+                self.bmu_set = codes
             else:
-                remaining.append((when, kind, codes))
+                variance = [decode(c) for c in codes]
+                self.zone_loaded = 1
+                self.adapt_zone = row
         self.commits = remaining
-        self.variance = next_variance
+        self.variance = variance
         if committed:
             self.round_robin = 0
 
+        # zone state at this edge
+        in_flight_next = self.in_flight + int(zone_change) - int(marked)
+        load = marked and in_flight_next == 0
+        if load:
+            self.load_row = self.bmu_zone
+        self.write_back_pipe = [False, marked and self.adapt_open] + self.write_back_pipe[1:-1]
+        self.marked_pipe = [False, marked] + self.marked_pipe[1:-1]
+        self.load_pipe = [False, load] + self.load_pipe[1:-1]
+        if marked:
+            self.adapt_open = False
+        elif work_read_issue:
+            self.adapt_open = True
+        self.read_last_step = work_read_issue or bmu_read_issue
+        self.bmu_pending = zone_change or (self.bmu_pending and not bmu_read_issue)
+        self.in_flight = in_flight_next
+        if zone_change:
+            self.bmu_zone = zone
+            self.zone_seen = 1
+
         self.steps = n + 1
 
-    def zone_port(self, n):
-        if self.write_back is not None:
-            row, codes = self.write_back
-            self.write_back = None
-            self.table.write(row, codes, n)
-            return
-        if self.work_load is not None and self.work_load[1] <= n:
-            row = self.work_load[0]
-            self.work_load = None
-            self.commits.append((n + SET_COMMIT_STEPS, "work", self.table.read(row, self.patterns, n)))
-            return
-        if self.bmu_load_row is not None and self.bmu_load_row[1] <= n:
-            row = self.bmu_load_row[0]
-            self.bmu_load_row = None
-            self.commits.append((n + SET_COMMIT_STEPS, "bmu", self.table.read(row, self.patterns, n)))
-
-    def adapt(self, y0, y1, target):
-        k = self.k
+    def error_terms(self, sequence, y0, y1):
+        """Update terms of one decided step: (pattern, decay multiple, increment) per entry."""
         mask = self.patterns - 1
-        pattern0 = (self.history >> 1) & mask
-        pattern1 = self.history & mask
+        pattern0 = (sequence >> 1) & mask
+        pattern1 = sequence & mask
+        e0 = y0 - self.target_adapt[pattern0]
+        e1 = y1 - self.target_adapt[pattern1]
         mu = self.mu_field + 1
-        variance = list(self.variance)
-        e0 = y0 - target[pattern0]
-        e1 = y1 - target[pattern1]
         if pattern0 == pattern1:
-            variance[pattern0] = update_combined(variance[pattern0], e0 * e0, e1 * e1, mu)
+            terms = [(pattern0, 2, (e0 * e0 + e1 * e1) << (8 - mu))]
         else:
-            variance[pattern0] = update_variance(variance[pattern0], e0 * e0, mu)
-            variance[pattern1] = update_variance(variance[pattern1], e1 * e1, mu)
-        assert max(variance[pattern0], variance[pattern1]) < (1 << 20)
-        return variance
+            terms = [(pattern0, 1, (e0 * e0) << (8 - mu)), (pattern1, 1, (e1 * e1) << (8 - mu))]
+        return UpdateTerms(terms, mu)
 
     # TRACEBACK OF ONE BLOCK
 
@@ -362,13 +377,6 @@ class Core:
             state = (choice << (k - 2)) | (state >> 2)
         assert len(self.decided) == block * BLOCK
         self.decided.extend(bits)
-
-    def target_at(self, step):
-        target = list(self.target_adapt)
-        for when, pattern, old in reversed(self.target_log):
-            if when > step:
-                target[pattern] = old
-        return target
 
     def outputs_so_far(self):
         """Real steps whose blocks are decided, as (dec_bits, sector) in order."""
@@ -507,6 +515,5 @@ class Detector:
             core.rowbuf[(address - ADDRESS_ROWBUF) >> 2] = data
         elif ADDRESS_TARGET <= address < ADDRESS_VAR:
             pattern = (address - ADDRESS_TARGET) >> 2
-            core.target_log.append((core.steps, pattern, core.target_adapt[pattern]))
             core.target_bmu[pattern] = signed6(data)
             core.target_adapt[pattern] = signed6(data)
