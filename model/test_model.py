@@ -1,7 +1,9 @@
 import math
 import os
 import random
+import re
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -139,6 +141,41 @@ class Code(unittest.TestCase):
             self.assertTrue(0 <= tm.LOG[code] <= 255)
             if 0 <= expected < 255:
                 self.assertEqual(tm.LOG[code], int(math.floor(expected)))
+
+
+LOOKUP_SOURCE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "tjd_lookup.sv")
+LOOKUP_ENTRY = re.compile(r"8'h([0-9a-f]{2}): entry = \{8'd(\d+), 8'd(\d+)\}")
+
+
+def lookup_mismatches(path):
+    entries = {}
+    with open(path) as f:
+        for line in f:
+            match = LOOKUP_ENTRY.search(line)
+            if match:
+                entries[int(match.group(1), 16)] = (int(match.group(2)), int(match.group(3)))
+    if sorted(entries) != list(range(256)):
+        return ["table has %d of 256 entries" % len(entries)]
+    return ["code %02x: %s against %s" % (code, entries[code], (tm.WEIGHT[code], tm.LOG[code]))
+            for code in range(256) if entries[code] != (tm.WEIGHT[code], tm.LOG[code])]
+
+
+class GeneratedLookup(unittest.TestCase):
+
+    def test_rtl_table_matches_the_formulas(self):
+        self.assertEqual(lookup_mismatches(LOOKUP_SOURCE), [])
+
+    def test_a_changed_entry_is_found(self):
+        with open(LOOKUP_SOURCE) as f:
+            text = f.read()
+        changed = text.replace("8'h60: entry = {8'd128,", "8'h60: entry = {8'd127,")
+        self.assertNotEqual(changed, text)
+        with tempfile.NamedTemporaryFile("w", suffix=".sv", delete=False) as f:
+            f.write(changed)
+        try:
+            self.assertEqual(len(lookup_mismatches(f.name)), 1)
+        finally:
+            os.unlink(f.name)
 
 
 class Trellis(unittest.TestCase):
