@@ -1,0 +1,87 @@
+# Stonechat-TJD, the transition-jitter trellis detector: limits from its specification.
+kind = "block"
+kit = "asap7"
+cells = 100000                 # ceiling: twice the planned 50,000 placed instances
+
+[limits]
+ir_drop_pct = 3.0              # static drop per rail
+
+[routing]
+top_layer = "M7"               # signals on M1 to M7
+top_supply_layer = "M9"        # M8 and M9 carry the power grid only
+
+[power]
+# 1.2 mW per SRAM macro at full activity; the kit's models carry no power
+macro_mw.fakeram7_256x32 = 1.2
+macro_mw.fakeram_256x64 = 1.2
+macro_mw.fakeram7_64x256 = 1.2
+
+# CLOCKS
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.176              # 850 MHz
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 2.5                # 400 MHz fabric clock, asynchronous to core_clk
+uncertainty_ns = [0.010, 0.075]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.075]
+
+# PORTS
+[[timing.port]]
+name = ["core_clk", "hclk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]        # abutting equalizer
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["func"]
+output_ns = [0.0, 0.650]       # ECC front end across the channel
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]        # tester budget at the shift clock
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# THROUGHPUT AND LATENCY
+[[goal]]
+figure = "bench_bits_per_cycle"      # FIGURE bits_per_cycle of the sustained workload run
+min = 2.0
+
+[[goal]]
+figure = "bench_max_latency_cycles"  # FIGURE latency_cycles, worst over all runs
+max = 1040
