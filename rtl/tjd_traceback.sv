@@ -16,9 +16,9 @@ module tjd_traceback #(
   output logic                dec_valid,
   output logic [1:0]          dec_bits,
   output logic                dec_sector_start,
+  output logic                decided_valid,
   output logic [1:0]          decided_bits,
   output logic                decided_real,
-  output logic                decided_sector_start,
   output logic                decided_zone_change
 );
 
@@ -150,9 +150,9 @@ module tjd_traceback #(
 
   // DECIDED STEP
 
+  assign decided_valid = primed;
   assign decided_bits = primed ? reversal_out : 2'b00;
   assign decided_real = primed & delayed_real;
-  assign decided_sector_start = primed & delayed_sector_start;
   assign decided_zone_change = primed & delayed_zone_change;
 
   // OUTPUT REGISTER
@@ -174,7 +174,7 @@ module tjd_traceback #(
       dec_sector_start <= 1'b0;
     end else begin
       dec_valid <= step & decided_real;
-      dec_sector_start <= step & decided_real & decided_sector_start;
+      dec_sector_start <= step & decided_real & delayed_sector_start;
     end
   end
 
