@@ -1,7 +1,7 @@
 // Sample input register with step strobe, fill control and zone-change detection.
 module tjd_input #(
   parameter int STATES = 16,
-  parameter int FILL_DEPTH = 528
+  parameter int FILL_DEPTH = 522
 ) (
   input  logic clk,
   input  logic rst,
