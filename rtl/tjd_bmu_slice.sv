@@ -129,8 +129,8 @@ module tjd_bmu_slice #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic [17:0] product;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [9:0] scaled;
-    logic [10:0] sum;
+    logic [14:0] scaled;
+    logic [15:0] sum;
     logic [9:0] metric;
 
     assign sample = lane == 0 ? sample0 : sample1;
@@ -151,20 +151,20 @@ module tjd_bmu_slice #(
       square <= magnitude[5:1] * half_rounded;
     end
 
-    // Weight and clip
-    // Clipping the scaled product at 1023 before the log term is added gives the same lane
-    // metric as clipping the sum, and keeps this stage at ten bits.
+    // Weight
     assign product = square * slice_weight;
 
     always_ff @(posedge step_clk) begin
-      scaled <= |product[17:13] ? 10'd1023 : product[12:3];
+      scaled <= product[17:3];
     end
 
     // Log term and saturate
-    assign sum = {1'b0, scaled} + {3'b000, slice_log};
+    // The scaled product is saturated here rather than after the multiplier, where it would
+    // lengthen the slowest stage of the lane.
+    assign sum = {1'b0, scaled} + {8'h00, slice_log};
 
     always_ff @(posedge step_clk) begin
-      metric <= sum[10] ? 10'd1023 : sum[9:0];
+      metric <= |sum[15:10] ? 10'd1023 : sum[9:0];
     end
 
     if (lane == 0) begin : g_out0
