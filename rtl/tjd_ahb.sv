@@ -153,12 +153,24 @@ module tjd_ahb #(
   end
 
   // READ DATA
-  // The returned word is stable once the synchronized acknowledge is seen,
-  // so it is taken only in that cycle.
+  // HRDATA carries the returned word only in the last cycle of a read and is
+  // 0 otherwise. The word is stable once the synchronized acknowledge is
+  // seen, so it is taken only in that cycle.
+  logic read_done;
+  logic read_shown;
   logic rdata_enable;
   logic rdata_clk;
 
-  assign rdata_enable = (state == HANDSHAKE && bridge_ack && !write_q) || !hresetn;
+  assign read_done = state == HANDSHAKE && bridge_ack && !write_q;
+  assign rdata_enable = read_done || read_shown || !hresetn;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      read_shown <= 1'b0;
+    end else begin
+      read_shown <= read_done;
+    end
+  end
 
   tjd_clock_gate u_rdata_gate (
     .clk         (hclk),
@@ -168,7 +180,7 @@ module tjd_ahb #(
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!hresetn) begin
+    if (!hresetn || !read_done) begin
       hrdata_q <= '0;
     end else begin
       hrdata_q <= bridge_rdata;
