@@ -17,7 +17,6 @@ module tjd_adapt #(
   input  logic [5:0]              zone,
 
   // DECIDED STEP
-  input  logic                    decided_valid,        // decided step exists since reset
   input  logic [1:0]              decided_bits,
   input  logic [5:0]              decided_y0,
   input  logic [5:0]              decided_y1,
@@ -64,16 +63,26 @@ module tjd_adapt #(
 
   // CODE CONVERSION
 
+  // The top set bit is found in groups of four so that the encoder stays shallow on the
+  // lookup path.
   function automatic logic [7:0] encode(input logic [19:0] value);
-    logic       above;
-    logic [7:0] code;
-    above = 1'b0;
-    code = '0;
-    for (int n = 19; n >= 5; n--) begin
-      code = code | ({8{value[n] & ~above}} & {4'(n - 4), value[n-1 -: 4]});
-      above = above | value[n];
+    logic [3:0]  group_any;
+    logic [3:0]  group_top;
+    logic [19:0] above;
+    logic [7:0]  code;
+    group_any[3] = |value[19:16];
+    group_any[2] = |value[15:12];
+    group_any[1] = |value[11:8];
+    group_any[0] = |value[7:5];
+    group_top[3] = group_any[3];
+    group_top[2] = group_any[2] & ~group_any[3];
+    group_top[1] = group_any[1] & ~|group_any[3:2];
+    group_top[0] = group_any[0] & ~|group_any[3:1];
+    code = {8{~|group_any}} & {4'd0, value[4:1]};
+    for (int n = 5; n < 20; n++) begin
+      above = (20'hfffff << (n + 1)) & ~(20'hfffff << ((n | 3) + 1));
+      code = code | ({8{group_top[n/4-1] & value[n] & ~|(value & above)}} & {4'(n - 4), value[n-1 -: 4]});
     end
-    code = code | ({8{~above}} & {4'd0, value[4:1]});
     return code;
   endfunction
 
@@ -114,8 +123,12 @@ module tjd_adapt #(
 
   logic [K-1:0]            history;                     // last decided bits, oldest first
   logic [PATTERN_BITS-1:0] rr;
-  logic [PATTERNS-1:0]     rr_work_select;              // one-hot rr, working set source
-  logic [PATTERNS-1:0]     rr_bmu_select;               // one-hot rr, BMU set source
+  logic [PATTERNS-1:0]     rr_select;                   // one-hot copy of rr
+  logic [PATTERNS-1:0]     rr_select_next;
+  logic [19:0]             lookup_variance_next;
+  logic [19:0]             lookup_variance;             // working entry rr, fetched a step ahead
+  logic [7:0]              lookup_bmu_code;             // BMU entry rr, fetched a step ahead
+  logic                    lookup_from_bmu;
   logic [9:0]              in_flight;
   logic                    adapt_open;                  // working set loaded and adaptable
   logic                    bmu_pending;
@@ -160,6 +173,8 @@ module tjd_adapt #(
 
   logic [PATTERNS-1:0]     term_select0;                // one-hot pattern, zero when idle
   logic [PATTERNS-1:0]     term_select1;
+  logic [19:0]             term_old0;                   // variance before the update
+  logic [19:0]             term_old1;
   logic [19:0]             term_inc0;
   logic [18:0]             term_inc1;
   logic [8:0]              term_decay0;                 // one-hot right shift
@@ -188,8 +203,8 @@ module tjd_adapt #(
   logic [PATTERN_BITS-1:0] pattern0;
   logic [PATTERN_BITS-1:0] pattern1;
 
-  assign marked = decided_valid & decided_zone_change;
-  assign adapt_step = decided_valid & decided_real & adapt_enable & adapt_open & ~decided_zone_change;
+  assign marked = decided_zone_change;
+  assign adapt_step = decided_real & adapt_enable & adapt_open & ~decided_zone_change;
   assign decided_sequence = {history, decided_bits[0], decided_bits[1]};
   assign pattern0 = decided_sequence[K+1:1];
   assign pattern1 = decided_sequence[K:0];
@@ -215,9 +230,7 @@ module tjd_adapt #(
       error_mu <= '0;
       error_shift <= '0;
     end else begin
-      if (decided_valid) begin
-        history <= decided_sequence[K-1:0];
-      end
+      history <= decided_sequence[K-1:0];
       error_valid0 <= adapt_step;
       error_valid1 <= adapt_step & (pattern0 != pattern1);
       error_same <= pattern0 == pattern1;
@@ -277,18 +290,64 @@ module tjd_adapt #(
     end
   end
 
+  // OPERAND FETCH
+  // The operands are read a step ahead and taken from the update that lands at the same edge when
+  // it hits the same pattern, which keeps the 32-way select off the variance loop. A commit of
+  // the working set at that edge supplies the loaded value instead.
+
+  logic [PATTERNS-1:0] square_select0;
+  logic [PATTERNS-1:0] square_select1;
+  logic [19:0]         operand0;
+  logic [19:0]         operand1;
+
+  assign square_select0 = square_valid0 ? PATTERNS'(1) << square_p0 : '0;
+  assign square_select1 = square_valid1 ? PATTERNS'(1) << square_p1 : '0;
+
+  // An update and a commit of the working set never land at the same edge, and the two updates
+  // of one edge never hit the same pattern, so the three sources are exclusive.
+  function automatic logic [19:0] fetch(input logic [PATTERNS-1:0] select);
+    logic [19:0] value;
+    logic [7:0]  code;
+    logic        from_next0;
+    logic        from_next1;
+    value = '0;
+    code = '0;
+    for (int p = 0; p < PATTERNS; p++) begin
+      value = value | ({20{select[p]}} & variance[p]);
+      code = code | ({8{select[p]}} & hold[8*p +: 8]);
+    end
+    if (work_commit_2) begin
+      value = decode(code);
+    end
+    from_next0 = |(term_select0 & select);
+    from_next1 = |(term_select1 & select);
+    value = ({20{from_next0}} & next0) | ({20{from_next1}} & next1) | ({20{~from_next0 & ~from_next1}} & value);
+    return value;
+  endfunction
+
+  // Written as always_comb because fetch reads module signals that an assign would not wait on.
+  always_comb begin
+    operand0 = fetch(square_select0);
+    operand1 = fetch(square_select1);
+    lookup_variance_next = fetch(rr_select_next);
+  end
+
   always_ff @(posedge step_clk) begin
     if (rst) begin
       term_select0 <= '0;
       term_select1 <= '0;
+      term_old0 <= '0;
+      term_old1 <= '0;
       term_inc0 <= '0;
       term_inc1 <= '0;
       term_decay0 <= '0;
       term_decay1 <= '0;
       term_even0 <= 1'b0;
     end else begin
-      term_select0 <= square_valid0 ? PATTERNS'(1) << square_p0 : '0;
-      term_select1 <= square_valid1 ? PATTERNS'(1) << square_p1 : '0;
+      term_select0 <= square_select0;
+      term_select1 <= square_select1;
+      term_old0 <= operand0;
+      term_old1 <= operand1;
       term_inc0 <= shifted_sum;
       term_inc1 <= shifted_square;
       term_decay0 <= square_same ? decay_double : decay_single;
@@ -308,13 +367,10 @@ module tjd_adapt #(
 
   // Twice (v >> mu) is taken as (v >> (mu - 1)) with bit 0 cleared, so the combined update
   // keeps a single shift in the loop.
+  assign old0 = term_old0;
+  assign old1 = term_old1;
+
   always_comb begin
-    old0 = '0;
-    old1 = '0;
-    for (int p = 0; p < PATTERNS; p++) begin
-      old0 = old0 | ({20{term_select0[p]}} & variance[p]);
-      old1 = old1 | ({20{term_select1[p]}} & variance[p]);
-    end
     decay0 = '0;
     decay1 = '0;
     for (int j = 0; j < 9; j++) begin
@@ -506,12 +562,8 @@ module tjd_adapt #(
     always_ff @(posedge variance_clk) begin
       if (rst) begin
         value <= RESET_VARIANCE;
-      end else if (work_commit_2) begin
-        value <= decode(hold[8*p +: 8]);
-      end else if (term_select0[p]) begin
-        value <= next0;
       end else begin
-        value <= next1;
+        value <= ({20{work_commit_2}} & decode(hold[8*p +: 8])) | ({20{term_select0[p]}} & next0) | ({20{term_select1[p]}} & next1);
       end
     end
 
@@ -567,31 +619,28 @@ module tjd_adapt #(
   assign var_value = variance[var_index];
 
   // ROUND-ROBIN LOOKUP
+  // Entry rr of each set is fetched at the step before, as it will stand after that step's
+  // edge, so the lookup itself holds only the encoder and the table. This keeps the broadcast
+  // exactly that of the source set during the step.
 
-  logic [7:0] work_pick;
-  logic [7:0] bmu_pick;
-  logic [7:0] lookup_code;
-  logic [7:0] lookup_weight;
-  logic [7:0] lookup_log;
+  logic [7:0]          lookup_bmu_next;
+  logic [7:0]          lookup_code;
+  logic [7:0]          lookup_weight;
+  logic [7:0]          lookup_log;
 
-  // The source choice is folded into two one-hot selects, loaded with the count of changes in
-  // flight that the next step will see, to keep a multiplexer off the lookup path.
+  assign rr_select_next = (work_commit_2 | bmu_commit_2) ? PATTERNS'(1) : {rr_select[PATTERNS-2:0], rr_select[PATTERNS-1]};
+
   always_comb begin
-    work_pick = '0;
-    bmu_pick = '0;
+    lookup_bmu_next = '0;
     for (int p = 0; p < PATTERNS; p++) begin
-      work_pick = work_pick | ({8{rr_work_select[p]}} & work_code[p]);
-      bmu_pick = bmu_pick | ({8{rr_bmu_select[p]}} & bmu_code[p]);
+      lookup_bmu_next = lookup_bmu_next | ({8{rr_select_next[p]}} & bmu_code[p]);
+    end
+    if (bmu_commit_2) begin
+      lookup_bmu_next = hold[7:0];
     end
   end
 
-  assign lookup_code = work_pick | bmu_pick;
-
-  logic [PATTERNS-1:0] rr_select;
-  logic [PATTERNS-1:0] rr_select_next;
-
-  assign rr_select = rr_work_select | rr_bmu_select;
-  assign rr_select_next = (work_commit | bmu_commit) ? PATTERNS'(1) : {rr_select[PATTERNS-2:0], rr_select[PATTERNS-1]};
+  assign lookup_code = lookup_from_bmu ? lookup_bmu_code : encode(lookup_variance);
 
   tjd_lookup u_lookup (
     .code     (lookup_code),
@@ -602,15 +651,19 @@ module tjd_adapt #(
   always_ff @(posedge step_clk) begin
     if (rst) begin
       rr <= '0;
-      rr_work_select <= PATTERNS'(1);
-      rr_bmu_select <= '0;
+      rr_select <= PATTERNS'(1);
+      lookup_variance <= RESET_VARIANCE;
+      lookup_bmu_code <= RESET_CODE;
+      lookup_from_bmu <= 1'b0;
       bc_index <= '0;
       bc_weight <= RESET_WEIGHT;
       bc_log <= RESET_LOG;
     end else begin
-      rr <= (work_commit | bmu_commit) ? '0 : rr + 1'b1;
-      rr_work_select <= in_flight_next == 10'd0 ? rr_select_next : '0;
-      rr_bmu_select <= in_flight_next != 10'd0 ? rr_select_next : '0;
+      rr <= (work_commit_2 | bmu_commit_2) ? '0 : rr + 1'b1;
+      rr_select <= rr_select_next;
+      lookup_variance <= lookup_variance_next;
+      lookup_bmu_code <= lookup_bmu_next;
+      lookup_from_bmu <= in_flight_next != 10'd0;
       bc_index <= rr;
       bc_weight <= lookup_weight;
       bc_log <= lookup_log;
