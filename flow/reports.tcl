@@ -39,10 +39,19 @@ proc report_stage_timing {report_dir} {
   puts $summary $line
   close $summary
 
-  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/worst_setup.rpt
+  foreach clock {core_clk hclk} {
+    report_checks -path_delay max -path_group $clock -group_path_count 3 -fields {slew cap fanout} \
+      -digits 1 > $report_dir/worst_setup_$clock.rpt
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
   report_design_area > $report_dir/area.rpt
+}
+
+# CLOCK LATENCY
+proc report_clock_latency_band {report_dir} {
+  report_clock_latency -clock core_clk -digits 1 > $report_dir/latency_core_clk.rpt
+  report_clock_latency -clock hclk -digits 1 > $report_dir/latency_hclk.rpt
+  report_clock_skew -digits 1 > $report_dir/skew.rpt
 }
 
 # MAPS

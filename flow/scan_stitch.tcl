@@ -112,6 +112,32 @@ proc port_net {name} {
   return $net
 }
 
+# The tied-off port may have gained a buffer in placement, so the whole
+# driver cone that is left without loads is removed.
+proc remove_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
+    set driver [[lindex $iterms 0] getInst]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      remove_dangling $input
+    }
+    set iterms {}
+  }
+  if {[llength $iterms] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 set chain_file [open $flow_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops {}
@@ -141,15 +167,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set old_net [$output_port getNet]
   $output_port disconnect
   $output_port connect $previous
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set iterms [$old_net getITerms]
-    set driver [[lindex $iterms 0] getInst]
-    if {[llength $iterms] == 1 && [string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-    }
-    if {[llength [$old_net getITerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+  if {$old_net ne "NULL"} {
+    remove_dangling $old_net
   }
 
   puts $chain_file "chain $chain [llength $flops] [join [lmap flop $flops {$flop getName}]]"

@@ -456,7 +456,7 @@ def read_chains(path):
             if words and words[0] == "chain":
                 if int(words[1]) != len(chains) or int(words[2]) != len(words) - 3:
                     raise ValueError(f"{path}: malformed line for chain {words[1]}")
-                chains.append(words[3:])
+                chains.append([name.replace("\\", "") for name in words[3:]])
     return chains
 
 
@@ -482,8 +482,10 @@ def main():
     failures = checker.run()
     for line in checker.report:
         print(line)
-    for failure in failures:
+    for failure in failures[:40]:
         print(f"FAIL {failure}")
+    if len(failures) > 40:
+        print(f"... and {len(failures) - 40} more")
     print(f"floorplan check: {len(failures)} failures")
     return 1 if failures else 0
 
