@@ -292,8 +292,7 @@ module tjd_adapt #(
 
   // OPERAND FETCH
   // The operands are read a step ahead and taken from the update that lands at the same edge when
-  // it hits the same pattern, which keeps the 32-way select off the variance loop. A commit of
-  // the working set at that edge supplies the loaded value instead.
+  // it hits the same pattern, which keeps the 32-way select off the variance loop.
 
   logic [PATTERNS-1:0] square_select0;
   logic [PATTERNS-1:0] square_select1;
@@ -303,21 +302,14 @@ module tjd_adapt #(
   assign square_select0 = square_valid0 ? PATTERNS'(1) << square_p0 : '0;
   assign square_select1 = square_valid1 ? PATTERNS'(1) << square_p1 : '0;
 
-  // An update and a commit of the working set never land at the same edge, and the two updates
-  // of one edge never hit the same pattern, so the three sources are exclusive.
+  // The two updates of one edge never hit the same pattern.
   function automatic logic [19:0] fetch(input logic [PATTERNS-1:0] select);
     logic [19:0] value;
-    logic [7:0]  code;
     logic        from_next0;
     logic        from_next1;
     value = '0;
-    code = '0;
     for (int p = 0; p < PATTERNS; p++) begin
       value = value | ({20{select[p]}} & variance[p]);
-      code = code | ({8{select[p]}} & hold[8*p +: 8]);
-    end
-    if (work_commit_2) begin
-      value = decode(code);
     end
     from_next0 = |(term_select0 & select);
     from_next1 = |(term_select1 & select);
@@ -326,10 +318,12 @@ module tjd_adapt #(
   endfunction
 
   // Written as always_comb because fetch reads module signals that an assign would not wait on.
+  // A commit restarts the round robin, so the lookup then takes entry 0 of the loaded row, and no
+  // update lands at a commit edge.
   always_comb begin
     operand0 = fetch(square_select0);
     operand1 = fetch(square_select1);
-    lookup_variance_next = fetch(rr_select_next);
+    lookup_variance_next = work_commit_2 ? decode(hold[7:0]) : fetch(rr_select_next);
   end
 
   always_ff @(posedge step_clk) begin
@@ -504,11 +498,11 @@ module tjd_adapt #(
       end
       bmu_pending <= zone_change | (bmu_pending & ~bmu_read_issue);
 
-      // Adaptation reopens one step before the load is read, because an update lands three
-      // steps after its decided step and so falls after the commit.
+      // Adaptation reopens with the load's read, so the first update after a load fetches its
+      // operand after the commit and needs no bypass from the holding register.
       if (marked) begin
         adapt_open <= 1'b0;
-      end else if (load_3) begin
+      end else if (load_4) begin
         adapt_open <= 1'b1;
       end
       marked_1 <= marked;
