@@ -169,8 +169,8 @@ module tjd #(
     .branch_valid      (branch_valid)
   );
 
-  // The survivor store and the traceback count step 0 from their own reset,
-  // so the valid flags of the trellis and the decided step stay open.
+  // The survivor store and the traceback count step 0 from their own reset.
+  // The valid flags of the trellis and of the decided step are left open.
   /* verilator lint_off PINCONNECTEMPTY */
   tjd_acs #(
     .STATES (STATES)

@@ -153,9 +153,9 @@ module tjd_ahb #(
   end
 
   // READ DATA
-  // HRDATA carries the returned word only in the last cycle of a read and is
-  // 0 otherwise. The word is stable once the synchronized acknowledge is
-  // seen, so it is taken only in that cycle.
+  // HRDATA is 0 except in the last cycle of a read. The returned word is
+  // stable from the synchronized acknowledge on and is taken in that cycle
+  // only.
   logic read_done;
   logic read_shown;
   logic rdata_enable;

@@ -41,8 +41,8 @@ module tjd_cdc_bridge (
   logic        ack_q;
 
   // ACKNOWLEDGE SYNCHRONIZER
-  // Resets high, so a new request waits until the acknowledge of a handshake
-  // cut by an AHB reset has been seen low.
+  // Resets high. After an AHB reset a new request then waits until the
+  // acknowledge of a cut handshake has been seen low.
   tjd_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
@@ -54,7 +54,8 @@ module tjd_cdc_bridge (
   );
 
   // CORE RESET FLAG SYNCHRONIZER
-  // Resets low, so a transfer in the first cycle after an AHB reset is served.
+  // Resets low because a transfer in the first cycle after an AHB reset must
+  // be served.
   tjd_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -82,7 +83,7 @@ module tjd_cdc_bridge (
   assign ahb_core_in_reset = flag_sync;
 
   // REQUEST HOLDING REGISTERS
-  // No reset, so an AHB reset never changes a word the core may still sample.
+  // Not reset, to avoid changing a word that the core may still sample.
   logic hold_clk;
 
   tjd_clock_gate u_hold_gate (
@@ -117,8 +118,8 @@ module tjd_cdc_bridge (
   logic        rdata_load;
 
   // REQUEST SYNCHRONIZER
-  // Resets high, so a request left over from before a core reset is never
-  // taken until it has been seen low.
+  // Resets high. After a core reset a request left over from before is taken
+  // only once it has been seen low.
   tjd_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
@@ -135,8 +136,8 @@ module tjd_cdc_bridge (
 
   // HANDSHAKE STATE
   // A request that drops while the core is busy was cut by an AHB reset.
-  // The operation still completes, but no acknowledge is raised, so a new
-  // request that is already waiting cannot take this one's acknowledge.
+  // The operation still completes once but raises no acknowledge, which a
+  // new request already waiting would otherwise take as its own.
   always_ff @(posedge clk) begin
     if (rst) begin
       core_state <= WAIT_LOW;

@@ -87,8 +87,8 @@ module tjd_regs #(
   end
 
   // CORE RESET FLAG
-  // Held high in reset and for eight cycles after it, which is more than two
-  // hclk periods, so the AHB side sees even the shortest core reset.
+  // Held high in reset and for eight cycles after it. That is more than two
+  // hclk periods, and the AHB side cannot miss even the shortest core reset.
   logic [2:0] flag_count;
 
   always_ff @(posedge clk) begin
