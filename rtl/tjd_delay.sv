@@ -28,10 +28,10 @@ module tjd_delay #(
   localparam int READ_LEAD = DELAY - 3 - READ_SHIFT;
   localparam logic [1:0] LOAD_SLOT = 2'(2 + READ_SHIFT);
   localparam logic [10:0] WRITE_RESET = 11'(2048 - 4);
-  localparam logic [10:0] READ_RESET = 11'(2048 - READ_LEAD);
+  localparam logic [10:0] READ_BEHIND = 11'(READ_LEAD - 4);
 
-  // STEP COUNTERS
-  // Each counter is a row number over both banks and a step slot.
+  // STEP COUNTER
+  // Both positions are a row over both banks and a step slot.
 
   logic        control_clk;
   logic [10:0] write_step;
@@ -47,12 +47,12 @@ module tjd_delay #(
   always_ff @(posedge control_clk) begin
     if (rst) begin
       write_step <= WRITE_RESET;
-      read_step <= READ_RESET;
     end else begin
       write_step <= write_step + 11'd1;
-      read_step <= read_step + 11'd1;
     end
   end
+
+  assign read_step = write_step - READ_BEHIND;
 
   // ROW ASSEMBLY
 

@@ -16,15 +16,16 @@ module tjd_survivor #(
   localparam int WORD = 2 * STATES;
   localparam int BANKS = 4;
 
-  // The write register holds step N - DECISION_DELAY - 1 during the cycle of
-  // step N, so the step counter starts that far below zero.
-  localparam logic [9:0] COUNT_RESET = 10'(1024 - DECISION_DELAY - 1);
+  // The tracebacks use the word of step N - DECISION_DELAY - 3 during the
+  // cycle of step N, so the step counter starts that far below zero.
+  localparam logic [9:0] COUNT_RESET = 10'(1024 - DECISION_DELAY - 3);
 
   // STEP COUNTER AND WRITE REGISTER
 
   logic       control_clk;
   logic       data_clk;
-  logic [9:0] write_step;  // step of the word in the write register, modulo 8 blocks
+  logic [9:0] trace_step;  // step of the words the tracebacks use, modulo 8 blocks
+  logic [9:0] write_step;
 
   logic [WORD-1:0] write_word;
 
@@ -44,13 +45,14 @@ module tjd_survivor #(
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
-      write_step <= COUNT_RESET;
-      trace_index <= 8'(COUNT_RESET - 10'd2);
+      trace_step <= COUNT_RESET;
     end else begin
-      write_step <= write_step + 10'd1;
-      trace_index <= trace_index + 8'd1;
+      trace_step <= trace_step + 10'd1;
     end
   end
+
+  assign write_step = trace_step + 10'd2;
+  assign trace_index = trace_step[7:0];
 
   always_ff @(posedge data_clk) begin
     write_word <= decision;
@@ -119,7 +121,7 @@ module tjd_survivor #(
 
   logic       read_done;
   logic [1:0] merge_select;
-  logic [1:0] decode_select;
+  logic [1:0] decode_select;  // two banks behind the merge
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -131,21 +133,23 @@ module tjd_survivor #(
 
   always_ff @(posedge data_clk) begin
     merge_select <= merge_block[1:0];
-    decode_select <= decode_block[1:0];
   end
+
+  assign decode_select = {~merge_select[1], merge_select[0]};
 
   logic [WORD-1:0] merge_hold [2];
   logic [WORD-1:0] decode_hold [2];
 
   // After the read's step edge the counter has moved on by one, so the
-  // read's own parity is the complement of the counter's.
+  // read's own parity is the complement of the counter's. Two steps later
+  // the parity is the read's again.
   for (genvar i = 0; i < 2; i++) begin : g_hold
     logic            capture;
     logic            hold_clk;
     logic [WORD-1:0] merge_data;
     logic [WORD-1:0] decode_data;
 
-    assign capture = read_done & (write_step[0] != 1'(i));
+    assign capture = read_done & (trace_step[0] != 1'(i));
 
     tjd_clock_gate u_hold_gate (
       .clk         (clk),
@@ -163,7 +167,7 @@ module tjd_survivor #(
     assign decode_hold[i] = decode_data;
   end
 
-  assign merge_word = merge_hold[write_step[0]];
-  assign decode_word = decode_hold[write_step[0]];
+  assign merge_word = merge_hold[trace_step[0]];
+  assign decode_word = decode_hold[trace_step[0]];
 
 endmodule
