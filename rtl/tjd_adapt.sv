@@ -180,6 +180,10 @@ module tjd_adapt #(
   logic [8:0]              term_decay0;                 // one-hot right shift
   logic [8:0]              term_decay1;
   logic                    term_even0;                  // clear bit 0 of the decay
+  logic [19:0]             decay0;
+  logic [19:0]             decay1;
+  logic [19:0]             next0;
+  logic [19:0]             next1;
 
   logic [19:0]             variance [PATTERNS];
   logic [7:0]              work_code [PATTERNS];
@@ -262,8 +266,8 @@ module tjd_adapt #(
       square_same <= error_same;
       square_p0 <= error_p0;
       square_p1 <= error_p1;
-      square0 <= 12'(error0 * error0);
-      square1 <= 12'(error1 * error1);
+      square0 <= 12'(error0) * 12'(error0);
+      square1 <= 12'(error1) * 12'(error1);
       square_mu <= error_mu;
       square_shift <= error_shift;
     end
@@ -352,30 +356,20 @@ module tjd_adapt #(
 
   // VARIANCE UPDATE
 
-  logic [19:0] old0;
-  logic [19:0] old1;
-  logic [19:0] decay0;
-  logic [19:0] decay1;
-  logic [19:0] next0;
-  logic [19:0] next1;
-
   // Twice (v >> mu) is taken as (v >> (mu - 1)) with bit 0 cleared, so the combined update
   // keeps a single shift in the loop.
-  assign old0 = term_old0;
-  assign old1 = term_old1;
-
   always_comb begin
     decay0 = '0;
     decay1 = '0;
     for (int j = 0; j < 9; j++) begin
-      decay0 = decay0 | ({20{term_decay0[j]}} & (old0 >> j));
-      decay1 = decay1 | ({20{term_decay1[j]}} & (old1 >> j));
+      decay0 = decay0 | ({20{term_decay0[j]}} & (term_old0 >> j));
+      decay1 = decay1 | ({20{term_decay1[j]}} & (term_old1 >> j));
     end
     decay0[0] = decay0[0] & ~term_even0;
   end
 
-  assign next0 = old0 - decay0 + term_inc0;
-  assign next1 = old1 - decay1 + 20'(term_inc1);
+  assign next0 = term_old0 - decay0 + term_inc0;
+  assign next1 = term_old1 - decay1 + 20'(term_inc1);
 
   // ZONE TABLE PORT
 
@@ -449,6 +443,7 @@ module tjd_adapt #(
   end
 
   // HOLDING REGISTER
+  // Loaded in the cycle after a detector read, since the macro output is not held until commit.
 
   tjd_clock_gate u_hold_gate (
     .clk         (clk),

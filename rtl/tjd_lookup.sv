@@ -8,7 +8,7 @@ module tjd_lookup (
   logic [15:0] entry;  // weight, log term
 
   always_comb begin
-    unique case (code)
+    case (code)
       8'h00: entry = {8'd255, 8'd0};
       8'h01: entry = {8'd255, 8'd0};
       8'h02: entry = {8'd255, 8'd0};

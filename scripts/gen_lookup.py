@@ -42,7 +42,7 @@ def table_lines():
         "  logic [15:0] entry;  // weight, log term",
         "",
         "  always_comb begin",
-        "    unique case (code)",
+        "    case (code)",
     ]
     for code in range(256):
         lines.append(f"      8'h{code:02x}: entry = {{8'd{weight(code)}, 8'd{log_term(code)}}};")
