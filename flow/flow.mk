@@ -51,6 +51,19 @@ $(FLOW)/6_place.odb: $(STAMPS)/place.hash $(FLOW)/5_scan_stitch.odb
 
 $(FLOW)/6_place.v $(FLOW)/6_place.def: $(FLOW)/6_place.odb
 
+# CLOCK TREE
+$(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/place.hash))
+
+$(FLOW)/7_cts.odb: $(STAMPS)/cts.hash $(FLOW)/6_place.odb
+	$(call run_stage,cts)
+
+# ROUTING
+$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/cts.hash))
+
+$(FLOW)/8_route.odb: $(STAMPS)/route.hash $(FLOW)/7_cts.odb
+	$(call run_stage,route)
+	python3 flow/maps.py $(FLOW)/reports/route
+
 # CHECKS
 check-floorplan: $(FLOW)/6_place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --kit $(KIT) --def $(FLOW)/6_place.def \
@@ -75,6 +88,8 @@ FLOW_PLACED_DEF := $(FLOW)/6_place.def
 
 floorplan: $(FLOW)/3_pdn.odb
 place: $(FLOW)/6_place.odb check-floorplan
+cts: $(FLOW)/7_cts.odb
+route: $(FLOW)/8_route.odb
 flow: place
 
-.PHONY: floorplan place flow check-floorplan check-floorplan-cases
+.PHONY: floorplan place cts route flow check-floorplan check-floorplan-cases

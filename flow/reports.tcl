@@ -48,10 +48,38 @@ proc report_stage_timing {report_dir} {
 }
 
 # CLOCK LATENCY
+# Late arrival at every register and SRAM clock pin of a clock, at the slow corner.
+proc sink_arrivals {clock} {
+  set earliest 1e9
+  set latest -1e9
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list $earliest $latest]
+}
+
 proc report_clock_latency_band {report_dir} {
-  report_clock_latency -clock core_clk -digits 1 > $report_dir/latency_core_clk.rpt
-  report_clock_latency -clock hclk -digits 1 > $report_dir/latency_hclk.rpt
-  report_clock_skew -digits 1 > $report_dir/skew.rpt
+  set channel [open $report_dir/latency_band.txt w]
+  foreach clock {core_clk hclk} {
+    lassign [sink_arrivals $clock] earliest latest
+    set line [format "%-9s late arrival at sinks %.1f to %.1f ps" $clock $earliest $latest]
+    puts $line
+    puts $channel $line
+  }
+  puts $channel "core_clk band [join $::latency_band { to }] ps"
+  foreach pin [get_pins -quiet -hierarchical */clk] {
+    set line [format "  %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    puts $channel $line
+  }
+  close $channel
+  report_clock_latency -clock core_clk -corner ss -digits 1 > $report_dir/latency_core_clk.rpt
+  report_clock_latency -clock hclk -corner ss -digits 1 > $report_dir/latency_hclk.rpt
+  report_clock_skew -corner ss -digits 1 > $report_dir/skew.rpt
 }
 
 # MAPS

@@ -41,12 +41,29 @@ proc read_timing {} {
   set_wire_rc -clock -layer M5
 }
 
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set latency_band {320 350}
+set latency_margin 5
+set root_delay_cell BUFx4_ASAP7_75t_R
+set root_delay_step 20
+
 # PLACEMENT
 set place_density 0.60
 set placed_utilization_max 0.70
 set scan_chains 16
 set setup_margin 0.0
 set hold_margin 0.010
+
+# ROUTING
+# Every threshold voltage needs fill of its own implant.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # CORNERS
 proc kit_libs {corner} {

@@ -1,0 +1,37 @@
+source flow/settings.tcl
+source flow/reports.tcl
+load_stage 7_cts {SS FF}
+set ::clock_tree_built 1
+read_timing
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report_dir $flow_dir/reports/route
+file mkdir $report_dir
+
+# GLOBAL ROUTE
+global_route -verbose -congestion_report_file $report_dir/congestion_markers.rpt
+write_maps $report_dir
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# DETAILED ROUTE
+set_thread_count 4
+detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64
+check_antennas -report_file $report_dir/antenna.rpt
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage_timing $report_dir
+report_checks -path_delay min -group_path_count 3 -digits 1 > $report_dir/worst_hold.rpt
+report_wire_length -summary > $report_dir/wire_length.rpt
+
+save_stage 8_route
