@@ -404,7 +404,8 @@ module tjd_adapt #(
     end
   end
 
-  assign table_ce = detector_issue | ahb_issue;
+  // No access starts in reset, because the issuing flags may still hold values from before it.
+  assign table_ce = (detector_issue | ahb_issue) & ~rst;
   assign table_we = write_back_issue | (ahb_issue & zt_write);
 
   always_comb begin
