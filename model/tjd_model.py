@@ -1,11 +1,13 @@
 import math
 
 # PIPELINE OFFSETS IN STEPS
+BUS_STEPS = 2              # lookup of step n is first used by the lane metrics of step n + BUS_STEPS
 FILL_DEPTH = 522           # fill steps after the last real step, so that it reaches the pins
 DECIDED_LAG = 522          # decided step m reaches the adaptation in the cycle of step m + DECIDED_LAG
-UPDATE_STEPS = 2           # its variance update lands at the edge UPDATE_STEPS steps after arrival
-WRITE_BACK_STEP = 2        # write-back issued this many steps after a marked step arrives
-WORK_LOAD_STEP = 3         # working-set read issued this many steps after a marked step arrives
+UPDATE_STEPS = 3           # its variance update lands at the edge UPDATE_STEPS steps after arrival
+WRITE_BACK_STEP = 3        # write-back issued this many steps after a marked step arrives
+REOPEN_STEP = 4            # adaptation reopens at the edge of this step after a marked arrival
+WORK_LOAD_STEP = 4         # working-set read issued this many steps after a marked step arrives
 SET_COMMIT_STEPS = 2       # a zone-table read in step r commits at the edge of step r + 2
 
 BLOCK = 128
@@ -172,6 +174,7 @@ class Core:
         self.variance = [VAR_RESET] * patterns
         self.bmu_set = [CODE_RESET] * patterns
         self.round_robin = 0
+        self.bus = [(0, CODE_RESET)] * (BUS_STEPS - 1)
         self.bmu_zone = 0
         self.zone_seen = 0
         self.bmu_pending = False
@@ -180,9 +183,10 @@ class Core:
         self.in_flight = 0
         self.adapt_open = False
         self.update_pipe = [None] * UPDATE_STEPS
-        self.marked_pipe = [False] * (WORK_LOAD_STEP + 1)
-        self.write_back_pipe = [False] * (WRITE_BACK_STEP + 1)
-        self.load_pipe = [False] * (WORK_LOAD_STEP + 1)
+        depth = max(WRITE_BACK_STEP, REOPEN_STEP, WORK_LOAD_STEP) + 1
+        self.marked_pipe = [False] * depth
+        self.write_back_pipe = [False] * depth
+        self.load_pipe = [False] * depth
         self.load_row = 0
         self.read_last_step = False
         self.commits = []
@@ -266,12 +270,15 @@ class Core:
         if (n + 1) % BLOCK == 0 and n + 1 >= 2 * BLOCK:
             self.traceback((n + 1) // BLOCK - 2)
 
-        # broadcast from the lookup source
-        source_codes = self.bmu_set if self.in_flight > 0 else [encode(v) for v in self.variance]
+        # broadcast: the bus loaded at this edge reaches the slices at the next step edge
+        index, code = self.bus.pop(0)
+        self.weight[index] = WEIGHT[code]
+        self.log[index] = LOG[code]
         rr = self.round_robin
-        code = source_codes[rr]
-        self.weight[rr] = WEIGHT[code]
-        self.log[rr] = LOG[code]
+        if self.in_flight > 0:
+            self.bus.append((rr, self.bmu_set[rr]))
+        else:
+            self.bus.append((rr, encode(self.variance[rr])))
         self.round_robin = (rr + 1) % patterns
 
         # decided step at the adaptation
@@ -332,12 +339,13 @@ class Core:
         load = marked and in_flight_next == 0
         if load:
             self.load_row = self.bmu_zone
+        reopen = self.load_pipe[REOPEN_STEP]
         self.write_back_pipe = [False, marked and self.adapt_open] + self.write_back_pipe[1:-1]
         self.marked_pipe = [False, marked] + self.marked_pipe[1:-1]
         self.load_pipe = [False, load] + self.load_pipe[1:-1]
         if marked:
             self.adapt_open = False
-        elif work_read_issue:
+        elif reopen:
             self.adapt_open = True
         self.read_last_step = work_read_issue or bmu_read_issue
         self.bmu_pending = zone_change or (self.bmu_pending and not bmu_read_issue)
