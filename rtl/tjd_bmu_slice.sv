@@ -3,23 +3,23 @@ module tjd_bmu_slice #(
   parameter int STATES = 16,
   parameter int PATTERN = 0
 ) (
-  input  logic clk,
-  input  logic rst,
-  input  logic scan_en,
-  input  logic step,
-  input  logic [5:0] sample0,
-  input  logic [5:0] sample1,
-  input  logic                   weight_valid,
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+  input  logic                    step,
+  input  logic [5:0]              sample0,
+  input  logic [5:0]              sample1,
+  input  logic                    weight_valid,
   input  logic [$clog2(STATES):0] weight_index,
-  input  logic [7:0]             weight,
-  input  logic                   log_valid,
+  input  logic [7:0]              weight,
+  input  logic                    log_valid,
   input  logic [$clog2(STATES):0] log_index,
-  input  logic [7:0]             log_term,
-  input  logic                   tw_en,
+  input  logic [7:0]              log_term,
+  input  logic                    tw_en,
   input  logic [$clog2(STATES):0] tw_index,
-  input  logic [5:0]             tw_value,
-  output logic [9:0]             lane_metric0,
-  output logic [9:0]             lane_metric1
+  input  logic [5:0]              tw_value,
+  output logic [9:0]              lane_metric0,
+  output logic [9:0]              lane_metric1
 );
 
   localparam int K = $clog2(STATES);
