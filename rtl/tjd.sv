@@ -169,8 +169,8 @@ module tjd #(
     .branch_valid      (branch_valid)
   );
 
-  // The survivor store and the traceback count step 0 from their own reset.
-  // The valid flags of the trellis and of the decided step are left open.
+  // The survivor store counts step 0 from its own reset, and the trellis
+  // valid flag is left open.
   /* verilator lint_off PINCONNECTEMPTY */
   tjd_acs #(
     .STATES (STATES)
@@ -185,6 +185,7 @@ module tjd #(
     .decision          (decision),
     .decision_valid    ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 
   // ==========================================================================
@@ -234,12 +235,10 @@ module tjd #(
     .dec_valid            (dec_valid),
     .dec_bits             (dec_bits),
     .dec_sector_start     (dec_sector_start),
-    .decided_valid        (),
     .decided_bits         (decided_bits),
     .decided_real         (decided_real),
     .decided_zone_change  (decided_zone_change)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   tjd_delay #(
     .DECISION_DELAY (DECISION_DELAY)
