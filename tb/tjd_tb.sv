@@ -12,6 +12,11 @@ module tjd_tb;
   localparam logic [3:0] OP_WAIT_AHB   = 4'd6;
   localparam logic [3:0] OP_MARK       = 4'd7;
 
+  localparam int KIND_DECISION = 0;
+  localparam int KIND_REGISTER = 1;
+  localparam int KIND_PROTOCOL = 2;
+  localparam int KIND_RUN      = 3;
+
   localparam int RESULT_OKAY  = 0;
   localparam int RESULT_ERROR = 1;
   localparam int RESULT_CUT   = 2;
@@ -32,6 +37,10 @@ module tjd_tb;
   localparam int WAIT_STATE_LIMIT = 2000;  // hclk cycles
   localparam int DRAIN_LIMIT = 4000;       // core cycles
   localparam int TAIL_CYCLES = 64;
+  localparam int SETTLE_CYCLES = 32;      // after the initial reset
+  localparam int LATENCY_BASE = 512 + 24;  // block traceback plus the pipeline allowance
+  localparam int FILL_GAP_RESET = 256;
+  localparam logic [11:0] CTRL_ADDRESS = 12'h004;
   localparam int PRINT_LIMIT = 12;
 
   // CLOCKS
@@ -123,44 +132,44 @@ module tjd_tb;
   longint stim_cycles = 0;
 
   // RESULTS
-  int errors = 0;
-  int printed = 0;
+  int errors [0:3] = '{0, 0, 0, 0};   // by kind
   int worst_latency = 0;
   int outputs_seen = 0;
-  int window_first_step = -1;   // sustained window, in applied steps
-  int window_end_step = -1;
-  int window_first_cycle = -1;
-  int window_last_cycle = -2;
+  int window_first_step = -1;    // first step of the sustained window
+  int window_first_cycle = -1;   // its output cycle
+  int window_last_cycle = -1;    // last input cycle of the window
   int window_outputs = 0;
 
-  task automatic fail(input string message);
-    errors++;
-    if (printed < PRINT_LIMIT) begin
-      printed++;
+  task automatic fail(input int kind, input string message);
+    errors[kind]++;
+    if (errors[kind] <= PRINT_LIMIT)
       $display("BENCH FAIL t=%0.3f ns: %s", $realtime, message);
-    end
   endtask
 
   task automatic print_figures();
     $display("FIGURE latency_cycles %0d", worst_latency);
-    if (window_last_cycle >= window_first_cycle && window_first_cycle >= 0)
+    if (window_first_cycle >= 0 && window_last_cycle >= window_first_cycle)
       $display("FIGURE bits_per_cycle %0.3f",
                2.0 * window_outputs / (window_last_cycle - window_first_cycle + 1));
   endtask
 
   task automatic finish_run();
+    int total;
     print_figures();
-    if (errors == 0)
+    total = errors[KIND_DECISION] + errors[KIND_REGISTER] + errors[KIND_PROTOCOL] + errors[KIND_RUN];
+    if (total == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL test=%s: %0d errors", test_name, errors);
+      $display("BENCH FAIL test=%s: %0d decision, %0d register, %0d protocol and %0d run errors",
+               test_name, errors[KIND_DECISION], errors[KIND_REGISTER], errors[KIND_PROTOCOL],
+               errors[KIND_RUN]);
     $finish;
   endtask
 
   // Park the caller after $finish, because some simulators run the rest of
   // the time step and would go on to act on bad vectors.
   task automatic abort_run(input string message);
-    fail(message);
+    fail(KIND_RUN, message);
     finish_run();
     forever #1000;
   endtask
@@ -300,7 +309,8 @@ module tjd_tb;
     expected = ahb_expected[index];
     word = ahb_item[index];
     if ($isunknown(expected)) begin
-      fail($sformatf("%s has no expected result in ahb.hex", describe_item(index)));
+      fail(KIND_REGISTER, $sformatf("%s has no expected result in ahb.hex",
+                                    describe_item(index)));
       return;
     end
     allowed = expected[99:96];
@@ -311,15 +321,16 @@ module tjd_tb;
       return;
 
     if (result == RESULT_CUT)
-      fail($sformatf("%s was cut by a reset but has an expected result", describe_item(index)));
+      fail(KIND_REGISTER, $sformatf("%s was cut by a reset but has an expected result",
+                                    describe_item(index)));
     else if (result == RESULT_OKAY && !allowed[0])
-      fail($sformatf("%s got OKAY, expected ERROR", describe_item(index)));
+      fail(KIND_REGISTER, $sformatf("%s got OKAY, expected ERROR", describe_item(index)));
     else if (result == RESULT_ERROR && !allowed[1])
-      fail($sformatf("%s got ERROR, expected OKAY", describe_item(index)));
+      fail(KIND_REGISTER, $sformatf("%s got ERROR, expected OKAY", describe_item(index)));
     else if (result == RESULT_OKAY && word[63:60] == OP_READ
              && (rdata & mask) !== (value_a & mask) && (rdata & mask) !== (value_b & mask))
-      fail($sformatf("%s read 0x%08h, expected 0x%08h or 0x%08h under mask 0x%08h",
-                     describe_item(index), rdata, value_a, value_b, mask));
+      fail(KIND_REGISTER, $sformatf("%s read 0x%08h, expected 0x%08h or 0x%08h under mask 0x%08h",
+                                    describe_item(index), rdata, value_a, value_b, mask));
   endtask
 
   task automatic run_transfer(input int index);
@@ -370,6 +381,8 @@ module tjd_tb;
 
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
+    if (result == RESULT_OKAY && word[63:60] == OP_WRITE && word[43:32] == CTRL_ADDRESS)
+      fill_gap = int'(word[24:16]);
     check_response(index, result, rdata);
   endtask
 
@@ -420,16 +433,18 @@ module tjd_tb;
         monitor_data_phase = 1'b0;
         monitor_error_first = 1'b0;
       end else if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
-        fail($sformatf("unknown hreadyout %b or hresp %b", ahb_hreadyout, ahb_hresp));
+        fail(KIND_PROTOCOL, $sformatf("unknown hreadyout %b or hresp %b",
+                                      ahb_hreadyout, ahb_hresp));
       end else begin
         if (monitor_error_first && !(ahb_hresp && ahb_hreadyout))
-          fail("first ERROR cycle not followed by the second");
+          fail(KIND_PROTOCOL, "first ERROR cycle not followed by the second");
         if (ahb_hresp && ahb_hreadyout && !monitor_error_first)
-          fail("ERROR completed without its first cycle");
+          fail(KIND_PROTOCOL, "ERROR completed without its first cycle");
         if (!monitor_data_phase && (!ahb_hreadyout || ahb_hresp))
-          fail("wait state or ERROR while no transfer is in its data phase");
+          fail(KIND_PROTOCOL, "wait state or ERROR while no transfer is in its data phase");
         if (ahb_hrdata !== 32'h0 && !(monitor_data_phase && monitor_read && ahb_hreadyout && !ahb_hresp))
-          fail($sformatf("hrdata 0x%08h outside the last cycle of a read", ahb_hrdata));
+          fail(KIND_PROTOCOL, $sformatf("hrdata 0x%08h outside the last cycle of a read",
+                                        ahb_hrdata));
         monitor_error_first = ahb_hresp && !ahb_hreadyout;
         if (monitor_data_phase && ahb_hreadyout)
           monitor_data_phase = 1'b0;
@@ -441,8 +456,28 @@ module tjd_tb;
     end
   end
 
+  // IDLE ACCOUNTING
+  // A gap delays every pending step by its length, but by at most FILL_GAP
+  // cycles once fill takes over. counted_idle sums those cycles so that each
+  // step's latency can be held to the bound.
+  bit pin_real = 1'b0;   // the pins carry a real step in this cycle
+  int fill_gap = FILL_GAP_RESET;
+  int gap_length = 0;
+  int counted_idle = 0;
+
+  always @(posedge core_clk) begin
+    if (pin_real) begin
+      gap_length <= 0;
+    end else begin
+      if (gap_length < fill_gap)
+        counted_idle <= counted_idle + 1;
+      gap_length <= gap_length + 1;
+    end
+  end
+
   // OUTPUT CHECK
   int step_cycle [0:MAX_STEPS-1];
+  int step_idle [0:MAX_STEPS-1];
   int steps_applied = 0;
   int stream_segment = 0;
   int output_segment = 0;
@@ -452,8 +487,8 @@ module tjd_tb;
   task automatic close_segment();
     if (output_segment < segment_total && segment_complete[output_segment]
         && output_index != segment_length[output_segment])
-      fail($sformatf("segment %0d ended with %0d of %0d outputs",
-                     output_segment, output_index, segment_length[output_segment]));
+      fail(KIND_DECISION, $sformatf("segment %0d ended with %0d of %0d outputs",
+                                    output_segment, output_index, segment_length[output_segment]));
     output_segment++;
     output_index = 0;
   endtask
@@ -461,6 +496,7 @@ module tjd_tb;
   always @(posedge core_clk) begin
     int step;
     int latency;
+    int waited;
     logic [7:0] expected;
 
     if (output_checks_on) begin
@@ -468,36 +504,44 @@ module tjd_tb;
         close_segment();
 
       if ($isunknown({dec_valid, dec_sector_start})) begin
-        fail($sformatf("unknown dec_valid %b or dec_sector_start %b at cycle %0d",
-                       dec_valid, dec_sector_start, core_cycle));
+        fail(KIND_DECISION, $sformatf("unknown dec_valid %b or dec_sector_start %b at cycle %0d",
+                                      dec_valid, dec_sector_start, core_cycle));
       end else if (dec_valid) begin
         outputs_seen++;
         if (output_segment >= segment_total || output_index >= segment_length[output_segment]) begin
-          fail($sformatf("unexpected output %0d of segment %0d at cycle %0d",
-                         output_index, output_segment, core_cycle));
+          fail(KIND_DECISION, $sformatf("unexpected output %0d of segment %0d at cycle %0d",
+                                        output_index, output_segment, core_cycle));
         end else begin
           expected = dec_expected[segment_first[output_segment] + output_index];
           if (dec_bits !== expected[1:0] || dec_sector_start !== expected[2])
-            fail($sformatf("segment %0d step %0d: expected bits %b sector %b, got bits %b sector %b",
-                           output_segment, output_index, expected[1:0], expected[2],
-                           dec_bits, dec_sector_start));
+            fail(KIND_DECISION, $sformatf(
+                "segment %0d step %0d: expected bits %b sector %b, got bits %b sector %b",
+                output_segment, output_index, expected[1:0], expected[2], dec_bits,
+                dec_sector_start));
 
           step = segment_step_base[output_segment] + output_index;
           if (step >= steps_applied) begin
-            fail($sformatf("segment %0d step %0d left before it was applied",
-                           output_segment, output_index));
+            fail(KIND_DECISION, $sformatf("segment %0d step %0d left before it was applied",
+                                          output_segment, output_index));
           end else begin
             latency = core_cycle - step_cycle[step];
             if (latency > worst_latency)
               worst_latency = latency;
-            if (step >= window_first_step && step < window_end_step) begin
-              if (step == window_first_step)
-                window_first_cycle = core_cycle;
-              window_last_cycle = core_cycle;
-              window_outputs++;
-            end
+            waited = counted_idle - step_idle[step];
+            if (latency > LATENCY_BASE + waited)
+              fail(KIND_DECISION, $sformatf(
+                  "segment %0d step %0d: latency %0d cycles after %0d counted idle cycles",
+                  output_segment, output_index, latency, waited));
+            if (window_first_step >= 0 && step == window_first_step)
+              window_first_cycle = core_cycle;
           end
         end
+
+        // Output rate is counted while both ends are busy, so the stream
+        // end that follows the window does not count against it.
+        if (window_first_cycle >= 0
+            && (window_last_cycle < 0 || core_cycle <= window_last_cycle))
+          window_outputs++;
         output_index++;
       end
     end
@@ -514,6 +558,7 @@ module tjd_tb;
 
   task automatic hold_samples();
     smp_valid = 1'b0;
+    pin_real = 1'b0;
   endtask
 
   task automatic wait_for_item(input int index);
@@ -524,7 +569,8 @@ module tjd_tb;
       cycles++;
     end
     if (cycles > BLOCKING_LIMIT)
-      fail($sformatf("blocking %s took %0d core cycles", describe_item(index), cycles));
+      fail(KIND_RUN, $sformatf("blocking %s took %0d core cycles", describe_item(index),
+                               cycles));
   endtask
 
   task automatic queue_item(input logic [63:0] word, input int line);
@@ -553,10 +599,12 @@ module tjd_tb;
       smp_zone = word[21:16];
       smp_sample1 = word[13:8];
       smp_sample0 = word[5:0];
+      pin_real = word[29];
       if (word[29]) begin
         if (steps_applied == MAX_STEPS)
           abort_run("too many steps");
         step_cycle[steps_applied] = core_cycle;
+        step_idle[steps_applied] = counted_idle;
         steps_applied++;
       end
       next_core_edge();
@@ -583,6 +631,7 @@ module tjd_tb;
     repeat (int'(word[15:0])) @(posedge core_clk);
     #(core_period_ns / 4.0);
     core_rst_n = 1'b1;
+    fill_gap = FILL_GAP_RESET;
     stream_segment++;
     segment_step_base[stream_segment] = steps_applied;
     off_grid = 1'b1;
@@ -608,15 +657,16 @@ module tjd_tb;
       next_core_edge();
       cycles++;
       if (cycles > DRAIN_LIMIT) begin
-        fail($sformatf("segment %0d gave %0d of %0d outputs", output_segment, output_index,
-                       segment_length[output_segment]));
+        fail(KIND_DECISION, $sformatf("segment %0d gave %0d of %0d outputs", output_segment,
+                                      output_index, segment_length[output_segment]));
         finish_run();
       end
     end
     repeat (TAIL_CYCLES) next_core_edge();
 
     if (stream_segment != last)
-      fail($sformatf("stream ended in segment %0d, dec.hex has %0d", stream_segment, segment_total));
+      fail(KIND_RUN, $sformatf("stream ended in segment %0d, dec.hex has %0d", stream_segment,
+                               segment_total));
     close_segment();
   endtask
 
@@ -640,7 +690,10 @@ module tjd_tb;
     #(core_period_ns / 4.0);
     core_rst_n = 1'b1;
     output_checks_on = 1'b1;
-    off_grid = 1'b1;
+
+    // Let the core-reset flag clear, which holds off register access for
+    // some core and hclk cycles after the release.
+    repeat (SETTLE_CYCLES) next_core_edge();
 
     // COMMANDS
     line = 0;
@@ -665,7 +718,7 @@ module tjd_tb;
           if (word[7:0] == 8'd1)
             window_first_step = steps_applied;
           else if (word[7:0] == 8'd2)
-            window_end_step = steps_applied;
+            window_last_cycle = off_grid ? core_cycle : core_cycle - 1;
         end
         default:
           abort_run($sformatf("stim.hex word %0d has unknown op %0d", line, word[63:60]));
