@@ -8,6 +8,8 @@ from channel import Channel
 
 ITEM_CYCLES = 40          # longest AHB transfer in core cycles, the bench fails beyond it
 RESET_QUIET = 6           # idle cycles after each core reset release
+LATENCY_EXTRA = 2         # input and output registers around the step pipeline
+LATENCY_LIMIT = 1040
 
 OP_END = 0
 OP_CYCLE = 1
@@ -36,6 +38,9 @@ class Run:
         self.stim = []
         self.expected = []
         self.cycles = 0
+        self.elapsed = 0
+        self.step_cycles = []
+        self.worst_latency = 0
         self.queue_free = 0
         self.windows = []
         self.idle(RESET_QUIET)
@@ -86,6 +91,14 @@ class Run:
 
     def tick(self):
         self.cycles += 1
+        self.elapsed += 1
+        core = self.core
+        if core.steps > len(self.step_cycles):
+            self.step_cycles.append(self.elapsed)
+            arrived = core.steps - 1 - tm.FILL_DEPTH
+            if arrived >= 0 and core.samples[arrived][2]:
+                latency = self.elapsed - self.step_cycles[arrived] + LATENCY_EXTRA
+                self.worst_latency = max(self.worst_latency, latency)
         still_open = []
         for window in self.windows:
             window.observe(self)
@@ -105,6 +118,7 @@ class Run:
     def pause_for(self, items):
         waiting = max(0, self.queue_free - self.cycles) + items * ITEM_CYCLES
         self.core.pause(waiting)
+        self.elapsed += waiting
         self.queue_free = self.cycles
 
     def write(self, address, data, blocking=True, size=2, allowed=None):
@@ -155,6 +169,7 @@ class Run:
         self.stim.append((OP_CORE_RESET << 60) | (delay << 16) | length)
         self.flush_windows()
         self.detector.core_reset()
+        self.step_cycles = []
         self.queue_free = self.cycles
         self.idle(quiet)
 
@@ -224,7 +239,9 @@ class Run:
         assert len(self.stim) <= 65536 and len(self.expected) <= 4096
         outputs = sum(len(s[0]) + 1 for s in self.detector.segments)
         assert outputs <= 65536
-        return self.cycles, outputs, len(self.expected)
+        if self.worst_latency > LATENCY_LIMIT:
+            raise ValueError("%s: a step may take %d cycles" % (self.name, self.worst_latency))
+        return self.cycles, outputs, len(self.expected), self.worst_latency
 
 
 class ReadWindow:
@@ -303,13 +320,20 @@ def run_gaps_fill(seed):
     channel = Channel(seed)
     run.write_row(0, channel.variance_codes())
     run.control(enable=1, adapt=1)
-    gaps = [1, 2, 3, 7, 31, 100, 255, 256, 257, 300, 4, 600, 1, 1000, 128]
+
+    # short gaps, then gaps around FILL_GAP, each far enough from the last
     run.stream(channel, 200, {0: 0})
-    for gap in gaps:
+    for gap in [1, 2, 3, 7, 31, 100]:
         run.idle(gap)
-        run.stream(channel, run.random.randrange(40, 400))
+        run.stream(channel, run.random.randrange(20, 60))
+    run.stream(channel, 600)
+    for gap in [255, 256, 257, 300, 128, 600, 1000]:
+        run.idle(gap)
+        run.stream(channel, 600)
     run.drain()
     run.read(tm.ADDRESS_STATUS)
+
+    # short FILL_GAP
     run.control(enable=1, adapt=1, fill_gap=8)
     run.read(tm.ADDRESS_CTRL)
     for gap in [5, 8, 9, 20, 3, 700, 9, 1]:
@@ -323,10 +347,12 @@ def run_gaps_fill(seed):
         run.idle(gap)
     run.stream(channel, 200)
     run.drain()
+
+    # longest FILL_GAP
     run.control(enable=1, adapt=1, fill_gap=511)
     run.stream(channel, 300)
     run.idle(400)
-    run.stream(channel, 300)
+    run.stream(channel, 600)
     run.drain()
     run.read_variances()
     return run
@@ -495,7 +521,7 @@ def run_resets(seed):
     run.write(tm.ADDRESS_ROWBUF + 12, 0xA5A55A5A, blocking=False)
     run.read(tm.ADDRESS_ROWBUF + 12, blocking=False)
     run.stream(channel, 1200)
-    run.wait_ahb()
+    run.drain()
 
     # AHB reset during a write and during a read
     for delay in (1, 2, 3, 5, 8):
@@ -505,11 +531,9 @@ def run_resets(seed):
         run.ahb_reset(length=2, delay=delay)
         run.wait_ahb()
         run.read(tm.ADDRESS_ROWBUF + 4, alternative=old)
-        run.stream(channel, 50)
         run.read(tm.ADDRESS_ID, blocking=False, allowed=NOT_CHECKED)
         run.ahb_reset(length=2, delay=delay)
         run.read(tm.ADDRESS_ADAPT, blocking=False)
-        run.stream(channel, 50)
         run.wait_ahb()
 
     # core reset during a write and during a read
@@ -619,8 +643,9 @@ def main():
     for name in args.runs:
         builder, seed = RUNS[name]
         run = builder(seed)
-        cycles, outputs, transfers = run.finish(os.path.join(args.out, name))
-        print("%-10s %6d cycles %6d outputs %5d transfers" % (name, cycles, outputs, transfers))
+        cycles, outputs, transfers, latency = run.finish(os.path.join(args.out, name))
+        print("%-10s %6d cycles %6d outputs %5d transfers, latency at most %d cycles"
+              % (name, cycles, outputs, transfers, latency))
     return 0
 
 
