@@ -106,6 +106,25 @@ class VarianceUpdate(unittest.TestCase):
             self.assertTrue(set(changed) <= {p0, p1})
 
 
+class Adaptation(unittest.TestCase):
+
+    def test_variances_settle_near_the_channel(self):
+        channel = Channel(21, jitter=0.8)
+        detector = tm.Detector()
+        detector.table.write(5, [tm.CODE_RESET] * 32)
+        core = detector.core
+        core.adapt_enable = 1
+        core.mu_field = 4
+        for step in range(9000):
+            _, y0, y1 = channel.step()
+            detector.cycle(1, y0 & 63, y1 & 63, int(step == 0), 5)
+        self.assertEqual(core.zone_loaded, 1)
+        for p in range(32):
+            expected = channel.sigma(p) ** 2 + 1.0 / 12
+            self.assertLess(abs(core.variance[p] / 256.0 - expected), 0.35 * expected + 0.3,
+                            "pattern %d: %.2f against %.2f" % (p, core.variance[p] / 256.0, expected))
+
+
 class Code(unittest.TestCase):
 
     def test_against_floating_reference(self):
