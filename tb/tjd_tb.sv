@@ -262,6 +262,25 @@ module tjd_tb;
     abort_run($sformatf("watchdog after %0.0f ns", limit_ns));
   end
 
+  // IDLE ACCOUNTING
+  // A gap delays every pending step by its length, but by at most FILL_GAP
+  // cycles once fill takes over. counted_idle sums those cycles so that each
+  // step's latency can be held to the bound.
+  bit pin_real = 1'b0;   // the pins carry a real step in this cycle
+  int fill_gap = FILL_GAP_RESET;
+  int gap_length = 0;
+  int counted_idle = 0;
+
+  always @(posedge core_clk) begin
+    if (pin_real) begin
+      gap_length <= 0;
+    end else begin
+      if (gap_length < fill_gap)
+        counted_idle <= counted_idle + 1;
+      gap_length <= gap_length + 1;
+    end
+  end
+
   // AHB QUEUE
   logic [63:0] ahb_item [0:AHB_WORDS-1];
   int  ahb_item_line [0:AHB_WORDS-1];
@@ -453,25 +472,6 @@ module tjd_tb;
           monitor_read = !ahb_hwrite;
         end
       end
-    end
-  end
-
-  // IDLE ACCOUNTING
-  // A gap delays every pending step by its length, but by at most FILL_GAP
-  // cycles once fill takes over. counted_idle sums those cycles so that each
-  // step's latency can be held to the bound.
-  bit pin_real = 1'b0;   // the pins carry a real step in this cycle
-  int fill_gap = FILL_GAP_RESET;
-  int gap_length = 0;
-  int counted_idle = 0;
-
-  always @(posedge core_clk) begin
-    if (pin_real) begin
-      gap_length <= 0;
-    end else begin
-      if (gap_length < fill_gap)
-        counted_idle <= counted_idle + 1;
-      gap_length <= gap_length + 1;
     end
   end
 
