@@ -16,7 +16,6 @@ VAR_RESET = 1024
 CODE_RESET = 0x60
 
 ID_VALUE = 0x544A0100
-CTRL_RESET = 0x01000001
 ADAPT_RESET = 5
 
 OKAY = 0
@@ -399,8 +398,6 @@ class Core:
     def real_steps(self):
         return sum(1 for sample in self.samples if sample[2])
 
-    def pending(self):
-        return self.since_real < FILL_DEPTH
 
 # REGISTERS
 
