@@ -200,20 +200,31 @@ Gaps and fill
 -------------
 
 The equalizer has no backpressure, and steps advance only on ``smp_valid``. A gap therefore delays
-the release of pending decisions by its length. After ``CTRL.FILL_GAP`` idle cycles (9 bits, reset
-value 256) the detector inserts fill steps until every pending real step has left the output pins.
-Fill steps carry zero samples, produce no output and are not adapted, and fill stops in the cycle a
-real step arrives. A step's latency is then at most ``512 + P`` plus the idle cycles that it waits,
-and each gap counts at most ``FILL_GAP`` of them. The 1,040-cycle target therefore holds at the end
-of every stream and for any gaps that add up to ``1040 - 512 - P`` cycles while a step is pending.
+the release of pending decisions by its length. Each idle cycle that passes while a step is pending
+adds one cycle to its latency, so the detector inserts fill steps, with zero samples, to keep the
+latency of every step within 1,040 cycles. Fill steps produce no output and are not adapted, and fill
+stops in the cycle a real step arrives. Two rules start fill:
+
+- After ``CTRL.FILL_GAP`` idle cycles in a row (9 bits, reset value 256). This flushes the pipeline
+  at the end of a stream and after long gaps. A short gap inserts no fill, because fill samples
+  disturb the decisions next to them.
+- When the idle cycles of the recent steps reach a budget. Steps are grouped by 128 by step index,
+  and the input stage counts the idle cycles that pass while each group is current, for the current
+  group and the five before it (10 bits each, saturating). When their sum reaches ``FILL_BUDGET``
+  (504), every idle cycle becomes a fill step while a real step is pending.
+
+An idle cycle is a cycle with no step at all. The oldest pending step entered at most ``FILL_DEPTH``
+(522) steps ago, so every idle cycle that it waited through lies in the six groups, and the sum
+bounds its wait. Its latency is therefore at most ``512 + P + 504`` cycles, which is 1,028 with
+``P = 12``, for any pattern of gaps. On a stream without gaps the latency is ``512 + P``.
 
 - The idle count is the number of consecutive cycles without a real step. It saturates at 511 and
   clears with every real step.
-- A cycle without a real step is a fill step when the idle count of the cycles before it has reached
-  ``FILL_GAP`` and fewer than ``FILL_DEPTH`` steps have passed since the last real step.
-  ``FILL_DEPTH`` is the number of steps that a real step needs to reach the output pins, so fill
-  stops exactly when the last real step has left. There is no fill before the first real step after
-  a reset.
+- A cycle without a real step is a fill step when fewer than ``FILL_DEPTH`` steps have passed since
+  the last real step, and either the idle count before it has reached ``FILL_GAP`` or the registered
+  sum of the six group counts has reached ``FILL_BUDGET``. ``FILL_DEPTH`` is the number of steps that
+  a real step needs to reach the output pins, so fill stops exactly when the last real step has
+  left. There is no fill before the first real step after a reset.
 - ``FILL_GAP = 0`` starts fill in the first idle cycle.
 
 ``dec_sector_start`` is asserted with the bits of the step that carried ``smp_sector_start``.
@@ -275,19 +286,41 @@ detector.
 Pipeline offsets
 ~~~~~~~~~~~~~~~~
 
-The RTL fixes these step offsets, and the model carries them as named constants:
+The RTL fixes these step offsets, and the model carries them as named constants. A decided step
+``m`` reaches the adaptation and the output register in the cycle of step ``m + 522``.
 
 .. list-table::
    :header-rows: 1
 
    * - Offset
      - Steps
-   * - Input pins to output pins (``FILL_DEPTH``)
-     - stated from the RTL
-   * - Broadcast weight first used by a lane metric
-     - the step after the broadcast
-   * - Set load read to commit
+   * - Input stage to output pins and to the adaptation (``FILL_DEPTH``)
+     - 522
+   * - Input stage to the survivor word (branch-metric unit 4, branch stage 1, ACS 1)
+     - 6
+   * - Lookup to first use of its weight and log term by a lane metric
      - 2
+   * - Decided step's arrival to its variance update
+     - 3
+   * - Zone-change arrival to the write-back
+     - 3
+   * - Zone-change arrival to the working-set read
+     - 4
+   * - Zone-table read to commit of its set
+     - 2
+
+Around a zone change the decided steps that arrive in the cycle of the flagged step and in the four
+steps after it are not adapted, because the table port and the working set are busy. Between a zone
+change and the commit of its BMU set (two to three steps) the lookup serves the previous contents of
+the BMU set.
+
+Latency
+~~~~~~~
+
+``P`` is 12. The input register and the six stages up to the survivor word account for seven of
+them, and the survivor read, traceback and delay-line holding registers and the output register for
+the rest. A gapless stream therefore gives ``512 + 12 = 524`` cycles from input pins to output pins,
+which is the figure that the bench measures.
 
 Clocks and resets
 -----------------
