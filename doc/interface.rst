@@ -150,9 +150,8 @@ Decision output
 ``smp_sample0`` of that step and ``dec_bits[1]`` for ``smp_sample1``. ``dec_sector_start`` is high with
 the bits of a step that carried ``smp_sector_start``. On a gapless stream the decision of a step is on
 the pins a fixed number of cycles after its samples were (``512 + P``, see the specification's section
-Pipeline and latency). Gaps delay it as described in the specification's section Gaps and fill, and
-the latency never exceeds 1,040 cycles while the gaps that a step waits through add up to at most
-``1040 - 512 - P`` cycles.
+Pipeline and latency). Gaps delay it as described in the specification's section Gaps and fill,
+and fill bounds the latency at ``512 + P + 504`` cycles (1,028) for any pattern of gaps.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
