@@ -169,9 +169,6 @@ module tjd #(
     .branch_valid      (branch_valid)
   );
 
-  // The survivor store counts step 0 from its own reset, and the trellis
-  // valid flag is left open.
-  /* verilator lint_off PINCONNECTEMPTY */
   tjd_acs #(
     .STATES (STATES)
   ) u_acs (
@@ -182,10 +179,8 @@ module tjd #(
     .branch_valid      (branch_valid),
     .branch_metric     (branch_metric),
     .branch_difference (branch_difference),
-    .decision          (decision),
-    .decision_valid    ()
+    .decision          (decision)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
 
   // ==========================================================================

@@ -9,8 +9,7 @@ module tjd_acs #(
   input  logic branch_valid,
   input  logic [4*STATES-1:0][10:0]   branch_metric,
   input  logic [STATES-1:0][5:0][11:0] branch_difference,
-  output logic [2*STATES-1:0]          decision,
-  output logic                         decision_valid
+  output logic [2*STATES-1:0]          decision
 );
 
   localparam int GROUPS = STATES / 4;
@@ -20,7 +19,6 @@ module tjd_acs #(
   logic [2*STATES-1:0] decision_next;
   logic update;
   logic metric_clk;
-  logic valid_clk;
 
   // NODES
   for (genvar s = 0; s < STATES; s++) begin : g_node
@@ -59,22 +57,6 @@ module tjd_acs #(
     end else begin
       path_metric <= path_metric_next;
       decision <= decision_next;
-    end
-  end
-
-  // WORD VALID
-  tjd_clock_gate u_valid_gate (
-    .clk         (clk),
-    .enable      (step | rst),
-    .test_enable (scan_en),
-    .gated_clk   (valid_clk)
-  );
-
-  always_ff @(posedge valid_clk) begin
-    if (rst) begin
-      decision_valid <= 1'b0;
-    end else begin
-      decision_valid <= branch_valid;
     end
   end
 

@@ -16,7 +16,6 @@ module tjd_traceback #(
   output logic                dec_valid,
   output logic [1:0]          dec_bits,
   output logic                dec_sector_start,
-  output logic                decided_valid,
   output logic [1:0]          decided_bits,
   output logic                decided_real,
   output logic                decided_zone_change
@@ -150,7 +149,6 @@ module tjd_traceback #(
 
   // DECIDED STEP
 
-  assign decided_valid = primed;
   assign decided_bits = primed ? reversal_out : 2'b00;
   assign decided_real = primed & delayed_real;
   assign decided_zone_change = primed & delayed_zone_change;
