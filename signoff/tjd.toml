@@ -35,3 +35,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; the RTL has the ports with scan_out tied low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asynchronous core reset pin into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_q", "u_cdc.ack_q", "u_regs.core_reset_flag"]
+reason = "handshake request, acknowledge and the stretched core-reset flag, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.hold_address", "u_cdc.hold_write", "u_cdc.hold_wdata", "u_cdc.hold_rdata"]
+reason = "holding registers load only as a handshake starts and stay stable while the synchronized request or acknowledge that enables their capture is up"
