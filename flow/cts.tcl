@@ -19,19 +19,7 @@ read_timing
 estimate_parasitics -placement
 
 # INSERTION DELAY BAND
-# The equalizer and the ECC front end are clocked at the cap, so the tree is
-# delayed at its root until its latest sink nears the top of the band.
-set root_net [[[ord::get_db_block] findBTerm core_clk] getNet]
-for {set step 0} {$step < 8} {incr step} {
-  lassign [sink_arrivals core_clk] earliest latest
-  puts [format "core_clk sinks at %.1f to %.1f ps" $earliest $latest]
-  if {$latest + $root_delay_step > [lindex $latency_band 1] - $latency_margin} {
-    break
-  }
-  insert_buffer -net [$root_net getName] -buffer_cell $root_delay_cell \
-    -buffer_name clock_root_delay -net_name clock_root_delay]
-  estimate_parasitics -placement
-}
+delay_clock_root -placement
 report_clock_latency_band $report_dir
 
 # SETUP AND HOLD REPAIR

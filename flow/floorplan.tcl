@@ -81,13 +81,15 @@ if {[llength $survivor] != 4 || [llength $delay] != 2 || [llength $zone_table] !
 
 # Survivor banks: two columns of two in the north-east corner. The east
 # column keeps its pins to the west, the west column is mirrored, so both
-# face the channel that holds the survivor write and traceback logic.
+# face the channel that holds the survivor write and traceback logic. The
+# small gap between the stacked banks gives the lowest pin of the upper bank
+# room from the lower bank's obstruction, which the router cannot clear.
 set survivor_width 8.36
 set survivor_height 42.0
 set east_column_x [expr {$core_width - $survivor_width}]
 set west_column_x [expr {$east_column_x - $survivor_channel - $survivor_width}]
 set upper_y [expr {$core_height - $survivor_height}]
-set lower_y [expr {$upper_y - $survivor_height}]
+set lower_y [expr {$upper_y - $survivor_gap - $survivor_height}]
 put_macro [lindex $survivor 0] $east_column_x $upper_y R0
 put_macro [lindex $survivor 1] $east_column_x $lower_y R0
 put_macro [lindex $survivor 2] $west_column_x $upper_y MY

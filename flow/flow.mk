@@ -1,7 +1,7 @@
 # LAYOUT
 FLOW := $(BUILD)/flow
 FLOW_SETTINGS := flow/settings.tcl flow/reports.tcl
-FLOW_ENV = NETLIST=$(SYNTH_NETLIST) KIT_DIR=$(KIT) FLOW_BUILD=$(FLOW) SDC_FUNC=$(SDC_FUNC)
+FLOW_ENV = NETLIST=$(SYNTH_NETLIST) KIT_DIR=$(KIT) FLOW_BUILD=$(FLOW) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # $(call run_stage,SCRIPT)
@@ -57,12 +57,32 @@ $(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES),,$(ST
 $(FLOW)/7_cts.odb: $(STAMPS)/cts.hash $(FLOW)/6_place.odb
 	$(call run_stage,cts)
 
-# ROUTING
-$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/cts.hash))
+# SHIFT HOLD
+$(eval $(call content_stamp,scan-hold,flow/scan_hold.tcl $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/cts.hash))
 
-$(FLOW)/8_route.odb: $(STAMPS)/route.hash $(FLOW)/7_cts.odb
+$(FLOW)/7_scan_hold.odb: $(STAMPS)/scan-hold.hash $(FLOW)/7_cts.odb
+	$(call run_stage,scan_hold)
+
+# ROUTING
+$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/scan-hold.hash))
+
+$(FLOW)/8_route.odb: $(STAMPS)/route.hash $(FLOW)/7_scan_hold.odb
 	$(call run_stage,route)
 	python3 flow/maps.py $(FLOW)/reports/route
+
+# FINISH
+$(eval $(call content_stamp,finish,flow/finish.tcl flow/gds.py $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/route.hash))
+
+$(FLOW)/final/tjd.def: $(STAMPS)/finish.hash $(FLOW)/8_route.odb
+	$(call run_stage,finish)
+
+$(FLOW)/final/tjd.v $(FLOW)/final/tjd.spef $(FLOW)/final/tjd.lef: $(FLOW)/final/tjd.def
+
+$(FLOW)/final/tjd.gds: $(FLOW)/final/tjd.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/final/tjd.def -rd out=$@ -rd kit=$(KIT) -rd platform=$(PLATFORM) \
+		> $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+	PICTURE_DEF=$(FLOW)/final/tjd.def PICTURE_PNG=$(FLOW)/reports/final/layout.png KIT_DIR=$(KIT) \
+		$(PICTURE_CMD) flow/picture.tcl > $(FLOW)/picture_final.log 2>&1
 
 # CHECKS
 check-floorplan: $(FLOW)/6_place.odb
@@ -85,11 +105,14 @@ check-floorplan-cases: $(KIT)/approved_cells.txt
 # RESULTS FOR OTHER TARGETS
 FLOW_NETLIST := $(FLOW)/6_place.v
 FLOW_PLACED_DEF := $(FLOW)/6_place.def
+FLOW_FINAL_DEF := $(FLOW)/final/tjd.def
+FLOW_GDS := $(FLOW)/final/tjd.gds
 
 floorplan: $(FLOW)/3_pdn.odb
 place: $(FLOW)/6_place.odb check-floorplan
 cts: $(FLOW)/7_cts.odb
 route: $(FLOW)/8_route.odb
-flow: place
+finish: $(FLOW_FINAL_DEF) $(FLOW_GDS)
+flow: place finish
 
-.PHONY: floorplan place cts route flow check-floorplan check-floorplan-cases
+.PHONY: floorplan place cts route finish flow check-floorplan check-floorplan-cases

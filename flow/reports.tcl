@@ -63,6 +63,23 @@ proc sink_arrivals {clock} {
   return [list $earliest $latest]
 }
 
+# The equalizer and the ECC front end are clocked at the cap, so the tree is
+# delayed at its root until its latest sink nears the top of the band.
+proc delay_clock_root {estimate} {
+  global latency_band latency_margin root_delay_step root_delay_cell
+  set root_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+  for {set step 0} {$step < 8} {incr step} {
+    lassign [sink_arrivals core_clk] earliest latest
+    puts [format "core_clk sinks at %.1f to %.1f ps" $earliest $latest]
+    if {$latest + $root_delay_step > [lindex $latency_band 1] - $latency_margin} {
+      return
+    }
+    insert_buffer -net [$root_net getName] -buffer_cell $root_delay_cell \
+      -buffer_name clock_root_delay -net_name clock_root_delay
+    estimate_parasitics $estimate
+  }
+}
+
 proc report_clock_latency_band {report_dir} {
   set channel [open $report_dir/latency_band.txt w]
   foreach clock {core_clk hclk} {

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/reports.tcl
-load_stage 7_cts {SS FF}
+load_stage 7_scan_hold {SS FF}
 set ::clock_tree_built 1
 read_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -11,12 +11,21 @@ file mkdir $report_dir
 global_route -verbose -congestion_report_file $report_dir/congestion_markers.rpt
 write_maps $report_dir
 estimate_parasitics -global_routing
+
+# INSERTION DELAY BAND
+# Routed clock wires come out faster than the tree stage estimated, so the
+# root delay is set again on global routes.
+global_route -start_incremental
+delay_clock_root -global_routing
+
+# REPAIR ON GLOBAL ROUTES
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-check_placement
-global_route -start_incremental
 global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+report_clock_latency_band $report_dir
 
 # DETAILED ROUTE
 set_thread_count 4

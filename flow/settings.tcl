@@ -16,6 +16,7 @@ set core_margin 2.16
 set plan_width 180.0
 set plan_height 138.0
 set survivor_channel 16.0
+set survivor_gap 0.48
 set delay_channel 14.0
 set pin_edge_keepout 3.0
 set pin_edge_density 25
@@ -33,6 +34,7 @@ set pin_layer_vertical M5
 
 # TIMING
 set sdc_file [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/func.sdc"}]
+set sdc_shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/shift.sdc"}]
 
 proc read_timing {} {
   global sdc_file platform_dir
@@ -40,6 +42,11 @@ proc read_timing {} {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }
+
+# PLACEMENT
+set place_density 0.60
+set placed_utilization_max 0.70
+set scan_chains 16
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
@@ -49,12 +56,12 @@ set latency_margin 5
 set root_delay_cell BUFx4_ASAP7_75t_R
 set root_delay_step 20
 
-# PLACEMENT
-set place_density 0.60
-set placed_utilization_max 0.70
-set scan_chains 16
-set setup_margin 0.0
-set hold_margin 0.010
+# REPAIR
+# Margins are in the libraries' time unit (ps). Hold keeps 20 ps in hand,
+# because its repair runs on estimated wires, which put the clock later than
+# the extracted layout does.
+set setup_margin 0
+set hold_margin 20
 
 # ROUTING
 # Every threshold voltage needs fill of its own implant.
