@@ -1,7 +1,8 @@
 // Sample input register with step strobe, fill control and zone-change detection.
 module tjd_input #(
   parameter int STATES = 16,
-  parameter int FILL_DEPTH = 522
+  parameter int FILL_DEPTH = 522,
+  parameter int FILL_BUDGET = 504
 ) (
   input  logic clk,
   input  logic rst,
@@ -31,6 +32,9 @@ module tjd_input #(
   localparam int REP = STATES / 2;
   localparam int DEPTH_BITS = $clog2(FILL_DEPTH + 1);
   localparam logic [8:0] IDLE_MAX = 9'd511;
+  localparam int GROUPS = 6;
+  localparam int WINDOW_BITS = 13;
+  localparam logic [9:0] GROUP_IDLE_MAX = 10'd1023;
 
   logic [8:0] idle;
   logic [DEPTH_BITS-1:0] since_real;
@@ -39,11 +43,21 @@ module tjd_input #(
   logic fill_now;
   logic step_now;
   logic zone_change_now;
+  logic idle_now;
+  logic [6:0] group_step;                        // next step within its group of 128
+  logic [2:0] group_slot;                        // slot of the current group
+  logic [2:0] next_slot;
+  logic group_enter;
+  logic [9:0] group_idle [GROUPS];
+  logic slot_saturated;
+  logic [WINDOW_BITS-1:0] window_idle;           // sum of the six group counts
+  logic budget_reached;
 
   // STEP DECISION
   assign real_now = smp_valid & ctrl_enable;
-  assign fill_now = ~real_now & (idle >= fill_gap) & (since_real < DEPTH_BITS'(FILL_DEPTH));
+  assign fill_now = ~real_now & ((idle >= fill_gap) | budget_reached) & (since_real < DEPTH_BITS'(FILL_DEPTH));
   assign step_now = real_now | fill_now;
+  assign idle_now = ~step_now;
   assign zone_change_now = real_now & smp_sector_start & (~zone_seen | (smp_zone != zone));
 
   // IDLE COUNT
@@ -77,6 +91,77 @@ module tjd_input #(
       since_real <= since_real + 1'b1;
     end
   end
+
+  // GROUP POSITION
+  assign next_slot = (group_slot == 3'(GROUPS - 1)) ? 3'd0 : group_slot + 3'd1;
+  assign group_enter = step_now & (group_step == 7'd127);
+
+  always_ff @(posedge depth_clk) begin
+    if (rst) begin
+      group_step <= '0;
+      group_slot <= '0;
+    end else begin
+      group_step <= group_step + 7'd1;
+      if (group_step == 7'd127) begin
+        group_slot <= next_slot;
+      end
+    end
+  end
+
+  // IDLE COUNT PER GROUP
+  // The slot that a new group takes over holds the group six before it, which leaves the window.
+  assign slot_saturated = group_idle[group_slot] == GROUP_IDLE_MAX;
+
+  for (genvar i = 0; i < GROUPS; i++) begin : g_group
+    logic count_clear;
+    logic count_up;
+    logic count_clk;
+    logic [9:0] count;
+
+    assign count_clear = group_enter & (next_slot == 3'(i));
+    assign count_up = idle_now & (group_slot == 3'(i)) & ~slot_saturated;
+
+    tjd_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_clear | count_up | rst),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (rst | count_clear) begin
+        count <= '0;
+      end else begin
+        count <= count + 10'd1;
+      end
+    end
+
+    assign group_idle[i] = count;
+  end
+
+  // IDLE WINDOW
+  // A running total of the six counts replaces their sum, so the budget compare reads one
+  // register and the fill decision stays short.
+  logic window_clk;
+
+  tjd_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (group_enter | (idle_now & ~slot_saturated) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (rst) begin
+      window_idle <= '0;
+    end else if (group_enter) begin
+      window_idle <= window_idle - WINDOW_BITS'(group_idle[next_slot]);
+    end else begin
+      window_idle <= window_idle + 1'b1;
+    end
+  end
+
+  assign budget_reached = window_idle >= WINDOW_BITS'(FILL_BUDGET);
 
   // ZONE
   logic zone_clk;
