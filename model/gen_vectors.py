@@ -79,6 +79,15 @@ class Run:
             else:
                 self.sample(y0, y1)
 
+    def stream_past_window(self, channel):
+        """Stream until the idle cycles counted so far have left the fill-budget window.
+
+        The register writes before this are pauses of unknown length, so their idle cycles would
+        make the budget fill of later gaps unpredictable while they stay in the window.
+        """
+        group = self.core.steps // tm.GROUP_STEPS
+        self.stream(channel, (group + tm.WINDOW_GROUPS) * tm.GROUP_STEPS - self.core.steps)
+
     def settle(self, channel):
         """Stream on until the AHB queue can have drained."""
         self.stream(channel, max(0, self.queue_free - self.cycles) + 8)
@@ -323,6 +332,7 @@ def run_gaps_fill(seed):
 
     # short gaps, then gaps around FILL_GAP, each far enough from the last
     run.stream(channel, 200, {0: 0})
+    run.stream_past_window(channel)
     for gap in [1, 2, 3, 7, 31, 100]:
         run.idle(gap)
         run.stream(channel, run.random.randrange(20, 60))
@@ -330,12 +340,18 @@ def run_gaps_fill(seed):
     for gap in [255, 256, 257, 300, 128, 600, 1000]:
         run.idle(gap)
         run.stream(channel, 600)
+
+    # gaps shorter than FILL_GAP close together, so the budget starts fill
+    for gap in [1, 2, 3, 7, 31, 100, 255, 256, 257, 300, 4, 600, 1, 1000, 128]:
+        run.idle(gap)
+        run.stream(channel, run.random.randrange(10, 60))
     run.drain()
     run.read(tm.ADDRESS_STATUS)
 
     # short FILL_GAP
     run.control(enable=1, adapt=1, fill_gap=8)
     run.read(tm.ADDRESS_CTRL)
+    run.stream_past_window(channel)
     for gap in [5, 8, 9, 20, 3, 700, 9, 1]:
         run.stream(channel, run.random.randrange(20, 300))
         run.idle(gap)
@@ -348,11 +364,15 @@ def run_gaps_fill(seed):
     run.stream(channel, 200)
     run.drain()
 
-    # longest FILL_GAP
+    # longest FILL_GAP, with gaps that only the budget ends
     run.control(enable=1, adapt=1, fill_gap=511)
     run.stream(channel, 300)
+    run.stream_past_window(channel)
     run.idle(400)
     run.stream(channel, 600)
+    for _ in range(12):
+        run.idle(400)
+        run.stream(channel, run.random.randrange(5, 80))
     run.drain()
     run.read_variances()
     return run
@@ -457,6 +477,7 @@ def run_regs(seed):
     # samples while disabled are dropped
     run.control(enable=1, adapt=1)
     run.stream(channel, 300, {0: 4})
+    run.stream_past_window(channel)
     run.control(enable=0, adapt=1)
     run.stream(channel, 60)
     run.control(enable=1, adapt=1)
@@ -538,6 +559,7 @@ def run_resets(seed):
 
     # core reset during a write and during a read
     run.stream(channel, 600)
+    run.stream_past_window(channel)
     run.write(tm.ADDRESS_ROWBUF + 8, 0x5555AAAA)
     run.write(tm.ADDRESS_ROWBUF + 8, 0x0F0F0F0F, blocking=False, allowed=ALLOW_BOTH)
     run.core_reset(length=16, delay=2)

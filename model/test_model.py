@@ -257,5 +257,63 @@ class Fill(unittest.TestCase):
         self.assertEqual(core.steps, 0)
 
 
+def worst_latency(fill_budget, seed, fill_gap=256, cycles=60000):
+    """Worst pin-to-pin latency of the real steps over a random pattern of bursts and gaps."""
+    rng = random.Random(seed)
+    core = tm.Core(tm.ZoneTable())
+    core.fill_gap = fill_gap
+    core.fill_budget = fill_budget
+    entered = []
+    worst = 0
+    cycle = 0
+    while cycle < cycles:
+        burst = rng.randrange(1, 80)
+        gap = rng.choice([rng.randrange(1, 16), rng.randrange(16, fill_gap + 1), rng.randrange(1, 1200)])
+        for valid in [1] * burst + [0] * gap:
+            core.cycle(valid, 0, 0, 0, 0)
+            cycle += 1
+            if core.steps > len(entered):
+                entered.append(cycle)
+                arrived = core.steps - 1 - tm.FILL_DEPTH
+                if arrived >= 0 and core.samples[arrived][2]:
+                    worst = max(worst, cycle - entered[arrived] + 2)
+    return worst
+
+
+class FillBudget(unittest.TestCase):
+
+    def test_budget_starts_fill_after_its_idle_cycles(self):
+        core = tm.Core(tm.ZoneTable())
+        core.fill_gap = 511
+        core.cycle(1, 0, 0, 0, 0)
+        for _ in range(tm.FILL_BUDGET):
+            core.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.steps, 1)
+        core.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.steps, 2)
+
+    def test_counts_leave_the_window_with_their_group(self):
+        core = tm.Core(tm.ZoneTable())
+        core.fill_gap = 511
+        core.cycle(1, 0, 0, 0, 0)
+        for _ in range(tm.FILL_BUDGET - 1):
+            core.cycle(0, 0, 0, 0, 0)
+        for _ in range(tm.WINDOW_GROUPS * tm.GROUP_STEPS - 1):
+            core.cycle(1, 0, 0, 0, 0)
+        self.assertEqual(sum(core.group_idle), 0)
+        for _ in range(tm.FILL_BUDGET):
+            core.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.steps, tm.WINDOW_GROUPS * tm.GROUP_STEPS)
+
+    def test_latency_bounded_over_random_gaps(self):
+        bound = tm.FILL_DEPTH + 2 + tm.FILL_BUDGET
+        for seed, fill_gap in ((1, 256), (2, 511), (3, 100)):
+            self.assertLessEqual(worst_latency(tm.FILL_BUDGET, seed, fill_gap), bound)
+
+    def test_fill_gap_alone_exceeds_the_bound(self):
+        unreachable = tm.WINDOW_GROUPS * tm.GROUP_IDLE_MAX + 1
+        self.assertGreater(worst_latency(unreachable, 2, 511), tm.FILL_DEPTH + 2 + tm.FILL_BUDGET)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -12,6 +12,10 @@ SET_COMMIT_STEPS = 2       # a zone-table read in step r commits at the edge of 
 
 BLOCK = 128
 IDLE_MAX = 511
+FILL_BUDGET = 504          # idle cycles in the window that start fill while a real step is pending
+GROUP_STEPS = 128
+WINDOW_GROUPS = 6
+GROUP_IDLE_MAX = 1023
 VAR_RESET = 1024
 CODE_RESET = 0x60
 
@@ -138,6 +142,7 @@ class Core:
     """Core domain from one core reset to the next, advanced one step at a time."""
 
     def __init__(self, table, states=16):
+        self.fill_budget = FILL_BUDGET
         self.states = states
         self.k = states.bit_length() - 1
         self.patterns = 2 * states
@@ -166,6 +171,8 @@ class Core:
         self.idle_spread = 0
         self.fill_uncertain = False
         self.since_real = FILL_DEPTH
+        self.group_idle = [0] * WINDOW_GROUPS
+        self.group_spread = [0] * WINDOW_GROUPS
         self.steps = 0
         self.fill_active = 0
         self.history = 0
@@ -203,9 +210,13 @@ class Core:
             self.since_real = 0
             self.fill_active = 0
             self.step(signed6(sample0), signed6(sample1), True, bool(sector), zone & 63)
+            self.enter_group()
             return
-        fill = self.idle >= self.fill_gap and self.since_real < FILL_DEPTH
-        late = self.idle + self.idle_spread >= self.fill_gap and self.since_real < FILL_DEPTH
+        pending = self.since_real < FILL_DEPTH
+        window = sum(self.group_idle)
+        window_late = window + sum(self.group_spread)
+        fill = pending and (self.idle >= self.fill_gap or window >= self.fill_budget)
+        late = pending and (self.idle + self.idle_spread >= self.fill_gap or window_late >= self.fill_budget)
         if fill != late:
             # only a full drain makes the fill count independent of the pause
             self.fill_uncertain = True
@@ -214,12 +225,31 @@ class Core:
         if fill:
             self.since_real += 1
             self.step(0, 0, False, False, 0)
+            self.enter_group()
+        else:
+            slot = self.group_slot()
+            self.group_idle[slot] = min(GROUP_IDLE_MAX, self.group_idle[slot] + 1)
+
+    def group_slot(self):
+        return (self.steps // GROUP_STEPS) % WINDOW_GROUPS
+
+    def enter_group(self):
+        """Clear the counts of a group as it becomes current, dropping the group six before it."""
+        if self.steps % GROUP_STEPS == 0:
+            slot = self.group_slot()
+            self.group_idle[slot] = 0
+            self.group_spread[slot] = 0
 
     def pause(self, cycles_max):
         """An idle stretch of unknown length, up to cycles_max cycles, with no fill in it."""
-        if self.since_real < FILL_DEPTH and self.idle + self.idle_spread + cycles_max >= self.fill_gap:
-            raise TimingError("pause of up to %d cycles could start fill at step %d" % (cycles_max, self.steps))
+        if self.since_real < FILL_DEPTH:
+            if self.idle + self.idle_spread + cycles_max >= self.fill_gap:
+                raise TimingError("pause of up to %d cycles could start fill at step %d" % (cycles_max, self.steps))
+            if sum(self.group_idle) + sum(self.group_spread) + cycles_max >= self.fill_budget:
+                raise TimingError("pause of up to %d cycles could exhaust the fill budget at step %d"
+                                  % (cycles_max, self.steps))
         self.idle_spread += cycles_max
+        self.group_spread[self.group_slot()] += cycles_max
 
     def drained(self):
         return self.since_real >= FILL_DEPTH
