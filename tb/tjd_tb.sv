@@ -40,6 +40,7 @@ module tjd_tb;
   localparam int SETTLE_CYCLES = 32;      // after the initial reset
   localparam int LATENCY_BASE = 512 + 24;  // block traceback plus the pipeline allowance
   localparam int FILL_GAP_RESET = 256;
+  localparam int FILL_BUDGET = 504;        // idle cycles that fill lets a step wait
   localparam logic [11:0] CTRL_ADDRESS = 12'h004;
   localparam int PRINT_LIMIT = 12;
 
@@ -134,6 +135,7 @@ module tjd_tb;
   // RESULTS
   int errors [0:3] = '{0, 0, 0, 0};   // by kind
   int worst_latency = 0;
+  int best_latency = MAX_STEPS;
   int outputs_seen = 0;
   int window_first_step = -1;    // first step of the sustained window
   int window_first_cycle = -1;   // its output cycle
@@ -156,6 +158,13 @@ module tjd_tb;
   task automatic finish_run();
     int total;
     print_figures();
+
+    // The fastest step shows the pipeline depth, and no gap pattern may
+    // delay any step by more than the fill budget beyond it.
+    if (worst_latency > best_latency + FILL_BUDGET)
+      fail(KIND_DECISION, $sformatf("worst latency %0d exceeds the gapless %0d plus %0d",
+                                    worst_latency, best_latency, FILL_BUDGET));
+
     total = errors[KIND_DECISION] + errors[KIND_REGISTER] + errors[KIND_PROTOCOL] + errors[KIND_RUN];
     if (total == 0)
       $display("BENCH PASS");
@@ -264,8 +273,9 @@ module tjd_tb;
 
   // IDLE ACCOUNTING
   // A gap delays every pending step by its length, but by at most FILL_GAP
-  // cycles once fill takes over. counted_idle sums those cycles so that each
-  // step's latency can be held to the bound.
+  // cycles once fill takes over, and all gaps together by at most the fill
+  // budget. counted_idle sums the gap cycles up to FILL_GAP each, so that
+  // each step's latency can be held to the bound.
   bit pin_real = 1'b0;   // the pins carry a real step in this cycle
   int fill_gap = FILL_GAP_RESET;
   int gap_length = 0;
@@ -527,7 +537,11 @@ module tjd_tb;
             latency = core_cycle - step_cycle[step];
             if (latency > worst_latency)
               worst_latency = latency;
+            if (latency < best_latency)
+              best_latency = latency;
             waited = counted_idle - step_idle[step];
+            if (waited > FILL_BUDGET)
+              waited = FILL_BUDGET;
             if (latency > LATENCY_BASE + waited)
               fail(KIND_DECISION, $sformatf(
                   "segment %0d step %0d: latency %0d cycles after %0d counted idle cycles",
