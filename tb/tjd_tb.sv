@@ -362,6 +362,18 @@ module tjd_tb;
                                     describe_item(index), rdata, value_a, value_b, mask));
   endtask
 
+  // Between transfers the bus carries IDLE with HSEL set in every other
+  // cycle and a write to CTRL on the address lines, and HWDATA is only valid
+  // in a write's data phase, so a slave that starts on anything but
+  // HTRANS[1] or samples write data early is caught by later reads.
+  task automatic drive_idle_bus();
+    ahb_hsel = hclk_count[0];
+    ahb_htrans = 2'b00;
+    ahb_haddr = CTRL_ADDRESS;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'b010;
+  endtask
+
   task automatic run_transfer(input int index);
     logic [63:0] word;
     bit address_taken;
@@ -375,6 +387,7 @@ module tjd_tb;
     ahb_haddr = word[43:32];
     ahb_hwrite = word[63:60] == OP_WRITE;
     ahb_hsize = word[50:48];
+    ahb_hwdata = ~word[31:0];
     ahb_item_started[index] = 1'b1;
     ahb_item_start_core[index] = core_cycle;
     last_address_hclk = hclk_count;
@@ -396,10 +409,8 @@ module tjd_tb;
       if (!address_taken && ahb_hready === 1'b1) begin
         address_taken = 1'b1;
         #(DRIVE_NS);
-        ahb_hsel = 1'b0;
-        ahb_htrans = 2'b00;
-        if (word[63:60] == OP_WRITE)
-          ahb_hwdata = word[31:0];
+        drive_idle_bus();
+        ahb_hwdata = word[63:60] == OP_WRITE ? word[31:0] : 32'h0;
         continue;
       end
       #(DRIVE_NS);
@@ -408,8 +419,8 @@ module tjd_tb;
         abort_run($sformatf("%s stalled for %0d hclk cycles", describe_item(index), wait_states));
     end
 
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
+    drive_idle_bus();
+    ahb_hwdata = 32'h0;
     if (result == RESULT_OKAY && word[63:60] == OP_WRITE && word[43:32] == CTRL_ADDRESS)
       fill_gap = int'(word[24:16]);
     check_response(index, result, rdata);
@@ -422,6 +433,7 @@ module tjd_tb;
       while (hclk_count - last_address_hclk < word[31:16]) begin
         ahb_edge();
         #(DRIVE_NS);
+        drive_idle_bus();
       end
     end
     ahb_hresetn = 1'b0;
@@ -446,6 +458,7 @@ module tjd_tb;
       end else begin
         ahb_edge();
         #(DRIVE_NS);
+        drive_idle_bus();
       end
     end
   end
