@@ -20,11 +20,13 @@ the run table.
        the idle wait before fill at a stream end pushes pending steps over 1,040 cycles. Only the
        gapless run would have shown the figure.
      - serious
-     - Blocks of 128 steps (latency ``512 + P``, ``P`` at most 24), ``FILL_GAP`` reset value 256 and
-       at most 511, and every bench run prints its worst latency, so the latency goal covers gaps and
-       stream ends.
-     - ``test=gaps_fill`` (gaps, fill, stream end, short ``FILL_GAP``); ``FIGURE latency_cycles`` in
-       every run
+     - Blocks of 128 steps (latency ``512 + P``, ``P`` is 12), ``FILL_GAP`` reset value 256 and at
+       most 511, and every bench run prints its worst latency, so the latency goal covers gaps and
+       stream ends. Several gaps each shorter than ``FILL_GAP`` still added up past the target (1,435
+       cycles in the first gap run), so a fill budget now also starts fill once 504 idle cycles lie in
+       the window of a pending step, which bounds the latency at 1,028 cycles for any gaps.
+     - ``test=gaps_fill`` (gaps, fill, stream end, short ``FILL_GAP``, gaps that beat the old rule);
+       model tests of the budget; ``FIGURE latency_cycles`` in every run
    * - DR2
      - A stored variance taken as the upper 8 bits of a 16-bit integer is always 0, and the integer
        update drifts down, so every pattern gets the same weight.

@@ -210,8 +210,9 @@ stops in the cycle a real step arrives. Two rules start fill:
   disturb the decisions next to them.
 - When the idle cycles of the recent steps reach a budget. Steps are grouped by 128 by step index,
   and the input stage counts the idle cycles that pass while each group is current, for the current
-  group and the five before it (10 bits each, saturating). When their sum reaches ``FILL_BUDGET``
-  (504), every idle cycle becomes a fill step while a real step is pending.
+  group and the five before it (10 bits each, saturating at 1023). A 13-bit register holds their sum
+  exactly as it stands at the start of each cycle. When the sum reaches ``FILL_BUDGET`` (504), every
+  idle cycle becomes a fill step while a real step is pending.
 
 An idle cycle is a cycle with no step at all. The oldest pending step entered at most ``FILL_DEPTH``
 (522) steps ago, so every idle cycle that it waited through lies in the six groups, and the sum
@@ -221,8 +222,8 @@ bounds its wait. Its latency is therefore at most ``512 + P + 504`` cycles, whic
 - The idle count is the number of consecutive cycles without a real step. It saturates at 511 and
   clears with every real step.
 - A cycle without a real step is a fill step when fewer than ``FILL_DEPTH`` steps have passed since
-  the last real step, and either the idle count before it has reached ``FILL_GAP`` or the registered
-  sum of the six group counts has reached ``FILL_BUDGET``. ``FILL_DEPTH`` is the number of steps that
+  the last real step, and either the idle count before it has reached ``FILL_GAP`` or the sum of the
+  six group counts has reached ``FILL_BUDGET``. ``FILL_DEPTH`` is the number of steps that
   a real step needs to reach the output pins, so fill stops exactly when the last real step has
   left. There is no fill before the first real step after a reset.
 - ``FILL_GAP = 0`` starts fill in the first idle cycle.
