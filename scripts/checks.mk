@@ -22,3 +22,64 @@ xprop-cases:
 		test $$status -eq 1 && grep -q 'unknown control samples' $(XPROP_DIR)/primed_reset.verdict
 
 .PHONY: xprop xprop-cases
+
+# CLOCK INSERTION DELAY
+# The final layout is read with its extracted parasitics. Any other layout
+# given as CLOCK_INPUT_DEF is read with wire estimates from its placement.
+CLOCK_DIR := $(OWNCHECK)/clock
+CLOCK_INPUT_DEF ?= $(FLOW)/final/tjd.def
+CLOCK_INPUT_SPEF ?= $(if $(filter $(FLOW)/final/tjd.def,$(CLOCK_INPUT_DEF)),$(FLOW)/final/tjd.spef)
+CLOCK_PLACED_DEF ?= $(FLOW)/6_place.def
+CLOCK_TIMEOUT_S := 1800
+
+# $(call clock_insertion,DEF,SPEF,NAME,SETTINGS)
+define clock_insertion
+@mkdir -p $(CLOCK_DIR)
+$(4) KIT_DIR=$(KIT) SDC_FUNC=$(SDC_FUNC) CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_REPORT=$(CLOCK_DIR)/$(3).rpt \
+	timeout $(CLOCK_TIMEOUT_S) openroad -no_init -no_splash -exit scripts/clock_insertion.tcl \
+	> $(CLOCK_DIR)/$(3).log 2>&1; echo $$? > $(CLOCK_DIR)/$(3).status
+@grep -E '^(Error|CLOCK INSERTION)' $(CLOCK_DIR)/$(3).log || echo "CLOCK INSERTION FAIL: cannot run, see $(CLOCK_DIR)/$(3).log"
+endef
+
+clock-insertion: $(CLOCK_INPUT_DEF) $(KIT)/approved_cells.txt
+	$(call clock_insertion,$(CLOCK_INPUT_DEF),$(CLOCK_INPUT_SPEF),layout)
+	@cat $(CLOCK_DIR)/layout.rpt
+	@test "$$(cat $(CLOCK_DIR)/layout.status)" = 0 && grep -q '^CLOCK INSERTION PASS' $(CLOCK_DIR)/layout.log
+
+# The placed layout has no clock tree, so one net drives every sink and the
+# latencies fall far outside the band. No tree meets a limit of 100 ps.
+clock-insertion-cases: $(CLOCK_PLACED_DEF) $(CLOCK_INPUT_DEF) $(KIT)/approved_cells.txt
+	$(call clock_insertion,$(CLOCK_PLACED_DEF),,no_tree)
+	$(call clock_insertion,$(CLOCK_INPUT_DEF),$(CLOCK_INPUT_SPEF),tight_limit,CLOCK_LIMIT=100)
+	@test "$$(cat $(CLOCK_DIR)/no_tree.status)" = 1 && grep -q '^CLOCK INSERTION FAIL: .* ps' $(CLOCK_DIR)/no_tree.log
+	@test "$$(cat $(CLOCK_DIR)/tight_limit.status)" = 1 && grep -q 'over 100.0 ps' $(CLOCK_DIR)/tight_limit.log
+
+.PHONY: clock-insertion clock-insertion-cases
+
+# SCAN SHIFT
+SCAN_DIR := $(OWNCHECK)/scan
+SCAN_NETLIST ?= $(FLOW_NETLIST)
+SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
+SCAN_CASES := $(SCAN_DIR)/cases
+
+# $(call scan_shift,NETLIST,CHAINS,NAME)
+define scan_shift
+python3 scripts/scan_shift.py --netlist $(1) --chains $(2) --macro-models $(MACRO_MODELS) --work $(SCAN_DIR)/$(3) \
+	-- $(call scan_sim,$(SCAN_DIR)/$(3)/files.f)
+endef
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS),flow)
+
+# A small netlist of sixteen chains must pass, and the same with one chain
+# cut short must fail.
+scan-shift-cases:
+	python3 $(CASES)/make_scan_cases.py --out $(SCAN_CASES)
+	$(call scan_shift,$(SCAN_CASES)/small.v,$(SCAN_CASES)/small_chains.txt,small)
+	$(call scan_shift,$(SCAN_CASES)/small_broken.v,$(SCAN_CASES)/small_chains.txt,small_broken); test $$? -eq 1
+
+scan-shift-flow-cases: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	python3 $(CASES)/make_scan_cases.py --out $(SCAN_CASES) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+	$(call scan_shift,$(SCAN_CASES)/flow_broken.v,$(SCAN_CHAINS),flow_broken); test $$? -eq 1
+
+.PHONY: scan-shift scan-shift-cases scan-shift-flow-cases
