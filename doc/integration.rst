@@ -1,0 +1,198 @@
+Stonechat-TJD integration notes
+===============================
+
+``tjd`` is a hard block of about 177 x 137 um on ASAP7, one per actuator in the drive SoC. It
+takes two equalized samples per core cycle from the equalizer on its west edge and returns two
+decided bits per core cycle to the ECC front end on its east edge. Configuration arrives over an
+AHB-Lite slave on the fabric clock at the south edge, next to both clocks and both resets. These
+notes give the chip team what it needs to place, connect and time the block. Ports and registers
+are specified in the Stonechat-TJD interface specification, and function in the Stonechat-TJD
+specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Uncertainty (setup, hold)
+   * - core_clk
+     - core_clk
+     - 1.176 ns
+     - 10 ns
+     - 35 ps, 10 ps
+   * - hclk
+     - hclk
+     - 2.5 ns
+     - 10 ns
+     - 75 ps, 10 ps
+
+The two clocks are asynchronous to each other. Every crossing inside the block is a qualified
+4-phase handshake or a two-flop synchronizer, so the chip needs no relation between them. The
+core clock enters at the middle of the south edge.
+
+The core clock tree is built to a band of 320 to 350 ps of insertion delay at the slow corner,
+not to its minimum. The equalizer and the ECC front end hang off the same root at a depth of
+350 ps, and the band keeps the block's registers close to theirs. The SRAM clock pins sit on the
+register tree inside the same band.
+
+Resets
+------
+
+- ``core_rst_n`` is asynchronous at the pin and passes a two-flop synchronizer on core_clk.
+  Assertion and release each take two core_clk edges. Samples are ignored until the
+  synchronized release, and ``dec_valid`` is low until then.
+- ``ahb_hresetn`` is synchronous to hclk and timed like the other AHB inputs. A transfer in the
+  first hclk cycle after it rises is served.
+- Either reset may be asserted alone. While the core is in reset, and for 8 core cycles after
+  its release plus two hclk cycles of synchronization, the AHB side answers ERROR to every
+  transfer. The detector keeps running through an AHB reset.
+
+The outcome of each reset during traffic is specified in the Stonechat-TJD specification,
+section Clocks and resets.
+
+Port budgets
+------------
+
+Every budget counts from the block's mean clock arrival at its registers, not from the clock
+port. Inputs are driven by a BUFx2 (the clocks by a BUFx4), and outputs see 5 fF, except the
+``dec_`` outputs, which see 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Clock
+     - Budget (func)
+     - Budget (shift)
+   * - smp_valid, smp_sector_start, smp_sample0, smp_sample1, smp_zone
+     - west
+     - core_clk
+     - 530 ps input delay
+     - 4 ns input delay
+   * - dec_valid, dec_sector_start, dec_bits
+     - east
+     - core_clk
+     - 650 ps output delay
+     - 4 ns output delay
+   * - ahb_hresetn, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready
+     - south
+     - hclk
+     - 1.25 ns input delay
+     - 4 ns input delay
+   * - ahb_hreadyout, ahb_hresp, ahb_hrdata
+     - south
+     - hclk
+     - 1.25 ns output delay
+     - 4 ns output delay
+   * - scan_en, scan_in[14:0], scan_out[14:0]
+     - north
+     - core_clk
+     - 470 ps
+     - 4 ns
+   * - scan_in[15], scan_out[15]
+     - north
+     - hclk
+     - 1 ns
+     - 4 ns
+   * - core_rst_n
+     - south
+     - none
+     - at most 1.176 ns to the synchronizer, no hold check
+     - same
+
+The neighbours are clocked at 350 ps while the budgets count from the block's mean arrival,
+which lies below that. The difference moves the budget between the two sides of each interface.
+With the mean arrival at the bottom of the band (320 ps), for example:
+
+- The equalizer launches 30 ps after the block's registers, so its own clock-to-output and wire
+  to the west pins must fit in 500 ps for the 530 ps budget to hold.
+- The ECC front end captures 30 ps after the block's registers. Its setup gains 30 ps and its
+  hold loses 30 ps against the 650 ps budget.
+
+The measured mean arrivals of the delivered layout stand in the first lines of each hand-off SDC.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Both are pins on M9 straps of 1.6 um at a 20 um
+pitch, running north to south over the core, and the chip's grid must land on them from
+above. The block's grid is sized for a static drop of 3% per rail measured from these pins, with
+each SRAM taken at 1.2 mW. The chip's own drop down to the pins adds to the block's, so the chip
+grid must stay within what remains of the supply tolerance. The SRAM power is an assumption,
+since the memory models carry none, and the block's drop figure is an estimate for that reason.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed layout into ``build/handoff/``, and
+``make check-handoff`` reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - tjd.gds
+     - Layout, as merged by the flow's finish stage
+   * - tjd.lef
+     - Abstract with the block's size, every port as a pin on its edge, and the supply pins on M9
+   * - tjd.v
+     - Netlist without tap, fill and decap cells, for timing and simulation
+   * - tjd_power.v
+     - Netlist with ``VDD`` and ``VSS`` ports and every cell connected to them, for LVS and power
+   * - tjd_ss.lib, tjd_tt.lib, tjd_ff.lib
+     - Timing model per corner (slow, typical, fast)
+   * - tjd_ss.spef, tjd_tt.spef, tjd_ff.spef
+     - Parasitics per corner
+   * - tjd_func.sdc, tjd_shift.sdc
+     - Constraints per mode, with the port budgets as plain numbers
+
+We deliver the constraints as an integrator reads them, self-contained and in plain numbers. The
+committed constraints count each port delay from a register near the block's mean clock arrival,
+through a sign-off helper that a chip flow does not have. The hand-off SDC counts the same delays
+from the clock port instead. An input delay grows by the mean arrival, and an output delay shrinks
+by it. The ``-max`` delays take the slow corner's arrival and the ``-min`` delays the fast
+corner's, because setup binds at the slow corner and hold at the fast one. Each file states the
+arrivals it used in its first lines. Its driving cells name no library, so each corner uses its
+own.
+
+Notes on the other views:
+
+- Each timing model is written in a session of its own with only its corner loaded. With several
+  corners loaded, the fast model would carry the slow clock-to-output delays and hide hold misses
+  at the chip.
+- The models are written without port driving cells, whose delay would otherwise enter every arc,
+  and with ``scan_en`` free, so that they hold the arcs of both modes. Their arcs include the
+  block's own clock tree, which the timer leaves out while the chip's clocks are ideal.
+- ``ahb_htrans[0]`` drives nothing, because IDLE and BUSY, like NONSEQ and SEQ, differ only in
+  bit 1. Its pin has no arc in the models.
+- The platform's extraction rules hold one process corner, so the three SPEF files carry the same
+  resistance and capacitance. The corners differ in the cells only.
+- The abstract closes every layer that the block uses over its whole area. The chip routes no
+  signal across the block.
+
+The check fails unless every view reads back and matches the layout. The LEF must have the die's
+size, every port of the netlist as a pin on its side, and both supplies on M9. Each model must
+read in OpenSTA with an arc at every used port, and the worst clock-to-output delay must fall
+from the slow to the typical to the fast model. The netlist and each SPEF must read back together
+with every net that has a load annotated. Six bad cases derived from the views (a pin removed, a
+pin moved, a wrong size, a pin's arcs removed, the slow model passed as the fast one, a net's
+parasitics removed) must each fail the check.
+
+Estimates
+---------
+
+The SRAM timing views are typical only. They carry a 10% derate at every corner, and every figure
+that rests on them is an estimate:
+
+- The block's internal setup and hold slack on every path to or from a macro.
+- The clock arrival at the seven SRAM clock pins, and with it part of the mean arrival.
+- The static IR drop, which assumes 1.2 mW per SRAM.
+
+The port arcs of the timing models start and end at registers and pass through no macro.
