@@ -83,3 +83,11 @@ scan-shift-flow-cases: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(call scan_shift,$(SCAN_CASES)/flow_broken.v,$(SCAN_CHAINS),flow_broken); test $$? -eq 1
 
 .PHONY: scan-shift scan-shift-cases scan-shift-flow-cases
+
+# ALL OWN CHECKS
+# Utilization, outline and pin sides are held by the floorplan check.
+owncheck: xprop scan-shift clock-insertion check-floorplan
+owncheck-cases: xprop-cases scan-shift-cases
+owncheck-flow-cases: scan-shift-flow-cases clock-insertion-cases
+
+.PHONY: owncheck owncheck-cases owncheck-flow-cases
