@@ -2,7 +2,7 @@ include tools/checks.mk
 
 OWNCHECK := $(BUILD)/owncheck
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CASES := tests/cases/owncheck
+OWNCHECK_CASES := tests/cases/owncheck
 
 # FOUR-STATE CHECK
 XPROP_DIR := $(OWNCHECK)/xprop
@@ -16,7 +16,7 @@ xprop:
 # as an unknown control output.
 xprop-cases:
 	@mkdir -p $(XPROP_DIR)
-	scripts/xprop_check.sh --work $(XPROP_DIR)/primed_reset --patch $(CASES)/xprop_primed_reset.patch \
+	scripts/xprop_check.sh --work $(XPROP_DIR)/primed_reset --patch $(OWNCHECK_CASES)/xprop_primed_reset.patch \
 		$(XPROP_SOURCES) -- $(call xprop_sim,$(XPROP_DIR)/primed_reset/files.f) \
 		> $(XPROP_DIR)/primed_reset.verdict; status=$$?; cat $(XPROP_DIR)/primed_reset.verdict; \
 		test $$status -eq 1 && grep -q 'unknown control samples' $(XPROP_DIR)/primed_reset.verdict
@@ -74,12 +74,12 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 # A small netlist of sixteen chains must pass, and the same with one chain
 # cut short must fail.
 scan-shift-cases:
-	python3 $(CASES)/make_scan_cases.py --out $(SCAN_CASES)
+	python3 $(OWNCHECK_CASES)/make_scan_cases.py --out $(SCAN_CASES)
 	$(call scan_shift,$(SCAN_CASES)/small.v,$(SCAN_CASES)/small_chains.txt,small)
 	$(call scan_shift,$(SCAN_CASES)/small_broken.v,$(SCAN_CASES)/small_chains.txt,small_broken); test $$? -eq 1
 
 scan-shift-flow-cases: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	python3 $(CASES)/make_scan_cases.py --out $(SCAN_CASES) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+	python3 $(OWNCHECK_CASES)/make_scan_cases.py --out $(SCAN_CASES) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
 	$(call scan_shift,$(SCAN_CASES)/flow_broken.v,$(SCAN_CHAINS),flow_broken); test $$? -eq 1
 
 .PHONY: scan-shift scan-shift-cases scan-shift-flow-cases
