@@ -240,8 +240,8 @@ module tjd_xprop_tb;
                MIN_DECISIONS);
       $error("too few decisions");
     end else begin
-      $display("XPROP PASS: 0 unknown in %0d core and %0d hclk samples, %0d decisions, %0d markers, %0d reads",
-               core_samples, ahb_samples, decisions, markers, read_checks);
+      $display("XPROP PASS: 0 unknown in %0d core and %0d hclk samples, %0d steps, %0d decisions, %0d markers, %0d reads",
+               core_samples, ahb_samples, steps_sent, decisions, markers, read_checks);
     end
     $finish;
   endtask
