@@ -90,6 +90,8 @@ lint: $(BUILD)/lint/cell_ports.sv
 -include model/vectors.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/handoff.mk
+-include scripts/checks.mk
 
 # CELL CHECKS
 # The checks read the last layout the flow wrote, or the synthesized netlist before there is one.
@@ -116,18 +118,28 @@ eqcheck: $(EQ_NETLIST) $(KIT)/approved_cells.txt
 	$(EQCHECK_CMD)
 
 # SIGN-OFF
+SIGNOFF_OUT := $(BUILD)/signoff
 EARLY_INPUT = $(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
 
-early: $(EARLY_INPUT)
-	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
+signoff-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
 
-signoff: all
+signoff-early: $(EARLY_INPUT)
+	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/ci_early
+
+signoff: all owncheck
 	signoff run signoff/$(TOP).toml
 
 # TOP TARGETS
-test: lint check-cases $(if $(wildcard tb/bench.mk),bench)
+# The steps of test run one after another, cheap checks first, so that a failure stops the rest early.
+test:
+	$(MAKE) lint check-cases model-test owncheck-cases check-floorplan-cases
+	$(MAKE) signoff-function
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan
 
-all: kit synth $(if $(wildcard model/vectors.mk),vectors) $(if $(wildcard tb/bench.mk),bench) \
-	$(if $(wildcard flow/flow.mk),flow) check-cells slvt eqcheck
+all: kit synth vectors bench flow handoff check-cells slvt eqcheck
 
-.PHONY: all kit synth lint check-cells slvt check-cases eqcheck early signoff test
+.PHONY: all kit synth lint check-cells slvt check-cases eqcheck signoff-function signoff-early signoff test
