@@ -36,6 +36,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; the RTL has the ports with scan_out tied low"
 
+# SCAN PORTS IN FUNC
+# In func the chains are stitched but scan_en is held at 0; the scan ports keep the shift mode's tester
+# budget of 40% of their chain's clock so that no path through them is left unconstrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -51,3 +60,9 @@ reason = "handshake request, acknowledge and the stretched core-reset flag, each
 scheme = "qualified"
 from = ["u_cdc.hold_address", "u_cdc.hold_write", "u_cdc.hold_wdata", "u_cdc.hold_rdata"]
 reason = "holding registers load only as a handshake starts and stay stable while the synchronized request or acknowledge that enables their capture is up"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike: every transfer is single, and BUSY gets OKAY like IDLE"
