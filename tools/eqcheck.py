@@ -69,6 +69,17 @@ def main():
     reference += [os.path.realpath(source) for source in args.sources]
     subprocess.run(reference, check=True)
 
+    # An x of the reference (an index past the end, an undriven net) may take any value in the
+    # netlist, so such findings make the checker take x as don't-care, and the run says so.
+    loose = set()
+    with open(os.path.join(inputs, "ref.findings")) as handle:
+        for line in handle:
+            kind = line.split(" ", 1)[0]
+            if kind in ("x", "undriven", "full_case", "parallel_case"):
+                loose.add(kind)
+    if loose:
+        print(f"eqcheck: the reference holds {', '.join(sorted(loose))}; x is taken as don't-care", file=sys.stderr)
+
     # CANDIDATE
     drop_scan_output(args.netlist, os.path.join(inputs, "net.v"), args.top)
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
@@ -84,10 +95,13 @@ def main():
             f"verilog_design2_top: '{args.top}'",
             f"liberty_files: {quoted(libraries)}",
             "mode: replace",
-            "golden_x: free",
+            f"golden_x: {'dont_care' if loose else 'free'}",
+            "unset_registers: chosen_after_reset",
             "coarse_cells: true",
             "clock: [core_clk, hclk]",
             "constants: {scan_en: 0}",
+            "reset: {core_rst_n: 0, ahb_hresetn: 0}",
+            "reset_cycles: 4",
             "control_rule: off",
             f"ignored_cells: {quoted(PHYSICAL_ONLY)}",
             "hints: ['in/stages']",
