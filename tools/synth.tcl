@@ -28,15 +28,23 @@ set_design_rules -same_polarity
 read_rtl -top $::env(TOP) -parameter STATES=$::env(STATES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# Synthesis trades every spare picosecond for area, which left the ACS loop and the weight
+# multipliers at zero slack before wires. The extra 120 ps on core_clk applies here only and
+# cost no measurable area on the first netlist.
+set_clock_uncertainty -setup 155 [get_clocks core_clk]
+
 # SYNTHESIS
 synthesize -stages $out/stages
 
 # REPORTS
+# Reports time against the real uncertainty again.
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_design_area >> $out/cells.rpt
 report_checks -path_count 200000 -format end > $out/endpoints.rpt
 report_checks -path_count 20 > $out/paths.rpt
+report_estimate -path_count 4 > $out/estimate.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
 write_netlist $out/$::env(TOP).v
