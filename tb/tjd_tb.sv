@@ -27,8 +27,9 @@ module tjd_tb;
   localparam int MAX_SEGMENTS = 256;
   localparam int MAX_STEPS = 262144;
 
-  // Bench inputs change this long after a clock edge, so that no simulator
-  // ordering between the edge, gated clocks and the drive can matter.
+  // Bench inputs change this long after a rising edge, and outputs are
+  // sampled at the falling edge, so that no simulator ordering between the
+  // edge, gated clocks and cell models can matter.
   localparam real DRIVE_NS = 0.1;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real HCLK_PHASE_NS = 0.37;   // keeps hclk edges off the core_clk grid
@@ -165,7 +166,8 @@ module tjd_tb;
       fail(KIND_DECISION, $sformatf("worst latency %0d exceeds the gapless %0d plus %0d",
                                     worst_latency, best_latency, FILL_BUDGET));
 
-    total = errors[KIND_DECISION] + errors[KIND_REGISTER] + errors[KIND_PROTOCOL] + errors[KIND_RUN];
+    total = errors[KIND_DECISION] + errors[KIND_REGISTER] + errors[KIND_PROTOCOL]
+            + errors[KIND_RUN];
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -303,7 +305,15 @@ module tjd_tb;
   int  last_address_hclk = 0;
   bit  ahb_running = 1'b0;
 
+  logic        bus_ready;   // slave outputs at the end of the last cycle
+  logic        bus_response;
+  logic [31:0] bus_rdata;
+
   task automatic ahb_edge();
+    @(negedge hclk);
+    bus_ready = ahb_hreadyout;
+    bus_response = ahb_hresp;
+    bus_rdata = ahb_hrdata;
     @(posedge hclk);
     hclk_count++;
   endtask
@@ -400,13 +410,13 @@ module tjd_tb;
       if (cut_due(index))
         break;
       ahb_edge();
-      if (address_taken && ahb_hreadyout === 1'b1) begin
-        result = ahb_hresp === 1'b1 ? RESULT_ERROR : RESULT_OKAY;
-        rdata = ahb_hrdata;
+      if (address_taken && bus_ready === 1'b1) begin
+        result = bus_response === 1'b1 ? RESULT_ERROR : RESULT_OKAY;
+        rdata = bus_rdata;
         #(DRIVE_NS);
         break;
       end
-      if (!address_taken && ahb_hready === 1'b1) begin
+      if (!address_taken && bus_ready === 1'b1) begin
         address_taken = 1'b1;
         #(DRIVE_NS);
         drive_idle_bus();
@@ -469,7 +479,7 @@ module tjd_tb;
   bit monitor_read = 1'b0;
   bit monitor_error_first = 1'b0;
 
-  always @(posedge hclk) begin
+  always @(negedge hclk) begin
     if (ahb_checks_on) begin
       if (ahb_hresetn !== 1'b1) begin
         monitor_data_phase = 1'b0;
@@ -484,7 +494,8 @@ module tjd_tb;
           fail(KIND_PROTOCOL, "ERROR completed without its first cycle");
         if (!monitor_data_phase && (!ahb_hreadyout || ahb_hresp))
           fail(KIND_PROTOCOL, "wait state or ERROR while no transfer is in its data phase");
-        if (ahb_hrdata !== 32'h0 && !(monitor_data_phase && monitor_read && ahb_hreadyout && !ahb_hresp))
+        if (ahb_hrdata !== 32'h0
+            && !(monitor_data_phase && monitor_read && ahb_hreadyout && !ahb_hresp))
           fail(KIND_PROTOCOL, $sformatf("hrdata 0x%08h outside the last cycle of a read",
                                         ahb_hrdata));
         monitor_error_first = ahb_hresp && !ahb_hreadyout;
@@ -516,7 +527,7 @@ module tjd_tb;
     output_index = 0;
   endtask
 
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     int step;
     int latency;
     int waited;
