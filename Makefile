@@ -94,14 +94,16 @@ lint: $(BUILD)/lint/cell_ports.sv
 -include scripts/checks.mk
 
 # CELL CHECKS
-# The checks read the last layout the flow wrote, or the synthesized netlist before there is one.
-CHECK_INPUT = $(or $(FLOW_DEF),$(FLOW_NETLIST),$(SYNTH_NETLIST))
+# The cell list holds for the synthesized netlist, the last netlist of the flow and the routed layout.
+# The SLVT share is read from the last layout the flow wrote.
+CELL_INPUTS = $(SYNTH_NETLIST) $(FLOW_NETLIST) $(FLOW_FINAL_DEF)
+SLVT_INPUT = $(or $(FLOW_FINAL_DEF),$(FLOW_NETLIST),$(SYNTH_NETLIST))
 
-check-cells: $(CHECK_INPUT) $(KIT)/approved_cells.txt
-	python3 scripts/check_cells.py --kit $(KIT) $(CHECK_INPUT)
+check-cells: $(CELL_INPUTS) $(KIT)/approved_cells.txt
+	python3 scripts/check_cells.py --kit $(KIT) $(CELL_INPUTS)
 
-slvt: $(CHECK_INPUT)
-	python3 scripts/slvt_share.py --limit 28 $(CHECK_INPUT)
+slvt: $(SLVT_INPUT)
+	python3 scripts/slvt_share.py --limit 28 $(SLVT_INPUT)
 
 # Each check must pass its good case and fail its bad case with a finding (exit 1), not a crash.
 check-cases: $(KIT)/approved_cells.txt
