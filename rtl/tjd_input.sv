@@ -49,6 +49,8 @@ module tjd_input #(
   logic [2:0] next_slot;
   logic group_enter;
   logic [9:0] group_idle [GROUPS];
+  logic [GROUPS-1:0] slot_full;
+  logic [9:0] leaving_idle;                      // count of the group that leaves the window
   logic slot_saturated;
   logic [WINDOW_BITS-1:0] window_idle;           // sum of the six group counts
   logic budget_reached;
@@ -110,7 +112,17 @@ module tjd_input #(
 
   // IDLE COUNT PER GROUP
   // The slot that a new group takes over holds the group six before it, which leaves the window.
-  assign slot_saturated = group_idle[group_slot] == GROUP_IDLE_MAX;
+  // Both selects decode the slot against each group, so no read falls past the last slot.
+  assign slot_saturated = |slot_full;
+
+  always_comb begin
+    leaving_idle = '0;
+    for (int slot = 0; slot < GROUPS; slot++) begin
+      if (next_slot == 3'(slot)) begin
+        leaving_idle = group_idle[slot];
+      end
+    end
+  end
 
   for (genvar i = 0; i < GROUPS; i++) begin : g_group
     logic count_clear;
@@ -137,6 +149,7 @@ module tjd_input #(
     end
 
     assign group_idle[i] = count;
+    assign slot_full[i] = (group_slot == 3'(i)) & (count == GROUP_IDLE_MAX);
   end
 
   // IDLE WINDOW
@@ -155,7 +168,7 @@ module tjd_input #(
     if (rst) begin
       window_idle <= '0;
     end else if (group_enter) begin
-      window_idle <= window_idle - WINDOW_BITS'(group_idle[next_slot]);
+      window_idle <= window_idle - WINDOW_BITS'(leaving_idle);
     end else begin
       window_idle <= window_idle + 1'b1;
     end
