@@ -38,7 +38,7 @@ module tjd_tb;
   localparam int WAIT_STATE_LIMIT = 2000;  // hclk cycles
   localparam int DRAIN_LIMIT = 4000;       // core cycles
   localparam int TAIL_CYCLES = 64;
-  localparam int SETTLE_CYCLES = 32;      // after the initial reset
+  localparam int SETTLE_CYCLES = 32;       // after the initial reset
   localparam int LATENCY_BASE = 512 + 24;  // block traceback plus the pipeline allowance
   localparam int FILL_GAP_RESET = 256;
   localparam int FILL_BUDGET = 504;        // idle cycles that fill lets a step wait
@@ -137,7 +137,6 @@ module tjd_tb;
   int errors [0:3] = '{0, 0, 0, 0};   // by kind
   int worst_latency = 0;
   int best_latency = MAX_STEPS;
-  int outputs_seen = 0;
   int window_first_step = -1;    // first step of the sustained window
   int window_first_cycle = -1;   // its output cycle
   int window_last_cycle = -1;    // last input cycle of the window
@@ -541,7 +540,6 @@ module tjd_tb;
         fail(KIND_DECISION, $sformatf("unknown dec_valid %b or dec_sector_start %b at cycle %0d",
                                       dec_valid, dec_sector_start, core_cycle));
       end else if (dec_valid) begin
-        outputs_seen++;
         if (output_segment >= segment_total || output_index >= segment_length[output_segment]) begin
           fail(KIND_DECISION, $sformatf("unexpected output %0d of segment %0d at cycle %0d",
                                         output_index, output_segment, core_cycle));
