@@ -37,7 +37,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=gaps_fill", "+test=zones", "+test=regs", "+test=resets", "+test=extremes", "+test=targets"]
+    "plusargs": ["+test=workload", "+test=gaps_fill", "+test=zones", "+test=regs", "+test=resets", "+test=extremes", "+test=targets", "+test=lookup", "+test=zone_timing"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tjd_model.py",

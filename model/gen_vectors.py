@@ -589,6 +589,37 @@ def run_resets(seed):
     run.stream(channel, 1500, {5: 6})
     run.read(tm.ADDRESS_STATUS)
     run.read_variances()
+
+    # a read in the first cycle after core resets of every short length
+    run.drain()
+    run.wait_ahb()
+    for length in range(1, 7):
+        run.core_reset(length=length, quiet=0)
+        run.read(tm.ADDRESS_ID, blocking=False, allowed=ALLOW_ERROR)
+        run.wait_ahb()
+        run.idle(RESET_QUIET + 40)
+        run.read(tm.ADDRESS_ID)
+    return run
+
+
+def run_reset_edge(seed):
+    run = Run("reset_edge", seed)
+    channel = Channel(seed)
+    run.control(enable=1, adapt=0)
+    run.stream(channel, 300)
+    run.drain()
+
+    # a write in the first cycle after short core resets gets ERROR and must leave no trace
+    for length in range(1, 5):
+        for spacing in range(4):
+            run.core_reset(length=length, quiet=0)
+            run.write(tm.ADDRESS_ROWBUF + 20, 0x5A5A0000 | (length << 8) | spacing,
+                      blocking=False, allowed=ALLOW_ERROR)
+            run.wait_ahb()
+            run.idle(RESET_QUIET + 40 + spacing)
+            run.read(tm.ADDRESS_ROWBUF + 20)
+    run.control(enable=1, adapt=0)
+    run.stream(channel, 300)
     return run
 
 
@@ -646,6 +677,66 @@ def run_targets(seed):
     return run
 
 
+def run_lookup(seed):
+    run = Run("lookup", seed)
+    channel = Channel(seed)
+    codes = list(range(256))
+    run.random.shuffle(codes)
+    rows = list(range(16, 24))
+    for i, row in enumerate(rows):
+        run.write_row(row, codes[32 * i:32 * i + 32])
+    run.write(tm.ADDRESS_ADAPT, 7)
+    run.control(enable=1, adapt=1)
+
+    # zone changes 64 steps apart keep the lookup on the BMU set, which serves every code twice
+    run.stream(channel, 200)
+    starts = {64 * i: rows[i % 8] for i in range(16)}
+    run.stream(channel, 64 * 16, starts)
+
+    # zone changes 700 steps apart load every row into the working set and write it back
+    run.stream(channel, 700, {0: rows[7]})
+    for row in rows:
+        run.stream(channel, 700, {0: row})
+    run.drain()
+    run.read(tm.ADDRESS_STATUS)
+    run.read_variances()
+    for row in rows:
+        run.read_row(row)
+    return run
+
+
+def run_zone_timing(seed):
+    run = Run("zone_timing", seed)
+    channel = Channel(seed, jitter=1.5, skew=2)
+    quiet = channel.variance_codes(0.25)
+    loud = [0xE0 - code if code < 0xE0 else 0 for code in channel.variance_codes(16.0)]
+    zone_a = 4
+    zone_b = 44
+    run.write_row(zone_a, quiet)
+    run.write_row(zone_b, loud)
+    run.targets(channel.target)
+    run.write(tm.ADDRESS_ADAPT, 6)
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 100)
+    run.stream(channel, 700, {0: zone_a})
+
+    # sector starts on consecutive steps, so the second BMU-set load waits behind the first
+    for first, second in [(zone_b, zone_a), (zone_a, zone_b), (zone_b, zone_a)]:
+        run.stream(channel, 700, {0: first, 1: second})
+
+    # a zone change in each step around the write-back and working-set read of the one before
+    zones = [zone_b, zone_a]
+    for offset in range(8):
+        run.stream(channel, tm.DECIDED_LAG + offset, {0: zones[offset % 2]})
+    run.stream(channel, 700, {0: zone_a})
+    run.drain()
+    run.read(tm.ADDRESS_STATUS)
+    run.read_variances()
+    run.read_row(zone_a)
+    run.read_row(zone_b)
+    return run
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "gaps_fill": (run_gaps_fill, 12),
@@ -654,6 +745,9 @@ RUNS = {
     "resets": (run_resets, 15),
     "extremes": (run_extremes, 16),
     "targets": (run_targets, 17),
+    "lookup": (run_lookup, 18),
+    "zone_timing": (run_zone_timing, 19),
+    "reset_edge": (run_reset_edge, 20),
 }
 
 
