@@ -66,3 +66,16 @@ reason = "holding registers load only as a handshake starts and stay stable whil
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike: every transfer is single, and BUSY gets OKAY like IDLE"
+
+# COVERAGE
+# The slave decodes the map from the address phase and starts a handshake only for a mapped word, so
+# the core-side read mux never sees words 5 to 7, 16 to 31 or 96 and above.
+[[coverage.exclude]]
+module = "tjd_regs"
+text = ["if (address[4:3] == 2'd1) begin"]
+reason = "unmapped words in the first block (5 to 7 and 16 to 31) get ERROR on the AHB side and never cross to the core"
+
+[[coverage.exclude]]
+module = "tjd_regs"
+text = ["default: ;"]
+reason = "words 96 and above are unmapped, get ERROR on the AHB side and never cross to the core"
