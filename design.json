@@ -25,25 +25,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tjd_tb",
-    "files": ["tb/tjd_tb.sv"],
+    "files": [
+      "tb/tjd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=gaps_fill", "+test=zones", "+test=regs", "+test=resets", "+test=extremes", "+test=targets", "+test=lookup", "+test=zone_timing"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps_fill",
+      "+test=zones",
+      "+test=regs",
+      "+test=resets",
+      "+test=extremes",
+      "+test=targets",
+      "+test=lookup",
+      "+test=zone_timing",
+      "+test=reset_edge"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tjd_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -48,7 +48,7 @@ Resets
   synchronized release, and ``dec_valid`` is low until then.
 - ``ahb_hresetn`` is synchronous to hclk and timed like the other AHB inputs. A transfer in the
   first hclk cycle after it rises is served.
-- Either reset may be asserted alone. While the core is in reset, and for 8 core cycles after
+- Either reset may be asserted alone. While the core is in reset, and for 16 core cycles after
   its release plus two hclk cycles of synchronization, the AHB side answers ERROR to every
   transfer. The detector keeps running through an AHB reset.
 
@@ -154,13 +154,19 @@ Hand-off views
      - Constraints per mode, with the port budgets as plain numbers
 
 We deliver the constraints as an integrator reads them, self-contained and in plain numbers. The
-committed constraints count each port delay from a register near the block's mean clock arrival,
-through a sign-off helper that a chip flow does not have. The hand-off SDC counts the same delays
-from the clock port instead. An input delay grows by the mean arrival, and an output delay shrinks
-by it. The ``-max`` delays take the slow corner's arrival and the ``-min`` delays the fast
-corner's, because setup binds at the slow corner and hold at the fast one. Each file states the
-arrivals it used in its first lines. Its driving cells name no library, so each corner uses its
-own.
+committed constraints count each port delay from the clock arrival at the register nearest the
+block's mean arrival, through a sign-off helper that a chip flow does not have. The hand-off SDC
+counts the same delays from the clock port. An input delay grows by that register's arrival, and
+an output delay shrinks by it. The ``-max`` delays take the late arrival at the slow corner and the
+``-min`` delays the early arrival at the fast corner, derate included, because setup binds at the
+slow corner and hold at the fast one. Each corner is resolved in a session of its own on sign-off's
+timer, so every port path keeps the slack that sign-off gives it at that corner. The first lines of
+each file give the mean arrivals and the reference registers with their arrivals. Driving cells
+name no library, so each corner uses its own.
+
+We resolve the delays on OpenSTA rather than on the router's timer. In the shift mode the two
+timers found different mean arrivals of core_clk on a routed layout of this block (307.0 and
+299.6 ps at the slow corner), so they picked reference registers 7.7 ps apart.
 
 Notes on the other views:
 
@@ -177,13 +183,19 @@ Notes on the other views:
 - The abstract closes every layer that the block uses over its whole area. The chip routes no
   signal across the block.
 
-The check fails unless every view reads back and matches the layout. The LEF must have the die's
-size, every port of the netlist as a pin on its side, and both supplies on M9. Each model must
-read in OpenSTA with an arc at every used port, and the worst clock-to-output delay must fall
-from the slow to the typical to the fast model. The netlist and each SPEF must read back together
-with every net that has a load annotated. Six bad cases derived from the views (a pin removed, a
-pin moved, a wrong size, a pin's arcs removed, the slow model passed as the fast one, a net's
-parasitics removed) must each fail the check.
+The check fails unless every view reads back and matches the layout:
+
+- The LEF has the die's size, every port of the netlist as a pin on its side, and both supplies
+  on M9.
+- Each model reads in OpenSTA with an arc at every used port, and the worst clock-to-output delay
+  falls from the slow to the typical to the fast model.
+- The netlist and each SPEF read back together with every net that has a load annotated.
+- Each hand-off SDC gives every port path the slack of the committed constraints within 0.5 ps,
+  for setup at the slow corner and hold at the fast one.
+
+Seven bad cases derived from the views must each fail the check: a pin removed, a pin moved, a
+wrong size, a pin's arcs removed, the slow model passed as the fast one, a net's parasitics
+removed, and a port delay moved by 50 ps.
 
 Estimates
 ---------
@@ -192,7 +204,7 @@ The SRAM timing views are typical only. They carry a 10% derate at every corner,
 that rests on them is an estimate:
 
 - The block's internal setup and hold slack on every path to or from a macro.
-- The clock arrival at the seven SRAM clock pins, and with it part of the mean arrival.
+- The clock arrival at the seven SRAM clock pins.
 - The static IR drop, which assumes 1.2 mW per SRAM.
 
 The port arcs of the timing models start and end at registers and pass through no macro.

@@ -268,5 +268,5 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - A transfer in the first hclk cycle with ``ahb_hresetn`` high is served normally.
    * - First cycle after a core reset
      - Samples are ignored until the synchronized release, two core cycles after ``core_rst_n``
-       rises. AHB transfers get ERROR while the core-reset flag is up (at least 8 core cycles after
+       rises. AHB transfers get ERROR while the core-reset flag is up (at least 16 core cycles after
        the release plus two hclk cycles of synchronization), and are served normally after it.

@@ -359,12 +359,15 @@ targets, path metrics, pipelines, counters, the zone-loaded flag and the varianc
 before the synchronized release are ignored, ``dec_valid`` is low, and steps that were pending are
 lost. The zone table keeps its contents.
 
-The AHB side sees a core-reset flag. The core drives it high during reset and for 8 core cycles
+The AHB side sees a core-reset flag. The core drives it high during reset and for 16 core cycles
 after, which is more than two hclk periods, so a short core reset cannot be missed. The AHB side
 synchronizes it, answers ERROR to the outstanding transfer and to new ones while it is up, and then
 ignores the acknowledge until it has seen it low. After its reset the core side accepts a request
-only once it has seen the request low, so a cut handshake is never replayed. A write cut by a core
-reset may or may not have taken effect before the reset, and is then reset with everything else.
+only once the flag has fallen and it has seen the request low. A request that the AHB side raised
+just before it saw the flag is therefore answered ERROR and never runs, and a cut handshake is never
+replayed. The AHB side sees the flag and drops such a request within about ten core cycles, well
+inside the 16. A write cut by a core reset may or may not have taken effect before the reset, and is
+then reset with everything else.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~

@@ -147,8 +147,10 @@ module tjd_cdc_bridge (
     end else begin
       reg_request <= capture;
       case (core_state)
+        // A request raised before the AHB side saw the flag is answered ERROR
+        // there, so it must not run here: wait for the flag to fall as well.
         WAIT_LOW: begin
-          if (!request_sync) begin
+          if (!request_sync && !core_reset_flag) begin
             core_state <= IDLE;
           end
         end

@@ -87,19 +87,20 @@ module tjd_regs #(
   end
 
   // CORE RESET FLAG
-  // Held high in reset and for eight cycles after it. That is more than two
-  // hclk periods, and the AHB side cannot miss even the shortest core reset.
-  logic [2:0] flag_count;
+  // Held high in reset and for sixteen cycles after it. The AHB side sees it
+  // and drops a request raised just before within about ten core cycles, and
+  // the crossing waits for the flag to fall before it takes a request.
+  logic [3:0] flag_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      flag_count <= 3'd7;
+      flag_count <= 4'd15;
       core_reset_flag <= 1'b1;
     end else begin
-      if (flag_count != 3'd0) begin
-        flag_count <= flag_count - 3'd1;
+      if (flag_count != 4'd0) begin
+        flag_count <= flag_count - 4'd1;
       end
-      core_reset_flag <= flag_count != 3'd0;
+      core_reset_flag <= flag_count != 4'd0;
     end
   end
 
