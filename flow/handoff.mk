@@ -36,8 +36,26 @@ $(HANDOFF)/tjd_%.spef $(HANDOFF)/tjd_%.lib: flow/handoff/corner.tcl $(VIEW_SDC) 
 	$(call run_handoff,corner,corner_$*,CORNER=$* VIEW_SDC=$(HANDOFF)/view/$(notdir $(SDC_FUNC)))
 
 # CONSTRAINTS BY MODE
-$(HANDOFF)/tjd_%.sdc: constraints/%.sdc $(HANDOFF)/tjd_ss.spef $(HANDOFF)/tjd_ff.spef flow/handoff/sdc.tcl $(SDC_FILES) $(HANDOFF_INPUTS)
-	$(call run_handoff,sdc,sdc_$*,MODE=$* MODE_SDC=$<)
+# The port delays are resolved by the timer that signs off, one corner to a session as it does,
+# because the router's timer picks other reference registers behind the open clock gates of the
+# shift mode. Setup binds at the slow corner and hold at the fast one, so the -max delays come from
+# the slow session and the -min delays from the fast one.
+TIMER_CMD := sta -no_init -exit
+
+# $(call mode_sdc_rule,MODE,CORNER,CELLS)
+define mode_sdc_rule
+$(HANDOFF)/sdc/$(1)_$(2).sdc: constraints/$(1).sdc flow/handoff/sdc.tcl $(SDC_FILES) $(HANDOFF)/tjd.v $(HANDOFF)/tjd_$(2).spef
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	MODE=$(1) CORNER=$(2) MODE_SDC=$$< CELLS="$(3)" NETLIST=$(HANDOFF)/tjd.v SPEF=$(HANDOFF)/tjd_$(2).spef OUT=$$@ \
+		$(TIMER_CMD) flow/handoff/sdc.tcl > $(HANDOFF)/logs/sdc_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/sdc_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc_rule,$(mode),ss,$(LIB_SS))) $(eval $(call mode_sdc_rule,$(mode),ff,$(LIB_FF))))
+
+$(HANDOFF)/tjd_%.sdc: $(HANDOFF)/sdc/%_ss.sdc $(HANDOFF)/sdc/%_ff.sdc
+	{ echo '# Generated from constraints/$*.sdc on the routed layout by flow/handoff/sdc.tcl.'; \
+		grep '^#' $(word 2,$^); cat $<; grep -E '^set_(input|output)_delay .* -min ' $(word 2,$^); } > $@
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,tjd.gds tjd.lef tjd.v tjd_power.v \
 	$(foreach corner,$(HANDOFF_CORNERS),tjd_$(corner).spef tjd_$(corner).lib) \
@@ -49,13 +67,14 @@ handoff: $(HANDOFF_VIEWS)
 HANDOFF_CHECK = python3 flow/handoff/check_views.py --def $(HANDOFF_DEF) --netlist $(HANDOFF)/tjd.v \
 	--work $(HANDOFF)/check --cells ss "$(LIB_SS)" --cells tt "$(LIB_TT)" --cells ff "$(LIB_FF)"
 HANDOFF_GOOD = --lef $(HANDOFF)/tjd.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),--lib $(corner) $(HANDOFF)/tjd_$(corner).lib --spef $(corner) $(HANDOFF)/tjd_$(corner).spef)
+	$(foreach corner,$(HANDOFF_CORNERS),--lib $(corner) $(HANDOFF)/tjd_$(corner).lib --spef $(corner) $(HANDOFF)/tjd_$(corner).spef) \
+	--sdc func $(HANDOFF)/tjd_func.sdc $(SDC_FUNC) --sdc shift $(HANDOFF)/tjd_shift.sdc $(SDC_SHIFT)
 HANDOFF_CASES := $(BUILD)/cases/handoff
 
 # The views must pass, and each bad case must fail with a finding (exit 1), not a crash.
 check-handoff: $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK) $(HANDOFF_GOOD)
-	python3 tests/cases/handoff/make_cases.py --views $(HANDOFF) --out $(HANDOFF_CASES)
+	python3 tests/cases/handoff/make_cases.py --views $(HANDOFF) --out $(HANDOFF_CASES) --sdc $(SDC_FUNC)
 	for case in $$(cat $(HANDOFF_CASES)/cases.txt); do \
 		$(HANDOFF_CHECK) $$(cat $(HANDOFF_CASES)/$$case.args) > $(HANDOFF_CASES)/$$case.log 2>&1; \
 		test $$? -eq 1 || { cat $(HANDOFF_CASES)/$$case.log; echo "bad case $$case was not caught"; exit 1; }; \

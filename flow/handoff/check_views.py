@@ -1,4 +1,5 @@
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -9,6 +10,7 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
 TOLERANCE = 0.001
 SHOWN = 40
+SESSIONS = 4
 
 
 class CheckError(Exception):
@@ -295,6 +297,68 @@ def check_parasitics(corner, netlist, cells, spef, work):
     return findings
 
 
+# CONSTRAINTS
+
+# The committed constraints count port delays from a register's clock arrival, and the hand-off
+# constraints from the clock port. Both must give every port path the same slack.
+SLACK_SCRIPT = """
+foreach lib {{{cells}}} {{
+  read_liberty $lib
+}}
+read_verilog {netlist}
+link_design tjd
+read_spef {spef}
+set ::clock_tree_built 1
+read_sdc {sdc}
+foreach port [concat [all_inputs] [all_outputs]] {{
+  set slack [get_property $port slack_{side}]
+  if {{$slack ne "" && abs($slack) < 1e6}} {{
+    puts "SLACK [get_full_name $port] $slack"
+  }}
+}}
+puts "CHECK DONE"
+"""
+SLACK_TOLERANCE = 0.5
+
+
+def port_slacks(name, sdc, side, netlist, cells, spef, work):
+    script = SLACK_SCRIPT.format(cells=" ".join(os.path.abspath(cell) for cell in cells), netlist=os.path.abspath(netlist),
+                                 spef=os.path.abspath(spef), sdc=os.path.abspath(sdc), side=side)
+    output = run_sta(script, work, name)
+    errors = [line for line in output.splitlines() if line.startswith("Error")]
+    slacks = {port: float(value) for port, value in re.findall(r"^SLACK (\S+) (\S+)$", output, re.M)}
+    return errors, slacks
+
+
+def check_constraints(mode, handoff, committed, netlist, cells, spefs, work):
+    sessions = {}
+    for corner, side in (("ss", "max"), ("ff", "min")):
+        if corner not in cells or corner not in spefs:
+            raise CheckError(f"the {mode} constraints need the {corner} cells and SPEF")
+        for label, sdc in (("committed", committed), ("handoff", handoff)):
+            sessions[label, corner] = (f"sdc_{mode}_{label}_{corner}", sdc, side, netlist, cells[corner], spefs[corner], work)
+    with concurrent.futures.ThreadPoolExecutor(SESSIONS) as pool:
+        results = dict(zip(sessions, pool.map(lambda arguments: port_slacks(*arguments), sessions.values())))
+
+    findings = []
+    for corner, side in (("ss", "max"), ("ff", "min")):
+        found = {}
+        for label in ("committed", "handoff"):
+            errors, found[label] = results[label, corner]
+            findings += [f"{mode} {label} constraints: {line}" for line in errors]
+        if not found["committed"]:
+            findings.append(f"{mode} committed constraints time no port at {corner}")
+        for port in sorted(set(found["committed"]) | set(found["handoff"])):
+            reference = found["committed"].get(port)
+            value = found["handoff"].get(port)
+            if reference is None or value is None:
+                findings.append(f"{mode} {side} slack of {port} only under one set of constraints")
+            elif abs(reference - value) > SLACK_TOLERANCE:
+                findings.append(f"{mode} {side} slack of {port} is {value:.1f} ps, {reference:.1f} ps under the committed constraints")
+    print(f"{mode}: port slacks compared at ss and ff")
+    return findings
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
@@ -304,6 +368,7 @@ def main():
     parser.add_argument("--lib", nargs=2, action="append", default=[], metavar=("CORNER", "FILE"))
     parser.add_argument("--spef", nargs=2, action="append", default=[], metavar=("CORNER", "FILE"))
     parser.add_argument("--cells", nargs=2, action="append", default=[], metavar=("CORNER", "FILES"))
+    parser.add_argument("--sdc", nargs=3, action="append", default=[], metavar=("MODE", "HANDOFF", "COMMITTED"))
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -330,7 +395,13 @@ def main():
     for corner, path in args.spef:
         if corner not in cells:
             raise CheckError(f"no cell libraries for corner {corner}")
-        findings += check_parasitics(corner, args.netlist, cells[corner], path, args.work)
+    with concurrent.futures.ThreadPoolExecutor(SESSIONS) as pool:
+        for found in pool.map(lambda spef: check_parasitics(spef[0], args.netlist, cells[spef[0]], spef[1], args.work), args.spef):
+            findings += found
+
+    spefs = dict(args.spef)
+    for mode, handoff, committed in args.sdc:
+        findings += check_constraints(mode, handoff, committed, args.netlist, cells, spefs, args.work)
 
     for finding in findings[:SHOWN]:
         print(f"FAIL {finding}")

@@ -1,58 +1,57 @@
-source flow/handoff.tcl
 set mode $::env(MODE)
-set mode_sdc $::env(MODE_SDC)
-load_layout {SS FF}
+set corner $::env(CORNER)
+set side [expr {$corner eq "ss" ? "-max" : "-min"}]
 
-# PARASITICS
-read_spef -corner ss $handoff_dir/tjd_ss.spef
-read_spef -corner ff $handoff_dir/tjd_ff.spef
+# DESIGN
+foreach lib $::env(CELLS) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design tjd
+read_spef $::env(SPEF)
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc $mode_sdc
-set dump $handoff_dir/sdc/$mode.timer.sdc
-file mkdir [file dirname $dump]
+read_sdc $::env(MODE_SDC)
+set dump $::env(OUT).timer
 write_sdc -no_timestamp $dump
 
-# MEAN CLOCK ARRIVALS
-# Setup binds at the slow corner and hold at the fast one, so the -max delays take the slow
-# corner's mean arrival and the -min delays the fast corner's.
-foreach clock [get_clocks *] {
-  set name [get_name $clock]
-  set arrival($name,-max) [mean_clock_arrival $name ss]
-  set arrival($name,-min) [mean_clock_arrival $name ff]
+# REFERENCE ARRIVALS
+# A port delay with a reference pin counts from that register's clock arrival as timed, derate
+# included. Setup takes the late arrival and hold the early one.
+proc reference_arrival {pin clock} {
+  global arrival side
+  if {![info exists arrival($pin)]} {
+    with_output_to_variable report [list report_arrival -digits 3 [get_pins $pin]]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late]} {
+      error "no rising $clock arrival at $pin: $report"
+    }
+    set arrival($pin) [expr {$side eq "-max" ? max($early, $late) : min($early, $late)}]
+  }
+  return $arrival($pin)
 }
 
 # PLAIN PORT DELAYS
-# An input delay with a reference pin counts from that register's clock arrival. Counted from the
-# clock port, it grows by the arrival, and an output delay shrinks by it.
+# Counted from the clock port, an input delay grows by the reference arrival and an output delay
+# shrinks by it. The other corner's session writes the delays of the other side.
 proc plain_delay {line} {
-  global arrival
-  set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$}
-  if {![regexp $pattern $line -> kind delay clock options ports]} {
+  global side
+  set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)-reference_pin \[get_pins \{([^\}]*)\}\] (.*)$}
+  if {![regexp $pattern $line -> kind delay clock options pin ports]} {
     return $line
   }
-  set sign [expr {$kind eq "input" ? 1 : -1}]
   set sides [lsearch -all -inline -regexp $options {^-(max|min)$}]
-  if {![llength $sides]} {
-    set sides {-max -min}
+  if {[llength $sides] && $side ni $sides} {
+    return ""
   }
   set options [lsearch -all -inline -not -regexp $options {^-(max|min)$}]
-  set lines {}
-  foreach side $sides {
-    set value [expr {$delay + $sign * $arrival($clock,$side)}]
-    lappend lines [format "set_%s_delay %.1f -clock \[get_clocks {%s}\] %s %s %s" $kind $value $clock $side $options $ports]
-  }
-  return [join $lines \n]
+  set sign [expr {$kind eq "input" ? 1 : -1}]
+  set value [expr {$delay + $sign * [reference_arrival $pin $clock]}]
+  return [format "set_%s_delay %.1f -clock \[get_clocks {%s}\] %s %s %s" $kind $value $clock $side $options $ports]
 }
 
 set input [open $dump]
-set output [open $handoff_dir/tjd_$mode.sdc w]
-puts $output "# Generated from $mode_sdc on the routed layout by flow/handoff/sdc.tcl."
-foreach clock [lsort [array names arrival *,-max]] {
-  set name [lindex [split $clock ,] 0]
-  puts $output [format "# Mean arrival of %s: %.1f ps slow, %.1f ps fast" $name $arrival($name,-max) $arrival($name,-min)]
-}
+set body {}
 while {[gets $input line] >= 0} {
   if {[string match "#*" $line]} {
     continue
@@ -62,7 +61,18 @@ while {[gets $input line] >= 0} {
   if {[string match "*-reference_pin*" $line]} {
     error "port delay left with a reference pin: $line"
   }
-  puts $output $line
+  if {$line ne ""} {
+    lappend body $line
+  }
 }
 close $input
+
+set output [open $::env(OUT) w]
+foreach clock [lsort [lmap clock [get_clocks *] {get_name $clock}]] {
+  puts $output [format "# Mean arrival of %s at %s: %.1f ps" $clock $corner [mean_clock_arrival $clock]]
+}
+foreach pin [lsort [array names arrival]] {
+  puts $output [format "# Reference %s %s at %s: %.1f ps" $pin [expr {$side eq "-max" ? "late" : "early"}] $corner $arrival($pin)]
+}
+puts $output [join $body \n]
 close $output

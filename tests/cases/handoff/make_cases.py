@@ -68,10 +68,18 @@ def spef_net_removed(spef):
     raise ValueError("no net with a load")
 
 
+# CONSTRAINTS CASES
+
+def sdc_delay_moved(sdc):
+    pattern = r"^set_input_delay (\S+) (-clock \S+ \S+ -max .*\{smp_valid\}\])$"
+    return re.sub(pattern, lambda line: f"set_input_delay {float(line.group(1)) + 50.0:.1f} {line.group(2)}", sdc, count=1, flags=re.M)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--sdc", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     views = args.views
@@ -79,6 +87,7 @@ def main():
     lef = read(os.path.join(views, "tjd.lef"))
     slow = read(os.path.join(views, "tjd_ss.lib"))
     spef = read(os.path.join(views, "tjd_ss.spef"))
+    sdc = read(os.path.join(views, "tjd_func.sdc"))
     cases = {
         "lef_pin_removed": ("lef", lef_pin_removed(lef)),
         "lef_pin_moved": ("lef", lef_pin_moved(lef)),
@@ -86,9 +95,12 @@ def main():
         "liberty_arcs_removed": ("lib", liberty_arcs_removed(slow)),
         "liberty_slow_as_fast": ("lib", liberty_slow_as_fast(slow)),
         "spef_net_removed": ("spef", spef_net_removed(spef)),
+        "sdc_delay_moved": ("sdc", sdc_delay_moved(sdc)),
     }
 
     for name, (kind, text) in cases.items():
+        if text == {"lef": lef, "lib": slow, "spef": spef, "sdc": sdc}[kind]:
+            raise ValueError(f"case {name} changed nothing")
         path = os.path.join(args.out, f"{name}.{kind}")
         write(path, text)
         work = f"--work {os.path.join(args.out, name)}"
@@ -98,8 +110,11 @@ def main():
             options = f"--lib ss {os.path.join(views, 'tjd_ss.lib')} --lib ff {path}"
         elif kind == "lib":
             options = f"--lib ss {path}"
-        else:
+        elif kind == "spef":
             options = f"--spef ss {path}"
+        else:
+            spefs = " ".join(f"--spef {corner} {os.path.join(views, f'tjd_{corner}.spef')}" for corner in ("ss", "ff"))
+            options = f"{spefs} --sdc func {path} {args.sdc}"
         write(os.path.join(args.out, f"{name}.args"), f"{work} {options}\n")
     write(os.path.join(args.out, "cases.txt"), "\n".join(cases) + "\n")
 
