@@ -37,25 +37,25 @@ $(HANDOFF)/tjd_%.spef $(HANDOFF)/tjd_%.lib: flow/handoff/corner.tcl $(VIEW_SDC) 
 
 # CONSTRAINTS BY MODE
 # The port delays are resolved by the timer that signs off, one corner to a session as it does,
-# because the router's timer picks other reference registers behind the open clock gates of the
-# shift mode. Setup binds at the slow corner and hold at the fast one, so the -max delays come from
+# because the router's timer finds another mean clock arrival in the shift mode, and with it other
+# reference registers. Setup binds at the slow corner and hold at the fast one, so the -max delays come from
 # the slow session and the -min delays from the fast one.
 TIMER_CMD := sta -no_init -exit
 
-# $(call mode_sdc_rule,MODE,CORNER,CELLS)
-define mode_sdc_rule
-$(HANDOFF)/sdc/$(1)_$(2).sdc: constraints/$(1).sdc flow/handoff/sdc.tcl $(SDC_FILES) $(HANDOFF)/tjd.v $(HANDOFF)/tjd_$(2).spef
-	@mkdir -p $$(@D) $(HANDOFF)/logs
-	MODE=$(1) CORNER=$(2) MODE_SDC=$$< CELLS="$(3)" NETLIST=$(HANDOFF)/tjd.v SPEF=$(HANDOFF)/tjd_$(2).spef OUT=$$@ \
-		$(TIMER_CMD) flow/handoff/sdc.tcl > $(HANDOFF)/logs/sdc_$(1)_$(2).log 2>&1 \
-		|| { tail -20 $(HANDOFF)/logs/sdc_$(1)_$(2).log; exit 1; }
-endef
+# $(call resolve_sdc,MODE,CORNER,CELLS)
+resolve_sdc = MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc CELLS="$(3)" NETLIST=$(HANDOFF)/tjd.v \
+	SPEF=$(HANDOFF)/tjd_$(2).spef OUT=$(HANDOFF)/sdc/$(1)_$(2).sdc $(TIMER_CMD) flow/handoff/sdc.tcl \
+	> $(HANDOFF)/logs/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF)/logs/sdc_$(1)_$(2).log; exit 1; }
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc_rule,$(mode),ss,$(LIB_SS))) $(eval $(call mode_sdc_rule,$(mode),ff,$(LIB_FF))))
-
-$(HANDOFF)/tjd_%.sdc: $(HANDOFF)/sdc/%_ss.sdc $(HANDOFF)/sdc/%_ff.sdc
-	{ echo '# Generated from constraints/$*.sdc on the routed layout by flow/handoff/sdc.tcl.'; \
-		grep '^#' $(word 2,$^); cat $<; grep -E '^set_(input|output)_delay .* -min ' $(word 2,$^); } > $@
+# The timer runs on one thread, so both corners run at once.
+$(HANDOFF)/tjd_%.sdc: constraints/%.sdc flow/handoff/sdc.tcl $(SDC_FILES) $(HANDOFF)/tjd.v $(HANDOFF)/tjd_ss.spef $(HANDOFF)/tjd_ff.spef
+	@mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
+	( $(call resolve_sdc,$*,ss,$(LIB_SS)) ) & slow=$$!; \
+		( $(call resolve_sdc,$*,ff,$(LIB_FF)) ) || exit 1; \
+		wait $$slow || exit 1
+	{ echo '# Generated from $< on the routed layout by flow/handoff/sdc.tcl.'; \
+		grep '^#' $(HANDOFF)/sdc/$*_ff.sdc; cat $(HANDOFF)/sdc/$*_ss.sdc; \
+		grep -E '^set_(input|output)_delay .* -min ' $(HANDOFF)/sdc/$*_ff.sdc; } > $@
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,tjd.gds tjd.lef tjd.v tjd_power.v \
 	$(foreach corner,$(HANDOFF_CORNERS),tjd_$(corner).spef tjd_$(corner).lib) \
