@@ -14,6 +14,10 @@ LINT_CMD = $(SYNTH) lint --top $(TOP) -G STATES=$(STATES) --rules chip --no-latc
 PNR := laypnr
 PNR_CMD = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 
+# A skew limit makes the tree builder balance the tree, where it would
+# otherwise spend skew on data paths and spread the sinks over the band.
+CLOCK_TREE_OPTIONS := -max_skew 12
+
 # SIMULATION
 SIM := poppy
 SIM_CMD = $(SIM) sim --threads $(THREADS)
