@@ -47,6 +47,7 @@ proc read_timing {} {
 set place_density 0.60
 set placed_utilization_max 0.70
 set scan_chains 16
+set port_buffer BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
@@ -55,6 +56,8 @@ set latency_band {320 350}
 set latency_margin 5
 set root_delay_cell BUFx4_ASAP7_75t_R
 set root_delay_step 20
+# Options of the router's own tree builder come from the tools make include.
+set clock_tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : ""}]
 
 # REPAIR
 # Margins are in the libraries' time unit (ps). Hold keeps 20 ps in hand,
@@ -69,6 +72,21 @@ set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ECO
+set eco_slew_margin 10
+set eco_hold_margin 5
+set root_trim_least 12
+set sram_leaf_cells {}
+foreach size {12 10 8 6f 5 4 3 2} {
+  lappend sram_leaf_cells BUFx${size}_ASAP7_75t_R
+}
+set root_trim_cells {}
+foreach vt {R L} {
+  foreach size {2 3 4 6f 8 12} {
+    lappend root_trim_cells BUFx${size}_ASAP7_75t_$vt
   }
 }
 
