@@ -8,10 +8,9 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # CLOCK TREE
-# The SRAM clock pins stay on the tree as ordinary sinks, which puts them
-# at register depth.
+# The SRAM clock pins stay on the tree as ordinary sinks.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$clock_tree_options
 
 # TIMING AFTER THE TREE
 set ::clock_tree_built 1

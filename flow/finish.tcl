@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/reports.tcl
-load_stage 8_route {SS FF}
+load_stage 9_eco {SS FF}
 set ::clock_tree_built 1
 read_timing
 set report_dir $flow_dir/reports/final
@@ -16,7 +16,7 @@ check_power_grid -net VSS
 # VIEWS
 # Layout files are written before extraction, which drops the router's
 # patches from the database.
-write_db $flow_dir/9_final.odb
+write_db $flow_dir/10_final.odb
 write_def $final_dir/tjd.def
 write_verilog $final_dir/tjd.v
 write_abstract_lef $final_dir/tjd.lef

@@ -1,8 +1,10 @@
 # LAYOUT
 FLOW := $(BUILD)/flow
 FLOW_SETTINGS := flow/settings.tcl flow/reports.tcl
-FLOW_ENV = NETLIST=$(SYNTH_NETLIST) KIT_DIR=$(KIT) FLOW_BUILD=$(FLOW) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+FLOW_ENV = NETLIST=$(SYNTH_NETLIST) KIT_DIR=$(KIT) FLOW_BUILD=$(FLOW) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)'
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+PALETTE_CMD = klayout -zz -r flow/palette.py -rd picture=
 
 # $(call run_stage,SCRIPT)
 define run_stage
@@ -48,11 +50,12 @@ $(FLOW)/6_place.odb: $(STAMPS)/place.hash $(FLOW)/5_scan_stitch.odb
 	python3 flow/maps.py $(FLOW)/reports/place
 	PICTURE_DEF=$(FLOW)/6_place.def PICTURE_PNG=$(FLOW)/reports/place/layout.png KIT_DIR=$(KIT) \
 		$(PICTURE_CMD) flow/picture.tcl > $(FLOW)/picture_place.log 2>&1
+	$(PALETTE_CMD)$(FLOW)/reports/place/layout.png >> $(FLOW)/picture_place.log 2>&1
 
 $(FLOW)/6_place.v $(FLOW)/6_place.def: $(FLOW)/6_place.odb
 
 # CLOCK TREE
-$(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/place.hash))
+$(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(CLOCK_TREE_OPTIONS),$(STAMPS)/place.hash))
 
 $(FLOW)/7_cts.odb: $(STAMPS)/cts.hash $(FLOW)/6_place.odb
 	$(call run_stage,cts)
@@ -70,10 +73,16 @@ $(FLOW)/8_route.odb: $(STAMPS)/route.hash $(FLOW)/7_scan_hold.odb
 	$(call run_stage,route)
 	python3 flow/maps.py $(FLOW)/reports/route
 
-# FINISH
-$(eval $(call content_stamp,finish,flow/finish.tcl flow/gds.py $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/route.hash))
+# ECO
+$(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/route.hash))
 
-$(FLOW)/final/tjd.def: $(STAMPS)/finish.hash $(FLOW)/8_route.odb
+$(FLOW)/9_eco.odb: $(STAMPS)/eco.hash $(FLOW)/8_route.odb
+	$(call run_stage,eco)
+
+# FINISH
+$(eval $(call content_stamp,finish,flow/finish.tcl flow/gds.py $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/eco.hash))
+
+$(FLOW)/final/tjd.def: $(STAMPS)/finish.hash $(FLOW)/9_eco.odb
 	$(call run_stage,finish)
 
 $(FLOW)/final/tjd.v $(FLOW)/final/tjd.spef $(FLOW)/final/tjd.lef: $(FLOW)/final/tjd.def
@@ -83,6 +92,7 @@ $(FLOW)/final/tjd.gds: $(FLOW)/final/tjd.def flow/gds.py
 		> $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
 	PICTURE_DEF=$(FLOW)/final/tjd.def PICTURE_PNG=$(FLOW)/reports/final/layout.png KIT_DIR=$(KIT) \
 		$(PICTURE_CMD) flow/picture.tcl > $(FLOW)/picture_final.log 2>&1
+	$(PALETTE_CMD)$(FLOW)/reports/final/layout.png >> $(FLOW)/picture_final.log 2>&1
 
 # CHECKS
 check-floorplan: $(FLOW)/6_place.odb
@@ -112,7 +122,8 @@ floorplan: $(FLOW)/3_pdn.odb
 place: $(FLOW)/6_place.odb check-floorplan
 cts: $(FLOW)/7_cts.odb
 route: $(FLOW)/8_route.odb
+eco: $(FLOW)/9_eco.odb
 finish: $(FLOW_FINAL_DEF) $(FLOW_GDS)
 flow: place finish
 
-.PHONY: floorplan place cts route finish flow check-floorplan check-floorplan-cases
+.PHONY: floorplan place cts route eco finish flow check-floorplan check-floorplan-cases

@@ -11,9 +11,14 @@ foreach macro $macro_masters {
 read_def $::env(PICTURE_DEF)
 
 # PICTURE
-set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
-set power [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
+# Wires and fill are left out, so the picture shows where the cells lie.
+# Below about 720 pixels across the viewer stops drawing cells of one row's
+# height.
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 720}]
 save_image -width $width \
-  -display_option [list Nets/Power $power] \
-  -display_option [list Nets/Ground $power] \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   $::env(PICTURE_PNG)
