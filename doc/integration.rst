@@ -116,6 +116,27 @@ With the mean arrival at the bottom of the band (320 ps), for example:
   hold loses 30 ps against the 650 ps budget.
 
 The measured mean arrivals of the delivered layout stand in the first lines of each hand-off SDC.
+The current routed layout gave these figures in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk mean arrival
+     - hclk mean arrival
+     - Worst clock-to-output of the model
+   * - slow
+     - 320.4 ps
+     - 130.6 ps
+     - 577.6 ps
+   * - typical
+     - not resolved
+     - not resolved
+     - 409.7 ps
+   * - fast
+     - 171.6 ps
+     - 70.0 ps
+     - 312.1 ps
 
 Power
 -----
