@@ -712,8 +712,10 @@ def run_zone_timing(seed):
     loud = [0xE0 - code if code < 0xE0 else 0 for code in channel.variance_codes(16.0)]
     zone_a = 4
     zone_b = 44
+    zone_c = 50
     run.write_row(zone_a, quiet)
     run.write_row(zone_b, loud)
+    run.write_row(zone_c, channel.variance_codes())
     run.targets(channel.target)
     run.write(tm.ADDRESS_ADAPT, 6)
     run.control(enable=1, adapt=1)
@@ -729,11 +731,19 @@ def run_zone_timing(seed):
     for offset in range(8):
         run.stream(channel, tm.DECIDED_LAG + offset, {0: zones[offset % 2]})
     run.stream(channel, 700, {0: zone_a})
+
+    # zone-table reads from the bus while a sector start in every step keeps the detector's port busy
+    for i in range(30):
+        run.write(tm.ADDRESS_ZT_CMD, (1 << 8) | zone_c, blocking=False)
+        run.read(tm.ADDRESS_ROWBUF + 4 * (i % 8), blocking=False)
+        run.stream(channel, 24, {step: zones[step % 2] for step in range(24)})
+    run.stream(channel, 700, {0: zone_a})
     run.drain()
     run.read(tm.ADDRESS_STATUS)
     run.read_variances()
     run.read_row(zone_a)
     run.read_row(zone_b)
+    run.read_row(zone_c)
     return run
 
 
