@@ -124,7 +124,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 EARLY_INPUT = $(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
 
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
 signoff-early: $(EARLY_INPUT)
 	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/ci_early
