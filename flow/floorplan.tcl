@@ -30,11 +30,26 @@ foreach inst [$block getInsts] {
 # OUTLINE
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+foreach {name size grid} [list core_width $core_width $site_width core_height $core_height $row_height] {
+  if {abs($size / $grid - round($size / $grid)) > 1e-6} {
+    error "$name $size um is off the $grid um grid"
+  }
+}
+
+# OUTLINE FROM THE NETLIST
+set derived_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set derived_width [expr {round(sqrt($derived_area * $core_aspect) / $site_width) * $site_width}]
+set derived_height [expr {round($derived_width / $core_aspect / $row_height) * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, netlist gives core %.2f x %.2f um" \
+  $cell_area $macro_area $derived_width $derived_height]
+puts [format "outline: fixed core %.3f x %.3f um, %.3f:1, starting utilization %.1f%%" \
+  $core_width $core_height [expr {$core_width / $core_height}] [expr {100 * $utilization}]]
+lassign $utilization_band low high
+if {$utilization < $low || $utilization > $high} {
+  puts [format "WARNING: starting utilization %.1f%% lies outside %.0f%% to %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+}
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -10,8 +10,14 @@ set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram7_64x256}
 set_thread_count 4
 
 # FLOORPLAN
+# The core is fixed at RTL freeze, on the site and row grid. The floorplan
+# still derives an outline from the netlist and warns when the fixed one
+# leaves the utilization band.
+set core_width 172.908
+set core_height 133.11
 set core_aspect 1.3
 set core_utilization 0.52
+set utilization_band {0.50 0.54}
 set core_margin 2.16
 set plan_width 180.0
 set plan_height 138.0
