@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run that decided something. Setup slack is core_clk's worst at the slow corner (SS,
+5% OCV, uncertainty in) and hold the worst over the fast corner. Synthesis and placement figures are
+the flow's own estimates, and the sign-off rows come from the sign-off command on the extracted
+layout. Area is standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synthesis_states``
+     - synthesis, 16 and 8 states
+     - +11 (estimate)
+     - 0
+     -
+     -
+     -
+     - 6,967
+   * - ``place_first``
+     - placement
+     - +44.9
+     - 0
+     -
+     - 0
+     -
+     - 7,845
+   * - ``place_route_first``
+     - detailed route, GDS
+     - +29.0
+     - 0
+     - +6.3
+     - 0
+     - 0 router markers
+     - 8,176
+   * - ``signoff_first``
+     - full sign-off
+     - +39.1
+     - 0
+     - +6.9
+     - 0
+     - 2,473
+     - 8,080.5
+   * - ``eco_first``
+     - ECO on the routed layout
+     - +69.5
+     - 0
+     - +11.7
+     - 0
+     - not run
+     - 8,334.7
+   * - ``signoff_second``
+     - full sign-off
+     - +69.5
+     - 0
+     - +11.7
+     - 0
+     - 10
+     - 8,334.7
