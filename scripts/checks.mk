@@ -58,7 +58,7 @@ clock-insertion-cases: $(CLOCK_PLACED_DEF) $(CLOCK_INPUT_DEF) $(KIT)/approved_ce
 
 # SCAN SHIFT
 SCAN_DIR := $(OWNCHECK)/scan
-SCAN_NETLIST ?= $(FLOW_NETLIST)
+SCAN_NETLIST ?= $(FLOW)/final/tjd.v
 SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
 SCAN_CASES := $(SCAN_DIR)/cases
 
