@@ -65,3 +65,19 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 10
      - 8,334.7
+   * - ``drc_sram_pins``
+     - fixed outline, DRC on the routed layout
+     - +69.5
+     - 0
+     - +11.7
+     - 0
+     - 0 (one with another window draw)
+     - 8,334.7
+   * - ``signoff_final``
+     - full sign-off, SIGNOFF PASS
+     - +69.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 8,334.7
