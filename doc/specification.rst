@@ -430,8 +430,10 @@ Area and outline
 The macros take 4,365 um2. With a standard-cell area ``A`` (scan flops included) the core area at
 52% starting utilization is ``(A + 4365) / 0.52``, and at 1.3:1 the core is
 ``sqrt(1.3 x area)`` wide. The planned 8,400 um2 of cells gives a core of about 180 x 138 um. The
-floorplan script derives the outline from the synthesized netlist, and the outline is fixed at RTL
-freeze.
+frozen netlist has 7,591 um2 of cells with every flop at its scan twin's size, which gives a core of
+172.908 x 133.11 um (3,202 sites by 493 rows, 1.299:1, 51.9% starting utilization) and a die of
+177.228 x 137.43 um with a 2.16 um margin. This outline was fixed at RTL freeze, and the floorplan
+script still derives the outline from the netlist as a check on the starting utilization.
 
 Floorplan
 ~~~~~~~~~
