@@ -34,21 +34,24 @@ the run table.
      - Working variance in fixed point with 12 integer and 8 fraction bits, and an 8-bit floating code
        (4-bit exponent, 4-bit mantissa) in the zone table and the lookup.
      - model unit tests of the update and the code against a floating-point reference;
-       ``test=workload`` (adaptation on, every variance read back)
+       ``test=workload`` (adaptation on, every variance read back); ``test=lookup`` (every code
+       through the zone table and the lookup)
    * - DR3
      - Two in-order updates of one variance in one cycle (patterns 00000 and 11111) make a loop of
        two subtract-shift-add chains, longer than the cycle.
      - serious
      - One combined update per entry per step with the error terms formed ahead of the register, in
        the RTL and the model alike.
-     - ``test=extremes`` (long runs of equal bits); placed slow-corner timing of the variance loop
+     - ``test=extremes`` (long runs of equal bits); slow-corner timing of the variance loop in every
+       placed and signed-off run
    * - DR4
      - The zone table's 512 data pins faced west while the row buffer sat in the south-east, so about
        520 nets crossed the macro on one layer.
      - serious
      - Row buffer, arbitration and both variance sets sit in tjd_adapt at the table's west pin edge.
        Only the 32-bit register path crosses.
-     - global-route congestion map of the first placement
+     - global-route congestion maps of the first and the signed-off placements (no hot spot at the
+       table's pin edge)
    * - DR5
      - The BMU region started at 66% density where the core averages 41%, and two region boxes
        overlapped macros.
@@ -63,7 +66,7 @@ the run table.
      - serious
      - Core tree built to a band of 320 to 350 ps at the slow corner. Our insertion-delay script
        reports the port registers' arrival against 350 ps, and the README states the remaining offset.
-     - insertion-delay script on every routed run
+     - insertion-delay script on every routed run (325.4 to 344.0 ps on the signed-off layout)
    * - DR7
      - A reset that clears the crossing's holding registers changes the address and data that the
        other side is still sampling.
@@ -85,7 +88,8 @@ the run table.
      - serious
      - ``ahb_hresetn`` is synchronous to hclk and resets the AHB side directly. ``core_rst_n`` stays
        asynchronous with a synchronizer, and samples before its release are ignored.
-     - ``test=resets`` (a write and a read in the first cycle after each reset)
+     - ``test=resets`` and ``test=reset_edge`` (a write and a read in the first cycle after each
+       reset, after core resets of one to six cycles)
    * - DR10
      - After reset the current zone reads 0, so a first sector in zone 5 writes reset values back to
        row 0, and a first sector in zone 0 never loads its row.
@@ -105,7 +109,7 @@ the run table.
      - minor
      - The round-robin restarts at pattern 0 on every set load, and the specification and the model
        state the transient.
-     - ``test=zones`` against the model
+     - ``test=zones`` and ``test=zone_timing`` against the model
    * - DR13
      - A target write while data flows biases the variances of about 530 steps that were decided with
        the old target.

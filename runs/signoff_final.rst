@@ -81,6 +81,18 @@ The project's own checks on the same layout:
    * - Floorplan
      - 53.4% placed utilization, pins by side, 16 chains, no failure
 
+Placement maps
+--------------
+
+The placement of this layout, before the clock tree, gave these density and global-route maps
+(``signoff_final_density.png`` and ``signoff_final_congestion.png``)::
+
+    cell density: max 0.80, 99th percentile 0.68, 28.8% of bins over 60%, 0.0% of bins over 80%
+    routing use: max 0.87, 99th percentile 0.62, 0.0% of bins over 80%, 0.0% of bins over 100%
+
+The zone table's west pin edge, where the adaptation unit meets its 512 data pins, shows no
+hot spot, and the densest bins lie in the branch-metric slices.
+
 Not covered
 -----------
 
