@@ -3,7 +3,8 @@ Stonechat-TJD design review
 
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete
 failing cases through it. The table keeps each finding with its fix and the test or run that covers
-it. Bench runs are named by their plusargs (``test=NAME``), and the record of each layout run is in
+it. Findings after DR13 came from the bench and the layout runs, not from the review. Bench runs are
+named by their plusargs (``test=NAME``), and the record of each layout run is in
 the run table.
 
 .. list-table::
@@ -116,3 +117,17 @@ the run table.
      - minor
      - The specification states the transient and the model reproduces it.
      - ``test=targets`` (target write in mid-traffic)
+   * - DR14
+     - A write in the first hclk cycle after a core reset of one core cycle was answered ERROR and
+       still took effect, in three of four phases. The AHB side raised the request before it saw the
+       core-reset flag, and the core side, already out of reset, saw the request low and then high.
+     - serious
+     - The core side also waits for its core-reset flag to fall before it takes a request, and the
+       flag is stretched to 16 core cycles, so the AHB side drops such a request first.
+     - ``test=reset_edge``
+   * - DR15
+     - Several gaps, each shorter than ``FILL_GAP``, added up while a step was pending and took its
+       latency to 1,435 cycles.
+     - serious
+     - A fill budget starts fill once 504 idle cycles lie in the window of a pending step (see DR1).
+     - ``test=gaps_fill``; model tests of the budget
