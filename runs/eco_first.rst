@@ -1,7 +1,7 @@
 Closing the routed layout: ports, slew, clock band and grid
 ===========================================================
 
-The first full sign-off run (``signoff_first.rst``) failed the electrical check on port buffers and
+The first full sign-off run (record "First full sign-off run") failed the electrical check on port buffers and
 slew, and the project's own insertion-delay check failed on the band. Its DRC check found the M6 to
 M8 connections of the power grid against the deck. This record covers the fixes, the new ECO stage
 and the run that took the current netlist through them. Every figure in the table comes from the

@@ -1,7 +1,7 @@
 First routed layout
 ===================
 
-The placement of ``place_first.rst`` was taken on through the clock tree, the shift-mode hold stage,
+The placement of the record "First placement of the synthesized netlist" was taken on through the clock tree, the shift-mode hold stage,
 global and detailed routing, extraction and the GDS merge. Three faults came up on the way, and the
 figures below are from the run after their fixes, from floorplan to GDS in about three minutes on
 four threads.

@@ -2,7 +2,7 @@ Sign-off of the frozen design
 =============================
 
 ``make flow`` rebuilt the layout at commit ``8577127`` from the frozen RTL (commit ``47ee318``), with
-the fixed outline and the SRAMs left as empty cells in the GDS (``drc_sram_pins.rst``). The whole
+the fixed outline and the SRAMs left as empty cells in the GDS (see the record "Fixed outline and the SRAM pin spacing markers"). The whole
 sign-off run, both modes at the slow, typical and fast corners, then gave a pass, and its main
 figures were recorded in ``runs/signoff.csv``. It took 23 minutes::
 

@@ -1,7 +1,7 @@
 First full sign-off run
 =======================
 
-The first routed layout (``place_route_first.rst``) was given to the whole sign-off run, in both
+The first routed layout (record "First routed layout") was given to the whole sign-off run, in both
 modes at the slow, typical and fast corners, before any closing work. The layout was built from the
 netlist of the first synthesis, and the RTL had moved on since (the fill budget in the input stage),
 so the logic checks compared an older layout with newer RTL. The run took 32 minutes.

@@ -1,7 +1,7 @@
 Second full sign-off run
 ========================
 
-The layout of ``eco_first.rst`` was built from the frozen RTL (the netlist of 17:57, which holds
+The layout of the record "Closing the routed layout" was built from the frozen RTL (the netlist of 17:57, which holds
 the fill budget, the group decode and the core-reset crossing fix) and given to the whole sign-off
 run with the bench's ten runs, coverage exclusions and the scan-port budgets in the configuration.
 It took 24 minutes.
