@@ -104,7 +104,7 @@ setup margin, so the slack rows compare two netlists as well as two flows.
    * - SRAM clock pins, own check at SS (ps)
      - 299 to 305
      - 331.1 to 338.4
-   * - smp_ and dec_ port registers, mean (ps)
+   * - ``smp_`` and ``dec_`` port registers, mean (ps)
      - 327.6 and 323.0
      - 334.6 and 337.7
    * - Mean clock arrival used for port budgets, SS (ps)

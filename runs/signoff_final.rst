@@ -69,7 +69,7 @@ The project's own checks on the same layout:
    * - Core clock insertion at SS
      - 325.4 to 344.0 ps over 8,492 sinks, within the 320 to 350 ps band
    * - Port registers against the neighbours' 350 ps
-     - smp_ mean 334.6 ps (15.4 ps early), dec_ mean 337.7 ps (12.3 ps early)
+     - ``smp_`` mean 334.6 ps (15.4 ps early), ``dec_`` mean 337.7 ps (12.3 ps early)
    * - Scan shift, routed netlist
      - 16 chains of 96 to 566 flops, 10,571 bits, pass
    * - Four-state reset check
