@@ -116,7 +116,7 @@ check-cases: $(KIT)/approved_cells.txt
 # EQUIVALENCE
 EQ_NETLIST = $(or $(FLOW_NETLIST),$(SYNTH_NETLIST))
 
-eqcheck: $(EQ_NETLIST) $(KIT)/approved_cells.txt
+equivalence: $(EQ_NETLIST) $(KIT)/approved_cells.txt
 	$(EQCHECK_CMD)
 
 # SIGN-OFF
@@ -138,10 +138,10 @@ test:
 	$(MAKE) lint check-cases model-test owncheck-cases check-floorplan-cases
 	$(MAKE) signoff-function
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 
-all: kit synth vectors bench flow handoff check-cells slvt eqcheck
+all: kit synth vectors bench flow handoff check-cells slvt equivalence
 
-.PHONY: all kit synth lint check-cells slvt check-cases eqcheck signoff-function signoff-early signoff test
+.PHONY: all kit synth lint check-cells slvt check-cases equivalence signoff-function signoff-early signoff test
