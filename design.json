@@ -69,7 +69,9 @@
       "+test=targets",
       "+test=lookup",
       "+test=zone_timing",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=short_gaps",
+      "+test=ahb_reset_busy"
     ]
   },
   "spec": "doc/specification.rst",

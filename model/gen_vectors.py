@@ -747,6 +747,80 @@ def run_zone_timing(seed):
     return run
 
 
+def run_short_gaps(seed):
+    run = Run("short_gaps", seed)
+    channel = Channel(seed)
+    run.write_row(0, channel.variance_codes())
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 200, {0: 0})
+    run.stream_past_window(channel)
+
+    # bursts of 64 steps between 100-cycle gaps, none long enough for FILL_GAP
+    for _ in range(48):
+        run.stream(channel, 64)
+        run.idle(100)
+    run.stream(channel, 600)
+    run.drain()
+
+    # longest FILL_GAP, with single gaps of exactly that length
+    run.control(enable=1, adapt=1, fill_gap=511)
+    run.read(tm.ADDRESS_CTRL)
+    run.stream(channel, 300)
+    run.stream_past_window(channel)
+    for _ in range(6):
+        run.idle(511)
+        run.stream(channel, 800)
+    for _ in range(24):
+        run.stream(channel, 64)
+        run.idle(100)
+    run.stream(channel, 64)
+    run.drain()
+    run.read(tm.ADDRESS_STATUS)
+    return run
+
+
+def run_ahb_reset_busy(seed):
+    run = Run("ahb_reset_busy", seed)
+    channel = Channel(seed)
+    zone_a = 10
+    zone_b = 11
+    zone_c = 12
+    rows = {zone: channel.variance_codes(scale) for zone, scale in ((zone_a, 1.0), (zone_b, 1.5), (zone_c, 0.8))}
+    for zone, codes in rows.items():
+        run.write_row(zone, codes)
+    run.targets(channel.target)
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 700, {0: zone_a})
+
+    # the bus side holds row zone_c already, so a cut command leaves the same words either way
+    run.drain()
+    run.read_row(zone_c)
+    words = list(run.core.rowbuf)
+    run.stream(channel, 100)
+
+    # one-cycle AHB reset while a zone-table read waits behind the detector's port
+    zones = [zone_a, zone_b]
+    for phase in range(12):
+        delay = 1 + phase % 6
+        run.write(tm.ADDRESS_ZT_CMD, (1 << 8) | zone_c, blocking=False, allowed=NOT_CHECKED)
+        run.ahb_reset(length=1, delay=delay)
+        first = tm.ADDRESS_ID if phase % 2 == 0 else tm.ADDRESS_TARGET + 12
+        run.read(first, blocking=False)
+        run.read(tm.ADDRESS_TARGET + 4 * (phase % run.patterns), blocking=False)
+        index = phase % 8
+        value = 0x5A000000 | (phase << 16) | 0x3C3C
+        run.write(tm.ADDRESS_ROWBUF + 4 * index, value, blocking=False)
+        run.read(tm.ADDRESS_ROWBUF + 4 * index, blocking=False, alternative=words[index])
+        run.read(tm.ADDRESS_ID, blocking=False)
+        run.stream(channel, 48, {step: zones[step % 2] for step in range(48)})
+    run.stream(channel, 700, {0: zone_a})
+    run.drain()
+    run.read(tm.ADDRESS_STATUS)
+    run.read(tm.ADDRESS_ID)
+    run.read_row(zone_c)
+    return run
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "gaps_fill": (run_gaps_fill, 12),
@@ -758,6 +832,8 @@ RUNS = {
     "lookup": (run_lookup, 18),
     "zone_timing": (run_zone_timing, 19),
     "reset_edge": (run_reset_edge, 20),
+    "short_gaps": (run_short_gaps, 21),
+    "ahb_reset_busy": (run_ahb_reset_busy, 22),
 }
 
 
