@@ -315,5 +315,137 @@ class FillBudget(unittest.TestCase):
         self.assertGreater(worst_latency(unreachable, 2, 511), tm.FILL_DEPTH + 2 + tm.FILL_BUDGET)
 
 
+def ideal_stream_errors(steps, seed, gap_step=None, gap=0):
+    """Steps whose decided bits differ from the sent ones, on ideal samples ending in 1, 1, 1."""
+    rng = random.Random(seed)
+    bits = [rng.randrange(2) for _ in range(2 * steps)]
+    bits[-3:] = [1, 1, 1]
+
+    def pattern(n):
+        value = 0
+        for i in range(n - 4, n + 1):
+            value = (value << 1) | (bits[i] if i >= 0 else 0)
+        return value & 31
+
+    detector = tm.Detector()
+    for step in range(steps):
+        if step == gap_step:
+            for _ in range(gap):
+                detector.cycle(0, 0, 0, 0, 0)
+        y0 = tm.default_target(pattern(2 * step))
+        y1 = tm.default_target(pattern(2 * step + 1))
+        detector.cycle(1, y0 & 63, y1 & 63, 0, 0)
+    for _ in range(tm.FILL_DEPTH + 300):
+        detector.cycle(0, 0, 0, 0, 0)
+    detector.finish()
+    outputs = detector.segments[-1][0]
+    assert len(outputs) == steps
+    return [step for step, (bits_out, _) in enumerate(outputs)
+            if bits_out != bits[2 * step] | (bits[2 * step + 1] << 1)]
+
+
+class ZeroSampleFill(unittest.TestCase):
+
+    # Zero-sample fill misdecides the bits before it. Every seed loses the last step of a stream
+    # ending in 1, 1, 1, and some seeds also lose the step before a 300-cycle gap.
+    @unittest.expectedFailure
+    def test_stream_end_decides_the_sent_bits(self):
+        for seed in range(4):
+            self.assertEqual(ideal_stream_errors(1000, seed), [])
+
+    @unittest.expectedFailure
+    def test_gap_inside_a_sector_decides_the_sent_bits(self):
+        for seed in range(4):
+            self.assertEqual(ideal_stream_errors(1000, seed, gap_step=500, gap=300)[:-1], [])
+
+
+def short_gap_latency(fill_gap, burst, gap, cycles, fill_budget=tm.FILL_BUDGET):
+    """Worst pin-to-pin latency for bursts of real steps between equal gaps, then a stream end."""
+    core = tm.Core(tm.ZoneTable())
+    core.fill_gap = fill_gap
+    core.fill_budget = fill_budget
+    entered = []
+    worst = 0
+    cycle = 0
+    pattern = ([1] * burst + [0] * gap) * (cycles // (burst + gap)) + [1] * burst
+    for valid in pattern + [0] * (fill_gap + tm.FILL_DEPTH + 64):
+        core.cycle(valid, 0, 0, 0, 0)
+        cycle += 1
+        if core.steps > len(entered):
+            entered.append(cycle)
+            arrived = core.steps - 1 - tm.FILL_DEPTH
+            if arrived >= 0 and core.samples[arrived][2]:
+                worst = max(worst, cycle - entered[arrived] + 2)
+    assert core.drained()
+    return worst
+
+
+class ShortGaps(unittest.TestCase):
+
+    def test_gaps_below_fill_gap_keep_the_bound(self):
+        self.assertLessEqual(short_gap_latency(256, 64, 100, 8000), tm.FILL_DEPTH + 2 + tm.FILL_BUDGET)
+
+    def test_single_gaps_of_the_longest_fill_gap_keep_the_bound(self):
+        self.assertLessEqual(short_gap_latency(511, 800, 511, 8000), tm.FILL_DEPTH + 2 + tm.FILL_BUDGET)
+        self.assertLessEqual(short_gap_latency(511, 64, 100, 8000), tm.FILL_DEPTH + 2 + tm.FILL_BUDGET)
+
+    def test_fill_gap_alone_exceeds_the_limit(self):
+        unreachable = tm.WINDOW_GROUPS * tm.GROUP_IDLE_MAX + 1
+        self.assertGreater(short_gap_latency(256, 64, 100, 8000, unreachable), 1040)
+        self.assertGreater(short_gap_latency(511, 800, 511, 8000, unreachable), tm.FILL_DEPTH + 2 + tm.FILL_BUDGET)
+
+
+def write_row(detector, row, codes):
+    for i in range(8):
+        word = sum(codes[4 * i + j] << (8 * j) for j in range(4))
+        detector.access(True, tm.ADDRESS_ROWBUF + 4 * i, word)
+    detector.access(True, tm.ADDRESS_ZT_CMD, (2 << 8) | row)
+
+
+def read_row(detector, row):
+    detector.access(True, tm.ADDRESS_ZT_CMD, (1 << 8) | row)
+    codes = []
+    for i in range(8):
+        _, word, _ = detector.access(False, tm.ADDRESS_ROWBUF + 4 * i)
+        codes.extend((word >> (8 * j)) & 255 for j in range(4))
+    return codes
+
+
+def run_sector(detector, zone, steps=tm.DECIDED_LAG + 200):
+    detector.cycle(1, 0, 0, 1, zone)
+    for _ in range(steps - 1):
+        detector.cycle(1, 0, 0, 0, 0)
+    for _ in range(tm.FILL_DEPTH + 300):
+        detector.cycle(0, 0, 0, 0, 0)
+
+
+class ActiveZoneLoad(unittest.TestCase):
+
+    def setUp(self):
+        self.old = [0x60 + p for p in range(32)]
+        self.new = [0x80 + p for p in range(32)]
+        self.detector = tm.Detector()
+        write_row(self.detector, 5, self.old)
+        write_row(self.detector, 6, [0x70] * 32)
+        run_sector(self.detector, 5)
+        write_row(self.detector, 5, self.new)
+        run_sector(self.detector, 5)
+
+    def variances(self):
+        return [self.detector.access(False, tm.ADDRESS_VAR + 4 * p)[1] for p in range(32)]
+
+    def test_working_set_keeps_the_old_row(self):
+        self.assertEqual(self.variances(), [tm.decode(code) for code in self.old])
+        run_sector(self.detector, 6)
+        self.assertEqual(read_row(self.detector, 5), self.old)
+
+    # AHB write of the active zone's row is ignored by the working set and later overwritten
+    @unittest.expectedFailure
+    def test_load_of_the_active_row_takes_effect(self):
+        self.assertEqual(self.variances(), [tm.decode(code) for code in self.new])
+        run_sector(self.detector, 6)
+        self.assertEqual(read_row(self.detector, 5), self.new)
+
+
 if __name__ == "__main__":
     unittest.main()
