@@ -3,7 +3,7 @@ Stonechat-TJD design review
 
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete
 failing cases through it. The table keeps each finding with its fix and the test or run that covers
-it. Findings after DR13 came from the bench and the layout runs, not from the review. Bench runs are
+it. DR14 and DR15 came from the bench, and DR16 to DR19 from a second review of the plan. Bench runs are
 named by their plusargs (``test=NAME``), and the record of each layout run is in
 the run table.
 
@@ -131,3 +131,35 @@ the run table.
      - serious
      - A fill budget starts fill once 504 idle cycles lie in the window of a pending step (see DR1).
      - ``test=gaps_fill``; model tests of the budget
+   * - DR16
+     - Fill steps carry zero samples through the trellis. A noise-free stream that ends in 1, 1, 1
+       has its last bit decided as 0, because the path into the fill fits the zero samples better
+       than the true end state. Across a 300-cycle gap in a sector the last bit before the gap can
+       go wrong the same way.
+     - serious
+     - Open. The intended fix gives fill steps branch metrics that hold the path metrics and start
+       the tracebacks from the best state, which changes the frozen RTL and the model together.
+     - model tests of a noise-free stream end and a gap (expected failures, listed in the bench's
+       pending list)
+   * - DR17
+     - An AHB write of the row of the zone held in the working set is not seen by the detector, and
+       the next write-back of that zone overwrites it, although every access returned OKAY.
+     - serious
+     - Open. The interface specification states the present outcome. The intended fix loads the
+       written row into the working set or the BMU set that holds that zone.
+     - model test of a bus load of the active zone's row (an expected failure, listed in the bench's
+       pending list)
+   * - DR18
+     - Several short gaps, each under ``FILL_GAP``, add up while a step waits and break the
+       1,040-cycle limit (64 steps and a 100-cycle pause, repeated, gave 1,321 cycles on the plan).
+     - serious
+     - Already handled by the fill budget of DR15.
+     - ``test=short_gaps`` (1,028 cycles), model test of the same pattern
+   * - DR19
+     - After a one-cycle AHB reset, a new transfer could take the acknowledge of the cut one, which
+       the core was still serving, and return its data with OKAY.
+     - serious
+     - Already handled. After an AHB reset the request stays low until the acknowledge has been seen
+       low, at least two hclk cycles, and a request that drops while the core is busy completes
+       without an acknowledge.
+     - ``test=ahb_reset_busy`` (twelve reset phases while a zone-table read waits for the detector)

@@ -228,6 +228,11 @@ bounds its wait. Its latency is therefore at most ``512 + P + 504`` cycles, whic
   left. There is no fill before the first real step after a reset.
 - ``FILL_GAP = 0`` starts fill in the first idle cycle.
 
+Fill samples of 0 also enter the add-compare-select, so the path into the fill can beat the true
+end state. A noise-free stream that ends in 1, 1, 1 then has its last bit decided as 0, and the last
+bit before a fill inside a sector can go wrong the same way. This is an open defect (review finding
+DR16), and the model reproduces it.
+
 ``dec_sector_start`` is asserted with the bits of the step that carried ``smp_sector_start``.
 ``smp_zone`` is sampled only with ``smp_sector_start``. The real and sector flags travel with the
 samples in the delay line, and ``dec_valid`` stays low until the delay line has been written once
