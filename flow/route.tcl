@@ -3,7 +3,7 @@ source flow/reports.tcl
 load_stage 7_scan_hold {SS FF}
 set ::clock_tree_built 1
 read_timing
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
 set report_dir $flow_dir/reports/route
 file mkdir $report_dir
 

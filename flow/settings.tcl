@@ -73,6 +73,11 @@ set setup_margin 0
 set hold_margin 20
 
 # ROUTING
+# The router lays signal wires from M2 up and leaves M1 to the cells. Its
+# M1 jumpers between two vias on one pin cross the horizontal pin stubs of
+# some cells right over their V0 cuts, which the deck rejects (V0.M1.AUX.3).
+set route_signal_layers M2-M7
+
 # Every threshold voltage needs fill of its own implant.
 set fill_cells {}
 foreach vt {R L SL} {
