@@ -79,17 +79,69 @@ pins and passes::
 
 The project's own clock check gave core_clk 325.4 to 344.0 ps, within the 320 to 350 ps band.
 
+V0 marker at a cell pin
+-----------------------
+
+Another draw of windows (``--seed 2``) on the same layout found one marker that the first draw did
+not::
+
+    fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+    perpendicular to the M1 length' at (35.04, 81.41) in tjd; stock blocks have none
+
+The cut is the V0 of input B of an ``OR2x2`` (``_070417_``), under a short horizontal M1 stub of the
+pin. The router had dropped two vias on that stub, one to an M2 wire running west and one to an
+M2 wire running east, and joined them with an M1 jumper that crossed the stub right over the cut.
+The routed layout held 8,999 such M1 wire segments (327 um). The stock flow routes signals from
+M2 up, so its blocks have none.
+
+Routing and the ECO stage now lay signal wires on M2 to M7 and leave M1 to the cells' pins. The
+placement and clock tree stages keep their estimates with M1, so the tree is built as before. A
+trial that moved every stage to M2 came out 15 ps earlier at the clock sinks, and the band failed
+at 308.1 ps. That build was dropped.
+
+The windows follow the wiring, so a draw on the new layout covers other windows than the same
+draw on the old one. In the new layout the same pin is reached by one via on the vertical part of
+its M1, clear of the stub.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M1 to M7
+     - M2 to M7
+   * - M1 signal wire (um)
+     - 327
+     - 0
+   * - V0.M1.AUX.3 markers, second draw
+     - 1
+     - 0
+   * - DRC markers beyond a stock block's, first and second draw
+     - 0 and 1
+     - 0 and 0
+   * - Setup slack, func, SS (ps)
+     - +69.5
+     - +96.0
+   * - Hold slack, FF (ps)
+     - +11.7
+     - +16.0
+   * - core_clk sinks, own check at SS (ps)
+     - 325.4 to 344.0
+     - 328.0 to 345.2
+   * - Vias
+     - 514,949
+     - 528,908
+
+On the new layout, lvs, routing, electrical, slack and clocks pass, and both draws of the deck
+are clean::
+
+    PASS  drc          3 of 3 items passed, 1311 s
+    PASS  slack        36 of 36 items passed, 978 s
+    PASS  clocks       16 of 16 items passed, 1376 s
+    figures: wire_length_um=3.2134e+05 period_ns=1.176 setup_slack_ns=0.096023 hold_slack_ns=0.015959
+
 Not checked
 -----------
 
-- The deck ran on 51 of 252 windows.
+- Each draw of the deck ran on 51 of 252 windows, so about 150 windows were not checked.
 - The GDS holds no SRAM metal, so a hand-off GDS needs the SRAMs' own layout merged in at
   integration.
-- Another draw of windows (``--seed 2``) on this layout found one marker the first draw did not::
-
-      fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
-      perpendicular to the M1 length' at (35.04, 81.41) in tjd; stock blocks have none
-
-  The router's own M1 wires cross the horizontal pin stubs of some cells over their V0 cuts there.
-  Keeping signals off M1 (M2 to M7, as the stock flow routes) was tried in a separate build, but it
-  was not carried through the whole sign-off, so the flow still routes on M1 and the marker is open.
