@@ -131,8 +131,8 @@ its M1, clear of the stub.
      - 514,949
      - 528,908
 
-On the new layout, lvs, routing, electrical, slack and clocks pass, and both draws of the deck
-are clean::
+On the new layout, lvs, routing, electrical, slack and clocks pass, and three draws of the deck
+(the default, ``--seed 2`` and ``--seed 3``) are clean::
 
     PASS  drc          3 of 3 items passed, 1311 s
     PASS  slack        36 of 36 items passed, 978 s
@@ -142,6 +142,7 @@ are clean::
 Not checked
 -----------
 
-- Each draw of the deck ran on 51 of 252 windows, so about 150 windows were not checked.
+- Each draw of the deck ran on 51 of 252 windows. The three draws on the final layout overlap,
+  so part of the die was never checked.
 - The GDS holds no SRAM metal, so a hand-off GDS needs the SRAMs' own layout merged in at
   integration.
