@@ -478,7 +478,8 @@ samples west, decisions east, AHB, clocks and resets south, scan north.
 Power grid
 ~~~~~~~~~~
 
-Signals use M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh with the
+Signals may use M1 to M7, and the router keeps them on M2 to M7, because its M1 wires could cross a
+cell's pin stub over its V0 cut. The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh with the
 block's supply pins on M9, sized for 3% static drop per rail with each SRAM at 1.2 mW (an estimate,
 since the models carry no power).
 

@@ -65,7 +65,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 10
      - 8,334.7
-   * - ``drc_sram_pins``
+   * - ``drc_sram_pins`` (M1 to M7)
      - fixed outline, DRC on the routed layout
      - +69.5
      - 0
@@ -73,6 +73,14 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 0 (one with another window draw)
      - 8,334.7
+   * - ``drc_sram_pins`` (M2 to M7)
+     - routed from M2 up; DRC, LVS, routing, slack, clocks
+     - +96.0
+     - 0
+     - +16.0
+     - 0
+     - 0 on three window draws
+     - not recorded
    * - ``signoff_final``
      - full sign-off, SIGNOFF PASS
      - +69.5
