@@ -85,3 +85,11 @@ min = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"  # FIGURE latency_cycles, worst over all runs
 max = 1040
+
+# OUTLINE
+# Fixed at RTL freeze: core 172.908 x 133.11 um (1.3:1 at 52% starting utilization) inside a 2.16 um
+# margin, so the die is 177.228 x 137.43 um.
+[[goal]]
+figure = "die_area_um2"
+min = 24300
+max = 24400
