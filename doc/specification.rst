@@ -21,11 +21,13 @@ We call one trellis step a *step*. Step ``k`` carries samples ``y[2k]`` (``smp_s
 
 - A *real* step is a core cycle with ``smp_valid`` high while ``CTRL.ENABLE`` is 1 and the core is
   out of reset.
-- A *fill* step is inserted by the detector after a gap, with both samples 0 (see `Gaps and fill`_).
+- A *fill* step is inserted by the detector after a gap. It moves every pipeline on by one step
+  but leaves the trellis and the adaptation's bit history as they were (see `Gaps and fill`_).
 
 Steps are numbered from 0 after each core reset. All detector state advances only on steps: the
 branch-metric unit, branch adders, add-compare-select, survivor banks, tracebacks, sample delay
-line, adaptation, lookup round-robin and zone logic. A stream with gaps therefore gives exactly the
+line, adaptation, lookup round-robin and zone logic. The path metrics and the bit history advance
+only on real steps. A stream with gaps therefore gives exactly the
 same decisions, markers and variances as the same steps without gaps, and only the output cycle
 moves. Every data-path register bank is loaded through a clock gate whose enable is the step strobe.
 SRAM read data that is needed later is captured into a holding register in the cycle after the
@@ -79,7 +81,8 @@ All widths are those of the RTL and the reference model, which agree bit for bit
      - modulo ``2^14``, all 0 after reset
 
 The path-metric width follows from the spread bound. Any state reaches any other in two radix-4
-steps, so the spread of the path metrics is at most ``2 x 2046 = 4092``. A candidate adds one
+steps, so the spread of the path metrics is at most ``2 x 2046 = 4092``. A fill step holds the
+metrics, which cannot widen the spread. A candidate adds one
 branch metric, so two metrics differ by less than ``4092 + 2046 = 6138 < 2^13``, and a 14-bit
 modulo comparison is exact.
 
@@ -180,14 +183,16 @@ Pipeline and latency
 The traceback works on blocks of 128 steps. Block ``h`` covers steps ``128h`` to ``128h + 127``
 and uses survivor bank ``h mod 4``, half ``(h div 4) mod 2``, so every word is used in turn. In the
 128-step period in which block ``h`` is written, the merge traceback runs through block ``h - 1``
-from state 0 at its last step, which gives the end state of block ``h - 2``. Block ``h - 3`` is
+from the best state at its last step (see `Best state`_), which gives the end state of block
+``h - 2``. Block ``h - 3`` is
 decoded backwards from the end state found in the period before, and block ``h - 4`` leaves in
 forward order from the reversal buffer. A step therefore leaves ``4 x 128 = 512`` steps after it is
 written, and the four banks are one written, one merged, one waiting and one decoded. The merge depth
 of 128 steps (256 bits) is far beyond the survivor convergence of a 16-state trellis.
 
 The decode traceback takes the bits of a step with state ``S'`` as ``(S'[1], S'[0])`` and steps back
-to ``{d[S'], S'[3:2]}``. The reversal buffer holds 128 x 2 bits. Its address direction alternates
+to ``{d[S'], S'[3:2]}``. The merge steps back the same way. At a fill step both tracebacks keep
+``S'`` instead (see `Fill steps in the trellis`_). The reversal buffer holds 128 x 2 bits. Its address direction alternates
 from block to block, and each slot is read before it is written in the same step, so one buffer
 serves.
 
@@ -201,13 +206,13 @@ Gaps and fill
 
 The equalizer has no backpressure, and steps advance only on ``smp_valid``. A gap therefore delays
 the release of pending decisions by its length. Each idle cycle that passes while a step is pending
-adds one cycle to its latency, so the detector inserts fill steps, with zero samples, to keep the
-latency of every step within 1,040 cycles. Fill steps produce no output and are not adapted, and fill
-stops in the cycle a real step arrives. Two rules start fill:
+adds one cycle to its latency, so the detector inserts fill steps to keep the latency of every step
+within 1,040 cycles. Fill steps move the pipelines on without touching the trellis, produce no
+output and are not adapted, and fill stops in the cycle a real step arrives. Two rules start fill:
 
 - After ``CTRL.FILL_GAP`` idle cycles in a row (9 bits, reset value 256). This flushes the pipeline
-  at the end of a stream and after long gaps. A short gap inserts no fill, because fill samples
-  disturb the decisions next to them.
+  at the end of a stream and after long gaps. A short gap inserts no fill and leaves the pipeline
+  where it is.
 - When the idle cycles of the recent steps reach a budget. Steps are grouped by 128 by step index,
   and the input stage counts the idle cycles that pass while each group is current, for the current
   group and the five before it (10 bits each, saturating at 1023). A 13-bit register holds their sum
@@ -228,15 +233,159 @@ bounds its wait. Its latency is therefore at most ``512 + P + 504`` cycles, whic
   left. There is no fill before the first real step after a reset.
 - ``FILL_GAP = 0`` starts fill in the first idle cycle.
 
-Fill samples of 0 also enter the add-compare-select, so the path into the fill can beat the true
-end state. A noise-free stream that ends in 1, 1, 1 then has its last bit decided as 0, and the last
-bit before a fill inside a sector can go wrong the same way. This is an open defect (review finding
-DR16), and the model reproduces it.
-
 ``dec_sector_start`` is asserted with the bits of the step that carried ``smp_sector_start``.
 ``smp_zone`` is sampled only with ``smp_sector_start``. The real and sector flags travel with the
 samples in the delay line, and ``dec_valid`` stays low until the delay line has been written once
 since reset.
+
+Fill steps in the trellis
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill step holds the path metrics, so the trellis sees the real steps alone and a gap is invisible
+to it. The first real step after a gap extends the paths that ended at the last real step before
+it, and its patterns hold the bits before the gap. The input stage still sends zero samples for a
+fill step, but no metric formed from them is used.
+
+- The real flag travels with the samples through the four BMU stages and the branch stage, so the
+  add-compare-select sees the flag of a step with its branch metrics. The metric-register clock gate
+  is enabled by ``step & branch_valid & real``. No mux enters the one-cycle loop: the path-metric
+  registers keep their synchronous reset, and their D input stays the select output.
+- The decision register shares that gate, so the survivor word of a fill step repeats the word before
+  it. The tracebacks never use it.
+- The survivor store keeps a fill flag for every step beside the survivor words (see
+  `Fill flags`_), and both tracebacks pass the state unchanged across a fill step.
+- The decode writes its reversal slot on every step. At a fill step the state passed through is that
+  of the last real step before it, so the slot, and ``dec_bits`` in the fill step's output cycle,
+  repeat that real step's bits while ``dec_valid`` stays low.
+
+With ``fill`` the flag of the word in use, the tracebacks are, for every step::
+
+  merge_state  <= fill ? merge_current  : {merge_choice,  merge_current[K-1:2]}
+  decode_state <= fill ? decode_current : {decode_choice, decode_current[K-1:2]}
+
+where ``merge_current`` is the best state at the first word of a period and ``decode_current`` is the
+merge's end state there, as before.
+
+A noise-free stream therefore decides every bit up to its last one, whatever its end state, because
+the true end state has the smallest metric when the fill starts and keeps it through the fill. The
+same holds for the bits before a fill inside a sector.
+
+Fill flags
+~~~~~~~~~~
+
+The 256 x 32 banks have no spare bit, because 16 states of 2 bits fill the word, so the flags stand in
+four registers that rotate with the traceback periods. The survivor word of step ``w`` is written at
+the step edge that ends the cycle of step ``w + 7``, two steps ahead of the traceback's counter
+(``write_step = trace_step + 2``). When a period ends, the write side has therefore taken the first
+step of the next block and takes the second at the same edge, so the write register holds 129 flags
+to keep the whole block in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Contents
+     - Loads
+   * - Write flags
+     - 129
+     - the last 129 steps written, newest in bit 0
+     - shifts in the flag of ``write_step`` with every survivor write
+   * - Merge flags
+     - 128
+     - the block being merged, bit ``i`` its step ``127 - i``
+     - bits 128 to 1 of the write flags, at the period's last step edge
+   * - Waiting flags
+     - 128
+     - the block between merge and decode
+     - the merge flags, at the same edge
+   * - Decode flags
+     - 128
+     - the block being decoded
+     - the waiting flags, at the same edge
+
+The period's last step edge is the one at which ``trace_step[6:0]`` is 127. At that edge bit 1 of the
+write flags holds the last step of the block that ends and bit 128 its first step. In a period the
+merge and the decode each read bit ``trace_step[6:0]`` of their register, which is the flag of the word
+they use in that cycle, through one 128:1 mux each. The flag beside the decision register loads on
+every step edge, and the write flags take it one step later, beside ``write_word``. The flag
+registers and their pipeline are cleared by reset (every step real), so no traceback state is
+unknown before step 0. The store adds 513 flops and seven flag stages in the BMU, branch stage,
+add-compare-select and survivor write.
+
+Best state
+~~~~~~~~~~
+
+The merge of a block starts from the state with the smallest path metric after the block's last step,
+with ties to the lowest state index. The metrics are compared with the 14-bit modulo compare of the
+add-compare-select. By the spread bound in `Arithmetic`_ any two metrics of one step lie less than
+``2^13`` apart, so the modulo compare orders them as their unwrapped values do and is transitive over
+all 16. A tree of two-way compares in which the lower-indexed side wins a tie therefore returns the
+same state as a search over all 16 at once. When the block ends in fill, the held metrics are those of
+its last real step.
+
+The search is pipelined on step edges. With ``w = 128h + 127`` the last step of block ``h``, the
+path-metric registers hold the metrics after step ``w`` in the cycle of step ``w + 6``, counted at the
+input stage's output. The merge reads the word of step ``w`` at the edge ending step ``w + 8`` and
+uses it, with the start state, in the cycle of step ``w + 10``. Four step edges lie between, and the
+search uses three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step edge ending the cycle of
+     - ``trace_step[6:0]``
+     - Loads
+   * - ``w + 6``
+     - 124
+     - snapshot of the 16 path metrics (224 flops)
+   * - ``w + 7``
+     - 125
+     - four group winners, metric and state index, after two compare levels
+   * - ``w + 8``
+     - 126
+     - best state (4 bits), after two more compare levels
+   * - ``w + 9``
+     - 127
+     - nothing (spare step)
+
+The merge takes the best-state register in the cycle of step ``w + 10``, when ``trace_step[6:0]`` is 0.
+The snapshot gives each path-metric bit exactly one extra load, a flop's D pin, and the compare tree
+works from a register that is stable for 128 steps. Two levels of a 14-bit compare and select fit one
+cycle with room to spare. Every register of the search loads once per block, and the best state is
+reset to 0, which only the merge of the block before step 0 uses. The pipeline offsets and the
+latency are unchanged.
+
+Sector starts and stream ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We treat the readback as one continuous track. A sector start and the end of a flush leave the path
+metrics as they are, and only a core reset clears them.
+
+- A sector whose next sector arrives before its flush has completed is decided together with the
+  next sector's first steps, exactly as one stream with a gap would be.
+- After a completed flush, the first steps of a new stream extend the paths held from the last real
+  step of the stream before. The four bits before the new stream are thus taken as that stream's tail,
+  as a preference in the metrics and not as a fixed state. The previous stream's bits have all left by
+  then, so only the new stream's first steps can be affected.
+
+Cases
+~~~~~
+
+- Stream end: the last real step's metrics are held through up to 522 fill steps. The block that
+  holds it, and every block of fill after it, start their merge from that step's best state.
+- Gap inside a sector: a 300-cycle gap with ``FILL_GAP`` 256 gives 256 idle cycles and 44 fill steps,
+  and a 600-cycle gap 344 fill steps. The real steps after the gap continue the path through the real
+  steps before it, in the trellis and in the adaptation's patterns alike.
+- Gap across a sector start: as a gap inside a sector, because the sector start does not touch the
+  trellis.
+- Core reset during fill: the reset clears the fill control, metrics, flags, tracebacks and pending
+  steps, and no fill is inserted before the next real step.
+- ``FILL_GAP`` 0: fill and real steps can alternate step by step, and every fill step is passed
+  over by both tracebacks. ``FILL_GAP`` 511: the budget normally starts fill first, and fill steps
+  behave as at any other setting.
+- Zone change during fill: fill steps carry no sector start, so they cause no zone change. A change
+  in flight reaches the adaptation after 522 steps, fill steps counted, as before.
 
 Adaptation and zones
 --------------------
@@ -246,10 +395,12 @@ steps (fill steps included), in two 256 x 64 banks. Each row holds four steps of
 banks form a circular buffer written once and read once in every four steps, in different slots.
 
 For a decided real step ``m``, with ``CTRL.ADAPT_EN`` set, the zone loaded and adaptation not
-suspended, the patterns are ``p0 = {b[2m-4] .. b[2m]}`` for sample 0 and
-``p1 = {b[2m-3] .. b[2m+1]}`` for sample 1, from the decided bits. Bits of fill steps count in the
-history, and bits before step 0 are taken as 0. When ``p0`` and ``p1`` differ each entry takes its
-own update, and when they are equal the entry takes the combined update.
+suspended, the pattern ``p0`` of sample 0 holds ``b[2m]`` and the four decided bits before it, and
+``p1`` holds ``b[2m+1]`` and the four before it. Only real steps count here. The decided-bit history
+shifts on decided real steps and holds on fill steps, so the patterns of the first real steps after a
+gap use the bits before the gap, as the trellis does. Bits before step 0 are taken as 0. When ``p0``
+and ``p1`` differ each entry takes its own update, and when they are equal the entry takes the
+combined update.
 
 A zone change is seen twice:
 
@@ -304,6 +455,12 @@ The RTL fixes these step offsets, and the model carries them as named constants.
      - 522
    * - Input stage to the survivor word (branch-metric unit 4, branch stage 1, ACS 1)
      - 6
+   * - Input stage to the survivor write and its fill flag
+     - 7
+   * - Block's last step to the best-state snapshot, group winners and best state
+     - 6, 7 and 8
+   * - Block's last step to the first merge word and its start state
+     - 10
    * - Lookup to first use of its weight and log term by a lane metric
      - 2
    * - Decided step's arrival to its variance update
@@ -326,7 +483,9 @@ Latency
 ``P`` is 12. The input register and the six stages up to the survivor word account for seven of
 them, and the survivor read, traceback and delay-line holding registers and the output register for
 the rest. A gapless stream therefore gives ``512 + 12 = 524`` cycles from input pins to output pins,
-which is the figure that the bench measures.
+which is the figure that the bench measures. The fill flags and the best-state search sit beside
+the decision path and add no stage to it, so ``FILL_DEPTH`` stays 522 and the latency of every real
+step stays within ``512 + 12 + 504 = 1,028`` cycles for any pattern of gaps.
 
 Clocks and resets
 -----------------
