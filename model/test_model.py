@@ -315,11 +315,11 @@ class FillBudget(unittest.TestCase):
         self.assertGreater(worst_latency(unreachable, 2, 511), tm.FILL_DEPTH + 2 + tm.FILL_BUDGET)
 
 
-def ideal_stream_errors(steps, seed, gap_step=None, gap=0):
-    """Steps whose decided bits differ from the sent ones, on ideal samples ending in 1, 1, 1."""
+def ideal_stream(steps, seed, tail=(1, 1, 1)):
+    """Random bits ending in tail, and their noise-free samples as a list of step pairs."""
     rng = random.Random(seed)
     bits = [rng.randrange(2) for _ in range(2 * steps)]
-    bits[-3:] = [1, 1, 1]
+    bits[len(bits) - len(tail):] = list(tail)
 
     def pattern(n):
         value = 0
@@ -327,36 +327,157 @@ def ideal_stream_errors(steps, seed, gap_step=None, gap=0):
             value = (value << 1) | (bits[i] if i >= 0 else 0)
         return value & 31
 
-    detector = tm.Detector()
-    for step in range(steps):
-        if step == gap_step:
-            for _ in range(gap):
-                detector.cycle(0, 0, 0, 0, 0)
-        y0 = tm.default_target(pattern(2 * step))
-        y1 = tm.default_target(pattern(2 * step + 1))
-        detector.cycle(1, y0 & 63, y1 & 63, 0, 0)
+    samples = [(tm.default_target(pattern(2 * step)), tm.default_target(pattern(2 * step + 1)))
+               for step in range(steps)]
+    return bits, samples
+
+
+def decided_errors(detector, bits):
+    """Steps whose decided bits differ from the sent ones, after a flush."""
     for _ in range(tm.FILL_DEPTH + 300):
         detector.cycle(0, 0, 0, 0, 0)
     detector.finish()
     outputs = detector.segments[-1][0]
-    assert len(outputs) == steps
+    assert len(outputs) == len(bits) // 2
     return [step for step, (bits_out, _) in enumerate(outputs)
             if bits_out != bits[2 * step] | (bits[2 * step + 1] << 1)]
 
 
-class ZeroSampleFill(unittest.TestCase):
+def ideal_stream_errors(steps, seed, gap_step=None, gap=0, tail=(1, 1, 1)):
+    """Decision errors on ideal samples, with one gap before gap_step."""
+    bits, samples = ideal_stream(steps, seed, tail)
+    detector = tm.Detector()
+    for step, (y0, y1) in enumerate(samples):
+        if step == gap_step:
+            for _ in range(gap):
+                detector.cycle(0, 0, 0, 0, 0)
+        detector.cycle(1, y0 & 63, y1 & 63, 0, 0)
+    return decided_errors(detector, bits)
 
-    # Zero-sample fill misdecides the bits before it. Every seed loses the last step of a stream
-    # ending in 1, 1, 1, and some seeds also lose the step before a 300-cycle gap.
-    @unittest.expectedFailure
+
+class FillHoldsTheTrellis(unittest.TestCase):
+
     def test_stream_end_decides_the_sent_bits(self):
         for seed in range(4):
             self.assertEqual(ideal_stream_errors(1000, seed), [])
 
-    @unittest.expectedFailure
+    def test_every_end_state_decides_every_bit(self):
+        for state in range(16):
+            tail = [(state >> i) & 1 for i in (3, 2, 1, 0)]
+            self.assertEqual(ideal_stream_errors(300, state, tail=tail), [], "end state %d" % state)
+
     def test_gap_inside_a_sector_decides_the_sent_bits(self):
         for seed in range(4):
-            self.assertEqual(ideal_stream_errors(1000, seed, gap_step=500, gap=300)[:-1], [])
+            self.assertEqual(ideal_stream_errors(1000, seed, gap_step=500, gap=300), [])
+
+    def test_long_gap_inside_a_sector_decides_the_sent_bits(self):
+        for seed in range(4):
+            self.assertEqual(ideal_stream_errors(1000, seed, gap_step=500, gap=600), [])
+
+    def test_fill_cut_by_real_steps(self):
+        bits, samples = ideal_stream(800, 11)
+        rng = random.Random(12)
+        detector = tm.Detector()
+        core = detector.core
+        core.fill_gap = 2
+        for y0, y1 in samples:
+            for _ in range(rng.choice([0, 0, 0, 3, 4, 9])):
+                detector.cycle(0, 0, 0, 0, 0)
+            detector.cycle(1, y0 & 63, y1 & 63, 0, 0)
+        flags = core.fill_flags
+        cuts = sum(1 for n in range(1, len(flags)) if flags[n - 1] and not flags[n])
+        self.assertGreater(cuts, 50)
+        self.assertEqual(decided_errors(detector, bits), [])
+
+        # a fill step's slot repeats the bits of the last real step before it
+        last_real = None
+        for n, fill in enumerate(flags[:len(core.decided)]):
+            if fill:
+                self.assertEqual(core.decided[n], last_real)
+            else:
+                last_real = core.decided[n]
+
+    def test_fill_holds_the_metrics(self):
+        core = tm.Core(tm.ZoneTable())
+        core.fill_gap = 0
+        for y in (5, -7, 12, 3):
+            core.cycle(1, y & 63, -y & 63, 0, 0)
+        metrics = list(core.metric)
+        word = core.survivor[-1]
+        for _ in range(20):
+            core.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.metric, metrics)
+        self.assertEqual(core.survivor[4:], [word] * 20)
+        self.assertEqual(core.fill_flags, [False] * 4 + [True] * 20)
+
+    def test_adaptation_history_skips_fill(self):
+        bits, samples = ideal_stream(900, 21)
+        detector = tm.Detector()
+        detector.table.write(0, [tm.CODE_RESET] * 32)
+        core = detector.core
+        core.adapt_enable = 1
+        core.fill_gap = 2
+        sequences = []
+        error_terms = core.error_terms
+
+        def record(sequence, y0, y1):
+            sequences.append((core.steps - tm.DECIDED_LAG, sequence))
+            return error_terms(sequence, y0, y1)
+
+        core.error_terms = record
+        for step, (y0, y1) in enumerate(samples):
+            if step % 7 == 3:
+                for _ in range(6):
+                    detector.cycle(0, 0, 0, 0, 0)
+            detector.cycle(1, y0 & 63, y1 & 63, int(step == 0), 0)
+        for _ in range(tm.FILL_DEPTH + 300):
+            detector.cycle(0, 0, 0, 0, 0)
+        self.assertIn(True, core.fill_flags)
+
+        real_index = {}
+        for n, sample in enumerate(core.samples):
+            if sample[2]:
+                real_index[n] = len(real_index)
+        self.assertGreater(len(sequences), 800)
+        for n, sequence in sequences:
+            m = real_index[n]
+            expected = 0
+            for i in range(2 * m - 4, 2 * m + 2):
+                expected = (expected << 1) | (bits[i] if i >= 0 else 0)
+            self.assertEqual(sequence & 63, expected, "real step %d" % m)
+
+
+class BestState(unittest.TestCase):
+
+    def test_smallest_metric_wins(self):
+        metrics = [900 + 13 * s for s in range(16)]
+        metrics[11] = 850
+        self.assertEqual(tm.best_state(metrics), 11)
+
+    def test_ties_go_to_the_lowest_state(self):
+        self.assertEqual(tm.best_state([7] * 16), 0)
+        metrics = [40] * 16
+        metrics[13] = 12
+        metrics[6] = 12
+        metrics[9] = 12
+        self.assertEqual(tm.best_state(metrics), 6)
+        metrics[1] = 12
+        self.assertEqual(tm.best_state(metrics), 1)
+
+    def test_modulo_compare_wraps(self):
+        metrics = [0x0100] * 16
+        metrics[3] = 0x3F00
+        metrics[12] = 0x3F00
+        self.assertEqual(tm.best_state(metrics), 3)
+
+    def test_tree_matches_a_flat_search(self):
+        rng = random.Random(31)
+        for _ in range(3000):
+            base = rng.randrange(1 << 14)
+            offsets = [rng.choice([0, rng.randrange(4093), rng.randrange(8)]) for _ in range(16)]
+            metrics = [(base + offset) & 0x3FFF for offset in offsets]
+            smallest = min(offsets)
+            self.assertEqual(tm.best_state(metrics), offsets.index(smallest))
 
 
 def short_gap_latency(fill_gap, burst, gap, cycles, fill_budget=tm.FILL_BUDGET):

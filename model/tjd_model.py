@@ -85,6 +85,22 @@ def select(candidates):
     raise AssertionError("no winner among %s" % candidates)
 
 
+def best_state(metrics):
+    """Smallest modulo metric, ties to the lowest state, by the tree of two-way compares of the RTL."""
+
+    def level(entries):
+        winners = []
+        for i in range(0, len(entries), 2):
+            low, high = entries[i], entries[i + 1]
+            winners.append(high if less(high[1], low[1]) else low)
+        return winners
+
+    entries = list(enumerate(metrics))
+    while len(entries) > 1:
+        entries = level(entries)
+    return entries[0][0]
+
+
 def signed6(value):
     value &= 63
     return value - 64 if value & 32 else value
@@ -165,6 +181,8 @@ class Core:
         self.log = [LOG[CODE_RESET]] * patterns
         self.metric = [0] * self.states
         self.survivor = []
+        self.fill_flags = []
+        self.best_states = []
         self.decided = []
         self.samples = []
         self.idle = 0
@@ -280,20 +298,32 @@ class Core:
             lane1[p] = min(1023, ((((e * e) >> 2) * weight[p]) >> 3) + log[p])
 
         # add compare select
-        metric = self.metric
-        new_metric = [0] * states
-        word = 0
-        for s in range(states):
-            candidates = []
-            for j in range(4):
-                branch = (j << k) | s
-                previous = (j << (k - 2)) | (s >> 2)
-                candidates.append((metric[previous] + lane0[branch >> 1] + lane1[branch & mask]) & 0x3FFF)
-            winner = select(candidates)
-            new_metric[s] = candidates[winner]
-            word |= winner << (2 * s)
-        self.metric = new_metric
+        # A fill step holds the metrics and the decision register, so its survivor word repeats the
+        # one before it and only its fill flag tells the tracebacks to pass over it.
+        if real:
+            metric = self.metric
+            new_metric = [0] * states
+            word = 0
+            for s in range(states):
+                candidates = []
+                for j in range(4):
+                    branch = (j << k) | s
+                    previous = (j << (k - 2)) | (s >> 2)
+                    candidates.append((metric[previous] + lane0[branch >> 1] + lane1[branch & mask]) & 0x3FFF)
+                winner = select(candidates)
+                new_metric[s] = candidates[winner]
+                word |= winner << (2 * s)
+            self.metric = new_metric
+        else:
+            word = self.survivor[-1] if self.survivor else 0
         self.survivor.append(word)
+        self.fill_flags.append(not real)
+
+        # best state after the block's last step
+        # The search registers all load before the merge takes its result, so the metrics after the
+        # last step are exactly the ones it compares.
+        if (n + 1) % BLOCK == 0:
+            self.best_states.append(best_state(self.metric))
 
         # block traceback
         if (n + 1) % BLOCK == 0 and n + 1 >= 2 * BLOCK:
@@ -317,8 +347,9 @@ class Core:
         if decided >= 0:
             bits = self.decided[decided]
             sequence = (self.history << 2) | bits
-            self.history = sequence & 0xFF
             d_y0, d_y1, d_real, d_sector, d_zone_change = self.samples[decided]
+            if d_real:
+                self.history = sequence & 0xFF
             marked = d_zone_change
             if d_real and self.adapt_enable and self.adapt_open and not d_zone_change:
                 update = self.error_terms(sequence, d_y0, d_y1)
@@ -403,15 +434,17 @@ class Core:
 
     def traceback(self, block):
         k = self.k
-        state = 0
+        state = self.best_states[block + 1]
         for step in range((block + 2) * BLOCK - 1, (block + 1) * BLOCK - 1, -1):
-            choice = (self.survivor[step] >> (2 * state)) & 3
-            state = (choice << (k - 2)) | (state >> 2)
+            if not self.fill_flags[step]:
+                choice = (self.survivor[step] >> (2 * state)) & 3
+                state = (choice << (k - 2)) | (state >> 2)
         bits = [0] * BLOCK
         for step in range((block + 1) * BLOCK - 1, block * BLOCK - 1, -1):
             bits[step - block * BLOCK] = state & 3
-            choice = (self.survivor[step] >> (2 * state)) & 3
-            state = (choice << (k - 2)) | (state >> 2)
+            if not self.fill_flags[step]:
+                choice = (self.survivor[step] >> (2 * state)) & 3
+                state = (choice << (k - 2)) | (state >> 2)
         assert len(self.decided) == block * BLOCK
         self.decided.extend(bits)
 
