@@ -363,11 +363,17 @@ We treat the readback as one continuous track. A sector start and the end of a f
 metrics as they are, and only a core reset clears them.
 
 - A sector whose next sector arrives before its flush has completed is decided together with the
-  next sector's first steps, exactly as one stream with a gap would be.
+  next sector's first steps, exactly as one stream with a gap would be. The end state of the block
+  that holds the last real step comes from the merge of the block after it, so the tail is decided
+  jointly whenever that next block holds a real step.
 - After a completed flush, the first steps of a new stream extend the paths held from the last real
   step of the stream before. The four bits before the new stream are thus taken as that stream's tail,
   as a preference in the metrics and not as a fixed state. The previous stream's bits have all left by
   then, so only the new stream's first steps can be affected.
+
+Where the samples of a new sector do not continue the bits before it, the trellis still fits one
+path across the junction. The last one or two steps before it, when they are decided jointly, or the
+first one or two steps after it can then be misdecided.
 
 Cases
 ~~~~~
