@@ -374,6 +374,18 @@ class FillHoldsTheTrellis(unittest.TestCase):
         for seed in range(4):
             self.assertEqual(ideal_stream_errors(1000, seed, gap_step=500, gap=600), [])
 
+    def test_gap_across_a_sector_start_decides_the_sent_bits(self):
+        for gap in (300, 2000):
+            bits, samples = ideal_stream(700, 5)
+            detector = tm.Detector()
+            detector.table.write(0, [tm.CODE_RESET] * 32)
+            for step, (y0, y1) in enumerate(samples):
+                if step == 350:
+                    for _ in range(gap):
+                        detector.cycle(0, 0, 0, 0, 0)
+                detector.cycle(1, y0 & 63, y1 & 63, int(step in (0, 350)), 0)
+            self.assertEqual(decided_errors(detector, bits), [], "gap of %d cycles" % gap)
+
     def test_fill_cut_by_real_steps(self):
         bits, samples = ideal_stream(800, 11)
         rng = random.Random(12)
