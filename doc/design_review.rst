@@ -3,9 +3,9 @@ Stonechat-TJD design review
 
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete
 failing cases through it. The table keeps each finding with its fix and the test or run that covers
-it. DR14 and DR15 came from the bench, and DR16 to DR19 from a second review of the plan. Bench runs are
-named by their plusargs (``test=NAME``), and the record of each layout run is in
-the run table.
+it. DR14 and DR15 came from the bench, DR16 to DR19 from a second review of the plan, and DR20 to
+DR29 from the review of the fill and zone-row change. Bench runs are named by their plusargs
+(``test=NAME``), and the record of each layout run is in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +137,12 @@ the run table.
        than the true end state. Across a 300-cycle gap in a sector the last bit before the gap can
        go wrong the same way.
      - serious
-     - Open. The intended fix gives fill steps branch metrics that hold the path metrics and start
-       the tracebacks from the best state, which changes the frozen RTL and the model together.
-     - model tests of a noise-free stream end and a gap (expected failures, listed in the bench's
-       pending list)
+     - Fill steps hold the path metrics. A fill flag is kept for every step, both tracebacks pass
+       the state across fill steps, and each merge starts from the best state after its block's last
+       step.
+     - model tests of a noise-free stream end, every end state, 300- and 600-cycle gaps inside a
+       sector and a gap across a sector start; ``test=gaps_fill`` and ``test=short_gaps`` against the
+       model
    * - DR17
      - An AHB write of the row of the zone held in the working set is not seen by the detector, and
        the next write-back of that zone overwrites it, although every access returned OKAY.
@@ -163,3 +165,80 @@ the run table.
        low, at least two hclk cycles, and a request that drops while the core is busy completes
        without an acknowledge.
      - ``test=ahb_reset_busy`` (twelve reset phases while a zone-table read waits for the detector)
+   * - DR20
+     - The plan gave the metric-register clock gate the enable ``step & branch_valid & real``. A core
+       reset, which brings no step, would then never clear the path metrics, the decision register,
+       the flag pipeline, the best-state registers or the traceback states.
+     - serious
+     - Every step-gated enable is ORed with the synchronized core reset (``rst | ...``), as in the
+       RTL, and the specification states it once for every register bank.
+     - ``test=resets`` (core resets in mid-traffic and after a drain, against the model)
+   * - DR21
+     - The rule that a stream with gaps gives exactly the same decisions, with only the output cycle
+       moved, is false once fill is inserted. A fill releases the bits before it without look-ahead
+       past the gap (a 600-cycle gap inside a sector makes the next block all fill), and the lookup
+       round-robin and the adaptation advance on fill steps.
+     - moderate
+     - Restated. Gaps that insert no fill change nothing but the output cycle. A fill decides the
+       bits before it from the best state at the last real step and shifts the lookup and adaptation
+       timing by its steps. The bench compares gapped runs with the model.
+     - ``test=gaps_fill`` and ``test=short_gaps`` against the model
+   * - DR22
+     - Zone-table write path (see DR17).
+     - moderate
+     - See DR17.
+     - DR17's bench cases
+   * - DR23
+     - Zone-table write path (see DR17).
+     - moderate
+     - See DR17.
+     - DR17's bench cases
+   * - DR24
+     - After a completed flush the first two real steps of the next stream are adapted against the
+       last bits of the stream before (one sample moved a variance from 1024 to 8752).
+     - moderate
+     - The fill step that completes a flush clears the path metrics through their synchronous reset
+       term, driven by a flag that travels with the real flag, so a new stream starts from equal
+       metrics and nothing enters the loop's data path. The adaptation skips the first two decided
+       real steps after a run of 522 decided fill steps. The last real step's bits rest on best
+       states taken at least 267 steps before the clear.
+     - model tests of the clear, of a jump between tracks after a completed flush and of the
+       adaptation skip; bench run gaps_fill (to be extended)
+   * - DR25
+     - A noise-free stream was said to decide every bit whatever its end state. That holds only while
+       the end patterns' variances are similar, because with adapted variances a one-sample choice
+       between end paths can differ.
+     - minor
+     - The claim is restricted to the reset variances.
+     - model test of every end state of a noise-free stream (reset variances)
+   * - DR26
+     - The fill budget counts idle cycles while nothing is pending, so after a long idle period short
+       gaps in the next stream's first 640 to 768 steps become fill steps.
+     - minor
+     - No change in logic, and the specification states it. Fill steps hold the path metrics, so such
+       fill moves the output and adaptation timing only.
+     - model tests of the budget; ``test=gaps_fill``
+   * - DR27
+     - The flush does not drain the adaptation. The updates of the last three real steps, and a zone
+       change's write-back in the last steps of a stream, complete with the next stream's steps. A
+       ``VAR`` or zone-table readback while idle shows the variances before them, and a core reset
+       loses them.
+     - minor
+     - No change in logic. The specification and the interface specification's ``VAR`` text state it.
+     - ``test=gaps_fill`` (variances read back after a drain, against the model)
+   * - DR28
+     - The behaviour of ``dec_valid`` in idle cycles was not stated.
+     - minor
+     - Stated. ``dec_valid`` and ``dec_sector_start`` are asserted only in the cycle after a step
+       edge, one cycle per decided real step, and ``dec_bits`` holds.
+     - every bench run (each output checked in order, and no output beyond the model's)
+   * - DR29
+     - When the next sector's samples do not continue the track (a jump between tracks) and it
+       arrives before the flush of the sector before has completed, the last one or two steps before
+       the boundary are decided jointly with the new sector and can go wrong (31 of 40 seeds after a
+       300-cycle gap).
+     - moderate
+     - An operating rule. Between reads that do not continue the track, the input must stay idle
+       until the flush completes (``FILL_GAP + 522`` cycles, 778 at the reset value). With the clear
+       of DR24 the new stream then starts from equal metrics.
+     - model test of a jump between tracks after a completed flush

@@ -225,7 +225,8 @@ Offsets are byte addresses from the slave's base. ``P`` is the pattern count (32
 Unused bits read 0 and ignore writes. A ``ZT_CMD`` write completes only after its zone-table
 operation is done. With ``STATES = 8`` a row holds 16 codes in its low 128 bits, and ROWBUF words 4
 to 7 are stored but not used. The zone table is not initialized by reset, so every row that a sector
-will use must be written first.
+will use must be written first. While the input is idle, ``VAR`` does not yet show the updates of
+the last three real steps of a stream, which complete with the next stream's first steps.
 
 Collisions and ordering
 -----------------------

@@ -22,16 +22,24 @@ We call one trellis step a *step*. Step ``k`` carries samples ``y[2k]`` (``smp_s
 - A *real* step is a core cycle with ``smp_valid`` high while ``CTRL.ENABLE`` is 1 and the core is
   out of reset.
 - A *fill* step is inserted by the detector after a gap. It moves every pipeline on by one step
-  but leaves the trellis and the adaptation's bit history as they were (see `Gaps and fill`_).
+  but leaves the path metrics and the adaptation's bit history as they were, except that the fill
+  step that completes a flush clears the metrics (see `Gaps and fill`_).
 
 Steps are numbered from 0 after each core reset. All detector state advances only on steps: the
 branch-metric unit, branch adders, add-compare-select, survivor banks, tracebacks, sample delay
 line, adaptation, lookup round-robin and zone logic. The path metrics and the bit history advance
-only on real steps. A stream with gaps therefore gives exactly the
-same decisions, markers and variances as the same steps without gaps, and only the output cycle
-moves. Every data-path register bank is loaded through a clock gate whose enable is the step strobe.
-SRAM read data that is needed later is captured into a holding register in the cycle after the
-read, so nothing depends on a macro output staying stable.
+only on real steps.
+
+Gaps that insert no fill change nothing but the output cycle. A fill can change the decisions. It
+decides the bits before it from the best state at the last real step, with no look-ahead past the
+gap, and its steps move the lookup round-robin and the adaptation in time against the real steps.
+A 600-cycle gap inside a sector, for example, makes the next block all fill. The bench therefore
+compares gapped runs with the model, not with the same steps run without gaps.
+
+Every data-path register bank is loaded through a clock gate whose enable is the synchronized core
+reset ORed with its step condition (``rst | step ...``), so a core reset clears every bank without
+waiting for a step. SRAM read data that is needed later is captured into a holding register in the
+cycle after the read, so nothing depends on a macro output staying stable.
 
 Trellis
 -------
@@ -207,8 +215,9 @@ Gaps and fill
 The equalizer has no backpressure, and steps advance only on ``smp_valid``. A gap therefore delays
 the release of pending decisions by its length. Each idle cycle that passes while a step is pending
 adds one cycle to its latency, so the detector inserts fill steps to keep the latency of every step
-within 1,040 cycles. Fill steps move the pipelines on without touching the trellis, produce no
-output and are not adapted, and fill stops in the cycle a real step arrives. Two rules start fill:
+within 1,040 cycles. Fill steps move the pipelines on without adding to the path metrics, produce
+no output and are not adapted, and fill stops in the cycle a real step arrives. Two rules start
+fill:
 
 - After ``CTRL.FILL_GAP`` idle cycles in a row (9 bits, reset value 256). This flushes the pipeline
   at the end of a stream and after long gaps. A short gap inserts no fill and leaves the pipeline
@@ -233,25 +242,40 @@ bounds its wait. Its latency is therefore at most ``512 + P + 504`` cycles, whic
   left. There is no fill before the first real step after a reset.
 - ``FILL_GAP = 0`` starts fill in the first idle cycle.
 
-``dec_sector_start`` is asserted with the bits of the step that carried ``smp_sector_start``.
-``smp_zone`` is sampled only with ``smp_sector_start``. The real and sector flags travel with the
-samples in the delay line, and ``dec_valid`` stays low until the delay line has been written once
-since reset.
+The group counts also take the idle cycles in which no step is pending. After a long idle period the
+sum therefore stays at or above ``FILL_BUDGET`` until the groups of that period have left the
+window, which happens 640 to 768 steps into the next stream. Until then every idle cycle with a real
+step pending is a fill step, so short gaps in those steps insert fill. We keep this. The fill holds
+the path metrics, so such a gap moves the output cycle and the adaptation timing, and takes away only
+the look-ahead of the bits just before it, as any fill does.
+
+A flush is complete when ``FILL_DEPTH`` fill steps have followed the last real step. With a gap of
+``FILL_GAP`` idle cycles before the fill, that takes at most ``FILL_GAP + 522`` idle cycles (778 at
+the reset value).
+
+``dec_valid`` and ``dec_sector_start`` are asserted only in the cycle after a step edge, for one
+cycle per decided real step. They are low in idle cycles and in the output cycles of fill steps,
+and ``dec_bits`` holds between steps. ``dec_sector_start`` is asserted with the bits of the step
+that carried ``smp_sector_start``. ``smp_zone`` is sampled only with ``smp_sector_start``. The real
+and sector flags travel with the samples in the delay line, and ``dec_valid`` stays low until the
+delay line has been written once since reset.
 
 Fill steps in the trellis
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A fill step holds the path metrics, so the trellis sees the real steps alone and a gap is invisible
-to it. The first real step after a gap extends the paths that ended at the last real step before
-it, and its patterns hold the bits before the gap. The input stage still sends zero samples for a
-fill step, but no metric formed from them is used.
+A fill step holds the path metrics. The first real step after a gap extends the paths that ended
+at the last real step before it, and its patterns hold the bits before the gap. The input stage
+still sends zero samples for a fill step, but no metric formed from them is used.
 
 - The real flag travels with the samples through the four BMU stages and the branch stage, so the
-  add-compare-select sees the flag of a step with its branch metrics. The metric-register clock gate
-  is enabled by ``step & branch_valid & real``. No mux enters the one-cycle loop: the path-metric
-  registers keep their synchronous reset, and their D input stays the select output.
-- The decision register shares that gate, so the survivor word of a fill step repeats the word before
-  it. The tracebacks never use it.
+  add-compare-select sees the flag of a step with its branch metrics. A clear flag travels beside
+  it and is set only on the fill step that completes a flush.
+- The metric-register clock gate is enabled by ``rst | (step & branch_valid & (real | clear))``,
+  and the select of the registers' synchronous reset term is ``rst | clear``, with ``clear`` taken
+  from the branch stage's flag register. No mux enters the one-cycle loop, and the D input of the
+  path-metric registers stays the select output.
+- The decision register shares that gate and reset term, so the survivor word of a fill step repeats
+  the word before it, or is 0 after a clear. The tracebacks never use it.
 - The survivor store keeps a fill flag for every step beside the survivor words (see
   `Fill flags`_), and both tracebacks pass the state unchanged across a fill step.
 - The decode writes its reversal slot on every step. At a fill step the state passed through is that
@@ -264,11 +288,14 @@ With ``fill`` the flag of the word in use, the tracebacks are, for every step::
   decode_state <= fill ? decode_current : {decode_choice, decode_current[K-1:2]}
 
 where ``merge_current`` is the best state at the first word of a period and ``decode_current`` is the
-merge's end state there, as before.
+merge's end state there.
 
-A noise-free stream therefore decides every bit up to its last one, whatever its end state, because
-the true end state has the smallest metric when the fill starts and keeps it through the fill. The
-same holds for the bits before a fill inside a sector.
+With the reset variances every pattern has the same weight and log term. A noise-free stream then
+decides every bit up to its last one, whatever its end state, because the true end state has the
+smallest metric when the fill starts and keeps it through the fill. The same holds for the bits
+before a fill inside a sector. With adapted variances this is not guaranteed, because the log terms
+of the patterns differ, and a path that misses the last samples can win by its smaller variances.
+The last one or two steps before a fill can then be decided otherwise.
 
 Fill flags
 ~~~~~~~~~~
@@ -353,45 +380,61 @@ The merge takes the best-state register in the cycle of step ``w + 10``, when ``
 The snapshot gives each path-metric bit exactly one extra load, a flop's D pin, and the compare tree
 works from a register that is stable for 128 steps. Two levels of a 14-bit compare and select fit one
 cycle with room to spare. Every register of the search loads once per block, and the best state is
-reset to 0, which only the merge of the block before step 0 uses. The pipeline offsets and the
-latency are unchanged.
+reset to 0, which only the merge of the block before step 0 uses. The search adds no pipeline offset
+and no latency.
 
 Sector starts and stream ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We treat the readback as one continuous track. A sector start and the end of a flush leave the path
-metrics as they are, and only a core reset clears them.
+A sector start leaves the path metrics as they are. The fill step that completes a flush clears
+them to 0, as a core reset does, so a stream that follows a completed flush starts from equal
+metrics.
 
 - A sector whose next sector arrives before its flush has completed is decided together with the
-  next sector's first steps, exactly as one stream with a gap would be. The end state of the block
-  that holds the last real step comes from the merge of the block after it, so the tail is decided
+  next sector's first steps, as one stream with a gap would be. The end state of the block that
+  holds the last real step comes from the merge of the block after it, so the tail is decided
   jointly whenever that next block holds a real step.
-- After a completed flush, the first steps of a new stream extend the paths held from the last real
-  step of the stream before. The four bits before the new stream are thus taken as that stream's tail,
-  as a preference in the metrics and not as a fixed state. The previous stream's bits have all left by
-  then, so only the new stream's first steps can be affected.
+- After a completed flush the first real step extends every state from the same metric, and the
+  bits before the new stream carry no preference. Its patterns still reach into the last bits of
+  the stream before, in the trellis and in the adaptation's history, so the adaptation skips the
+  first two decided real steps after a completed flush (see `Adaptation and zones`_).
 
-Where the samples of a new sector do not continue the bits before it, the trellis still fits one
-path across the junction. The last one or two steps before it, when they are decided jointly, or the
-first one or two steps after it can then be misdecided.
+The clear cannot reach a real step of the stream before. With ``r`` its last real step, the clear
+comes with step ``r + 522`` and first shows in the metrics after that step. Step ``r`` lies in a
+block whose last step is at most ``r + 127``, and its bits are fixed by the merge of the next block,
+which starts from the best state after a step no later than ``r + 255``. Every best state that the
+stream's bits depend on is therefore taken at least 267 steps before the clear. The survivor word
+of step ``r + 522`` lies at least three blocks after the block of step ``r``, and it is a fill word,
+which no traceback uses. The clear flag moves with its step through the pipeline, so it reaches the
+add-compare-select after the stream's other fill steps and before the next stream's first real
+step, however long the input stays idle between them.
+
+Where the samples of a new sector do not continue the bits before it (a jump between tracks), the
+trellis still fits one path across the junction if the flush has not completed. The last one or two
+steps before the junction are then decided jointly with the new sector and can go wrong. Between
+reads that do not continue the track, the input must therefore stay idle until the flush completes,
+for ``FILL_GAP + 522`` cycles (778 at the reset value). The new stream then starts from equal
+metrics.
 
 Cases
 ~~~~~
 
-- Stream end: the last real step's metrics are held through up to 522 fill steps. The block that
-  holds it, and every block of fill after it, start their merge from that step's best state.
+- Stream end: the last real step's metrics are held through 521 fill steps, and the 522nd clears
+  them. The block that holds the last real step and the blocks of fill up to the clear start their
+  merge from that step's best state.
 - Gap inside a sector: a 300-cycle gap with ``FILL_GAP`` 256 gives 256 idle cycles and 44 fill steps,
   and a 600-cycle gap 344 fill steps. The real steps after the gap continue the path through the real
   steps before it, in the trellis and in the adaptation's patterns alike.
-- Gap across a sector start: as a gap inside a sector, because the sector start does not touch the
-  trellis.
+- Gap across a sector start: as a gap inside a sector while the flush has not completed, because
+  the sector start does not touch the trellis. After a completed flush the new sector starts from
+  equal metrics.
 - Core reset during fill: the reset clears the fill control, metrics, flags, tracebacks and pending
   steps, and no fill is inserted before the next real step.
 - ``FILL_GAP`` 0: fill and real steps can alternate step by step, and every fill step is passed
   over by both tracebacks. ``FILL_GAP`` 511: the budget normally starts fill first, and fill steps
   behave as at any other setting.
 - Zone change during fill: fill steps carry no sector start, so they cause no zone change. A change
-  in flight reaches the adaptation after 522 steps, fill steps counted, as before.
+  in flight reaches the adaptation after 522 steps, fill steps counted.
 
 Adaptation and zones
 --------------------
@@ -407,6 +450,18 @@ shifts on decided real steps and holds on fill steps, so the patterns of the fir
 gap use the bits before the gap, as the trellis does. Bits before step 0 are taken as 0. When ``p0``
 and ``p1`` differ each entry takes its own update, and when they are equal the entry takes the
 combined update.
+
+A completed flush reaches the adaptation as a run of 522 decided fill steps. The first two decided
+real steps after such a run are not adapted, because their patterns reach into the last bits of the
+stream before, which the history still holds. A local counter of consecutive decided fill steps,
+saturating at 522 and cleared by reset, marks the run. The two skipped steps are counted whether or
+not they would have been adapted, and a shorter run of fill skips nothing.
+
+The flush does not drain the adaptation, because the adaptation moves only on steps. The updates of
+the last three real steps of a stream, and the write-back and load of a zone change among its last
+steps, complete with the first steps of the next stream. A ``VAR`` or zone-table readback while the
+input is idle therefore shows the variances without them, and a core reset before the next stream
+loses them.
 
 A zone change is seen twice:
 
