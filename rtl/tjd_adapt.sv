@@ -121,7 +121,7 @@ module tjd_adapt #(
   logic                    hold_clk;
   logic                    bmu_set_clk;
 
-  logic [K-1:0]            history;                     // last decided bits, oldest first
+  logic [K-1:0]            history;                     // last decided real bits, oldest first
   logic [PATTERN_BITS-1:0] rr;
   logic [PATTERNS-1:0]     rr_select;                   // one-hot copy of rr
   logic [PATTERNS-1:0]     rr_select_next;
@@ -213,6 +213,25 @@ module tjd_adapt #(
   assign pattern0 = decided_sequence[K+1:1];
   assign pattern1 = decided_sequence[K:0];
 
+  // DECIDED-BIT HISTORY
+  // A fill step leaves the history as it was, so its gate opens on decided real steps only.
+  logic history_clk;
+
+  tjd_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      ((step & decided_real) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    if (rst) begin
+      history <= '0;
+    end else begin
+      history <= decided_sequence[K-1:0];
+    end
+  end
+
   // ERROR STAGE
 
   logic [5:0] target0;
@@ -223,7 +242,6 @@ module tjd_adapt #(
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
-      history <= '0;
       error_valid0 <= 1'b0;
       error_valid1 <= 1'b0;
       error_same <= 1'b0;
@@ -234,7 +252,6 @@ module tjd_adapt #(
       error_mu <= '0;
       error_shift <= '0;
     end else begin
-      history <= decided_sequence[K-1:0];
       error_valid0 <= adapt_step;
       error_valid1 <= adapt_step & (pattern0 != pattern1);
       error_same <= pattern0 == pattern1;
