@@ -132,6 +132,7 @@ module tjd #(
   logic [4*STATES-1:0][10:0]    branch_metric;
   logic [STATES-1:0][5:0][11:0] branch_difference;
   logic                         branch_valid;
+  logic [STATES-1:0][13:0]      path_metric;
   logic [2*STATES-1:0]          decision;
 
   tjd_bmu #(
@@ -179,9 +180,9 @@ module tjd #(
     .branch_valid      (branch_valid),
     .branch_metric     (branch_metric),
     .branch_difference (branch_difference),
+    .path_metric       (path_metric),
     .decision          (decision)
   );
-
 
   // ==========================================================================
   // SURVIVORS, TRACEBACK AND SAMPLE DELAY
@@ -221,6 +222,7 @@ module tjd #(
     .rst                  (rst),
     .scan_en              (scan_en),
     .step                 (step_back),
+    .path_metric          (path_metric),
     .merge_word           (merge_word),
     .decode_word          (decode_word),
     .trace_index          (trace_index),

@@ -9,12 +9,12 @@ module tjd_acs #(
   input  logic branch_valid,
   input  logic [4*STATES-1:0][10:0]   branch_metric,
   input  logic [STATES-1:0][5:0][11:0] branch_difference,
+  output logic [STATES-1:0][13:0]      path_metric,
   output logic [2*STATES-1:0]          decision
 );
 
   localparam int GROUPS = STATES / 4;
 
-  logic [STATES-1:0][13:0] path_metric;
   logic [STATES-1:0][13:0] path_metric_next;
   logic [2*STATES-1:0] decision_next;
   logic update;

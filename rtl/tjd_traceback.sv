@@ -7,6 +7,7 @@ module tjd_traceback #(
   input  logic                rst,
   input  logic                scan_en,
   input  logic                step,
+  input  logic [STATES-1:0][13:0] path_metric,     // for the best-state snapshot
   input  logic [2*STATES-1:0] merge_word,
   input  logic [2*STATES-1:0] decode_word,
   input  logic [7:0]          trace_index,
@@ -39,9 +40,113 @@ module tjd_traceback #(
   assign first_word = trace_offset == 7'd0;
   assign trace_period = trace_index[7];
 
+  // BEST STATE
+  // Snapshot, group winners and best state load at offsets 124, 125 and 126, while the ACS
+  // register holds the metrics after the block's last step. The snapshot is the only load that
+  // the search adds to the path metrics.
+
+  localparam int GROUPS = STATES / 4;
+  localparam int GROUP_BITS = K - 2;
+
+  logic [STATES-1:0][13:0]           snapshot_metric;
+  logic [GROUPS-1:0][13:0]           group_metric;     // winner of each group of four states
+  logic [GROUPS-1:0][1:0]            group_member;
+  logic [STATES-1:0][13:0]           first_metric;
+  logic [STATES-1:0][1:0]            first_member;
+  logic [GROUPS-1:0][13:0]           second_metric;
+  logic [GROUPS-1:0][GROUP_BITS-1:0] second_group;
+  logic [K-1:0]                      best_state;
+  logic [K-1:0]                      best_state_next;
+  logic                              snapshot_clk;
+  logic                              group_clk;
+  logic                              best_clk;
+
+  // Modulo compare of the add-compare-select, exact within the metric spread
+  function automatic logic less(input logic [13:0] left, input logic [13:0] right);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [13:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = left - right;
+    return difference[13];
+  endfunction
+
+  tjd_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (step & (trace_offset == 7'd124)),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_metric <= path_metric;
+  end
+
+  // Two compare levels within each group, the lower state winning a tie
+  always_comb begin
+    first_metric = snapshot_metric;
+    for (int s = 0; s < STATES; s++) begin
+      first_member[s] = 2'(s);
+    end
+    for (int span = 1; span < 4; span = span * 2) begin
+      for (int s = 0; s < STATES; s = s + 2 * span) begin
+        if (less(first_metric[s + span], first_metric[s])) begin
+          first_metric[s] = first_metric[s + span];
+          first_member[s] = first_member[s + span];
+        end
+      end
+    end
+  end
+
+  tjd_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (step & (trace_offset == 7'd125)),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    always_ff @(posedge group_clk) begin
+      group_metric[g] <= first_metric[4 * g];
+      group_member[g] <= first_member[4 * g];
+    end
+  end
+
+  // Remaining levels across the groups
+  always_comb begin
+    second_metric = group_metric;
+    for (int g = 0; g < GROUPS; g++) begin
+      second_group[g] = GROUP_BITS'(g);
+    end
+    for (int span = 1; span < GROUPS; span = span * 2) begin
+      for (int g = 0; g < GROUPS; g = g + 2 * span) begin
+        if (less(second_metric[g + span], second_metric[g])) begin
+          second_metric[g] = second_metric[g + span];
+          second_group[g] = second_group[g + span];
+        end
+      end
+    end
+  end
+
+  assign best_state_next = {second_group[0], group_member[second_group[0]]};
+
+  tjd_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      ((step & (trace_offset == 7'd126)) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    if (rst) begin
+      best_state <= '0;
+    end else begin
+      best_state <= best_state_next;
+    end
+  end
+
   // MERGE AND DECODE TRACEBACKS
-  // The merge starts from state 0 at the last step of its block. The decode
-  // of the older block starts from the state the merge has just reached.
+  // The merge starts from the best state at the last step of its block. The decode of the older
+  // block starts from the state the merge has just reached.
 
   logic         control_clk;
   logic [K-1:0] merge_state;
@@ -59,7 +164,7 @@ module tjd_traceback #(
     .gated_clk   (control_clk)
   );
 
-  assign merge_current = first_word ? '0 : merge_state;
+  assign merge_current = first_word ? best_state : merge_state;
   assign decode_current = first_word ? merge_state : decode_state;
 
   assign merge_choice = merge_word[2*merge_current +: 2];
