@@ -129,11 +129,14 @@ module tjd #(
   logic [2*STATES-1:0][9:0]     lane_metric0;
   logic [2*STATES-1:0][9:0]     lane_metric1;
   logic                         lane_valid;
+  logic                         lane_fill;
   logic [4*STATES-1:0][10:0]    branch_metric;
   logic [STATES-1:0][5:0][11:0] branch_difference;
   logic                         branch_valid;
+  logic                         branch_fill;
   logic [STATES-1:0][13:0]      path_metric;
   logic [2*STATES-1:0]          decision;
+  logic                         decision_fill;
 
   tjd_bmu #(
     .STATES (STATES)
@@ -144,6 +147,7 @@ module tjd #(
     .step         (step_bmu),
     .sample0      (sample0_bmu),
     .sample1      (sample1_bmu),
+    .fill         (fill_active),
     .bc_index     (bc_index),
     .bc_weight    (bc_weight),
     .bc_log       (bc_log),
@@ -152,7 +156,8 @@ module tjd #(
     .tw_value     (tw_value),
     .lane_metric0 (lane_metric0),
     .lane_metric1 (lane_metric1),
-    .lane_valid   (lane_valid)
+    .lane_valid   (lane_valid),
+    .lane_fill    (lane_fill)
   );
 
   tjd_branch #(
@@ -163,11 +168,13 @@ module tjd #(
     .scan_en           (scan_en),
     .step              (step_trellis),
     .lane_valid        (lane_valid),
+    .lane_fill         (lane_fill),
     .lane_metric0      (lane_metric0),
     .lane_metric1      (lane_metric1),
     .branch_metric     (branch_metric),
     .branch_difference (branch_difference),
-    .branch_valid      (branch_valid)
+    .branch_valid      (branch_valid),
+    .branch_fill       (branch_fill)
   );
 
   tjd_acs #(
@@ -178,10 +185,12 @@ module tjd #(
     .scan_en           (scan_en),
     .step              (step_trellis),
     .branch_valid      (branch_valid),
+    .branch_fill       (branch_fill),
     .branch_metric     (branch_metric),
     .branch_difference (branch_difference),
     .path_metric       (path_metric),
-    .decision          (decision)
+    .decision          (decision),
+    .decision_fill     (decision_fill)
   );
 
   // ==========================================================================
@@ -190,6 +199,8 @@ module tjd #(
 
   logic [2*STATES-1:0] merge_word;
   logic [2*STATES-1:0] decode_word;
+  logic                merge_fill;
+  logic                decode_fill;
   logic [7:0]          trace_index;
   logic [5:0]          delayed_y0;
   logic [5:0]          delayed_y1;
@@ -204,14 +215,17 @@ module tjd #(
     .STATES         (STATES),
     .DECISION_DELAY (DECISION_DELAY)
   ) u_survivor (
-    .clk         (core_clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .step        (step_back),
-    .decision    (decision),
-    .merge_word  (merge_word),
-    .decode_word (decode_word),
-    .trace_index (trace_index)
+    .clk           (core_clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .step          (step_back),
+    .decision      (decision),
+    .decision_fill (decision_fill),
+    .merge_word    (merge_word),
+    .decode_word   (decode_word),
+    .merge_fill    (merge_fill),
+    .decode_fill   (decode_fill),
+    .trace_index   (trace_index)
   );
 
   tjd_traceback #(
@@ -225,6 +239,8 @@ module tjd #(
     .path_metric          (path_metric),
     .merge_word           (merge_word),
     .decode_word          (decode_word),
+    .merge_fill           (merge_fill),
+    .decode_fill          (decode_fill),
     .trace_index          (trace_index),
     .delayed_real         (delayed_real),
     .delayed_sector_start (delayed_sector_start),

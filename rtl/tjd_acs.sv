@@ -7,10 +7,12 @@ module tjd_acs #(
   input  logic scan_en,
   input  logic step,
   input  logic branch_valid,
+  input  logic branch_fill,
   input  logic [4*STATES-1:0][10:0]   branch_metric,
   input  logic [STATES-1:0][5:0][11:0] branch_difference,
   output logic [STATES-1:0][13:0]      path_metric,
-  output logic [2*STATES-1:0]          decision
+  output logic [2*STATES-1:0]          decision,
+  output logic                         decision_fill
 );
 
   localparam int GROUPS = STATES / 4;
@@ -40,8 +42,9 @@ module tjd_acs #(
   end
 
   // PATH METRICS AND SURVIVOR WORD
-  // Steps whose branch metrics are still pipeline fill after reset leave the metrics at 0.
-  assign update = step & branch_valid;
+  // The metrics stay at 0 until the first branch metrics arrive after reset. A fill step holds
+  // them through the clock gate, which keeps the hold mux out of the one-cycle loop.
+  assign update = step & branch_valid & ~branch_fill;
 
   tjd_clock_gate u_metric_gate (
     .clk         (clk),
@@ -57,6 +60,24 @@ module tjd_acs #(
     end else begin
       path_metric <= path_metric_next;
       decision <= decision_next;
+    end
+  end
+
+  // FILL FLAG OF THE SURVIVOR WORD
+  logic flag_clk;
+
+  tjd_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (step | rst),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
+    if (rst) begin
+      decision_fill <= 1'b0;
+    end else begin
+      decision_fill <= branch_fill;
     end
   end
 

@@ -8,6 +8,7 @@ module tjd_bmu #(
   input  logic step,
   input  logic [STATES/2-1:0][5:0] sample0,  // one copy per four slices
   input  logic [STATES/2-1:0][5:0] sample1,
+  input  logic                     fill,
   input  logic [$clog2(STATES):0]  bc_index,
   input  logic [7:0]               bc_weight,
   input  logic [7:0]               bc_log,
@@ -16,7 +17,8 @@ module tjd_bmu #(
   input  logic [5:0]               tw_value,
   output logic [2*STATES-1:0][9:0] lane_metric0,
   output logic [2*STATES-1:0][9:0] lane_metric1,
-  output logic                     lane_valid
+  output logic                     lane_valid,
+  output logic                     lane_fill
 );
 
   localparam int K = $clog2(STATES);
@@ -70,18 +72,22 @@ module tjd_bmu #(
     bus_log3 <= bus_log2;
   end
 
-  // LANE VALID
+  // LANE VALID AND FILL FLAG
   logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_fill;
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
       stage_valid <= '0;
+      stage_fill <= '0;
     end else begin
       stage_valid <= {stage_valid[STAGES-2:0], 1'b1};
+      stage_fill <= {stage_fill[STAGES-2:0], fill};
     end
   end
 
   assign lane_valid = stage_valid[STAGES-1];
+  assign lane_fill = stage_fill[STAGES-1];
 
   // SLICES
   for (genvar p = 0; p < PATTERNS; p++) begin : g_slice

@@ -7,11 +7,13 @@ module tjd_branch #(
   input  logic scan_en,
   input  logic step,
   input  logic lane_valid,
+  input  logic lane_fill,
   input  logic [2*STATES-1:0][9:0]     lane_metric0,
   input  logic [2*STATES-1:0][9:0]     lane_metric1,
   output logic [4*STATES-1:0][10:0]    branch_metric,
   output logic [STATES-1:0][5:0][11:0] branch_difference,  // pairs 01 02 03 12 13 23
-  output logic                         branch_valid
+  output logic                         branch_valid,
+  output logic                         branch_fill
 );
 
   localparam int PATTERNS = 2 * STATES;
@@ -58,7 +60,7 @@ module tjd_branch #(
     assign branch_difference[s] = difference;
   end
 
-  // VALID
+  // VALID AND FILL FLAG
   logic valid_clk;
 
   tjd_clock_gate u_valid_gate (
@@ -71,8 +73,10 @@ module tjd_branch #(
   always_ff @(posedge valid_clk) begin
     if (rst) begin
       branch_valid <= 1'b0;
+      branch_fill <= 1'b0;
     end else begin
       branch_valid <= lane_valid;
+      branch_fill <= lane_fill;
     end
   end
 

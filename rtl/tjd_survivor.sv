@@ -8,8 +8,11 @@ module tjd_survivor #(
   input  logic                scan_en,
   input  logic                step,
   input  logic [2*STATES-1:0] decision,
+  input  logic                decision_fill,
   output logic [2*STATES-1:0] merge_word,
   output logic [2*STATES-1:0] decode_word,
+  output logic                merge_fill,
+  output logic                decode_fill,
   output logic [7:0]          trace_index
 );
 
@@ -169,5 +172,54 @@ module tjd_survivor #(
 
   assign merge_word = merge_hold[trace_step[0]];
   assign decode_word = decode_hold[trace_step[0]];
+
+  // FILL FLAGS
+  // The banks have no spare bit, so the flags stand in registers that rotate with the blocks.
+  // Writes run two steps ahead of the tracebacks. At a period's last step edge bit 0 already holds
+  // the next block's first step, and the block that ends lies in bits 128 to 1.
+
+  localparam int DEPTH = 128;
+
+  logic             write_fill;
+  logic [DEPTH:0]   write_flags;   // newest in bit 0
+  logic [DEPTH-1:0] merge_flags;   // bit i is step 127 - i of the block
+  logic [DEPTH-1:0] waiting_flags;
+  logic [DEPTH-1:0] decode_flags;
+  logic             period_end;
+  logic             rotate_clk;
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      write_fill <= 1'b0;
+      write_flags <= '0;
+    end else begin
+      write_fill <= decision_fill;
+      write_flags <= {write_flags[DEPTH-1:0], write_fill};
+    end
+  end
+
+  assign period_end = trace_step[6:0] == 7'd127;
+
+  tjd_clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      ((step & period_end) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
+    if (rst) begin
+      merge_flags <= '0;
+      waiting_flags <= '0;
+      decode_flags <= '0;
+    end else begin
+      merge_flags <= write_flags[DEPTH:1];
+      waiting_flags <= merge_flags;
+      decode_flags <= waiting_flags;
+    end
+  end
+
+  assign merge_fill = merge_flags[trace_step[6:0]];
+  assign decode_fill = decode_flags[trace_step[6:0]];
 
 endmodule

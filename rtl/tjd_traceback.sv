@@ -10,6 +10,8 @@ module tjd_traceback #(
   input  logic [STATES-1:0][13:0] path_metric,     // for the best-state snapshot
   input  logic [2*STATES-1:0] merge_word,
   input  logic [2*STATES-1:0] decode_word,
+  input  logic                merge_fill,
+  input  logic                decode_fill,
   input  logic [7:0]          trace_index,
   input  logic                delayed_real,
   input  logic                delayed_sector_start,
@@ -146,7 +148,8 @@ module tjd_traceback #(
 
   // MERGE AND DECODE TRACEBACKS
   // The merge starts from the best state at the last step of its block. The decode of the older
-  // block starts from the state the merge has just reached.
+  // block starts from the state the merge has just reached. Both keep their state across a fill
+  // step, whose survivor word only repeats the one before it.
 
   logic         control_clk;
   logic [K-1:0] merge_state;
@@ -178,8 +181,8 @@ module tjd_traceback #(
       merge_state <= '0;
       decode_state <= '0;
     end else begin
-      merge_state <= {merge_choice, merge_current[K-1:2]};
-      decode_state <= {decode_choice, decode_current[K-1:2]};
+      merge_state <= merge_fill ? merge_current : {merge_choice, merge_current[K-1:2]};
+      decode_state <= decode_fill ? decode_current : {decode_choice, decode_current[K-1:2]};
     end
   end
 
