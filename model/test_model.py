@@ -459,6 +459,133 @@ class FillHoldsTheTrellis(unittest.TestCase):
             self.assertEqual(sequence & 63, expected, "real step %d" % m)
 
 
+def track(seed, steps, lead):
+    """Noise-free samples of a track whose first step follows lead bits that are not sent."""
+    rng = random.Random(seed)
+    bits = [rng.randrange(2) for _ in range(lead + 2 * steps)]
+
+    def pattern(n):
+        value = 0
+        for i in range(n - 4, n + 1):
+            value = (value << 1) | (bits[i] if i >= 0 else 0)
+        return value & 31
+
+    samples = [(tm.default_target(pattern(lead + 2 * step)), tm.default_target(pattern(lead + 2 * step + 1)))
+               for step in range(steps)]
+    return bits[lead:], samples
+
+
+class ClearingCore(tm.Core):
+    """Core that records the decided steps and the best states at each completed flush."""
+
+    def __init__(self, table):
+        super().__init__(table)
+        self.at_clear = []
+
+    def step(self, y0, y1, real, sector, zone, clear=False):
+        if clear:
+            self.at_clear.append((self.real_steps(), len(self.decided), len(self.best_states)))
+        super().step(y0, y1, real, sector, zone, clear)
+
+
+class FlushCompletion(unittest.TestCase):
+
+    def test_last_fill_step_clears_the_metrics(self):
+        core = tm.Core(tm.ZoneTable())
+        core.fill_gap = 0
+        for y in (5, -7, 12, 3, -20):
+            core.cycle(1, y & 63, -y & 63, 0, 0)
+        metrics = list(core.metric)
+        self.assertNotEqual(metrics, [0] * 16)
+        for _ in range(tm.FILL_DEPTH - 1):
+            core.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.metric, metrics)
+        core.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.metric, [0] * 16)
+        self.assertTrue(core.drained())
+
+    def test_clear_comes_after_the_last_real_step_is_decided(self):
+        for steps in (1, 126, 127, 128, 129, 255, 300):
+            core = ClearingCore(tm.ZoneTable())
+            for _ in range(steps):
+                core.cycle(1, 3, 61, 0, 0)
+            for _ in range(core.fill_gap + tm.FILL_DEPTH + 10):
+                core.cycle(0, 0, 0, 0, 0)
+            self.assertEqual(len(core.at_clear), 1)
+            real, decided, best = core.at_clear[0]
+            self.assertEqual(real, steps)
+            self.assertGreaterEqual(decided, steps, "%d steps" % steps)
+            self.assertGreaterEqual(best * tm.BLOCK, steps + tm.BLOCK, "%d steps" % steps)
+
+    def test_no_clear_before_the_flush_completes(self):
+        core = ClearingCore(tm.ZoneTable())
+        for step in range(2000):
+            if step % 300 == 299:
+                for _ in range(core.fill_gap + tm.FILL_DEPTH - 1):
+                    core.cycle(0, 0, 0, 0, 0)
+            core.cycle(1, 3, 61, 0, 0)
+        self.assertEqual(core.at_clear, [])
+
+    def test_jump_between_tracks_after_a_completed_flush(self):
+        failing = []
+        for seed in range(24):
+            first_bits, first = track(2 * seed, 400, 0)
+            second_bits, second = track(2 * seed + 1, 400, 8)
+            detector = tm.Detector()
+            for step, (y0, y1) in enumerate(first + second):
+                if step == len(first):
+                    for _ in range(detector.core.fill_gap + tm.FILL_DEPTH):
+                        detector.cycle(0, 0, 0, 0, 0)
+                detector.cycle(1, y0 & 63, y1 & 63, 0, 0)
+            self.assertEqual(detector.core.fill_flags.count(True), tm.FILL_DEPTH)
+            errors = decided_errors(detector, first_bits + second_bits)
+            if errors:
+                failing.append((seed, errors))
+        self.assertEqual(failing, [])
+
+
+def adapted_real_steps(gap):
+    """Indices of the real steps that the adaptation updated, for two streams around one gap."""
+    channel = Channel(41, jitter=0.6)
+    detector = tm.Detector()
+    detector.table.write(0, [tm.CODE_RESET] * 32)
+    core = detector.core
+    core.adapt_enable = 1
+    adapted = []
+    error_terms = core.error_terms
+
+    def record(sequence, y0, y1):
+        adapted.append(core.steps - tm.DECIDED_LAG)
+        return error_terms(sequence, y0, y1)
+
+    core.error_terms = record
+    for step in range(1200):
+        if step == 600:
+            for _ in range(gap):
+                detector.cycle(0, 0, 0, 0, 0)
+        _, y0, y1 = channel.step()
+        detector.cycle(1, y0 & 63, y1 & 63, int(step == 0), 0)
+    for _ in range(core.fill_gap + tm.FILL_DEPTH + 10):
+        detector.cycle(0, 0, 0, 0, 0)
+    real_index = {}
+    for n, sample in enumerate(core.samples):
+        if sample[2]:
+            real_index[n] = len(real_index)
+    return [real_index[n] for n in adapted]
+
+
+class FlushAdaptation(unittest.TestCase):
+
+    def test_first_two_steps_after_a_completed_flush_are_not_adapted(self):
+        adapted = adapted_real_steps(256 + tm.FILL_DEPTH + 40)
+        self.assertEqual([m for m in range(560, 640) if m not in adapted], [600, 601])
+        self.assertEqual([m for m in range(1000, 1200) if m not in adapted], [])
+
+    def test_a_flush_cut_short_skips_nothing(self):
+        adapted = adapted_real_steps(256 + tm.FILL_DEPTH - 1)
+        self.assertEqual([m for m in range(560, 640) if m not in adapted], [])
+
+
 class BestState(unittest.TestCase):
 
     def test_smallest_metric_wins(self):

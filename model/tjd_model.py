@@ -9,6 +9,7 @@ WRITE_BACK_STEP = 3        # write-back issued this many steps after a marked st
 REOPEN_STEP = 4            # adaptation reopens at the edge of this step after a marked arrival
 WORK_LOAD_STEP = 4         # working-set read issued this many steps after a marked step arrives
 SET_COMMIT_STEPS = 2       # a zone-table read in step r commits at the edge of step r + 2
+FLUSH_SKIP = 2             # decided real steps not adapted after a completed flush
 
 BLOCK = 128
 IDLE_MAX = 511
@@ -194,6 +195,8 @@ class Core:
         self.steps = 0
         self.fill_active = 0
         self.history = 0
+        self.decided_fill_run = 0
+        self.flush_skip = 0
 
         self.variance = [VAR_RESET] * patterns
         self.bmu_set = [CODE_RESET] * patterns
@@ -242,7 +245,7 @@ class Core:
         self.fill_active = int(fill)
         if fill:
             self.since_real += 1
-            self.step(0, 0, False, False, 0)
+            self.step(0, 0, False, False, 0, clear=self.since_real == FILL_DEPTH)
             self.enter_group()
         else:
             slot = self.group_slot()
@@ -274,7 +277,7 @@ class Core:
 
     # ONE STEP
 
-    def step(self, y0, y1, real, sector, zone):
+    def step(self, y0, y1, real, sector, zone, clear=False):
         n = self.steps
         k = self.k
         states = self.states
@@ -299,8 +302,12 @@ class Core:
 
         # add compare select
         # A fill step holds the metrics and the decision register, so its survivor word repeats the
-        # one before it and only its fill flag tells the tracebacks to pass over it.
-        if real:
+        # one before it and only its fill flag tells the tracebacks to pass over it. The fill step
+        # that completes a flush clears both through their reset term.
+        if clear:
+            self.metric = [0] * states
+            word = 0
+        elif real:
             metric = self.metric
             new_metric = [0] * states
             word = 0
@@ -348,10 +355,18 @@ class Core:
             bits = self.decided[decided]
             sequence = (self.history << 2) | bits
             d_y0, d_y1, d_real, d_sector, d_zone_change = self.samples[decided]
+            skipped = False
             if d_real:
                 self.history = sequence & 0xFF
+                self.decided_fill_run = 0
+                skipped = self.flush_skip > 0
+                self.flush_skip = max(0, self.flush_skip - 1)
+            else:
+                self.decided_fill_run = min(FILL_DEPTH, self.decided_fill_run + 1)
+                if self.decided_fill_run == FILL_DEPTH:
+                    self.flush_skip = FLUSH_SKIP
             marked = d_zone_change
-            if d_real and self.adapt_enable and self.adapt_open and not d_zone_change:
+            if d_real and self.adapt_enable and self.adapt_open and not d_zone_change and not skipped:
                 update = self.error_terms(sequence, d_y0, d_y1)
 
         # zone-table port, one detector operation per step
