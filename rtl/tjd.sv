@@ -86,6 +86,7 @@ module tjd #(
   logic                     zone_change;
   logic [5:0]               zone;
   logic                     fill_active;
+  logic                     flush_clear;
 
   tjd_input #(
     .STATES     (STATES),
@@ -113,7 +114,8 @@ module tjd #(
     .sector_start     (sector_start),
     .zone_change      (zone_change),
     .zone             (zone),
-    .fill_active      (fill_active)
+    .fill_active      (fill_active),
+    .flush_clear      (flush_clear)
   );
 
   // ==========================================================================
@@ -130,10 +132,12 @@ module tjd #(
   logic [2*STATES-1:0][9:0]     lane_metric1;
   logic                         lane_valid;
   logic                         lane_fill;
+  logic                         lane_clear;
   logic [4*STATES-1:0][10:0]    branch_metric;
   logic [STATES-1:0][5:0][11:0] branch_difference;
   logic                         branch_valid;
   logic                         branch_fill;
+  logic                         branch_clear;
   logic [STATES-1:0][13:0]      path_metric;
   logic [2*STATES-1:0]          decision;
   logic                         decision_fill;
@@ -148,6 +152,7 @@ module tjd #(
     .sample0      (sample0_bmu),
     .sample1      (sample1_bmu),
     .fill         (fill_active),
+    .clear        (flush_clear),
     .bc_index     (bc_index),
     .bc_weight    (bc_weight),
     .bc_log       (bc_log),
@@ -157,7 +162,8 @@ module tjd #(
     .lane_metric0 (lane_metric0),
     .lane_metric1 (lane_metric1),
     .lane_valid   (lane_valid),
-    .lane_fill    (lane_fill)
+    .lane_fill    (lane_fill),
+    .lane_clear   (lane_clear)
   );
 
   tjd_branch #(
@@ -169,12 +175,14 @@ module tjd #(
     .step              (step_trellis),
     .lane_valid        (lane_valid),
     .lane_fill         (lane_fill),
+    .lane_clear        (lane_clear),
     .lane_metric0      (lane_metric0),
     .lane_metric1      (lane_metric1),
     .branch_metric     (branch_metric),
     .branch_difference (branch_difference),
     .branch_valid      (branch_valid),
-    .branch_fill       (branch_fill)
+    .branch_fill       (branch_fill),
+    .branch_clear      (branch_clear)
   );
 
   tjd_acs #(
@@ -186,6 +194,7 @@ module tjd #(
     .step              (step_trellis),
     .branch_valid      (branch_valid),
     .branch_fill       (branch_fill),
+    .branch_clear      (branch_clear),
     .branch_metric     (branch_metric),
     .branch_difference (branch_difference),
     .path_metric       (path_metric),

@@ -8,6 +8,7 @@ module tjd_acs #(
   input  logic step,
   input  logic branch_valid,
   input  logic branch_fill,
+  input  logic branch_clear,
   input  logic [4*STATES-1:0][10:0]   branch_metric,
   input  logic [STATES-1:0][5:0][11:0] branch_difference,
   output logic [STATES-1:0][13:0]      path_metric,
@@ -20,6 +21,7 @@ module tjd_acs #(
   logic [STATES-1:0][13:0] path_metric_next;
   logic [2*STATES-1:0] decision_next;
   logic update;
+  logic metric_reset;
   logic metric_clk;
 
   // NODES
@@ -43,8 +45,10 @@ module tjd_acs #(
 
   // PATH METRICS AND SURVIVOR WORD
   // The metrics stay at 0 until the first branch metrics arrive after reset. A fill step holds
-  // them through the clock gate, which keeps the hold mux out of the one-cycle loop.
-  assign update = step & branch_valid & ~branch_fill;
+  // them through the clock gate, and the fill step that completes a flush clears them through the
+  // reset term, so neither puts a mux into the one-cycle loop.
+  assign update = step & branch_valid & (~branch_fill | branch_clear);
+  assign metric_reset = rst | branch_clear;
 
   tjd_clock_gate u_metric_gate (
     .clk         (clk),
@@ -54,7 +58,7 @@ module tjd_acs #(
   );
 
   always_ff @(posedge metric_clk) begin
-    if (rst) begin
+    if (metric_reset) begin
       path_metric <= '0;
       decision <= '0;
     end else begin

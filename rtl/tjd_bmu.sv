@@ -9,6 +9,7 @@ module tjd_bmu #(
   input  logic [STATES/2-1:0][5:0] sample0,  // one copy per four slices
   input  logic [STATES/2-1:0][5:0] sample1,
   input  logic                     fill,
+  input  logic                     clear,
   input  logic [$clog2(STATES):0]  bc_index,
   input  logic [7:0]               bc_weight,
   input  logic [7:0]               bc_log,
@@ -18,7 +19,8 @@ module tjd_bmu #(
   output logic [2*STATES-1:0][9:0] lane_metric0,
   output logic [2*STATES-1:0][9:0] lane_metric1,
   output logic                     lane_valid,
-  output logic                     lane_fill
+  output logic                     lane_fill,
+  output logic                     lane_clear
 );
 
   localparam int K = $clog2(STATES);
@@ -72,22 +74,26 @@ module tjd_bmu #(
     bus_log3 <= bus_log2;
   end
 
-  // LANE VALID AND FILL FLAG
+  // LANE VALID, FILL AND CLEAR FLAGS
   logic [STAGES-1:0] stage_valid;
   logic [STAGES-1:0] stage_fill;
+  logic [STAGES-1:0] stage_clear;
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
       stage_valid <= '0;
       stage_fill <= '0;
+      stage_clear <= '0;
     end else begin
       stage_valid <= {stage_valid[STAGES-2:0], 1'b1};
       stage_fill <= {stage_fill[STAGES-2:0], fill};
+      stage_clear <= {stage_clear[STAGES-2:0], clear};
     end
   end
 
   assign lane_valid = stage_valid[STAGES-1];
   assign lane_fill = stage_fill[STAGES-1];
+  assign lane_clear = stage_clear[STAGES-1];
 
   // SLICES
   for (genvar p = 0; p < PATTERNS; p++) begin : g_slice

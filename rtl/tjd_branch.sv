@@ -8,12 +8,14 @@ module tjd_branch #(
   input  logic step,
   input  logic lane_valid,
   input  logic lane_fill,
+  input  logic lane_clear,
   input  logic [2*STATES-1:0][9:0]     lane_metric0,
   input  logic [2*STATES-1:0][9:0]     lane_metric1,
   output logic [4*STATES-1:0][10:0]    branch_metric,
   output logic [STATES-1:0][5:0][11:0] branch_difference,  // pairs 01 02 03 12 13 23
   output logic                         branch_valid,
-  output logic                         branch_fill
+  output logic                         branch_fill,
+  output logic                         branch_clear
 );
 
   localparam int PATTERNS = 2 * STATES;
@@ -60,7 +62,7 @@ module tjd_branch #(
     assign branch_difference[s] = difference;
   end
 
-  // VALID AND FILL FLAG
+  // VALID, FILL AND CLEAR FLAGS
   logic valid_clk;
 
   tjd_clock_gate u_valid_gate (
@@ -74,9 +76,11 @@ module tjd_branch #(
     if (rst) begin
       branch_valid <= 1'b0;
       branch_fill <= 1'b0;
+      branch_clear <= 1'b0;
     end else begin
       branch_valid <= lane_valid;
       branch_fill <= lane_fill;
+      branch_clear <= lane_clear;
     end
   end
 

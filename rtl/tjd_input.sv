@@ -26,7 +26,8 @@ module tjd_input #(
   output logic sector_start,
   output logic zone_change,
   output logic [5:0] zone,                       // current zone, the new one during a change
-  output logic fill_active
+  output logic fill_active,
+  output logic flush_clear                       // fill step that completes a flush
 );
 
   localparam int REP = STATES / 2;
@@ -208,6 +209,7 @@ module tjd_input #(
       sector_start <= 1'b0;
       zone_change <= 1'b0;
       fill_active <= 1'b0;
+      flush_clear <= 1'b0;
     end else begin
       step_bmu <= step_now;
       step_trellis <= step_now;
@@ -217,6 +219,7 @@ module tjd_input #(
       sector_start <= real_now & smp_sector_start;
       zone_change <= zone_change_now;
       fill_active <= fill_now;
+      flush_clear <= fill_now & (since_real == DEPTH_BITS'(FILL_DEPTH - 1));
     end
   end
 

@@ -74,13 +74,17 @@ module tjd_traceback #(
 
   tjd_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (step & (trace_offset == 7'd124)),
+    .enable      ((step & (trace_offset == 7'd124)) | rst),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot_metric <= path_metric;
+    if (rst) begin
+      snapshot_metric <= '0;
+    end else begin
+      snapshot_metric <= path_metric;
+    end
   end
 
   // Two compare levels within each group, the lower state winning a tie
@@ -101,15 +105,20 @@ module tjd_traceback #(
 
   tjd_clock_gate u_group_gate (
     .clk         (clk),
-    .enable      (step & (trace_offset == 7'd125)),
+    .enable      ((step & (trace_offset == 7'd125)) | rst),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
   );
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     always_ff @(posedge group_clk) begin
-      group_metric[g] <= first_metric[4 * g];
-      group_member[g] <= first_member[4 * g];
+      if (rst) begin
+        group_metric[g] <= '0;
+        group_member[g] <= '0;
+      end else begin
+        group_metric[g] <= first_metric[4 * g];
+        group_member[g] <= first_member[4 * g];
+      end
     end
   end
 
