@@ -303,7 +303,8 @@ module tjd #(
   logic [5:0]   adapt_zone;
 
   tjd_adapt #(
-    .STATES (STATES)
+    .STATES     (STATES),
+    .FILL_DEPTH (FILL_DEPTH)
   ) u_adapt (
     .clk                 (core_clk),
     .rst                 (rst),

@@ -1,6 +1,7 @@
 // Variance adaptation, zone switching and weight lookup of the trellis detector.
 module tjd_adapt #(
   parameter int STATES = 16,
+  parameter int FILL_DEPTH = 522,
   localparam int PATTERN_BITS = $clog2(STATES) + 1
 ) (
   input  logic                    clk,
@@ -199,6 +200,43 @@ module tjd_adapt #(
     .gated_clk   (step_clk)
   );
 
+  // SKIP AFTER A COMPLETED FLUSH
+  // A completed flush arrives as FILL_DEPTH decided fill steps in a row. The first two decided real
+  // steps after it are not adapted, because their patterns reach into the stream before. Steps
+  // decided before the first real one after reset are pipeline priming and are not counted.
+  localparam int RUN_BITS = $clog2(FILL_DEPTH + 1);
+
+  logic                flush_clk;
+  logic                real_seen;
+  logic [RUN_BITS-1:0] fill_run;       // decided fill steps in a row, saturating
+  logic                flush_done;
+  logic                skip_second;
+  logic                flush_skip;
+
+  assign flush_done = fill_run == RUN_BITS'(FILL_DEPTH);
+  assign flush_skip = flush_done | skip_second;
+
+  tjd_clock_gate u_flush_gate (
+    .clk         (clk),
+    .enable      ((step & (decided_real | (real_seen & ~flush_done))) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
+    if (rst) begin
+      real_seen <= 1'b0;
+      fill_run <= '0;
+      skip_second <= 1'b0;
+    end else if (decided_real) begin
+      real_seen <= 1'b1;
+      fill_run <= '0;
+      skip_second <= flush_done;
+    end else begin
+      fill_run <= fill_run + 1'b1;
+    end
+  end
+
   // PATTERNS OF THE DECIDED STEP
 
   logic                    marked;
@@ -208,7 +246,7 @@ module tjd_adapt #(
   logic [PATTERN_BITS-1:0] pattern1;
 
   assign marked = decided_zone_change;
-  assign adapt_step = decided_real & adapt_enable & adapt_open & ~decided_zone_change;
+  assign adapt_step = decided_real & adapt_enable & adapt_open & ~decided_zone_change & ~flush_skip;
   assign decided_sequence = {history, decided_bits[0], decided_bits[1]};
   assign pattern0 = decided_sequence[K+1:1];
   assign pattern1 = decided_sequence[K:0];
