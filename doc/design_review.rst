@@ -170,8 +170,8 @@ DR29 from the review of the fill and zone-row change. Bench runs are named by th
        reset, which brings no step, would then never clear the path metrics, the decision register,
        the flag pipeline, the best-state registers or the traceback states.
      - serious
-     - Every step-gated enable is ORed with the synchronized core reset (``rst | ...``), as in the
-       RTL, and the specification states it once for every register bank.
+     - Every step-gated enable of a bank with a reset value is ORed with the synchronized core reset
+       (``rst | ...``), as in the RTL, and the specification states it once.
      - ``test=resets`` (core resets in mid-traffic and after a drain, against the model)
    * - DR21
      - The rule that a stream with gaps gives exactly the same decisions, with only the output cycle

@@ -36,10 +36,13 @@ gap, and its steps move the lookup round-robin and the adaptation in time agains
 A 600-cycle gap inside a sector, for example, makes the next block all fill. The bench therefore
 compares gapped runs with the model, not with the same steps run without gaps.
 
-Every data-path register bank is loaded through a clock gate whose enable is the synchronized core
-reset ORed with its step condition (``rst | step ...``), so a core reset clears every bank without
-waiting for a step. SRAM read data that is needed later is captured into a holding register in the
-cycle after the read, so nothing depends on a macro output staying stable.
+Every data-path register bank is loaded through a clock gate. Where a bank has a reset value, the
+enable is the synchronized core reset ORed with its step condition (``rst | step ...``), so a core
+reset clears the bank without waiting for a step. The plain data registers of the pipelines (lane
+and branch metrics, SRAM holding registers, the reversal buffer) have no reset, and the valid flags
+and priming counters beside them keep them from being used before they are loaded. SRAM read data
+that is needed later is captured into a holding register in the cycle after the read, so nothing
+depends on a macro output staying stable.
 
 Trellis
 -------
@@ -572,8 +575,9 @@ Clocks and resets
 
 The clocks are asynchronous. All configuration registers live in the core domain. An AHB access is
 carried by a 4-phase request and acknowledge handshake, with address and data held stable (a
-qualified crossing) and ``HREADYOUT`` low until the acknowledge returns. Every flop has a
-synchronous reset, except the holding registers of the crossing.
+qualified crossing) and ``HREADYOUT`` low until the acknowledge returns. Every control and state
+flop has a synchronous reset. The holding registers of the crossing and the plain data registers of
+the pipelines have none.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
