@@ -28,6 +28,7 @@ NO_REFERENCE = 0xFFFF
 
 # Checks made on the model's results, named after their rows in the bench's pending list
 FILL_CHECK = "review_fill_tail"
+ROW_CHECK = "review_active_row"
 
 
 class CheckFailure(Exception):
@@ -173,6 +174,8 @@ class Run:
         else:
             legal = self.detector.legal(True, address, size)
             quiet = address == tm.ADDRESS_ZT_CMD or tm.ADDRESS_ROWBUF <= address < tm.ADDRESS_ROWBUF + 32
+            if address == tm.ADDRESS_ZT_CMD and (data >> 8) & 3 == 2 and data & 63 in self.held_rows():
+                quiet = False
             if legal and not quiet:
                 raise ValueError("%s: a non-blocking write to 0x%03x would move a step" % (self.name, address))
             last = self.queue_slot()
@@ -223,6 +226,18 @@ class Run:
         else:
             self.queue_slot()
 
+    def held_rows(self):
+        """Rows that the working set or the BMU set may hold, which a bus row write reloads."""
+        core = self.core
+        rows = {row for _, _, row, _ in core.commits}
+        if core.zone_loaded:
+            rows.add(core.adapt_zone)
+        if any(core.load_pipe):
+            rows.add(core.load_row)
+        if core.in_flight or core.bmu_pending:
+            rows.add(core.bmu_zone)
+        return rows
+
     def flush_windows(self):
         for window in self.windows:
             window.close(self)
@@ -246,6 +261,35 @@ class Run:
         blocking = self.core.drained()
         for p in range(self.patterns):
             self.read(tm.ADDRESS_VAR + 4 * p, blocking=blocking)
+
+    def expect_codes(self, case, got, wanted, away_from=None):
+        """Codes must equal wanted, or with away_from given lie nearer to wanted in every pattern."""
+        if away_from is None:
+            wrong = [p for p in range(len(wanted)) if got[p] != wanted[p]]
+        else:
+            wrong = [p for p in range(len(wanted))
+                     if abs(got[p] - wanted[p]) >= abs(got[p] - away_from[p])]
+        for p in wrong[:4]:
+            message = "pattern %d holds code 0x%02x, loaded 0x%02x" % (p, got[p], wanted[p])
+            if away_from is not None:
+                message += ", before the load 0x%02x" % away_from[p]
+            self.findings.append((ROW_CHECK, case, message))
+        if len(wrong) > 4:
+            self.findings.append((ROW_CHECK, case, "%d more patterns" % (len(wrong) - 4)))
+
+    def expect_row(self, row, case, wanted, away_from=None):
+        if not self.core.drained():
+            raise ValueError("%s: row %d is checked while steps are pending" % (self.name, row))
+        self.read_row(row)
+        got = [(self.core.rowbuf[i // 4] >> (8 * (i % 4))) & 255 for i in range(self.patterns)]
+        self.expect_codes("%s, row %d read back" % (case, row), got, wanted, away_from)
+
+    def expect_variances(self, case, wanted, away_from=None):
+        if not self.core.drained():
+            raise ValueError("%s: VAR is checked while steps are pending" % self.name)
+        self.read_variances()
+        got = [tm.encode(v) for v in self.core.variance]
+        self.expect_codes("%s, VAR read back" % case, got, wanted, away_from)
 
     def control(self, enable=1, adapt=1, fill_gap=256):
         self.write(tm.ADDRESS_CTRL, enable | (adapt << 1) | (fill_gap << 16))
@@ -369,6 +413,11 @@ def ending_in(steps, state):
             return (state >> 1) & 1, state & 1
         return None
     return bits
+
+
+def raised_codes(codes):
+    """Codes four octaves above the given ones, far enough that adaptation cannot close the distance."""
+    return [min(0xFF, code + 0x40) for code in codes]
 
 
 # RUNS
@@ -496,6 +545,23 @@ def run_zones(seed):
     for row in sorted(scales):
         run.read_row(row)
 
+    # bus load of every row in turn while zone 5 is held, without adaptation so that codes stay exact.
+    # Read back are the held row, the newly loaded one and the rows one address bit away.
+    zone = 5
+    assert run.core.adapt_zone == zone
+    run.control(enable=1, adapt=0)
+    case = "bus load of every row in turn"
+    rows = [[0x40 + (row + 7 * p) % 0x80 for p in range(run.patterns)] for row in range(64)]
+    rows[zone] = [tm.encode(v) ^ 0x30 for v in run.core.variance]
+    for row in range(64):
+        run.write_row(row, rows[row])
+    run.stream(channel, 200, {0: zone})
+    run.drain()
+    run.expect_variances(case, rows[zone])
+    run.stream(channel, 100, {0: 40})
+    run.drain()
+    for row in [zone, 40] + [zone ^ (1 << bit) for bit in range(6)]:
+        run.expect_row(row, case, rows[row])
     return run
 
 
@@ -603,6 +669,39 @@ def run_regs(seed):
     run.read(tm.ADDRESS_STATUS)
     run.read_variances()
 
+    # bus load of the active zone's row while idle, then a sector of the same zone
+    run.write(tm.ADDRESS_ADAPT, 7)
+    assert run.core.adapt_zone == 0 and run.core.zone_loaded
+    case = "bus load of the active zone's row while idle"
+    before = [tm.encode(v) for v in run.core.variance]
+    loaded = raised_codes(before)
+    run.write_row(0, loaded)
+    run.stream(channel, 300, {0: 0})
+    run.drain()
+    run.expect_variances(case, loaded, before)
+    run.stream(channel, 100, {0: 4})
+    run.drain()
+    run.expect_row(0, case, loaded, before)
+
+    # the same load with traffic running, the row command stopping the stream briefly
+    run.stream(channel, 300)
+    run.stream_past_window(channel)
+    assert run.core.adapt_zone == 4
+    case = "bus load of the active zone's row in traffic"
+    loaded = raised_codes([tm.encode(v) for v in run.core.variance])
+    for i in range(8):
+        group = loaded[4 * i:4 * i + 4]
+        run.write(tm.ADDRESS_ROWBUF + 4 * i, group[0] | (group[1] << 8) | (group[2] << 16) | (group[3] << 24),
+                  blocking=False)
+    run.settle(channel)
+    before = [tm.encode(v) for v in run.core.variance]
+    run.write(tm.ADDRESS_ZT_CMD, (2 << 8) | 4)
+    run.stream(channel, 300)
+    run.drain()
+    run.expect_variances(case, loaded, before)
+    run.stream(channel, 100, {0: 0})
+    run.drain()
+    run.expect_row(4, case, loaded, before)
     return run
 
 
@@ -959,7 +1058,7 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description="Write the bench vectors from the reference model.")
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--waive", action="append", default=[], choices=[FILL_CHECK],
+    parser.add_argument("--waive", action="append", default=[], choices=[FILL_CHECK, ROW_CHECK],
                         help="write a run's vectors even where this check fails")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     args = parser.parse_args()
