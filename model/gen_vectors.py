@@ -26,6 +26,14 @@ ALLOW_BOTH = 3
 NOT_CHECKED = 0
 NO_REFERENCE = 0xFFFF
 
+# Checks made on the model's results, named after their rows in the bench's pending list
+FILL_CHECK = "review_fill_tail"
+ROW_CHECK = "review_active_row"
+
+
+class CheckFailure(Exception):
+    pass
+
 
 class Run:
     """One bench run: the stimulus, the model beside it and the expected results."""
@@ -43,6 +51,10 @@ class Run:
         self.worst_latency = 0
         self.queue_free = 0
         self.windows = []
+        self.real_count = 0
+        self.sent = {}            # real step of this segment: (decision, case)
+        self.sent_segments = []
+        self.findings = []        # (check, case, message)
         self.idle(RESET_QUIET)
 
     @property
@@ -58,6 +70,10 @@ class Run:
         self.stim.append(word)
         self.detector.cycle(1, y0 & 63, y1 & 63, sector, zone)
         self.tick()
+        if not real:
+            return None
+        self.real_count += 1
+        return self.real_count - 1
 
     def idle(self, count):
         while count > 0:
@@ -78,6 +94,21 @@ class Run:
                 self.sample(y0, y1, 1, sectors[i])
             else:
                 self.sample(y0, y1)
+
+    def stream_clean(self, channel, steps, case, sectors=(), bits=None, skip=0, tail=0):
+        """Noise-free steps, whose decisions must be the sent bits except in the first skip and last tail.
+
+        The margins keep out steps that noise next to the stretch may still reach.
+        """
+        floor, jitter = channel.floor, channel.jitter
+        channel.floor = channel.jitter = 0.0
+        sectors = dict(sectors)
+        for i in range(steps):
+            sent, y0, y1 = channel.step(None if bits is None else bits(i))
+            index = self.sample(y0, y1, int(i in sectors), sectors.get(i, 0))
+            if index is not None and skip <= i < steps - tail:
+                self.sent[index] = (sent[0] | (sent[1] << 1), case)
+        channel.floor, channel.jitter = floor, jitter
 
     def stream_past_window(self, channel):
         """Stream until the idle cycles counted so far have left the fill-budget window.
@@ -143,6 +174,8 @@ class Run:
         else:
             legal = self.detector.legal(True, address, size)
             quiet = address == tm.ADDRESS_ZT_CMD or tm.ADDRESS_ROWBUF <= address < tm.ADDRESS_ROWBUF + 32
+            if address == tm.ADDRESS_ZT_CMD and (data >> 8) & 3 == 2 and data & 63 in self.held_rows():
+                quiet = False
             if legal and not quiet:
                 raise ValueError("%s: a non-blocking write to 0x%03x would move a step" % (self.name, address))
             last = self.queue_slot()
@@ -178,6 +211,9 @@ class Run:
         self.stim.append((OP_CORE_RESET << 60) | (delay << 16) | length)
         self.flush_windows()
         self.detector.core_reset()
+        self.sent_segments.append(self.sent)
+        self.sent = {}
+        self.real_count = 0
         self.step_cycles = []
         self.queue_free = self.cycles
         self.idle(quiet)
@@ -189,6 +225,18 @@ class Run:
             self.pause_for(1)
         else:
             self.queue_slot()
+
+    def held_rows(self):
+        """Rows that the working set or the BMU set may hold, which a bus row write reloads."""
+        core = self.core
+        rows = {row for _, _, row, _ in core.commits}
+        if core.zone_loaded:
+            rows.add(core.adapt_zone)
+        if any(core.load_pipe):
+            rows.add(core.load_row)
+        if core.in_flight or core.bmu_pending:
+            rows.add(core.bmu_zone)
+        return rows
 
     def flush_windows(self):
         for window in self.windows:
@@ -214,6 +262,35 @@ class Run:
         for p in range(self.patterns):
             self.read(tm.ADDRESS_VAR + 4 * p, blocking=blocking)
 
+    def expect_codes(self, case, got, wanted, away_from=None):
+        """Codes must equal wanted, or with away_from given lie nearer to wanted in every pattern."""
+        if away_from is None:
+            wrong = [p for p in range(len(wanted)) if got[p] != wanted[p]]
+        else:
+            wrong = [p for p in range(len(wanted))
+                     if abs(got[p] - wanted[p]) >= abs(got[p] - away_from[p])]
+        for p in wrong[:4]:
+            message = "pattern %d holds code 0x%02x, loaded 0x%02x" % (p, got[p], wanted[p])
+            if away_from is not None:
+                message += ", before the load 0x%02x" % away_from[p]
+            self.findings.append((ROW_CHECK, case, message))
+        if len(wrong) > 4:
+            self.findings.append((ROW_CHECK, case, "%d more patterns" % (len(wrong) - 4)))
+
+    def expect_row(self, row, case, wanted, away_from=None):
+        if not self.core.drained():
+            raise ValueError("%s: row %d is checked while steps are pending" % (self.name, row))
+        self.read_row(row)
+        got = [(self.core.rowbuf[i // 4] >> (8 * (i % 4))) & 255 for i in range(self.patterns)]
+        self.expect_codes("%s, row %d read back" % (case, row), got, wanted, away_from)
+
+    def expect_variances(self, case, wanted, away_from=None):
+        if not self.core.drained():
+            raise ValueError("%s: VAR is checked while steps are pending" % self.name)
+        self.read_variances()
+        got = [tm.encode(v) for v in self.core.variance]
+        self.expect_codes("%s, VAR read back" % case, got, wanted, away_from)
+
     def control(self, enable=1, adapt=1, fill_gap=256):
         self.write(tm.ADDRESS_CTRL, enable | (adapt << 1) | (fill_gap << 16))
 
@@ -223,11 +300,40 @@ class Run:
 
     # OUTPUT FILES
 
-    def finish(self, directory):
+    def compare_sent(self):
+        """Findings for noise-free steps whose decisions differ from the sent bits."""
+        cases = {}
+        for sent, (outputs, _) in zip(self.sent_segments + [self.sent], self.detector.segments):
+            for index, (bits, case) in sorted(sent.items()):
+                checked, wrong = cases.setdefault(case, ([], []))
+                checked.append(index)
+                if index >= len(outputs):
+                    wrong.append((index, bits, None))
+                elif outputs[index][0] != bits:
+                    wrong.append((index, bits, outputs[index][0]))
+        for case, (checked, wrong) in cases.items():
+            if not wrong:
+                continue
+            shown = []
+            for index, bits, decided in wrong[:3]:
+                if decided is None:
+                    shown.append("step %d not decided" % index)
+                else:
+                    shown.append("step %d sent %d%d decided %d%d"
+                                 % (index, bits & 1, bits >> 1, decided & 1, decided >> 1))
+            self.findings.append((FILL_CHECK, case, "%d of %d steps differ (%s)"
+                                  % (len(wrong), len(checked), ", ".join(shown))))
+
+    def finish(self, directory, waived=()):
         self.drain()
         self.flush_windows()
         self.stim.append(OP_END << 60)
         self.detector.finish()
+        self.compare_sent()
+        for check, case, message in self.findings:
+            print("%s: %s%s: %s: %s" % (self.name, check, " (waived)" if check in waived else "", case, message))
+        if any(check not in waived for check, _, _ in self.findings):
+            raise CheckFailure(self.name)
         os.makedirs(directory, exist_ok=True)
         header = "// generated by make vectors from model/gen_vectors.py, run %s; do not edit\n" % self.name
         with open(os.path.join(directory, "stim.hex"), "w") as f:
@@ -296,6 +402,22 @@ class RowWindow:
                     and self.first_step - 2 <= step <= self.core.steps + 2:
                 raise ValueError("%s: zone-table command on row %d meets the detector at step %d"
                                  % (run.name, row, step))
+
+
+def ending_in(steps, state):
+    """Bits of a stream that leave the trellis in state {b[2k-2], b[2k-1], b[2k], b[2k+1]}."""
+    def bits(i):
+        if i == steps - 2:
+            return (state >> 3) & 1, (state >> 2) & 1
+        if i == steps - 1:
+            return (state >> 1) & 1, state & 1
+        return None
+    return bits
+
+
+def raised_codes(codes):
+    """Codes four octaves above the given ones, far enough that adaptation cannot close the distance."""
+    return [min(0xFF, code + 0x40) for code in codes]
 
 
 # RUNS
@@ -375,6 +497,17 @@ def run_gaps_fill(seed):
         run.stream(channel, run.random.randrange(5, 80))
     run.drain()
     run.read_variances()
+
+    # stream ends in each final state, noise-free and then noisy, each flushed after a short FILL_GAP
+    run.control(enable=1, adapt=1, fill_gap=16)
+    for state in range(16):
+        case = "noise-free stream end in state %s" % format(state, "04b")
+        run.stream_clean(channel, 80, case, bits=ending_in(80, state), skip=8 if state == 0 else 0)
+        run.drain()
+    for state in range(16):
+        run.stream(channel, 80, bits=ending_in(80, state))
+        run.drain()
+    run.read_variances()
     return run
 
 
@@ -411,6 +544,24 @@ def run_zones(seed):
     run.read_variances()
     for row in sorted(scales):
         run.read_row(row)
+
+    # bus load of every row in turn while zone 5 is held, without adaptation so that codes stay exact.
+    # Read back are the held row, the newly loaded one and the rows one address bit away.
+    zone = 5
+    assert run.core.adapt_zone == zone
+    run.control(enable=1, adapt=0)
+    case = "bus load of every row in turn"
+    rows = [[0x40 + (row + 7 * p) % 0x80 for p in range(run.patterns)] for row in range(64)]
+    rows[zone] = [tm.encode(v) ^ 0x30 for v in run.core.variance]
+    for row in range(64):
+        run.write_row(row, rows[row])
+    run.stream(channel, 200, {0: zone})
+    run.drain()
+    run.expect_variances(case, rows[zone])
+    run.stream(channel, 100, {0: 40})
+    run.drain()
+    for row in [zone, 40] + [zone ^ (1 << bit) for bit in range(6)]:
+        run.expect_row(row, case, rows[row])
     return run
 
 
@@ -517,6 +668,40 @@ def run_regs(seed):
     run.read_row(8)
     run.read(tm.ADDRESS_STATUS)
     run.read_variances()
+
+    # bus load of the active zone's row while idle, then a sector of the same zone
+    run.write(tm.ADDRESS_ADAPT, 7)
+    assert run.core.adapt_zone == 0 and run.core.zone_loaded
+    case = "bus load of the active zone's row while idle"
+    before = [tm.encode(v) for v in run.core.variance]
+    loaded = raised_codes(before)
+    run.write_row(0, loaded)
+    run.stream(channel, 300, {0: 0})
+    run.drain()
+    run.expect_variances(case, loaded, before)
+    run.stream(channel, 100, {0: 4})
+    run.drain()
+    run.expect_row(0, case, loaded, before)
+
+    # the same load with traffic running, the row command stopping the stream briefly
+    run.stream(channel, 300)
+    run.stream_past_window(channel)
+    assert run.core.adapt_zone == 4
+    case = "bus load of the active zone's row in traffic"
+    loaded = raised_codes([tm.encode(v) for v in run.core.variance])
+    for i in range(8):
+        group = loaded[4 * i:4 * i + 4]
+        run.write(tm.ADDRESS_ROWBUF + 4 * i, group[0] | (group[1] << 8) | (group[2] << 16) | (group[3] << 24),
+                  blocking=False)
+    run.settle(channel)
+    before = [tm.encode(v) for v in run.core.variance]
+    run.write(tm.ADDRESS_ZT_CMD, (2 << 8) | 4)
+    run.stream(channel, 300)
+    run.drain()
+    run.expect_variances(case, loaded, before)
+    run.stream(channel, 100, {0: 0})
+    run.drain()
+    run.expect_row(4, case, loaded, before)
     return run
 
 
@@ -776,6 +961,39 @@ def run_short_gaps(seed):
     run.stream(channel, 64)
     run.drain()
     run.read(tm.ADDRESS_STATUS)
+
+    # noise-free gaps inside a sector, the first one cut after a single fill step
+    run.control(enable=1, adapt=1)
+    run.stream_past_window(channel)
+    for gap in (257, 300, 600):
+        case = "noise-free %d-cycle gap in a sector" % gap
+        run.stream_clean(channel, 200, case, {0: 0}, skip=16)
+        run.idle(gap)
+        run.stream_clean(channel, 200, case, tail=16)
+        run.stream_past_window(channel)
+    run.drain()
+
+    # fill after a short FILL_GAP cut by the next real step
+    run.control(enable=1, adapt=1, fill_gap=16)
+    run.stream_past_window(channel)
+    case = "noise-free fill after FILL_GAP cut by a real step"
+    run.stream_clean(channel, 40, case, skip=16)
+    for extra in (1, 2, 3, 5, 9, 17, 33):
+        run.idle(16 + extra)
+        run.stream_clean(channel, 40, case)
+    run.drain()
+
+    # fill from the budget cut by the next real step
+    run.control(enable=1, adapt=1, fill_gap=511)
+    run.stream_past_window(channel)
+    case = "noise-free fill from the budget cut by a real step"
+    run.stream_clean(channel, 64, case, skip=16)
+    for _ in range(10):
+        run.idle(100)
+        run.stream_clean(channel, 64, case)
+    run.drain()
+    run.read(tm.ADDRESS_STATUS)
+    run.read_variances()
     return run
 
 
@@ -840,14 +1058,24 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description="Write the bench vectors from the reference model.")
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--waive", action="append", default=[], choices=[FILL_CHECK, ROW_CHECK],
+                        help="write a run's vectors even where this check fails")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     args = parser.parse_args()
+    failed = []
     for name in args.runs:
         builder, seed = RUNS[name]
         run = builder(seed)
-        cycles, outputs, transfers, latency = run.finish(os.path.join(args.out, name))
+        try:
+            cycles, outputs, transfers, latency = run.finish(os.path.join(args.out, name), args.waive)
+        except CheckFailure:
+            failed.append(name)
+            continue
         print("%-10s %6d cycles %6d outputs %5d transfers, latency at most %d cycles"
               % (name, cycles, outputs, transfers, latency))
+    if failed:
+        print("checks failed, no vectors written for: %s" % " ".join(failed))
+        return 1
     return 0
 
 
