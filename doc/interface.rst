@@ -223,14 +223,19 @@ Offsets are byte addresses from the slave's base. ``P`` is the pattern count (32
      - 0x00000400
 
 Unused bits read 0 and ignore writes. A ``ZT_CMD`` write completes only after its zone-table
-operation is done. With ``STATES = 8`` a row holds 16 codes in its low 128 bits, and ROWBUF words 4
+operation is done. A row write (CMD 2) into a row that the working set or the BMU set holds is also
+loaded into that set at a later step, as described under `Collisions and ordering`_, and ``VAR`` reads
+return the previous working variances until then. With ``STATES = 8`` a row holds 16 codes in its low 128 bits, and ROWBUF words 4
 to 7 are stored but not used. The zone table is not initialized by reset, so every row that a sector
 will use must be written first.
 
 Collisions and ordering
 -----------------------
 
-Where two requests can meet on one address or resource, the outcome is as follows.
+Where two requests can meet on one address or resource, the outcome is as follows. For an AHB row
+write (``ZT_CMD`` CMD 2), step ``n`` is the first step whose cycle follows the cycle in which the row
+is written into the table. A step in that same cycle comes before the write. A free step for a set
+reload is one with no write-back, no working-set load and no detector read in the step before.
 
 .. list-table::
    :header-rows: 1
@@ -239,14 +244,40 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - Outcome
    * - AHB zone-table command against the detector's load or write-back
      - The detector's operation goes first, and the AHB command waits for a cycle in which the
-       detector issues nothing. When both touch the same row in different cycles, the order is free:
-       a detector load sees either the old or the new row, and an AHB read sees either the old row
-       or the written-back one.
+       detector issues nothing. An AHB read of a row that the detector writes back sees either the
+       old row or the written-back one. A row write always wins over the detector, as the rows
+       below state.
    * - Two samples of one step on one variance (patterns 00000 and 11111)
      - One combined update of that entry.
-   * - AHB write to the row of the zone being adapted
-     - The row is written. The working set is unchanged, and the next write-back of that zone
-       overwrites the row.
+   * - AHB row write into the row of the working set while it adapts
+     - The working set reloads the row. Decided steps from step ``n`` to the reload read are not
+       adapted, the read is issued at the first free step from ``n + 1`` on, and the set commits at
+       the second step edge after the read with the round-robin restarted at pattern 0. The next
+       write-back of the zone stores values adapted from the written row. If the zone's change
+       reaches the adaptation before the reload read is issued, the next row applies instead.
+   * - AHB row write after a zone change has reached the adaptation and before its working-set
+       load (or while adaptation is suspended), into the adapted zone's row
+     - A write-back of that row not issued before step ``n`` is dropped, so the row keeps the written
+       codes. There is no reload. The working-set load that ends the change reads the table, so it
+       takes the written codes if it loads that zone again.
+   * - AHB row write into the row of a set load already issued and not yet committed
+     - The set commits the old row and then reloads the row as above. A set load that is not yet
+       issued reads the written row.
+   * - AHB row write into the current zone's row while a zone change is in flight
+     - The BMU set reloads the row. Its read is issued at the first free step from ``n`` on and
+       commits at the second step edge after it, with the round-robin restarted. The working-set load
+       at the end of the change reads the written row.
+   * - AHB row write in the cycle of a sector start that changes the zone
+     - The BMU-set load that the sector start requests reads the table later, so it takes the
+       written row. A write into the outgoing zone's row reloads the working set while it adapts.
+   * - AHB row write into an intermediate zone's row
+     - Only the table changes once a newer zone change has replaced that zone in the BMU set, because
+       intermediate zones are never loaded into the working set.
+   * - AHB row write into a row that both sets hold
+     - Both sets reload it, the working set first.
+   * - AHB row write in a gap
+     - The table is written and the transfer ends OKAY as usual. The reloads wait for steps and
+       follow the rules above, with ``n`` the first step after the gap.
    * - Zone change less than 600 steps after the previous one
      - The branch-metric side switches at once. The adaptation writes back the zone it was adapting,
        pauses through the intermediate zones and resumes with the newest zone, whose row it loads.

@@ -275,6 +275,25 @@ A zone change less than 600 steps after the previous one is therefore handled as
 branch-metric side switches at once, and the adaptation writes back the zone that was being adapted,
 pauses through the intermediate zone and resumes with the newest zone.
 
+A bus write into a zone-table row that a set holds must reach that set, or the next write-back
+would restore the old codes. A set holds a row as follows:
+
+- The working set, while adaptation is open, holds the row that its last load read. This includes
+  the two steps between that read and its commit.
+- The working set, from a zone change's arrival at the adaptation to its working-set load and while
+  adaptation is suspended, holds the adapted zone's row.
+- The BMU set, while a zone change is in flight, holds the current zone's row.
+
+A bus write into a held row sets a reload flag for that set at once, whether or not a step is
+taken. Everything that the flag changes in the detector happens at step edges, so the step rule
+holds. The working set's flag stops adaptation from the next step on, and the reload is a working-set
+read of the same row, issued and committed like a load, so the round-robin restarts and adaptation
+reopens with the read as it does after a zone change. While adaptation is closed for a zone change,
+the flag is not acted on by a reload. It drops a write-back of that row that has not been issued,
+and the working-set load that ends the change clears it. The BMU set's flag is a BMU-set load of the
+current zone, which a pending load already is. The outcome of each collision is listed in the
+interface specification, section Collisions and ordering.
+
 A target write while data flows takes effect at once in both copies. The adaptation then scores
 about 530 steps that were decided with the old target against the new one, which biases those
 variances for one decision latency. The model reproduces this transient.
@@ -283,11 +302,17 @@ Zone-table port
 ~~~~~~~~~~~~~~~
 
 The zone table is one single-port 64 x 256 macro. The detector's operations are issued only in step
-cycles, one per step, in the order write-back, working-set load, BMU-set load. A newer BMU-set load
-replaces one that has not been issued yet. Read data is captured in the cycle after the read and
-committed to its set at the second step edge after the read, which keeps the step rule. AHB
-zone-table commands use any cycle in which the detector issues nothing, so they wait for the
-detector.
+cycles, one per step, in the order write-back, working-set load or reload, BMU-set load or reload. A
+newer BMU-set load replaces one that has not been issued yet. Read data is captured in the cycle
+after the read and committed to its set at the second step edge after the read, which keeps the step
+rule. One holding register serves both sets, so a read is never issued in the step after another
+read. AHB zone-table commands use any cycle in which the detector issues nothing, so they wait for
+the detector. A write-back is dropped while the working set's reload flag is set.
+
+The working-set reload waits one step after the flag is first seen, so the last update that entered
+the adaptation before the flag lands before the commit. The first decided step adapted after the
+reload arrives in the step after its read, and its operand is fetched after the commit, as after a
+load. No update therefore lands at a commit edge, and the variance loop is unchanged.
 
 Pipeline offsets
 ~~~~~~~~~~~~~~~~
