@@ -434,17 +434,199 @@ class ActiveZoneLoad(unittest.TestCase):
     def variances(self):
         return [self.detector.access(False, tm.ADDRESS_VAR + 4 * p)[1] for p in range(32)]
 
-    def test_working_set_keeps_the_old_row(self):
-        self.assertEqual(self.variances(), [tm.decode(code) for code in self.old])
-        run_sector(self.detector, 6)
-        self.assertEqual(read_row(self.detector, 5), self.old)
-
-    # AHB write of the active zone's row is ignored by the working set and later overwritten
-    @unittest.expectedFailure
     def test_load_of_the_active_row_takes_effect(self):
         self.assertEqual(self.variances(), [tm.decode(code) for code in self.new])
         run_sector(self.detector, 6)
         self.assertEqual(read_row(self.detector, 5), self.new)
+
+
+ROW_OLD = 5
+ROW_NEXT = 6
+ROW_LATER = 7
+
+
+def codes_of(base):
+    return [base + (p % 16) for p in range(32)]
+
+
+class HeldRowWrite(unittest.TestCase):
+    """Bus row writes against the sets that hold the row, with the write placed between two steps."""
+
+    def setUp(self):
+        self.channel = Channel(31)
+        self.detector = tm.Detector()
+        self.rows = {ROW_OLD: codes_of(0x40), ROW_NEXT: codes_of(0x50), ROW_LATER: codes_of(0x58)}
+        for row, codes in self.rows.items():
+            write_row(self.detector, row, codes)
+        self.detector.access(True, tm.ADDRESS_ADAPT, 7)
+        self.detector.access(True, tm.ADDRESS_CTRL, 0x01000003)
+        self.steps(1, ROW_OLD)
+        self.steps(tm.DECIDED_LAG + 100)
+        self.assertEqual(self.core.adapt_zone, ROW_OLD)
+
+    @property
+    def core(self):
+        return self.detector.core
+
+    def steps(self, count, zone=None):
+        for i in range(count):
+            _, y0, y1 = self.channel.step()
+            sector = int(zone is not None and i == 0)
+            self.detector.cycle(1, y0 & 63, y1 & 63, sector, zone or 0)
+
+    def steps_to(self, step):
+        self.assertGreaterEqual(step, self.core.steps)
+        self.steps(step - self.core.steps)
+
+    def detector_accesses(self, first_step, kind, row):
+        return [step for step, seen, seen_row in self.core.table.accesses
+                if step is not None and step >= first_step and seen == kind and seen_row == row]
+
+    def write(self, row, codes):
+        self.rows[row] = codes
+        write_row(self.detector, row, codes)
+
+    def decoded(self, row):
+        return [tm.decode(code) for code in self.rows[row]]
+
+    def test_working_set_reloads_at_the_next_free_step(self):
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.steps(1)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_OLD), [])
+        self.steps(1)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_OLD), [n + 1])
+        self.steps(1)
+        self.assertNotEqual(self.core.variance, self.decoded(ROW_OLD))
+        self.steps(1)
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+        self.assertEqual(self.core.round_robin, 0)
+        self.steps(1)
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+
+    def test_steps_up_to_the_reload_read_are_not_adapted(self):
+        self.assertIsNotNone(self.core.update_pipe[2])
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.steps(2)
+        self.assertEqual(self.core.update_pipe[1:], [None, None])
+        self.steps(1)
+        self.assertIsNotNone(self.core.update_pipe[2])
+
+    def test_write_back_stores_values_adapted_from_the_written_row(self):
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.steps(300)
+        adapted = self.core.variance
+        self.assertNotEqual(adapted, self.decoded(ROW_OLD))
+        self.steps(1, ROW_NEXT)
+        self.steps(tm.DECIDED_LAG + 10)
+        stored = read_row(self.detector, ROW_OLD)
+        self.assertNotEqual(stored, self.rows[ROW_OLD])
+        for code, written in zip(stored, self.rows[ROW_OLD]):
+            self.assertLessEqual(written - code, 8)
+            self.assertLessEqual(code, written)
+
+    def test_write_back_still_to_come_is_dropped(self):
+        for offset in range(-2, 8):
+            with self.subTest(offset=offset):
+                self.setUp()
+                arrival = self.core.steps + tm.DECIDED_LAG
+                self.steps(1, ROW_NEXT)
+                self.steps_to(arrival + offset)
+                codes = codes_of(0xA0 + offset)
+                self.write(ROW_OLD, codes)
+                self.steps(20)
+                self.assertEqual(read_row(self.detector, ROW_OLD), codes)
+                self.assertEqual(self.core.adapt_zone, ROW_NEXT)
+                write_backs = self.detector_accesses(arrival, "write", ROW_OLD)
+                if 0 <= offset <= tm.WRITE_BACK_STEP:
+                    self.assertEqual(write_backs, [])
+                else:
+                    self.assertEqual(write_backs, [arrival + tm.WRITE_BACK_STEP])
+
+    def test_write_after_an_issued_load_reloads_after_its_commit(self):
+        change = self.core.steps
+        self.steps(1, ROW_NEXT)
+        load = change + tm.DECIDED_LAG + tm.WORK_LOAD_STEP
+        self.steps_to(load + 1)
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps_to(load + tm.SET_COMMIT_STEPS + 1)
+        self.assertEqual(self.core.variance, [tm.decode(code) for code in codes_of(0x50)])
+        self.assertEqual(self.detector_accesses(load, "read", ROW_NEXT), [load, load + 2])
+        self.steps(2)
+        self.assertEqual(self.core.variance, self.decoded(ROW_NEXT))
+
+    def test_current_zone_reloads_the_bmu_set(self):
+        change = self.core.steps
+        self.steps(1, ROW_NEXT)
+        self.steps(10)
+        n = self.core.steps
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps(1)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_NEXT), [n])
+        self.steps(2)
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_NEXT])
+        self.assertEqual(self.core.round_robin, 0)
+        self.steps_to(change + tm.DECIDED_LAG + tm.WORK_LOAD_STEP + tm.SET_COMMIT_STEPS + 1)
+        self.assertEqual(self.core.variance, self.decoded(ROW_NEXT))
+
+    def test_write_in_the_step_of_a_sector_start_is_loaded_once(self):
+        change = self.core.steps
+        self.steps(1, ROW_NEXT)
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps(10)
+        self.assertEqual(self.detector_accesses(change, "read", ROW_NEXT), [change + 1])
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_NEXT])
+
+    def test_intermediate_zone_changes_only_the_table(self):
+        self.steps(1, ROW_NEXT)
+        self.steps(50)
+        n = self.core.steps
+        self.write(ROW_NEXT, codes_of(0x90))
+        self.steps(10)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_NEXT), [n])
+        self.steps(1, ROW_LATER)
+        self.steps(50)
+        n = self.core.steps
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps(2 * tm.DECIDED_LAG)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_NEXT), [])
+        self.assertEqual(self.detector_accesses(n, "write", ROW_NEXT), [])
+        self.assertEqual(self.core.adapt_zone, ROW_LATER)
+        self.assertEqual(read_row(self.detector, ROW_NEXT), self.rows[ROW_NEXT])
+
+    def test_row_held_by_both_sets_reloads_both(self):
+        self.steps(1, ROW_NEXT)
+        self.steps(20)
+        self.steps(1, ROW_OLD)
+        self.steps(20)
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.steps(6)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_OLD), [n, n + 2])
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_OLD])
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+
+    def test_write_in_a_gap_waits_for_steps(self):
+        for _ in range(tm.FILL_DEPTH + 300):
+            self.detector.cycle(0, 0, 0, 0, 0)
+        before = list(self.core.variance)
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        for _ in range(50):
+            self.detector.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(self.core.steps, n)
+        variances = [self.detector.access(False, tm.ADDRESS_VAR + 4 * p)[1] for p in range(32)]
+        self.assertEqual(variances, before)
+        self.steps(4)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_OLD), [n + 1])
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+
+    def test_write_of_another_row_leaves_the_sets(self):
+        n = self.core.steps
+        self.write(ROW_LATER, codes_of(0xA0))
+        self.steps(20)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_LATER), [])
+        self.assertFalse(self.core.work_stale)
 
 
 if __name__ == "__main__":

@@ -196,6 +196,8 @@ class Core:
         self.load_row = 0
         self.read_last_step = False
         self.commits = []
+        self.work_stale = False
+        self.reload_ready = False
 
     # CYCLE LEVEL INPUT
 
@@ -320,18 +322,20 @@ class Core:
             self.history = sequence & 0xFF
             d_y0, d_y1, d_real, d_sector, d_zone_change = self.samples[decided]
             marked = d_zone_change
-            if d_real and self.adapt_enable and self.adapt_open and not d_zone_change:
+            if d_real and self.adapt_enable and self.adapt_open and not d_zone_change and not self.work_stale:
                 update = self.error_terms(sequence, d_y0, d_y1)
 
         # zone-table port, one detector operation per step
-        write_back_issue = self.write_back_pipe[WRITE_BACK_STEP]
+        write_back_issue = self.write_back_pipe[WRITE_BACK_STEP] and not self.work_stale
         work_read_issue = self.load_pipe[WORK_LOAD_STEP]
+        reload_issue = self.reload_ready and self.adapt_open and not self.read_last_step
         bmu_read_issue = (self.bmu_pending and not self.marked_pipe[WRITE_BACK_STEP]
-                          and not work_read_issue and not self.read_last_step)
+                          and not work_read_issue and not reload_issue and not self.read_last_step)
         assert not (write_back_issue and work_read_issue)
+        assert not (reload_issue and (self.write_back_pipe[WRITE_BACK_STEP] or work_read_issue))
         if write_back_issue:
             self.table.write(self.adapt_zone, [encode(v) for v in self.variance], n)
-        elif work_read_issue:
+        elif work_read_issue or reload_issue:
             self.commits.append((n + SET_COMMIT_STEPS, "work", self.load_row,
                                  self.table.read(self.load_row, patterns, n)))
         if bmu_read_issue:
@@ -376,7 +380,10 @@ class Core:
             self.adapt_open = False
         elif reopen:
             self.adapt_open = True
-        self.read_last_step = work_read_issue or bmu_read_issue
+        self.read_last_step = work_read_issue or reload_issue or bmu_read_issue
+        self.reload_ready = self.work_stale and not (work_read_issue or reload_issue)
+        if work_read_issue or reload_issue:
+            self.work_stale = False
         self.bmu_pending = zone_change or (self.bmu_pending and not bmu_read_issue)
         self.in_flight = in_flight_next
         if zone_change:
@@ -384,6 +391,16 @@ class Core:
             self.zone_seen = 1
 
         self.steps = n + 1
+
+    # BUS WRITE OF A ZONE-TABLE ROW
+
+    def row_written(self, row):
+        """Flag a reload of each set that holds the row, seen from the next step on."""
+        held = self.load_row if self.adapt_open else self.adapt_zone
+        if (self.adapt_open or self.zone_loaded) and row == held:
+            self.work_stale = True
+        if self.in_flight > 0 and row == self.bmu_zone:
+            self.bmu_pending = True
 
     def error_terms(self, sequence, y0, y1):
         """Update terms of one decided step: (pattern, decay multiple, increment) per entry."""
@@ -546,6 +563,7 @@ class Detector:
                         codes.append(None if word is None else (word >> (8 * j)) & 255)
                 self.table.rows[core.zt_row] = codes
                 self.table.accesses.append((core.steps, "ahb write", core.zt_row))
+                core.row_written(core.zt_row)
         elif ADDRESS_ROWBUF <= address < ADDRESS_ROWBUF + 32:
             core.rowbuf[(address - ADDRESS_ROWBUF) >> 2] = data
         elif ADDRESS_TARGET <= address < ADDRESS_VAR:
