@@ -274,7 +274,8 @@ reload is one with no write-back, no working-set load and no detector read in th
      - Only the table changes once a newer zone change has replaced that zone in the BMU set, because
        intermediate zones are never loaded into the working set.
    * - AHB row write into a row that both sets hold
-     - Both sets reload it, the working set first.
+     - Both sets reload it, each by its own rule above. When both reads could be issued in one
+       step, the working set's goes first.
    * - AHB row write in a gap
      - The table is written and the transfer ends OKAY as usual. The reloads wait for steps and
        follow the rules above, with ``n`` the first step after the gap.
