@@ -132,6 +132,8 @@ module tjd_adapt #(
   logic [9:0]              in_flight;
   logic                    adapt_open;                  // working set loaded and adaptable
   logic                    bmu_pending;
+  logic                    work_stale;                  // bus wrote the working set's row
+  logic                    reload_ready;
   logic                    marked_1;
   logic                    marked_2;
   logic                    marked_3;
@@ -146,6 +148,8 @@ module tjd_adapt #(
   logic                    read_last_step;
   logic                    work_commit_1;
   logic                    work_commit_2;
+  logic                    load_commit_1;               // the working-set read is a load
+  logic                    load_commit_2;
   logic                    bmu_commit_1;
   logic                    bmu_commit_2;
   logic                    read_done;
@@ -208,7 +212,7 @@ module tjd_adapt #(
   logic [PATTERN_BITS-1:0] pattern1;
 
   assign marked = decided_zone_change;
-  assign adapt_step = decided_real & adapt_enable & adapt_open & ~decided_zone_change;
+  assign adapt_step = decided_real & adapt_enable & adapt_open & ~decided_zone_change & ~work_stale;
   assign decided_sequence = {history, decided_bits[0], decided_bits[1]};
   assign pattern0 = decided_sequence[K+1:1];
   assign pattern1 = decided_sequence[K:0];
@@ -375,6 +379,7 @@ module tjd_adapt #(
 
   logic         write_back_issue;
   logic         work_read_issue;
+  logic         reload_issue;
   logic         bmu_read_issue;
   logic         detector_issue;
   logic         ahb_issue;
@@ -388,11 +393,13 @@ module tjd_adapt #(
   logic [255:0] table_rdata;
 
   // A set load may not follow a read in the next step, because its data would replace the
-  // holding register before the earlier read commits.
-  assign write_back_issue = step & write_back_3;
+  // holding register before the earlier read commits. A write-back is dropped once the bus has
+  // written the row, so that it cannot restore the old codes.
+  assign write_back_issue = step & write_back_3 & ~work_stale;
   assign work_read_issue = step & load_4;
-  assign bmu_read_issue = step & bmu_pending & ~marked_3 & ~load_4 & ~read_last_step;
-  assign detector_issue = write_back_issue | work_read_issue | bmu_read_issue;
+  assign reload_issue = step & reload_ready & adapt_open & ~read_last_step;
+  assign bmu_read_issue = step & bmu_pending & ~marked_3 & ~load_4 & ~read_last_step & ~reload_issue;
+  assign detector_issue = write_back_issue | work_read_issue | reload_issue | bmu_read_issue;
   assign ahb_issue = zt_req & ~zt_done & ~detector_issue;
   assign work_commit = step & work_commit_2;
   assign bmu_commit = step & bmu_commit_2;
@@ -411,7 +418,7 @@ module tjd_adapt #(
   always_comb begin
     if (write_back_issue) begin
       table_addr = adapt_zone;
-    end else if (work_read_issue) begin
+    end else if (work_read_issue | reload_issue) begin
       table_addr = load_row;
     end else if (bmu_read_issue) begin
       table_addr = bmu_zone;
@@ -438,7 +445,7 @@ module tjd_adapt #(
       read_done <= 1'b0;
       zt_done <= 1'b0;
     end else begin
-      read_done <= work_read_issue | bmu_read_issue;
+      read_done <= work_read_issue | reload_issue | bmu_read_issue;
       zt_done <= ahb_issue;
     end
   end
@@ -467,7 +474,6 @@ module tjd_adapt #(
     if (rst) begin
       in_flight <= '0;
       bmu_zone <= '0;
-      bmu_pending <= 1'b0;
       adapt_open <= 1'b0;
       marked_1 <= 1'b0;
       marked_2 <= 1'b0;
@@ -481,8 +487,11 @@ module tjd_adapt #(
       load_4 <= 1'b0;
       load_row <= '0;
       read_last_step <= 1'b0;
+      reload_ready <= 1'b0;
       work_commit_1 <= 1'b0;
       work_commit_2 <= 1'b0;
+      load_commit_1 <= 1'b0;
+      load_commit_2 <= 1'b0;
       bmu_commit_1 <= 1'b0;
       bmu_commit_2 <= 1'b0;
       zone_loaded <= 1'b0;
@@ -492,7 +501,6 @@ module tjd_adapt #(
       if (zone_change) begin
         bmu_zone <= zone;
       end
-      bmu_pending <= zone_change | (bmu_pending & ~bmu_read_issue);
 
       // Adaptation reopens with the load's read, so the first update after a load fetches its
       // operand after the commit and needs no bypass from the holding register.
@@ -515,12 +523,18 @@ module tjd_adapt #(
         load_row <= bmu_zone;
       end
 
-      read_last_step <= work_read_issue | bmu_read_issue;
-      work_commit_1 <= work_read_issue;
+      read_last_step <= work_read_issue | reload_issue | bmu_read_issue;
+      reload_ready <= work_stale & ~work_read_issue & ~reload_issue;
+      work_commit_1 <= work_read_issue | reload_issue;
       work_commit_2 <= work_commit_1;
+      load_commit_1 <= work_read_issue;
+      load_commit_2 <= load_commit_1;
       bmu_commit_1 <= bmu_read_issue;
       bmu_commit_2 <= bmu_commit_1;
-      if (work_commit) begin
+
+      // A reload keeps the adapted zone, because a zone change that arrives before its commit has
+      // already moved load_row on to the next zone.
+      if (work_commit & load_commit_2) begin
         zone_loaded <= 1'b1;
         adapt_zone <= load_row;
       end
@@ -528,6 +542,33 @@ module tjd_adapt #(
   end
 
   assign zone_in_flight = in_flight != 10'd0;
+
+  // BUS WRITES INTO A HELD ROW
+  // These flags follow the bus in every cycle, gaps included, and act only through step cycles.
+  // A write in a step cycle is ordered after that step, so the BMU set's hold is taken as it will
+  // stand after the step edge.
+
+  logic       bus_row_write;
+  logic [5:0] work_row;
+  logic       work_hit;
+  logic       bmu_held;
+  logic       bmu_hit;
+
+  assign bus_row_write = ahb_issue & zt_write;
+  assign work_row = adapt_open ? load_row : adapt_zone;
+  assign work_hit = bus_row_write & (adapt_open | zone_loaded) & (zt_row == work_row);
+  assign bmu_held = step ? (in_flight_next != 10'd0) : zone_in_flight;
+  assign bmu_hit = bus_row_write & bmu_held & (zt_row == bmu_zone);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      work_stale <= 1'b0;
+      bmu_pending <= 1'b0;
+    end else begin
+      work_stale <= work_hit | (work_stale & ~work_read_issue & ~reload_issue);
+      bmu_pending <= (step & zone_change) | bmu_hit | (bmu_pending & ~bmu_read_issue);
+    end
+  end
 
   // WORKING SET
 
