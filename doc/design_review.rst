@@ -145,10 +145,13 @@ the run table.
      - An AHB write of the row of the zone held in the working set is not seen by the detector, and
        the next write-back of that zone overwrites it, although every access returned OKAY.
      - serious
-     - Open. The interface specification states the present outcome. The intended fix loads the
-       written row into the working set or the BMU set that holds that zone.
-     - model test of a bus load of the active zone's row (an expected failure, listed in the bench's
-       pending list)
+     - A row write into a row that the working set or the BMU set holds sets a reload flag. The set
+       reads the row again through the load path and commits it at a step edge, adaptation pauses
+       until that read, and a write-back of the row still to come is dropped. The interface
+       specification gives the outcome of each collision.
+     - model tests of a bus load of the active zone's row and of each collision (write-back, issued
+       load, zone change, intermediate zone, both sets, gap); ``test=regs`` (a row write of the
+       adapted zone, read back after its write-back)
    * - DR18
      - Several short gaps, each under ``FILL_GAP``, add up while a step waits and break the
        1,040-cycle limit (64 steps and a 100-cycle pause, repeated, gave 1,321 cycles on the plan).
