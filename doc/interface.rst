@@ -235,7 +235,9 @@ Collisions and ordering
 Where two requests can meet on one address or resource, the outcome is as follows. For an AHB row
 write (``ZT_CMD`` CMD 2), step ``n`` is the first step whose cycle follows the cycle in which the row
 is written into the table. A step in that same cycle comes before the write. A free step for a set
-reload is one with no write-back, no working-set load and no detector read in the step before.
+reload is one in which no write-back is due (the third step after a zone change reaches the
+adaptation, whether or not the write-back is made), no working-set load is issued, and no detector
+read was issued in the step before.
 
 .. list-table::
    :header-rows: 1
