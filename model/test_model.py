@@ -449,10 +449,16 @@ def codes_of(base):
     return [base + (p % 16) for p in range(32)]
 
 
-class HeldRowWrite(unittest.TestCase):
-    """Bus row writes against the sets that hold the row, with the write placed between two steps."""
+class ZoneTableCase(unittest.TestCase):
+    """Three written rows, with ROW_OLD loaded and adapted unless the test starts from reset."""
 
     def setUp(self):
+        self.from_reset()
+        self.steps(1, ROW_OLD)
+        self.steps(tm.DECIDED_LAG + 100)
+        self.assertEqual(self.core.adapt_zone, ROW_OLD)
+
+    def from_reset(self):
         self.channel = Channel(31)
         self.detector = tm.Detector()
         self.rows = {ROW_OLD: codes_of(0x40), ROW_NEXT: codes_of(0x50), ROW_LATER: codes_of(0x58)}
@@ -460,9 +466,6 @@ class HeldRowWrite(unittest.TestCase):
             write_row(self.detector, row, codes)
         self.detector.access(True, tm.ADDRESS_ADAPT, 7)
         self.detector.access(True, tm.ADDRESS_CTRL, 0x01000003)
-        self.steps(1, ROW_OLD)
-        self.steps(tm.DECIDED_LAG + 100)
-        self.assertEqual(self.core.adapt_zone, ROW_OLD)
 
     @property
     def core(self):
@@ -488,6 +491,19 @@ class HeldRowWrite(unittest.TestCase):
 
     def decoded(self, row):
         return [tm.decode(code) for code in self.rows[row]]
+
+    def reads(self, count, zone=None):
+        """Take count steps and return the detector reads issued in them as (step, set, row)."""
+        issued = []
+        for i in range(count):
+            self.steps(1, zone if i == 0 else None)
+            issued.extend((when - tm.SET_COMMIT_STEPS, kind, row) for when, kind, row, _ in self.core.commits
+                          if when == self.core.steps - 1 + tm.SET_COMMIT_STEPS)
+        return issued
+
+
+class HeldRowWrite(ZoneTableCase):
+    """Bus row writes against the sets that hold the row, with the write placed between two steps."""
 
     def test_working_set_reloads_at_the_next_free_step(self):
         n = self.core.steps
@@ -601,10 +617,21 @@ class HeldRowWrite(unittest.TestCase):
         self.steps(20)
         n = self.core.steps
         self.write(ROW_OLD, codes_of(0xA0))
-        self.steps(6)
-        self.assertEqual(self.detector_accesses(n, "read", ROW_OLD), [n, n + 2])
+        self.assertEqual(self.reads(6), [(n, "bmu", ROW_OLD), (n + 2, "work", ROW_OLD)])
         self.assertEqual(self.core.bmu_set, self.rows[ROW_OLD])
         self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+
+    def test_both_reloads_due_in_one_step_take_the_working_set_first(self):
+        self.steps(1, ROW_NEXT)
+        self.steps(20)
+        change = self.core.steps
+        self.assertEqual(self.reads(2, ROW_OLD), [(change + 1, "bmu", ROW_OLD)])
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.assertEqual(self.reads(4), [(n + 1, "work", ROW_OLD), (n + 3, "bmu", ROW_OLD)])
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+        self.steps(2)
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_OLD])
 
     def test_write_in_a_gap_waits_for_steps(self):
         for _ in range(tm.FILL_DEPTH + 300):
@@ -627,6 +654,75 @@ class HeldRowWrite(unittest.TestCase):
         self.steps(20)
         self.assertEqual(self.detector_accesses(n, "read", ROW_LATER), [])
         self.assertFalse(self.core.work_stale)
+
+
+class PortSchedule(ZoneTableCase):
+    """BMU-set loads around the write-back and working-set load of a zone change's arrival."""
+
+    def arrival_of(self, history):
+        """Start a change to ROW_NEXT and return its arrival step. With history "dropped" a bus
+        write into ROW_OLD drops the write-back, and after from_reset there is none."""
+        arrival = self.core.steps + tm.DECIDED_LAG
+        self.steps(1, ROW_NEXT)
+        if history == "dropped":
+            self.steps_to(arrival + 1)
+            self.write(ROW_OLD, codes_of(0xA0))
+        return arrival
+
+    def test_no_read_in_the_write_back_step(self):
+        for history in ("made", "dropped", "reset"):
+            for offset in range(1, 6):
+                with self.subTest(history=history, offset=offset):
+                    if history == "reset":
+                        self.from_reset()
+                    else:
+                        self.setUp()
+                    arrival = self.arrival_of(history)
+                    reads = self.reads(arrival + offset - self.core.steps)
+                    change = self.core.steps
+                    reads += self.reads(12, ROW_LATER)
+                    reads = [read for read in reads if read[0] >= arrival]
+                    write_backs = self.detector_accesses(arrival, "write", ROW_OLD)
+                    self.assertEqual(write_backs, [arrival + tm.WRITE_BACK_STEP] if history == "made" else [])
+                    read_steps = [step for step, _, _ in reads]
+                    self.assertNotIn(arrival + tm.WRITE_BACK_STEP, read_steps)
+                    self.assertIn((arrival + tm.WORK_LOAD_STEP, "work", ROW_NEXT), reads)
+                    for earlier, later in zip(read_steps, read_steps[1:]):
+                        self.assertGreater(later - earlier, 1)
+                    bmu = [step for step, kind, _ in reads if kind == "bmu"]
+                    self.assertEqual(len(bmu), 1)
+                    delay = bmu[0] + tm.SET_COMMIT_STEPS - change
+                    self.assertGreaterEqual(delay, tm.BMU_COMMIT_FIRST)
+                    self.assertLessEqual(delay, tm.BMU_COMMIT_LAST)
+                    if offset == 2:
+                        self.assertEqual(delay, tm.BMU_COMMIT_LAST)
+                    self.assertEqual(self.core.bmu_set, self.rows[ROW_LATER])
+
+    def test_bmu_load_with_the_port_free(self):
+        change = self.core.steps
+        self.assertEqual(self.reads(tm.BMU_COMMIT_FIRST, ROW_NEXT), [(change + 1, "bmu", ROW_NEXT)])
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_OLD])
+        self.steps(1)
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_NEXT])
+
+    def test_load_reads_the_zone_current_at_arrival(self):
+        arrival = self.arrival_of("made")
+        self.steps_to(arrival + 1)
+        reads = self.reads(tm.WORK_LOAD_STEP + tm.SET_COMMIT_STEPS, ROW_LATER)
+        self.assertIn((arrival + tm.WORK_LOAD_STEP, "work", ROW_NEXT), reads)
+        self.assertEqual(self.core.adapt_zone, ROW_NEXT)
+        self.assertEqual(self.core.variance, self.decoded(ROW_NEXT))
+        self.assertTrue(self.core.adapt_open)
+        self.steps(50)
+        self.assertNotEqual(self.core.variance, self.decoded(ROW_NEXT))
+
+    def test_change_in_the_arrival_step_suspends(self):
+        arrival = self.arrival_of("made")
+        self.steps_to(arrival)
+        reads = self.reads(10, ROW_LATER)
+        self.assertEqual([read for read in reads if read[1] == "work"], [])
+        self.assertFalse(self.core.adapt_open)
+        self.assertEqual(self.core.adapt_zone, ROW_OLD)
 
 
 if __name__ == "__main__":

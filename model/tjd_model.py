@@ -9,6 +9,8 @@ WRITE_BACK_STEP = 3        # write-back issued this many steps after a marked st
 REOPEN_STEP = 4            # adaptation reopens at the edge of this step after a marked arrival
 WORK_LOAD_STEP = 4         # working-set read issued this many steps after a marked step arrives
 SET_COMMIT_STEPS = 2       # a zone-table read in step r commits at the edge of step r + 2
+BMU_COMMIT_FIRST = 3       # zone change to the commit of its BMU set, port free
+BMU_COMMIT_LAST = 6        # the same for a change near one arrival, no reload ahead of it
 
 BLOCK = 128
 IDLE_MAX = 511
@@ -333,6 +335,7 @@ class Core:
                           and not work_read_issue and not reload_issue and not self.read_last_step)
         assert not (write_back_issue and work_read_issue)
         assert not (reload_issue and (self.write_back_pipe[WRITE_BACK_STEP] or work_read_issue))
+        assert not (self.read_last_step and (work_read_issue or reload_issue or bmu_read_issue))
         if write_back_issue:
             self.table.write(self.adapt_zone, [encode(v) for v in self.variance], n)
         elif work_read_issue or reload_issue:
