@@ -234,10 +234,10 @@ Collisions and ordering
 
 Where two requests can meet on one address or resource, the outcome is as follows. For an AHB row
 write (``ZT_CMD`` CMD 2), step ``n`` is the first step whose cycle follows the cycle in which the row
-is written into the table. A step in that same cycle comes before the write. A free step for a set
-reload is one in which no write-back is due (the third step after a zone change reaches the
-adaptation, whether or not the write-back is made), no working-set load is issued, and no detector
-read was issued in the step before.
+is written into the table. A step in that same cycle comes before the write. A free step for a
+BMU-set load or a set reload is one in which no write-back is due (the third step after a zone change
+reaches the adaptation, whether or not the write-back is made), no working-set load is issued, and no
+detector read was issued in the step before.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +281,10 @@ read was issued in the step before.
    * - AHB row write in a gap
      - The table is written and the transfer ends OKAY as usual. The reloads wait for steps and
        follow the rules above, with ``n`` the first step after the gap.
+   * - Zone change while the zone-table port is busy
+     - The BMU-set load is issued at the first free step after the step of the change and commits at
+       the second step edge after its read. Until then the lookup serves the previous contents of the
+       BMU set. A working-set reload that could be issued in the same step goes first.
    * - Zone change less than 600 steps after the previous one
      - The branch-metric side switches at once. The adaptation writes back the zone it was adapting,
        pauses through the intermediate zones and resumes with the newest zone, whose row it loads.

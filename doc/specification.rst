@@ -265,6 +265,12 @@ A zone change is seen twice:
   still in flight, adaptation is suspended until the last one arrives, so intermediate zones are
   neither adapted nor written back.
 
+The choice between load and suspension, and the row to load, are fixed in the step of the arrival
+(a change that starts in that step counts as in flight). A change that starts in the four steps up to
+the working-set read does not alter them. The steps that arrive after the load still belong to the
+loaded zone, so it is adapted until the newer change arrives. A zone is therefore adapted only when
+the next zone change comes more than 522 steps after its own.
+
 The round-robin restarts at pattern 0 whenever either set is loaded, so the first 32 steps after a
 load see a known mix of old and new weights, which the model reproduces. The zone-loaded flag is
 cleared by reset, so the first sector start after any core reset loads its row into both sets, and
@@ -309,6 +315,16 @@ rule. One holding register serves both sets, so a read is never issued in the st
 read. AHB zone-table commands use any cycle in which the detector issues nothing, so they wait for
 the detector. A write-back is dropped while the working set's reload flag is set.
 
+The write-back and the working-set load of a zone change that arrives at step ``a`` have fixed slots
+at ``a + 3`` and ``a + 4``, and the other reads are placed around them:
+
+- No read is issued at ``a + 3``, even when no write-back is made there (the first zone after a core
+  reset, adaptation suspended, or the write-back dropped after a bus write). A read there would be
+  replaced in the holding register by the working-set load before it commits.
+- The BMU-set load of a zone change and every set reload wait for a free step. Free steps, and the
+  first step at which each of these reads may be issued, are given in the interface specification,
+  section Collisions and ordering.
+
 The working-set reload waits one step after the flag is first seen, so the last update that entered
 the adaptation before the flag lands before the commit. The first decided step adapted after the
 reload arrives in the step after its read, and its operand is fetched after the commit, as after a
@@ -341,9 +357,14 @@ The RTL fixes these step offsets, and the model carries them as named constants.
      - 2
 
 Around a zone change the decided steps that arrive in the cycle of the flagged step and in the four
-steps after it are not adapted, because the table port and the working set are busy. Between a zone
-change and the commit of its BMU set (two to three steps) the lookup serves the previous contents of
-the BMU set.
+steps after it are not adapted, because the table port and the working set are busy.
+
+Between a zone change and the commit of its BMU set the lookup serves the previous contents of the
+BMU set. With the port free the read is issued in the step after the change, so the set commits three
+steps after it. The longest wait near one arrival ``a`` is for a change at ``a + 2``. Step ``a + 3``
+is kept free, ``a + 4`` is the working-set load and ``a + 5`` follows a read, so the BMU read is at
+``a + 6`` and the set commits at ``a + 8``, six steps after the change. A working-set reload that is
+due first, or arrivals in neighbouring steps, delay it further by the same rules.
 
 Latency
 ~~~~~~~
