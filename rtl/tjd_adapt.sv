@@ -393,8 +393,10 @@ module tjd_adapt #(
   logic [255:0] table_rdata;
 
   // A set load may not follow a read in the next step, because its data would replace the
-  // holding register before the earlier read commits. A write-back is dropped once the bus has
-  // written the row, so that it cannot restore the old codes.
+  // holding register before the earlier read commits. The BMU read skips the write-back step on
+  // marked_3 even when no write-back is made, since the working-set load that follows it is not
+  // held back by read_last_step. A write-back is dropped once the bus has written the row, so that
+  // it cannot restore the old codes.
   assign write_back_issue = step & write_back_3 & ~work_stale;
   assign work_read_issue = step & load_4;
   assign reload_issue = step & reload_ready & adapt_open & ~read_last_step;
