@@ -694,17 +694,295 @@ class ActiveZoneLoad(unittest.TestCase):
     def variances(self):
         return [self.detector.access(False, tm.ADDRESS_VAR + 4 * p)[1] for p in range(32)]
 
-    def test_working_set_keeps_the_old_row(self):
-        self.assertEqual(self.variances(), [tm.decode(code) for code in self.old])
-        run_sector(self.detector, 6)
-        self.assertEqual(read_row(self.detector, 5), self.old)
-
-    # AHB write of the active zone's row is ignored by the working set and later overwritten
-    @unittest.expectedFailure
     def test_load_of_the_active_row_takes_effect(self):
         self.assertEqual(self.variances(), [tm.decode(code) for code in self.new])
         run_sector(self.detector, 6)
         self.assertEqual(read_row(self.detector, 5), self.new)
+
+
+ROW_OLD = 5
+ROW_NEXT = 6
+ROW_LATER = 7
+
+
+def codes_of(base):
+    return [base + (p % 16) for p in range(32)]
+
+
+class ZoneTableCase(unittest.TestCase):
+    """Three written rows, with ROW_OLD loaded and adapted unless the test starts from reset."""
+
+    def setUp(self):
+        self.from_reset()
+        self.steps(1, ROW_OLD)
+        self.steps(tm.DECIDED_LAG + 100)
+        self.assertEqual(self.core.adapt_zone, ROW_OLD)
+
+    def from_reset(self):
+        self.channel = Channel(31)
+        self.detector = tm.Detector()
+        self.rows = {ROW_OLD: codes_of(0x40), ROW_NEXT: codes_of(0x50), ROW_LATER: codes_of(0x58)}
+        for row, codes in self.rows.items():
+            write_row(self.detector, row, codes)
+        self.detector.access(True, tm.ADDRESS_ADAPT, 7)
+        self.detector.access(True, tm.ADDRESS_CTRL, 0x01000003)
+
+    @property
+    def core(self):
+        return self.detector.core
+
+    def steps(self, count, zone=None):
+        for i in range(count):
+            _, y0, y1 = self.channel.step()
+            sector = int(zone is not None and i == 0)
+            self.detector.cycle(1, y0 & 63, y1 & 63, sector, zone or 0)
+
+    def steps_to(self, step):
+        self.assertGreaterEqual(step, self.core.steps)
+        self.steps(step - self.core.steps)
+
+    def detector_accesses(self, first_step, kind, row):
+        return [step for step, seen, seen_row in self.core.table.accesses
+                if step is not None and step >= first_step and seen == kind and seen_row == row]
+
+    def write(self, row, codes):
+        self.rows[row] = codes
+        write_row(self.detector, row, codes)
+
+    def decoded(self, row):
+        return [tm.decode(code) for code in self.rows[row]]
+
+    def reads(self, count, zone=None):
+        """Take count steps and return the detector reads issued in them as (step, set, row)."""
+        issued = []
+        for i in range(count):
+            self.steps(1, zone if i == 0 else None)
+            issued.extend((when - tm.SET_COMMIT_STEPS, kind, row) for when, kind, row, _ in self.core.commits
+                          if when == self.core.steps - 1 + tm.SET_COMMIT_STEPS)
+        return issued
+
+
+class HeldRowWrite(ZoneTableCase):
+    """Bus row writes against the sets that hold the row, with the write placed between two steps."""
+
+    def test_working_set_reloads_at_the_next_free_step(self):
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.steps(1)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_OLD), [])
+        self.steps(1)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_OLD), [n + 1])
+        self.steps(1)
+        self.assertNotEqual(self.core.variance, self.decoded(ROW_OLD))
+        self.steps(1)
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+        self.assertEqual(self.core.round_robin, 0)
+        self.steps(1)
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+
+    def test_steps_up_to_the_reload_read_are_not_adapted(self):
+        self.assertIsNotNone(self.core.update_pipe[2])
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.steps(2)
+        self.assertEqual(self.core.update_pipe[1:], [None, None])
+        self.steps(1)
+        self.assertIsNotNone(self.core.update_pipe[2])
+
+    def test_write_back_stores_values_adapted_from_the_written_row(self):
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.steps(300)
+        adapted = self.core.variance
+        self.assertNotEqual(adapted, self.decoded(ROW_OLD))
+        self.steps(1, ROW_NEXT)
+        self.steps(tm.DECIDED_LAG + 10)
+        stored = read_row(self.detector, ROW_OLD)
+        self.assertNotEqual(stored, self.rows[ROW_OLD])
+        for code, written in zip(stored, self.rows[ROW_OLD]):
+            self.assertLessEqual(written - code, 8)
+            self.assertLessEqual(code, written)
+
+    def test_write_back_still_to_come_is_dropped(self):
+        for offset in range(-2, 8):
+            with self.subTest(offset=offset):
+                self.setUp()
+                arrival = self.core.steps + tm.DECIDED_LAG
+                self.steps(1, ROW_NEXT)
+                self.steps_to(arrival + offset)
+                codes = codes_of(0xA0 + offset)
+                self.write(ROW_OLD, codes)
+                self.steps(20)
+                self.assertEqual(read_row(self.detector, ROW_OLD), codes)
+                self.assertEqual(self.core.adapt_zone, ROW_NEXT)
+                write_backs = self.detector_accesses(arrival, "write", ROW_OLD)
+                if 0 <= offset <= tm.WRITE_BACK_STEP:
+                    self.assertEqual(write_backs, [])
+                else:
+                    self.assertEqual(write_backs, [arrival + tm.WRITE_BACK_STEP])
+
+    def test_write_after_an_issued_load_reloads_after_its_commit(self):
+        change = self.core.steps
+        self.steps(1, ROW_NEXT)
+        load = change + tm.DECIDED_LAG + tm.WORK_LOAD_STEP
+        self.steps_to(load + 1)
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps_to(load + tm.SET_COMMIT_STEPS + 1)
+        self.assertEqual(self.core.variance, [tm.decode(code) for code in codes_of(0x50)])
+        self.assertEqual(self.detector_accesses(load, "read", ROW_NEXT), [load, load + 2])
+        self.steps(2)
+        self.assertEqual(self.core.variance, self.decoded(ROW_NEXT))
+
+    def test_current_zone_reloads_the_bmu_set(self):
+        change = self.core.steps
+        self.steps(1, ROW_NEXT)
+        self.steps(10)
+        n = self.core.steps
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps(1)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_NEXT), [n])
+        self.steps(2)
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_NEXT])
+        self.assertEqual(self.core.round_robin, 0)
+        self.steps_to(change + tm.DECIDED_LAG + tm.WORK_LOAD_STEP + tm.SET_COMMIT_STEPS + 1)
+        self.assertEqual(self.core.variance, self.decoded(ROW_NEXT))
+
+    def test_write_in_the_step_of_a_sector_start_is_loaded_once(self):
+        change = self.core.steps
+        self.steps(1, ROW_NEXT)
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps(10)
+        self.assertEqual(self.detector_accesses(change, "read", ROW_NEXT), [change + 1])
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_NEXT])
+
+    def test_intermediate_zone_changes_only_the_table(self):
+        self.steps(1, ROW_NEXT)
+        self.steps(50)
+        n = self.core.steps
+        self.write(ROW_NEXT, codes_of(0x90))
+        self.steps(10)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_NEXT), [n])
+        self.steps(1, ROW_LATER)
+        self.steps(50)
+        n = self.core.steps
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps(2 * tm.DECIDED_LAG)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_NEXT), [])
+        self.assertEqual(self.detector_accesses(n, "write", ROW_NEXT), [])
+        self.assertEqual(self.core.adapt_zone, ROW_LATER)
+        self.assertEqual(read_row(self.detector, ROW_NEXT), self.rows[ROW_NEXT])
+
+    def test_row_held_by_both_sets_reloads_both(self):
+        self.steps(1, ROW_NEXT)
+        self.steps(20)
+        self.steps(1, ROW_OLD)
+        self.steps(20)
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.assertEqual(self.reads(6), [(n, "bmu", ROW_OLD), (n + 2, "work", ROW_OLD)])
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_OLD])
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+
+    def test_both_reloads_due_in_one_step_take_the_working_set_first(self):
+        self.steps(1, ROW_NEXT)
+        self.steps(20)
+        change = self.core.steps
+        self.assertEqual(self.reads(2, ROW_OLD), [(change + 1, "bmu", ROW_OLD)])
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.assertEqual(self.reads(4), [(n + 1, "work", ROW_OLD), (n + 3, "bmu", ROW_OLD)])
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+        self.steps(2)
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_OLD])
+
+    def test_write_in_a_gap_waits_for_steps(self):
+        for _ in range(tm.FILL_DEPTH + 300):
+            self.detector.cycle(0, 0, 0, 0, 0)
+        before = list(self.core.variance)
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        for _ in range(50):
+            self.detector.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(self.core.steps, n)
+        variances = [self.detector.access(False, tm.ADDRESS_VAR + 4 * p)[1] for p in range(32)]
+        self.assertEqual(variances, before)
+        self.steps(4)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_OLD), [n + 1])
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+
+    def test_write_of_another_row_leaves_the_sets(self):
+        n = self.core.steps
+        self.write(ROW_LATER, codes_of(0xA0))
+        self.steps(20)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_LATER), [])
+        self.assertFalse(self.core.work_stale)
+
+
+class PortSchedule(ZoneTableCase):
+    """BMU-set loads around the write-back and working-set load of a zone change's arrival."""
+
+    def arrival_of(self, history):
+        """Start a change to ROW_NEXT and return its arrival step. With history "dropped" a bus
+        write into ROW_OLD drops the write-back, and after from_reset there is none."""
+        arrival = self.core.steps + tm.DECIDED_LAG
+        self.steps(1, ROW_NEXT)
+        if history == "dropped":
+            self.steps_to(arrival + 1)
+            self.write(ROW_OLD, codes_of(0xA0))
+        return arrival
+
+    def test_no_read_in_the_write_back_step(self):
+        for history in ("made", "dropped", "reset"):
+            for offset in range(1, 6):
+                with self.subTest(history=history, offset=offset):
+                    if history == "reset":
+                        self.from_reset()
+                    else:
+                        self.setUp()
+                    arrival = self.arrival_of(history)
+                    reads = self.reads(arrival + offset - self.core.steps)
+                    change = self.core.steps
+                    reads += self.reads(12, ROW_LATER)
+                    reads = [read for read in reads if read[0] >= arrival]
+                    write_backs = self.detector_accesses(arrival, "write", ROW_OLD)
+                    self.assertEqual(write_backs, [arrival + tm.WRITE_BACK_STEP] if history == "made" else [])
+                    read_steps = [step for step, _, _ in reads]
+                    self.assertNotIn(arrival + tm.WRITE_BACK_STEP, read_steps)
+                    self.assertIn((arrival + tm.WORK_LOAD_STEP, "work", ROW_NEXT), reads)
+                    for earlier, later in zip(read_steps, read_steps[1:]):
+                        self.assertGreater(later - earlier, 1)
+                    bmu = [step for step, kind, _ in reads if kind == "bmu"]
+                    self.assertEqual(len(bmu), 1)
+                    delay = bmu[0] + tm.SET_COMMIT_STEPS - change
+                    self.assertGreaterEqual(delay, tm.BMU_COMMIT_FIRST)
+                    self.assertLessEqual(delay, tm.BMU_COMMIT_LAST)
+                    if offset == 2:
+                        self.assertEqual(delay, tm.BMU_COMMIT_LAST)
+                    self.assertEqual(self.core.bmu_set, self.rows[ROW_LATER])
+
+    def test_bmu_load_with_the_port_free(self):
+        change = self.core.steps
+        self.assertEqual(self.reads(tm.BMU_COMMIT_FIRST, ROW_NEXT), [(change + 1, "bmu", ROW_NEXT)])
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_OLD])
+        self.steps(1)
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_NEXT])
+
+    def test_load_reads_the_zone_current_at_arrival(self):
+        arrival = self.arrival_of("made")
+        self.steps_to(arrival + 1)
+        reads = self.reads(tm.WORK_LOAD_STEP + tm.SET_COMMIT_STEPS, ROW_LATER)
+        self.assertIn((arrival + tm.WORK_LOAD_STEP, "work", ROW_NEXT), reads)
+        self.assertEqual(self.core.adapt_zone, ROW_NEXT)
+        self.assertEqual(self.core.variance, self.decoded(ROW_NEXT))
+        self.assertTrue(self.core.adapt_open)
+        self.steps(50)
+        self.assertNotEqual(self.core.variance, self.decoded(ROW_NEXT))
+
+    def test_change_in_the_arrival_step_suspends(self):
+        arrival = self.arrival_of("made")
+        self.steps_to(arrival)
+        reads = self.reads(10, ROW_LATER)
+        self.assertEqual([read for read in reads if read[1] == "work"], [])
+        self.assertFalse(self.core.adapt_open)
+        self.assertEqual(self.core.adapt_zone, ROW_OLD)
 
 
 if __name__ == "__main__":
