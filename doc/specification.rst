@@ -21,15 +21,28 @@ We call one trellis step a *step*. Step ``k`` carries samples ``y[2k]`` (``smp_s
 
 - A *real* step is a core cycle with ``smp_valid`` high while ``CTRL.ENABLE`` is 1 and the core is
   out of reset.
-- A *fill* step is inserted by the detector after a gap, with both samples 0 (see `Gaps and fill`_).
+- A *fill* step is inserted by the detector after a gap. It moves every pipeline on by one step
+  but leaves the path metrics and the adaptation's bit history as they were, except that the fill
+  step that completes a flush clears the metrics (see `Gaps and fill`_).
 
 Steps are numbered from 0 after each core reset. All detector state advances only on steps: the
 branch-metric unit, branch adders, add-compare-select, survivor banks, tracebacks, sample delay
-line, adaptation, lookup round-robin and zone logic. A stream with gaps therefore gives exactly the
-same decisions, markers and variances as the same steps without gaps, and only the output cycle
-moves. Every data-path register bank is loaded through a clock gate whose enable is the step strobe.
-SRAM read data that is needed later is captured into a holding register in the cycle after the
-read, so nothing depends on a macro output staying stable.
+line, adaptation, lookup round-robin and zone logic. The path metrics and the bit history advance
+only on real steps.
+
+Gaps that insert no fill change nothing but the output cycle. A fill can change the decisions. It
+decides the bits before it from the best state at the last real step, with no look-ahead past the
+gap, and its steps move the lookup round-robin and the adaptation in time against the real steps.
+A 600-cycle gap inside a sector, for example, makes the next block all fill. The bench therefore
+compares gapped runs with the model, not with the same steps run without gaps.
+
+Every data-path register bank is loaded through a clock gate. Where a bank has a reset value, the
+enable is the synchronized core reset ORed with its step condition (``rst | step ...``), so a core
+reset clears the bank without waiting for a step. The plain data registers of the pipelines (lane
+and branch metrics, SRAM holding registers, the reversal buffer) have no reset, and the valid flags
+and priming counters beside them keep them from being used before they are loaded. SRAM read data
+that is needed later is captured into a holding register in the cycle after the read, so nothing
+depends on a macro output staying stable.
 
 Trellis
 -------
@@ -79,7 +92,8 @@ All widths are those of the RTL and the reference model, which agree bit for bit
      - modulo ``2^14``, all 0 after reset
 
 The path-metric width follows from the spread bound. Any state reaches any other in two radix-4
-steps, so the spread of the path metrics is at most ``2 x 2046 = 4092``. A candidate adds one
+steps, so the spread of the path metrics is at most ``2 x 2046 = 4092``. A fill step holds the
+metrics, which cannot widen the spread. A candidate adds one
 branch metric, so two metrics differ by less than ``4092 + 2046 = 6138 < 2^13``, and a 14-bit
 modulo comparison is exact.
 
@@ -180,14 +194,16 @@ Pipeline and latency
 The traceback works on blocks of 128 steps. Block ``h`` covers steps ``128h`` to ``128h + 127``
 and uses survivor bank ``h mod 4``, half ``(h div 4) mod 2``, so every word is used in turn. In the
 128-step period in which block ``h`` is written, the merge traceback runs through block ``h - 1``
-from state 0 at its last step, which gives the end state of block ``h - 2``. Block ``h - 3`` is
+from the best state at its last step (see `Best state`_), which gives the end state of block
+``h - 2``. Block ``h - 3`` is
 decoded backwards from the end state found in the period before, and block ``h - 4`` leaves in
 forward order from the reversal buffer. A step therefore leaves ``4 x 128 = 512`` steps after it is
 written, and the four banks are one written, one merged, one waiting and one decoded. The merge depth
 of 128 steps (256 bits) is far beyond the survivor convergence of a 16-state trellis.
 
 The decode traceback takes the bits of a step with state ``S'`` as ``(S'[1], S'[0])`` and steps back
-to ``{d[S'], S'[3:2]}``. The reversal buffer holds 128 x 2 bits. Its address direction alternates
+to ``{d[S'], S'[3:2]}``. The merge steps back the same way. At a fill step both tracebacks keep
+``S'`` instead (see `Fill steps in the trellis`_). The reversal buffer holds 128 x 2 bits. Its address direction alternates
 from block to block, and each slot is read before it is written in the same step, so one buffer
 serves.
 
@@ -201,13 +217,14 @@ Gaps and fill
 
 The equalizer has no backpressure, and steps advance only on ``smp_valid``. A gap therefore delays
 the release of pending decisions by its length. Each idle cycle that passes while a step is pending
-adds one cycle to its latency, so the detector inserts fill steps, with zero samples, to keep the
-latency of every step within 1,040 cycles. Fill steps produce no output and are not adapted, and fill
-stops in the cycle a real step arrives. Two rules start fill:
+adds one cycle to its latency, so the detector inserts fill steps to keep the latency of every step
+within 1,040 cycles. Fill steps move the pipelines on without adding to the path metrics, produce
+no output and are not adapted, and fill stops in the cycle a real step arrives. Two rules start
+fill:
 
 - After ``CTRL.FILL_GAP`` idle cycles in a row (9 bits, reset value 256). This flushes the pipeline
-  at the end of a stream and after long gaps. A short gap inserts no fill, because fill samples
-  disturb the decisions next to them.
+  at the end of a stream and after long gaps. A short gap inserts no fill and leaves the pipeline
+  where it is.
 - When the idle cycles of the recent steps reach a budget. Steps are grouped by 128 by step index,
   and the input stage counts the idle cycles that pass while each group is current, for the current
   group and the five before it (10 bits each, saturating at 1023). A 13-bit register holds their sum
@@ -228,15 +245,199 @@ bounds its wait. Its latency is therefore at most ``512 + P + 504`` cycles, whic
   left. There is no fill before the first real step after a reset.
 - ``FILL_GAP = 0`` starts fill in the first idle cycle.
 
-Fill samples of 0 also enter the add-compare-select, so the path into the fill can beat the true
-end state. A noise-free stream that ends in 1, 1, 1 then has its last bit decided as 0, and the last
-bit before a fill inside a sector can go wrong the same way. This is an open defect (review finding
-DR16), and the model reproduces it.
+The group counts also take the idle cycles in which no step is pending. After a long idle period the
+sum therefore stays at or above ``FILL_BUDGET`` until the groups of that period have left the
+window, which happens 640 to 768 steps into the next stream. Until then every idle cycle with a real
+step pending is a fill step, so short gaps in those steps insert fill. We keep this. The fill holds
+the path metrics, so such a gap moves the output cycle and the adaptation timing, and takes away only
+the look-ahead of the bits just before it, as any fill does.
 
-``dec_sector_start`` is asserted with the bits of the step that carried ``smp_sector_start``.
-``smp_zone`` is sampled only with ``smp_sector_start``. The real and sector flags travel with the
-samples in the delay line, and ``dec_valid`` stays low until the delay line has been written once
-since reset.
+A flush is complete when ``FILL_DEPTH`` fill steps have followed the last real step. With a gap of
+``FILL_GAP`` idle cycles before the fill, that takes at most ``FILL_GAP + 522`` idle cycles (778 at
+the reset value).
+
+``dec_valid`` and ``dec_sector_start`` are asserted only in the cycle after a step edge, for one
+cycle per decided real step. They are low in idle cycles and in the output cycles of fill steps,
+and ``dec_bits`` holds between steps. ``dec_sector_start`` is asserted with the bits of the step
+that carried ``smp_sector_start``. ``smp_zone`` is sampled only with ``smp_sector_start``. The real
+and sector flags travel with the samples in the delay line, and ``dec_valid`` stays low until the
+delay line has been written once since reset.
+
+Fill steps in the trellis
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill step holds the path metrics. The first real step after a gap extends the paths that ended
+at the last real step before it, and its patterns hold the bits before the gap. The input stage
+still sends zero samples for a fill step, but no metric formed from them is used.
+
+- The real flag travels with the samples through the four BMU stages and the branch stage, so the
+  add-compare-select sees the flag of a step with its branch metrics. A clear flag travels beside
+  it and is set only on the fill step that completes a flush.
+- The metric-register clock gate is enabled by ``rst | (step & branch_valid & (real | clear))``,
+  and the select of the registers' synchronous reset term is ``rst | clear``, with ``clear`` taken
+  from the branch stage's flag register. No mux enters the one-cycle loop, and the D input of the
+  path-metric registers stays the select output.
+- The decision register shares that gate and reset term, so the survivor word of a fill step repeats
+  the word before it, or is 0 after a clear. The tracebacks never use it.
+- The survivor store keeps a fill flag for every step beside the survivor words (see
+  `Fill flags`_), and both tracebacks pass the state unchanged across a fill step.
+- The decode writes its reversal slot on every step. At a fill step the state passed through is that
+  of the last real step before it, so the slot, and ``dec_bits`` in the fill step's output cycle,
+  repeat that real step's bits while ``dec_valid`` stays low.
+
+With ``fill`` the flag of the word in use, the tracebacks are, for every step::
+
+  merge_state  <= fill ? merge_current  : {merge_choice,  merge_current[K-1:2]}
+  decode_state <= fill ? decode_current : {decode_choice, decode_current[K-1:2]}
+
+where ``merge_current`` is the best state at the first word of a period and ``decode_current`` is the
+merge's end state there.
+
+With the reset variances every pattern has the same weight and log term. A noise-free stream then
+decides every bit up to its last one, whatever its end state, because the true end state has the
+smallest metric when the fill starts and keeps it through the fill. The same holds for the bits
+before a fill inside a sector. With adapted variances this is not guaranteed, because the log terms
+of the patterns differ, and a path that misses the last samples can win by its smaller variances.
+The last one or two steps before a fill can then be decided otherwise.
+
+Fill flags
+~~~~~~~~~~
+
+The 256 x 32 banks have no spare bit, because 16 states of 2 bits fill the word, so the flags stand in
+four registers that rotate with the traceback periods. The survivor word of step ``w`` is written at
+the step edge that ends the cycle of step ``w + 7``, two steps ahead of the traceback's counter
+(``write_step = trace_step + 2``). When a period ends, the write side has therefore taken the first
+step of the next block and takes the second at the same edge, so the write register holds 129 flags
+to keep the whole block in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Contents
+     - Loads
+   * - Write flags
+     - 129
+     - the last 129 steps written, newest in bit 0
+     - shifts in the flag of ``write_step`` with every survivor write
+   * - Merge flags
+     - 128
+     - the block being merged, bit ``i`` its step ``127 - i``
+     - bits 128 to 1 of the write flags, at the period's last step edge
+   * - Waiting flags
+     - 128
+     - the block between merge and decode
+     - the merge flags, at the same edge
+   * - Decode flags
+     - 128
+     - the block being decoded
+     - the waiting flags, at the same edge
+
+The period's last step edge is the one at which ``trace_step[6:0]`` is 127. At that edge bit 1 of the
+write flags holds the last step of the block that ends and bit 128 its first step. In a period the
+merge and the decode each read bit ``trace_step[6:0]`` of their register, which is the flag of the word
+they use in that cycle, through one 128:1 mux each. The flag beside the decision register loads on
+every step edge, and the write flags take it one step later, beside ``write_word``. The flag
+registers and their pipeline are cleared by reset (every step real), so no traceback state is
+unknown before step 0. The store adds 513 flops and seven flag stages in the BMU, branch stage,
+add-compare-select and survivor write.
+
+Best state
+~~~~~~~~~~
+
+The merge of a block starts from the state with the smallest path metric after the block's last step,
+with ties to the lowest state index. The metrics are compared with the 14-bit modulo compare of the
+add-compare-select. By the spread bound in `Arithmetic`_ any two metrics of one step lie less than
+``2^13`` apart, so the modulo compare orders them as their unwrapped values do and is transitive over
+all 16. A tree of two-way compares in which the lower-indexed side wins a tie therefore returns the
+same state as a search over all 16 at once. When the block ends in fill, the held metrics are those of
+its last real step.
+
+The search is pipelined on step edges. With ``w = 128h + 127`` the last step of block ``h``, the
+path-metric registers hold the metrics after step ``w`` in the cycle of step ``w + 6``, counted at the
+input stage's output. The merge reads the word of step ``w`` at the edge ending step ``w + 8`` and
+uses it, with the start state, in the cycle of step ``w + 10``. Four step edges lie between, and the
+search uses three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step edge ending the cycle of
+     - ``trace_step[6:0]``
+     - Loads
+   * - ``w + 6``
+     - 124
+     - snapshot of the 16 path metrics (224 flops)
+   * - ``w + 7``
+     - 125
+     - four group winners, metric and state index, after two compare levels
+   * - ``w + 8``
+     - 126
+     - best state (4 bits), after two more compare levels
+   * - ``w + 9``
+     - 127
+     - nothing (spare step)
+
+The merge takes the best-state register in the cycle of step ``w + 10``, when ``trace_step[6:0]`` is 0.
+The snapshot gives each path-metric bit exactly one extra load, a flop's D pin, and the compare tree
+works from a register that is stable for 128 steps. Two levels of a 14-bit compare and select fit one
+cycle with room to spare. Every register of the search loads once per block, and the best state is
+reset to 0, which only the merge of the block before step 0 uses. The search adds no pipeline offset
+and no latency.
+
+Sector starts and stream ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sector start leaves the path metrics as they are. The fill step that completes a flush clears
+them to 0, as a core reset does, so a stream that follows a completed flush starts from equal
+metrics.
+
+- A sector whose next sector arrives before its flush has completed is decided together with the
+  next sector's first steps, as one stream with a gap would be. The end state of the block that
+  holds the last real step comes from the merge of the block after it, so the tail is decided
+  jointly whenever that next block holds a real step.
+- After a completed flush the first real step extends every state from the same metric, and the
+  bits before the new stream carry no preference. Its patterns still reach into the last bits of
+  the stream before, in the trellis and in the adaptation's history, so the adaptation skips the
+  first two decided real steps after a completed flush (see `Adaptation and zones`_).
+
+The clear cannot reach a real step of the stream before. With ``r`` its last real step, the clear
+comes with step ``r + 522`` and first shows in the metrics after that step. Step ``r`` lies in a
+block whose last step is at most ``r + 127``, and its bits are fixed by the merge of the next block,
+which starts from the best state after a step no later than ``r + 255``. Every best state that the
+stream's bits depend on is therefore taken at least 267 steps before the clear. The survivor word
+of step ``r + 522`` lies at least three blocks after the block of step ``r``, and it is a fill word,
+which no traceback uses. The clear flag moves with its step through the pipeline, so it reaches the
+add-compare-select after the stream's other fill steps and before the next stream's first real
+step, however long the input stays idle between them.
+
+Where the samples of a new sector do not continue the bits before it (a jump between tracks), the
+trellis still fits one path across the junction if the flush has not completed. The last one or two
+steps before the junction are then decided jointly with the new sector and can go wrong. Between
+reads that do not continue the track, the input must therefore stay idle until the flush completes,
+for ``FILL_GAP + 522`` cycles (778 at the reset value). The new stream then starts from equal
+metrics.
+
+Cases
+~~~~~
+
+- Stream end: the last real step's metrics are held through 521 fill steps, and the 522nd clears
+  them. The block that holds the last real step and the blocks of fill up to the clear start their
+  merge from that step's best state.
+- Gap inside a sector: a 300-cycle gap with ``FILL_GAP`` 256 gives 256 idle cycles and 44 fill steps,
+  and a 600-cycle gap 344 fill steps. The real steps after the gap continue the path through the real
+  steps before it, in the trellis and in the adaptation's patterns alike.
+- Gap across a sector start: as a gap inside a sector while the flush has not completed, because
+  the sector start does not touch the trellis. After a completed flush the new sector starts from
+  equal metrics.
+- Core reset during fill: the reset clears the fill control, metrics, flags, tracebacks and pending
+  steps, and no fill is inserted before the next real step.
+- ``FILL_GAP`` 0: fill and real steps can alternate step by step, and every fill step is passed
+  over by both tracebacks. ``FILL_GAP`` 511: the budget normally starts fill first, and fill steps
+  behave as at any other setting.
+- Zone change during fill: fill steps carry no sector start, so they cause no zone change. A change
+  in flight reaches the adaptation after 522 steps, fill steps counted.
 
 Adaptation and zones
 --------------------
@@ -246,10 +447,24 @@ steps (fill steps included), in two 256 x 64 banks. Each row holds four steps of
 banks form a circular buffer written once and read once in every four steps, in different slots.
 
 For a decided real step ``m``, with ``CTRL.ADAPT_EN`` set, the zone loaded and adaptation not
-suspended, the patterns are ``p0 = {b[2m-4] .. b[2m]}`` for sample 0 and
-``p1 = {b[2m-3] .. b[2m+1]}`` for sample 1, from the decided bits. Bits of fill steps count in the
-history, and bits before step 0 are taken as 0. When ``p0`` and ``p1`` differ each entry takes its
-own update, and when they are equal the entry takes the combined update.
+suspended, the pattern ``p0`` of sample 0 holds ``b[2m]`` and the four decided bits before it, and
+``p1`` holds ``b[2m+1]`` and the four before it. Only real steps count here. The decided-bit history
+shifts on decided real steps and holds on fill steps, so the patterns of the first real steps after a
+gap use the bits before the gap, as the trellis does. Bits before step 0 are taken as 0. When ``p0``
+and ``p1`` differ each entry takes its own update, and when they are equal the entry takes the
+combined update.
+
+A completed flush reaches the adaptation as a run of 522 decided fill steps. The first two decided
+real steps after such a run are not adapted, because their patterns reach into the last bits of the
+stream before, which the history still holds. A local counter of consecutive decided fill steps,
+saturating at 522 and cleared by reset, marks the run. The two skipped steps are counted whether or
+not they would have been adapted, and a shorter run of fill skips nothing.
+
+The flush does not drain the adaptation, because the adaptation moves only on steps. The updates of
+the last three real steps of a stream, and the write-back and load of a zone change among its last
+steps, complete with the first steps of the next stream. A ``VAR`` or zone-table readback while the
+input is idle therefore shows the variances without them, and a core reset before the next stream
+loses them.
 
 A zone change is seen twice:
 
@@ -265,6 +480,12 @@ A zone change is seen twice:
   still in flight, adaptation is suspended until the last one arrives, so intermediate zones are
   neither adapted nor written back.
 
+The choice between load and suspension, and the row to load, are fixed in the step of the arrival
+(a change that starts in that step counts as in flight). A change that starts in the four steps up to
+the working-set read does not alter them. The steps that arrive after the load still belong to the
+loaded zone, so it is adapted until the newer change arrives. A zone is therefore adapted only when
+the next zone change comes more than 522 steps after its own.
+
 The round-robin restarts at pattern 0 whenever either set is loaded, so the first 32 steps after a
 load see a known mix of old and new weights, which the model reproduces. The zone-loaded flag is
 cleared by reset, so the first sector start after any core reset loads its row into both sets, and
@@ -275,6 +496,25 @@ A zone change less than 600 steps after the previous one is therefore handled as
 branch-metric side switches at once, and the adaptation writes back the zone that was being adapted,
 pauses through the intermediate zone and resumes with the newest zone.
 
+A bus write into a zone-table row that a set holds must reach that set, or the next write-back
+would restore the old codes. A set holds a row as follows:
+
+- The working set, while adaptation is open, holds the row that its last load read. This includes
+  the two steps between that read and its commit.
+- The working set, from a zone change's arrival at the adaptation to its working-set load and while
+  adaptation is suspended, holds the adapted zone's row.
+- The BMU set, while a zone change is in flight, holds the current zone's row.
+
+A bus write into a held row sets a reload flag for that set at once, whether or not a step is
+taken. Everything that the flag changes in the detector happens at step edges, so the step rule
+holds. The working set's flag stops adaptation from the next step on, and the reload is a working-set
+read of the same row, issued and committed like a load, so the round-robin restarts and adaptation
+reopens with the read as it does after a zone change. While adaptation is closed for a zone change,
+the flag is not acted on by a reload. It drops a write-back of that row that has not been issued,
+and the working-set load that ends the change clears it. The BMU set's flag is a BMU-set load of the
+current zone, which a pending load already is. The outcome of each collision is listed in the
+interface specification, section Collisions and ordering.
+
 A target write while data flows takes effect at once in both copies. The adaptation then scores
 about 530 steps that were decided with the old target against the new one, which biases those
 variances for one decision latency. The model reproduces this transient.
@@ -283,11 +523,27 @@ Zone-table port
 ~~~~~~~~~~~~~~~
 
 The zone table is one single-port 64 x 256 macro. The detector's operations are issued only in step
-cycles, one per step, in the order write-back, working-set load, BMU-set load. A newer BMU-set load
-replaces one that has not been issued yet. Read data is captured in the cycle after the read and
-committed to its set at the second step edge after the read, which keeps the step rule. AHB
-zone-table commands use any cycle in which the detector issues nothing, so they wait for the
-detector.
+cycles, one per step, in the order write-back, working-set load or reload, BMU-set load or reload. A
+newer BMU-set load replaces one that has not been issued yet. Read data is captured in the cycle
+after the read and committed to its set at the second step edge after the read, which keeps the step
+rule. One holding register serves both sets, so a read is never issued in the step after another
+read. AHB zone-table commands use any cycle in which the detector issues nothing, so they wait for
+the detector. A write-back is dropped while the working set's reload flag is set.
+
+The write-back and the working-set load of a zone change that arrives at step ``a`` have fixed slots
+at ``a + 3`` and ``a + 4``, and the other reads are placed around them:
+
+- No read is issued at ``a + 3``, even when no write-back is made there (the first zone after a core
+  reset, adaptation suspended, or the write-back dropped after a bus write). A read there would be
+  replaced in the holding register by the working-set load before it commits.
+- The BMU-set load of a zone change and every set reload wait for a free step. Free steps, and the
+  first step at which each of these reads may be issued, are given in the interface specification,
+  section Collisions and ordering.
+
+The working-set reload waits one step after the flag is first seen, so the last update that entered
+the adaptation before the flag lands before the commit. The first decided step adapted after the
+reload arrives in the step after its read, and its operand is fetched after the commit, as after a
+load. No update therefore lands at a commit edge, and the variance loop is unchanged.
 
 Pipeline offsets
 ~~~~~~~~~~~~~~~~
@@ -304,6 +560,12 @@ The RTL fixes these step offsets, and the model carries them as named constants.
      - 522
    * - Input stage to the survivor word (branch-metric unit 4, branch stage 1, ACS 1)
      - 6
+   * - Input stage to the survivor write and its fill flag
+     - 7
+   * - Block's last step to the best-state snapshot, group winners and best state
+     - 6, 7 and 8
+   * - Block's last step to the first merge word and its start state
+     - 10
    * - Lookup to first use of its weight and log term by a lane metric
      - 2
    * - Decided step's arrival to its variance update
@@ -316,9 +578,14 @@ The RTL fixes these step offsets, and the model carries them as named constants.
      - 2
 
 Around a zone change the decided steps that arrive in the cycle of the flagged step and in the four
-steps after it are not adapted, because the table port and the working set are busy. Between a zone
-change and the commit of its BMU set (two to three steps) the lookup serves the previous contents of
-the BMU set.
+steps after it are not adapted, because the table port and the working set are busy.
+
+Between a zone change and the commit of its BMU set the lookup serves the previous contents of the
+BMU set. With the port free the read is issued in the step after the change, so the set commits three
+steps after it. The longest wait near one arrival ``a`` is for a change at ``a + 2``. Step ``a + 3``
+is kept free, ``a + 4`` is the working-set load and ``a + 5`` follows a read, so the BMU read is at
+``a + 6`` and the set commits at ``a + 8``, six steps after the change. A working-set reload that is
+due first, or arrivals in neighbouring steps, delay it further by the same rules.
 
 Latency
 ~~~~~~~
@@ -326,7 +593,9 @@ Latency
 ``P`` is 12. The input register and the six stages up to the survivor word account for seven of
 them, and the survivor read, traceback and delay-line holding registers and the output register for
 the rest. A gapless stream therefore gives ``512 + 12 = 524`` cycles from input pins to output pins,
-which is the figure that the bench measures.
+which is the figure that the bench measures. The fill flags and the best-state search sit beside
+the decision path and add no stage to it, so ``FILL_DEPTH`` stays 522 and the latency of every real
+step stays within ``512 + 12 + 504 = 1,028`` cycles for any pattern of gaps.
 
 Clocks and resets
 -----------------
@@ -352,8 +621,9 @@ Clocks and resets
 
 The clocks are asynchronous. All configuration registers live in the core domain. An AHB access is
 carried by a 4-phase request and acknowledge handshake, with address and data held stable (a
-qualified crossing) and ``HREADYOUT`` low until the acknowledge returns. Every flop has a
-synchronous reset, except the holding registers of the crossing.
+qualified crossing) and ``HREADYOUT`` low until the acknowledge returns. Every control and state
+flop has a synchronous reset. The holding registers of the crossing and the plain data registers of
+the pipelines have none.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -315,11 +315,11 @@ class FillBudget(unittest.TestCase):
         self.assertGreater(worst_latency(unreachable, 2, 511), tm.FILL_DEPTH + 2 + tm.FILL_BUDGET)
 
 
-def ideal_stream_errors(steps, seed, gap_step=None, gap=0):
-    """Steps whose decided bits differ from the sent ones, on ideal samples ending in 1, 1, 1."""
+def ideal_stream(steps, seed, tail=(1, 1, 1)):
+    """Random bits ending in tail, and their noise-free samples as a list of step pairs."""
     rng = random.Random(seed)
     bits = [rng.randrange(2) for _ in range(2 * steps)]
-    bits[-3:] = [1, 1, 1]
+    bits[len(bits) - len(tail):] = list(tail)
 
     def pattern(n):
         value = 0
@@ -327,36 +327,296 @@ def ideal_stream_errors(steps, seed, gap_step=None, gap=0):
             value = (value << 1) | (bits[i] if i >= 0 else 0)
         return value & 31
 
-    detector = tm.Detector()
-    for step in range(steps):
-        if step == gap_step:
-            for _ in range(gap):
-                detector.cycle(0, 0, 0, 0, 0)
-        y0 = tm.default_target(pattern(2 * step))
-        y1 = tm.default_target(pattern(2 * step + 1))
-        detector.cycle(1, y0 & 63, y1 & 63, 0, 0)
+    samples = [(tm.default_target(pattern(2 * step)), tm.default_target(pattern(2 * step + 1)))
+               for step in range(steps)]
+    return bits, samples
+
+
+def decided_errors(detector, bits):
+    """Steps whose decided bits differ from the sent ones, after a flush."""
     for _ in range(tm.FILL_DEPTH + 300):
         detector.cycle(0, 0, 0, 0, 0)
     detector.finish()
     outputs = detector.segments[-1][0]
-    assert len(outputs) == steps
+    assert len(outputs) == len(bits) // 2
     return [step for step, (bits_out, _) in enumerate(outputs)
             if bits_out != bits[2 * step] | (bits[2 * step + 1] << 1)]
 
 
-class ZeroSampleFill(unittest.TestCase):
+def ideal_stream_errors(steps, seed, gap_step=None, gap=0, tail=(1, 1, 1)):
+    """Decision errors on ideal samples, with one gap before gap_step."""
+    bits, samples = ideal_stream(steps, seed, tail)
+    detector = tm.Detector()
+    for step, (y0, y1) in enumerate(samples):
+        if step == gap_step:
+            for _ in range(gap):
+                detector.cycle(0, 0, 0, 0, 0)
+        detector.cycle(1, y0 & 63, y1 & 63, 0, 0)
+    return decided_errors(detector, bits)
 
-    # Zero-sample fill misdecides the bits before it. Every seed loses the last step of a stream
-    # ending in 1, 1, 1, and some seeds also lose the step before a 300-cycle gap.
-    @unittest.expectedFailure
+
+class FillHoldsTheTrellis(unittest.TestCase):
+
     def test_stream_end_decides_the_sent_bits(self):
         for seed in range(4):
             self.assertEqual(ideal_stream_errors(1000, seed), [])
 
-    @unittest.expectedFailure
+    def test_every_end_state_decides_every_bit(self):
+        for state in range(16):
+            tail = [(state >> i) & 1 for i in (3, 2, 1, 0)]
+            self.assertEqual(ideal_stream_errors(300, state, tail=tail), [], "end state %d" % state)
+
     def test_gap_inside_a_sector_decides_the_sent_bits(self):
         for seed in range(4):
-            self.assertEqual(ideal_stream_errors(1000, seed, gap_step=500, gap=300)[:-1], [])
+            self.assertEqual(ideal_stream_errors(1000, seed, gap_step=500, gap=300), [])
+
+    def test_long_gap_inside_a_sector_decides_the_sent_bits(self):
+        for seed in range(4):
+            self.assertEqual(ideal_stream_errors(1000, seed, gap_step=500, gap=600), [])
+
+    def test_gap_across_a_sector_start_decides_the_sent_bits(self):
+        for gap in (300, 2000):
+            bits, samples = ideal_stream(700, 5)
+            detector = tm.Detector()
+            detector.table.write(0, [tm.CODE_RESET] * 32)
+            for step, (y0, y1) in enumerate(samples):
+                if step == 350:
+                    for _ in range(gap):
+                        detector.cycle(0, 0, 0, 0, 0)
+                detector.cycle(1, y0 & 63, y1 & 63, int(step in (0, 350)), 0)
+            self.assertEqual(decided_errors(detector, bits), [], "gap of %d cycles" % gap)
+
+    def test_fill_cut_by_real_steps(self):
+        bits, samples = ideal_stream(800, 11)
+        rng = random.Random(12)
+        detector = tm.Detector()
+        core = detector.core
+        core.fill_gap = 2
+        for y0, y1 in samples:
+            for _ in range(rng.choice([0, 0, 0, 3, 4, 9])):
+                detector.cycle(0, 0, 0, 0, 0)
+            detector.cycle(1, y0 & 63, y1 & 63, 0, 0)
+        flags = core.fill_flags
+        cuts = sum(1 for n in range(1, len(flags)) if flags[n - 1] and not flags[n])
+        self.assertGreater(cuts, 50)
+        self.assertEqual(decided_errors(detector, bits), [])
+
+        # a fill step's slot repeats the bits of the last real step before it
+        last_real = None
+        for n, fill in enumerate(flags[:len(core.decided)]):
+            if fill:
+                self.assertEqual(core.decided[n], last_real)
+            else:
+                last_real = core.decided[n]
+
+    def test_fill_holds_the_metrics(self):
+        core = tm.Core(tm.ZoneTable())
+        core.fill_gap = 0
+        for y in (5, -7, 12, 3):
+            core.cycle(1, y & 63, -y & 63, 0, 0)
+        metrics = list(core.metric)
+        word = core.survivor[-1]
+        for _ in range(20):
+            core.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.metric, metrics)
+        self.assertEqual(core.survivor[4:], [word] * 20)
+        self.assertEqual(core.fill_flags, [False] * 4 + [True] * 20)
+
+    def test_adaptation_history_skips_fill(self):
+        bits, samples = ideal_stream(900, 21)
+        detector = tm.Detector()
+        detector.table.write(0, [tm.CODE_RESET] * 32)
+        core = detector.core
+        core.adapt_enable = 1
+        core.fill_gap = 2
+        sequences = []
+        error_terms = core.error_terms
+
+        def record(sequence, y0, y1):
+            sequences.append((core.steps - tm.DECIDED_LAG, sequence))
+            return error_terms(sequence, y0, y1)
+
+        core.error_terms = record
+        for step, (y0, y1) in enumerate(samples):
+            if step % 7 == 3:
+                for _ in range(6):
+                    detector.cycle(0, 0, 0, 0, 0)
+            detector.cycle(1, y0 & 63, y1 & 63, int(step == 0), 0)
+        for _ in range(tm.FILL_DEPTH + 300):
+            detector.cycle(0, 0, 0, 0, 0)
+        self.assertIn(True, core.fill_flags)
+
+        real_index = {}
+        for n, sample in enumerate(core.samples):
+            if sample[2]:
+                real_index[n] = len(real_index)
+        self.assertGreater(len(sequences), 800)
+        for n, sequence in sequences:
+            m = real_index[n]
+            expected = 0
+            for i in range(2 * m - 4, 2 * m + 2):
+                expected = (expected << 1) | (bits[i] if i >= 0 else 0)
+            self.assertEqual(sequence & 63, expected, "real step %d" % m)
+
+
+def track(seed, steps, lead):
+    """Noise-free samples of a track whose first step follows lead bits that are not sent."""
+    rng = random.Random(seed)
+    bits = [rng.randrange(2) for _ in range(lead + 2 * steps)]
+
+    def pattern(n):
+        value = 0
+        for i in range(n - 4, n + 1):
+            value = (value << 1) | (bits[i] if i >= 0 else 0)
+        return value & 31
+
+    samples = [(tm.default_target(pattern(lead + 2 * step)), tm.default_target(pattern(lead + 2 * step + 1)))
+               for step in range(steps)]
+    return bits[lead:], samples
+
+
+class ClearingCore(tm.Core):
+    """Core that records the decided steps and the best states at each completed flush."""
+
+    def __init__(self, table):
+        super().__init__(table)
+        self.at_clear = []
+
+    def step(self, y0, y1, real, sector, zone, clear=False):
+        if clear:
+            self.at_clear.append((self.real_steps(), len(self.decided), len(self.best_states)))
+        super().step(y0, y1, real, sector, zone, clear)
+
+
+class FlushCompletion(unittest.TestCase):
+
+    def test_last_fill_step_clears_the_metrics(self):
+        core = tm.Core(tm.ZoneTable())
+        core.fill_gap = 0
+        for y in (5, -7, 12, 3, -20):
+            core.cycle(1, y & 63, -y & 63, 0, 0)
+        metrics = list(core.metric)
+        self.assertNotEqual(metrics, [0] * 16)
+        for _ in range(tm.FILL_DEPTH - 1):
+            core.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.metric, metrics)
+        core.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.metric, [0] * 16)
+        self.assertTrue(core.drained())
+
+    def test_clear_comes_after_the_last_real_step_is_decided(self):
+        for steps in (1, 126, 127, 128, 129, 255, 300):
+            core = ClearingCore(tm.ZoneTable())
+            for _ in range(steps):
+                core.cycle(1, 3, 61, 0, 0)
+            for _ in range(core.fill_gap + tm.FILL_DEPTH + 10):
+                core.cycle(0, 0, 0, 0, 0)
+            self.assertEqual(len(core.at_clear), 1)
+            real, decided, best = core.at_clear[0]
+            self.assertEqual(real, steps)
+            self.assertGreaterEqual(decided, steps, "%d steps" % steps)
+            self.assertGreaterEqual(best * tm.BLOCK, steps + tm.BLOCK, "%d steps" % steps)
+
+    def test_no_clear_before_the_flush_completes(self):
+        core = ClearingCore(tm.ZoneTable())
+        for step in range(2000):
+            if step % 300 == 299:
+                for _ in range(core.fill_gap + tm.FILL_DEPTH - 1):
+                    core.cycle(0, 0, 0, 0, 0)
+            core.cycle(1, 3, 61, 0, 0)
+        self.assertEqual(core.at_clear, [])
+
+    def test_jump_between_tracks_after_a_completed_flush(self):
+        failing = []
+        for seed in range(24):
+            first_bits, first = track(2 * seed, 400, 0)
+            second_bits, second = track(2 * seed + 1, 400, 8)
+            detector = tm.Detector()
+            for step, (y0, y1) in enumerate(first + second):
+                if step == len(first):
+                    for _ in range(detector.core.fill_gap + tm.FILL_DEPTH):
+                        detector.cycle(0, 0, 0, 0, 0)
+                detector.cycle(1, y0 & 63, y1 & 63, 0, 0)
+            self.assertEqual(detector.core.fill_flags.count(True), tm.FILL_DEPTH)
+            errors = decided_errors(detector, first_bits + second_bits)
+            if errors:
+                failing.append((seed, errors))
+        self.assertEqual(failing, [])
+
+
+def adapted_real_steps(gap):
+    """Indices of the real steps that the adaptation updated, for two streams around one gap."""
+    channel = Channel(41, jitter=0.6)
+    detector = tm.Detector()
+    detector.table.write(0, [tm.CODE_RESET] * 32)
+    core = detector.core
+    core.adapt_enable = 1
+    adapted = []
+    error_terms = core.error_terms
+
+    def record(sequence, y0, y1):
+        adapted.append(core.steps - tm.DECIDED_LAG)
+        return error_terms(sequence, y0, y1)
+
+    core.error_terms = record
+    for step in range(1200):
+        if step == 600:
+            for _ in range(gap):
+                detector.cycle(0, 0, 0, 0, 0)
+        _, y0, y1 = channel.step()
+        detector.cycle(1, y0 & 63, y1 & 63, int(step == 0), 0)
+    for _ in range(core.fill_gap + tm.FILL_DEPTH + 10):
+        detector.cycle(0, 0, 0, 0, 0)
+    real_index = {}
+    for n, sample in enumerate(core.samples):
+        if sample[2]:
+            real_index[n] = len(real_index)
+    return [real_index[n] for n in adapted]
+
+
+class FlushAdaptation(unittest.TestCase):
+
+    def test_first_two_steps_after_a_completed_flush_are_not_adapted(self):
+        adapted = adapted_real_steps(256 + tm.FILL_DEPTH + 40)
+        self.assertEqual([m for m in range(560, 640) if m not in adapted], [600, 601])
+        self.assertEqual([m for m in range(1000, 1200) if m not in adapted], [])
+
+    def test_a_flush_cut_short_skips_nothing(self):
+        adapted = adapted_real_steps(256 + tm.FILL_DEPTH - 1)
+        self.assertEqual([m for m in range(560, 640) if m not in adapted], [])
+
+
+class BestState(unittest.TestCase):
+
+    def test_smallest_metric_wins(self):
+        metrics = [900 + 13 * s for s in range(16)]
+        metrics[11] = 850
+        self.assertEqual(tm.best_state(metrics), 11)
+
+    def test_ties_go_to_the_lowest_state(self):
+        self.assertEqual(tm.best_state([7] * 16), 0)
+        metrics = [40] * 16
+        metrics[13] = 12
+        metrics[6] = 12
+        metrics[9] = 12
+        self.assertEqual(tm.best_state(metrics), 6)
+        metrics[1] = 12
+        self.assertEqual(tm.best_state(metrics), 1)
+
+    def test_modulo_compare_wraps(self):
+        metrics = [0x0100] * 16
+        metrics[3] = 0x3F00
+        metrics[12] = 0x3F00
+        self.assertEqual(tm.best_state(metrics), 3)
+
+    def test_tree_matches_a_flat_search(self):
+        rng = random.Random(31)
+        for _ in range(3000):
+            base = rng.randrange(1 << 14)
+            offsets = [rng.choice([0, rng.randrange(4093), rng.randrange(8)]) for _ in range(16)]
+            metrics = [(base + offset) & 0x3FFF for offset in offsets]
+            smallest = min(offsets)
+            self.assertEqual(tm.best_state(metrics), offsets.index(smallest))
 
 
 def short_gap_latency(fill_gap, burst, gap, cycles, fill_budget=tm.FILL_BUDGET):
@@ -434,17 +694,295 @@ class ActiveZoneLoad(unittest.TestCase):
     def variances(self):
         return [self.detector.access(False, tm.ADDRESS_VAR + 4 * p)[1] for p in range(32)]
 
-    def test_working_set_keeps_the_old_row(self):
-        self.assertEqual(self.variances(), [tm.decode(code) for code in self.old])
-        run_sector(self.detector, 6)
-        self.assertEqual(read_row(self.detector, 5), self.old)
-
-    # AHB write of the active zone's row is ignored by the working set and later overwritten
-    @unittest.expectedFailure
     def test_load_of_the_active_row_takes_effect(self):
         self.assertEqual(self.variances(), [tm.decode(code) for code in self.new])
         run_sector(self.detector, 6)
         self.assertEqual(read_row(self.detector, 5), self.new)
+
+
+ROW_OLD = 5
+ROW_NEXT = 6
+ROW_LATER = 7
+
+
+def codes_of(base):
+    return [base + (p % 16) for p in range(32)]
+
+
+class ZoneTableCase(unittest.TestCase):
+    """Three written rows, with ROW_OLD loaded and adapted unless the test starts from reset."""
+
+    def setUp(self):
+        self.from_reset()
+        self.steps(1, ROW_OLD)
+        self.steps(tm.DECIDED_LAG + 100)
+        self.assertEqual(self.core.adapt_zone, ROW_OLD)
+
+    def from_reset(self):
+        self.channel = Channel(31)
+        self.detector = tm.Detector()
+        self.rows = {ROW_OLD: codes_of(0x40), ROW_NEXT: codes_of(0x50), ROW_LATER: codes_of(0x58)}
+        for row, codes in self.rows.items():
+            write_row(self.detector, row, codes)
+        self.detector.access(True, tm.ADDRESS_ADAPT, 7)
+        self.detector.access(True, tm.ADDRESS_CTRL, 0x01000003)
+
+    @property
+    def core(self):
+        return self.detector.core
+
+    def steps(self, count, zone=None):
+        for i in range(count):
+            _, y0, y1 = self.channel.step()
+            sector = int(zone is not None and i == 0)
+            self.detector.cycle(1, y0 & 63, y1 & 63, sector, zone or 0)
+
+    def steps_to(self, step):
+        self.assertGreaterEqual(step, self.core.steps)
+        self.steps(step - self.core.steps)
+
+    def detector_accesses(self, first_step, kind, row):
+        return [step for step, seen, seen_row in self.core.table.accesses
+                if step is not None and step >= first_step and seen == kind and seen_row == row]
+
+    def write(self, row, codes):
+        self.rows[row] = codes
+        write_row(self.detector, row, codes)
+
+    def decoded(self, row):
+        return [tm.decode(code) for code in self.rows[row]]
+
+    def reads(self, count, zone=None):
+        """Take count steps and return the detector reads issued in them as (step, set, row)."""
+        issued = []
+        for i in range(count):
+            self.steps(1, zone if i == 0 else None)
+            issued.extend((when - tm.SET_COMMIT_STEPS, kind, row) for when, kind, row, _ in self.core.commits
+                          if when == self.core.steps - 1 + tm.SET_COMMIT_STEPS)
+        return issued
+
+
+class HeldRowWrite(ZoneTableCase):
+    """Bus row writes against the sets that hold the row, with the write placed between two steps."""
+
+    def test_working_set_reloads_at_the_next_free_step(self):
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.steps(1)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_OLD), [])
+        self.steps(1)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_OLD), [n + 1])
+        self.steps(1)
+        self.assertNotEqual(self.core.variance, self.decoded(ROW_OLD))
+        self.steps(1)
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+        self.assertEqual(self.core.round_robin, 0)
+        self.steps(1)
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+
+    def test_steps_up_to_the_reload_read_are_not_adapted(self):
+        self.assertIsNotNone(self.core.update_pipe[2])
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.steps(2)
+        self.assertEqual(self.core.update_pipe[1:], [None, None])
+        self.steps(1)
+        self.assertIsNotNone(self.core.update_pipe[2])
+
+    def test_write_back_stores_values_adapted_from_the_written_row(self):
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.steps(300)
+        adapted = self.core.variance
+        self.assertNotEqual(adapted, self.decoded(ROW_OLD))
+        self.steps(1, ROW_NEXT)
+        self.steps(tm.DECIDED_LAG + 10)
+        stored = read_row(self.detector, ROW_OLD)
+        self.assertNotEqual(stored, self.rows[ROW_OLD])
+        for code, written in zip(stored, self.rows[ROW_OLD]):
+            self.assertLessEqual(written - code, 8)
+            self.assertLessEqual(code, written)
+
+    def test_write_back_still_to_come_is_dropped(self):
+        for offset in range(-2, 8):
+            with self.subTest(offset=offset):
+                self.setUp()
+                arrival = self.core.steps + tm.DECIDED_LAG
+                self.steps(1, ROW_NEXT)
+                self.steps_to(arrival + offset)
+                codes = codes_of(0xA0 + offset)
+                self.write(ROW_OLD, codes)
+                self.steps(20)
+                self.assertEqual(read_row(self.detector, ROW_OLD), codes)
+                self.assertEqual(self.core.adapt_zone, ROW_NEXT)
+                write_backs = self.detector_accesses(arrival, "write", ROW_OLD)
+                if 0 <= offset <= tm.WRITE_BACK_STEP:
+                    self.assertEqual(write_backs, [])
+                else:
+                    self.assertEqual(write_backs, [arrival + tm.WRITE_BACK_STEP])
+
+    def test_write_after_an_issued_load_reloads_after_its_commit(self):
+        change = self.core.steps
+        self.steps(1, ROW_NEXT)
+        load = change + tm.DECIDED_LAG + tm.WORK_LOAD_STEP
+        self.steps_to(load + 1)
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps_to(load + tm.SET_COMMIT_STEPS + 1)
+        self.assertEqual(self.core.variance, [tm.decode(code) for code in codes_of(0x50)])
+        self.assertEqual(self.detector_accesses(load, "read", ROW_NEXT), [load, load + 2])
+        self.steps(2)
+        self.assertEqual(self.core.variance, self.decoded(ROW_NEXT))
+
+    def test_current_zone_reloads_the_bmu_set(self):
+        change = self.core.steps
+        self.steps(1, ROW_NEXT)
+        self.steps(10)
+        n = self.core.steps
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps(1)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_NEXT), [n])
+        self.steps(2)
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_NEXT])
+        self.assertEqual(self.core.round_robin, 0)
+        self.steps_to(change + tm.DECIDED_LAG + tm.WORK_LOAD_STEP + tm.SET_COMMIT_STEPS + 1)
+        self.assertEqual(self.core.variance, self.decoded(ROW_NEXT))
+
+    def test_write_in_the_step_of_a_sector_start_is_loaded_once(self):
+        change = self.core.steps
+        self.steps(1, ROW_NEXT)
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps(10)
+        self.assertEqual(self.detector_accesses(change, "read", ROW_NEXT), [change + 1])
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_NEXT])
+
+    def test_intermediate_zone_changes_only_the_table(self):
+        self.steps(1, ROW_NEXT)
+        self.steps(50)
+        n = self.core.steps
+        self.write(ROW_NEXT, codes_of(0x90))
+        self.steps(10)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_NEXT), [n])
+        self.steps(1, ROW_LATER)
+        self.steps(50)
+        n = self.core.steps
+        self.write(ROW_NEXT, codes_of(0xA0))
+        self.steps(2 * tm.DECIDED_LAG)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_NEXT), [])
+        self.assertEqual(self.detector_accesses(n, "write", ROW_NEXT), [])
+        self.assertEqual(self.core.adapt_zone, ROW_LATER)
+        self.assertEqual(read_row(self.detector, ROW_NEXT), self.rows[ROW_NEXT])
+
+    def test_row_held_by_both_sets_reloads_both(self):
+        self.steps(1, ROW_NEXT)
+        self.steps(20)
+        self.steps(1, ROW_OLD)
+        self.steps(20)
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.assertEqual(self.reads(6), [(n, "bmu", ROW_OLD), (n + 2, "work", ROW_OLD)])
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_OLD])
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+
+    def test_both_reloads_due_in_one_step_take_the_working_set_first(self):
+        self.steps(1, ROW_NEXT)
+        self.steps(20)
+        change = self.core.steps
+        self.assertEqual(self.reads(2, ROW_OLD), [(change + 1, "bmu", ROW_OLD)])
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        self.assertEqual(self.reads(4), [(n + 1, "work", ROW_OLD), (n + 3, "bmu", ROW_OLD)])
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+        self.steps(2)
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_OLD])
+
+    def test_write_in_a_gap_waits_for_steps(self):
+        for _ in range(tm.FILL_DEPTH + 300):
+            self.detector.cycle(0, 0, 0, 0, 0)
+        before = list(self.core.variance)
+        n = self.core.steps
+        self.write(ROW_OLD, codes_of(0xA0))
+        for _ in range(50):
+            self.detector.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(self.core.steps, n)
+        variances = [self.detector.access(False, tm.ADDRESS_VAR + 4 * p)[1] for p in range(32)]
+        self.assertEqual(variances, before)
+        self.steps(4)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_OLD), [n + 1])
+        self.assertEqual(self.core.variance, self.decoded(ROW_OLD))
+
+    def test_write_of_another_row_leaves_the_sets(self):
+        n = self.core.steps
+        self.write(ROW_LATER, codes_of(0xA0))
+        self.steps(20)
+        self.assertEqual(self.detector_accesses(n, "read", ROW_LATER), [])
+        self.assertFalse(self.core.work_stale)
+
+
+class PortSchedule(ZoneTableCase):
+    """BMU-set loads around the write-back and working-set load of a zone change's arrival."""
+
+    def arrival_of(self, history):
+        """Start a change to ROW_NEXT and return its arrival step. With history "dropped" a bus
+        write into ROW_OLD drops the write-back, and after from_reset there is none."""
+        arrival = self.core.steps + tm.DECIDED_LAG
+        self.steps(1, ROW_NEXT)
+        if history == "dropped":
+            self.steps_to(arrival + 1)
+            self.write(ROW_OLD, codes_of(0xA0))
+        return arrival
+
+    def test_no_read_in_the_write_back_step(self):
+        for history in ("made", "dropped", "reset"):
+            for offset in range(1, 6):
+                with self.subTest(history=history, offset=offset):
+                    if history == "reset":
+                        self.from_reset()
+                    else:
+                        self.setUp()
+                    arrival = self.arrival_of(history)
+                    reads = self.reads(arrival + offset - self.core.steps)
+                    change = self.core.steps
+                    reads += self.reads(12, ROW_LATER)
+                    reads = [read for read in reads if read[0] >= arrival]
+                    write_backs = self.detector_accesses(arrival, "write", ROW_OLD)
+                    self.assertEqual(write_backs, [arrival + tm.WRITE_BACK_STEP] if history == "made" else [])
+                    read_steps = [step for step, _, _ in reads]
+                    self.assertNotIn(arrival + tm.WRITE_BACK_STEP, read_steps)
+                    self.assertIn((arrival + tm.WORK_LOAD_STEP, "work", ROW_NEXT), reads)
+                    for earlier, later in zip(read_steps, read_steps[1:]):
+                        self.assertGreater(later - earlier, 1)
+                    bmu = [step for step, kind, _ in reads if kind == "bmu"]
+                    self.assertEqual(len(bmu), 1)
+                    delay = bmu[0] + tm.SET_COMMIT_STEPS - change
+                    self.assertGreaterEqual(delay, tm.BMU_COMMIT_FIRST)
+                    self.assertLessEqual(delay, tm.BMU_COMMIT_LAST)
+                    if offset == 2:
+                        self.assertEqual(delay, tm.BMU_COMMIT_LAST)
+                    self.assertEqual(self.core.bmu_set, self.rows[ROW_LATER])
+
+    def test_bmu_load_with_the_port_free(self):
+        change = self.core.steps
+        self.assertEqual(self.reads(tm.BMU_COMMIT_FIRST, ROW_NEXT), [(change + 1, "bmu", ROW_NEXT)])
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_OLD])
+        self.steps(1)
+        self.assertEqual(self.core.bmu_set, self.rows[ROW_NEXT])
+
+    def test_load_reads_the_zone_current_at_arrival(self):
+        arrival = self.arrival_of("made")
+        self.steps_to(arrival + 1)
+        reads = self.reads(tm.WORK_LOAD_STEP + tm.SET_COMMIT_STEPS, ROW_LATER)
+        self.assertIn((arrival + tm.WORK_LOAD_STEP, "work", ROW_NEXT), reads)
+        self.assertEqual(self.core.adapt_zone, ROW_NEXT)
+        self.assertEqual(self.core.variance, self.decoded(ROW_NEXT))
+        self.assertTrue(self.core.adapt_open)
+        self.steps(50)
+        self.assertNotEqual(self.core.variance, self.decoded(ROW_NEXT))
+
+    def test_change_in_the_arrival_step_suspends(self):
+        arrival = self.arrival_of("made")
+        self.steps_to(arrival)
+        reads = self.reads(10, ROW_LATER)
+        self.assertEqual([read for read in reads if read[1] == "work"], [])
+        self.assertFalse(self.core.adapt_open)
+        self.assertEqual(self.core.adapt_zone, ROW_OLD)
 
 
 if __name__ == "__main__":

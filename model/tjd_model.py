@@ -9,6 +9,9 @@ WRITE_BACK_STEP = 3        # write-back issued this many steps after a marked st
 REOPEN_STEP = 4            # adaptation reopens at the edge of this step after a marked arrival
 WORK_LOAD_STEP = 4         # working-set read issued this many steps after a marked step arrives
 SET_COMMIT_STEPS = 2       # a zone-table read in step r commits at the edge of step r + 2
+FLUSH_SKIP = 2             # decided real steps not adapted after a completed flush
+BMU_COMMIT_FIRST = 3       # zone change to the commit of its BMU set, port free
+BMU_COMMIT_LAST = 6        # the same for a change near one arrival, no reload ahead of it
 
 BLOCK = 128
 IDLE_MAX = 511
@@ -83,6 +86,22 @@ def select(candidates):
         if earlier and later:
             return j
     raise AssertionError("no winner among %s" % candidates)
+
+
+def best_state(metrics):
+    """Smallest modulo metric, ties to the lowest state, by the tree of two-way compares of the RTL."""
+
+    def level(entries):
+        winners = []
+        for i in range(0, len(entries), 2):
+            low, high = entries[i], entries[i + 1]
+            winners.append(high if less(high[1], low[1]) else low)
+        return winners
+
+    entries = list(enumerate(metrics))
+    while len(entries) > 1:
+        entries = level(entries)
+    return entries[0][0]
 
 
 def signed6(value):
@@ -165,6 +184,8 @@ class Core:
         self.log = [LOG[CODE_RESET]] * patterns
         self.metric = [0] * self.states
         self.survivor = []
+        self.fill_flags = []
+        self.best_states = []
         self.decided = []
         self.samples = []
         self.idle = 0
@@ -176,6 +197,8 @@ class Core:
         self.steps = 0
         self.fill_active = 0
         self.history = 0
+        self.decided_fill_run = 0
+        self.flush_skip = 0
 
         self.variance = [VAR_RESET] * patterns
         self.bmu_set = [CODE_RESET] * patterns
@@ -196,6 +219,8 @@ class Core:
         self.load_row = 0
         self.read_last_step = False
         self.commits = []
+        self.work_stale = False
+        self.reload_ready = False
 
     # CYCLE LEVEL INPUT
 
@@ -224,7 +249,7 @@ class Core:
         self.fill_active = int(fill)
         if fill:
             self.since_real += 1
-            self.step(0, 0, False, False, 0)
+            self.step(0, 0, False, False, 0, clear=self.since_real == FILL_DEPTH)
             self.enter_group()
         else:
             slot = self.group_slot()
@@ -256,7 +281,7 @@ class Core:
 
     # ONE STEP
 
-    def step(self, y0, y1, real, sector, zone):
+    def step(self, y0, y1, real, sector, zone, clear=False):
         n = self.steps
         k = self.k
         states = self.states
@@ -280,20 +305,36 @@ class Core:
             lane1[p] = min(1023, ((((e * e) >> 2) * weight[p]) >> 3) + log[p])
 
         # add compare select
-        metric = self.metric
-        new_metric = [0] * states
-        word = 0
-        for s in range(states):
-            candidates = []
-            for j in range(4):
-                branch = (j << k) | s
-                previous = (j << (k - 2)) | (s >> 2)
-                candidates.append((metric[previous] + lane0[branch >> 1] + lane1[branch & mask]) & 0x3FFF)
-            winner = select(candidates)
-            new_metric[s] = candidates[winner]
-            word |= winner << (2 * s)
-        self.metric = new_metric
+        # A fill step holds the metrics and the decision register, so its survivor word repeats the
+        # one before it and only its fill flag tells the tracebacks to pass over it. The fill step
+        # that completes a flush clears both through their reset term.
+        if clear:
+            self.metric = [0] * states
+            word = 0
+        elif real:
+            metric = self.metric
+            new_metric = [0] * states
+            word = 0
+            for s in range(states):
+                candidates = []
+                for j in range(4):
+                    branch = (j << k) | s
+                    previous = (j << (k - 2)) | (s >> 2)
+                    candidates.append((metric[previous] + lane0[branch >> 1] + lane1[branch & mask]) & 0x3FFF)
+                winner = select(candidates)
+                new_metric[s] = candidates[winner]
+                word |= winner << (2 * s)
+            self.metric = new_metric
+        else:
+            word = self.survivor[-1] if self.survivor else 0
         self.survivor.append(word)
+        self.fill_flags.append(not real)
+
+        # best state after the block's last step
+        # The search registers all load before the merge takes its result, so the metrics after the
+        # last step are exactly the ones it compares.
+        if (n + 1) % BLOCK == 0:
+            self.best_states.append(best_state(self.metric))
 
         # block traceback
         if (n + 1) % BLOCK == 0 and n + 1 >= 2 * BLOCK:
@@ -317,21 +358,34 @@ class Core:
         if decided >= 0:
             bits = self.decided[decided]
             sequence = (self.history << 2) | bits
-            self.history = sequence & 0xFF
             d_y0, d_y1, d_real, d_sector, d_zone_change = self.samples[decided]
+            skipped = False
+            if d_real:
+                self.history = sequence & 0xFF
+                self.decided_fill_run = 0
+                skipped = self.flush_skip > 0
+                self.flush_skip = max(0, self.flush_skip - 1)
+            else:
+                self.decided_fill_run = min(FILL_DEPTH, self.decided_fill_run + 1)
+                if self.decided_fill_run == FILL_DEPTH:
+                    self.flush_skip = FLUSH_SKIP
             marked = d_zone_change
-            if d_real and self.adapt_enable and self.adapt_open and not d_zone_change:
+            if (d_real and self.adapt_enable and self.adapt_open and not d_zone_change and not skipped
+                    and not self.work_stale):
                 update = self.error_terms(sequence, d_y0, d_y1)
 
         # zone-table port, one detector operation per step
-        write_back_issue = self.write_back_pipe[WRITE_BACK_STEP]
+        write_back_issue = self.write_back_pipe[WRITE_BACK_STEP] and not self.work_stale
         work_read_issue = self.load_pipe[WORK_LOAD_STEP]
+        reload_issue = self.reload_ready and self.adapt_open and not self.read_last_step
         bmu_read_issue = (self.bmu_pending and not self.marked_pipe[WRITE_BACK_STEP]
-                          and not work_read_issue and not self.read_last_step)
+                          and not work_read_issue and not reload_issue and not self.read_last_step)
         assert not (write_back_issue and work_read_issue)
+        assert not (reload_issue and (self.write_back_pipe[WRITE_BACK_STEP] or work_read_issue))
+        assert not (self.read_last_step and (work_read_issue or reload_issue or bmu_read_issue))
         if write_back_issue:
             self.table.write(self.adapt_zone, [encode(v) for v in self.variance], n)
-        elif work_read_issue:
+        elif work_read_issue or reload_issue:
             self.commits.append((n + SET_COMMIT_STEPS, "work", self.load_row,
                                  self.table.read(self.load_row, patterns, n)))
         if bmu_read_issue:
@@ -376,7 +430,10 @@ class Core:
             self.adapt_open = False
         elif reopen:
             self.adapt_open = True
-        self.read_last_step = work_read_issue or bmu_read_issue
+        self.read_last_step = work_read_issue or reload_issue or bmu_read_issue
+        self.reload_ready = self.work_stale and not (work_read_issue or reload_issue)
+        if work_read_issue or reload_issue:
+            self.work_stale = False
         self.bmu_pending = zone_change or (self.bmu_pending and not bmu_read_issue)
         self.in_flight = in_flight_next
         if zone_change:
@@ -384,6 +441,16 @@ class Core:
             self.zone_seen = 1
 
         self.steps = n + 1
+
+    # BUS WRITE OF A ZONE-TABLE ROW
+
+    def row_written(self, row):
+        """Flag a reload of each set that holds the row, seen from the next step on."""
+        held = self.load_row if self.adapt_open else self.adapt_zone
+        if (self.adapt_open or self.zone_loaded) and row == held:
+            self.work_stale = True
+        if self.in_flight > 0 and row == self.bmu_zone:
+            self.bmu_pending = True
 
     def error_terms(self, sequence, y0, y1):
         """Update terms of one decided step: (pattern, decay multiple, increment) per entry."""
@@ -403,15 +470,17 @@ class Core:
 
     def traceback(self, block):
         k = self.k
-        state = 0
+        state = self.best_states[block + 1]
         for step in range((block + 2) * BLOCK - 1, (block + 1) * BLOCK - 1, -1):
-            choice = (self.survivor[step] >> (2 * state)) & 3
-            state = (choice << (k - 2)) | (state >> 2)
+            if not self.fill_flags[step]:
+                choice = (self.survivor[step] >> (2 * state)) & 3
+                state = (choice << (k - 2)) | (state >> 2)
         bits = [0] * BLOCK
         for step in range((block + 1) * BLOCK - 1, block * BLOCK - 1, -1):
             bits[step - block * BLOCK] = state & 3
-            choice = (self.survivor[step] >> (2 * state)) & 3
-            state = (choice << (k - 2)) | (state >> 2)
+            if not self.fill_flags[step]:
+                choice = (self.survivor[step] >> (2 * state)) & 3
+                state = (choice << (k - 2)) | (state >> 2)
         assert len(self.decided) == block * BLOCK
         self.decided.extend(bits)
 
@@ -546,6 +615,7 @@ class Detector:
                         codes.append(None if word is None else (word >> (8 * j)) & 255)
                 self.table.rows[core.zt_row] = codes
                 self.table.accesses.append((core.steps, "ahb write", core.zt_row))
+                core.row_written(core.zt_row)
         elif ADDRESS_ROWBUF <= address < ADDRESS_ROWBUF + 32:
             core.rowbuf[(address - ADDRESS_ROWBUF) >> 2] = data
         elif ADDRESS_TARGET <= address < ADDRESS_VAR:

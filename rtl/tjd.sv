@@ -86,6 +86,7 @@ module tjd #(
   logic                     zone_change;
   logic [5:0]               zone;
   logic                     fill_active;
+  logic                     flush_clear;
 
   tjd_input #(
     .STATES     (STATES),
@@ -113,7 +114,8 @@ module tjd #(
     .sector_start     (sector_start),
     .zone_change      (zone_change),
     .zone             (zone),
-    .fill_active      (fill_active)
+    .fill_active      (fill_active),
+    .flush_clear      (flush_clear)
   );
 
   // ==========================================================================
@@ -129,10 +131,16 @@ module tjd #(
   logic [2*STATES-1:0][9:0]     lane_metric0;
   logic [2*STATES-1:0][9:0]     lane_metric1;
   logic                         lane_valid;
+  logic                         lane_fill;
+  logic                         lane_clear;
   logic [4*STATES-1:0][10:0]    branch_metric;
   logic [STATES-1:0][5:0][11:0] branch_difference;
   logic                         branch_valid;
+  logic                         branch_fill;
+  logic                         branch_clear;
+  logic [STATES-1:0][13:0]      path_metric;
   logic [2*STATES-1:0]          decision;
+  logic                         decision_fill;
 
   tjd_bmu #(
     .STATES (STATES)
@@ -143,6 +151,8 @@ module tjd #(
     .step         (step_bmu),
     .sample0      (sample0_bmu),
     .sample1      (sample1_bmu),
+    .fill         (fill_active),
+    .clear        (flush_clear),
     .bc_index     (bc_index),
     .bc_weight    (bc_weight),
     .bc_log       (bc_log),
@@ -151,7 +161,9 @@ module tjd #(
     .tw_value     (tw_value),
     .lane_metric0 (lane_metric0),
     .lane_metric1 (lane_metric1),
-    .lane_valid   (lane_valid)
+    .lane_valid   (lane_valid),
+    .lane_fill    (lane_fill),
+    .lane_clear   (lane_clear)
   );
 
   tjd_branch #(
@@ -162,11 +174,15 @@ module tjd #(
     .scan_en           (scan_en),
     .step              (step_trellis),
     .lane_valid        (lane_valid),
+    .lane_fill         (lane_fill),
+    .lane_clear        (lane_clear),
     .lane_metric0      (lane_metric0),
     .lane_metric1      (lane_metric1),
     .branch_metric     (branch_metric),
     .branch_difference (branch_difference),
-    .branch_valid      (branch_valid)
+    .branch_valid      (branch_valid),
+    .branch_fill       (branch_fill),
+    .branch_clear      (branch_clear)
   );
 
   tjd_acs #(
@@ -177,11 +193,14 @@ module tjd #(
     .scan_en           (scan_en),
     .step              (step_trellis),
     .branch_valid      (branch_valid),
+    .branch_fill       (branch_fill),
+    .branch_clear      (branch_clear),
     .branch_metric     (branch_metric),
     .branch_difference (branch_difference),
-    .decision          (decision)
+    .path_metric       (path_metric),
+    .decision          (decision),
+    .decision_fill     (decision_fill)
   );
-
 
   // ==========================================================================
   // SURVIVORS, TRACEBACK AND SAMPLE DELAY
@@ -189,6 +208,8 @@ module tjd #(
 
   logic [2*STATES-1:0] merge_word;
   logic [2*STATES-1:0] decode_word;
+  logic                merge_fill;
+  logic                decode_fill;
   logic [7:0]          trace_index;
   logic [5:0]          delayed_y0;
   logic [5:0]          delayed_y1;
@@ -203,14 +224,17 @@ module tjd #(
     .STATES         (STATES),
     .DECISION_DELAY (DECISION_DELAY)
   ) u_survivor (
-    .clk         (core_clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .step        (step_back),
-    .decision    (decision),
-    .merge_word  (merge_word),
-    .decode_word (decode_word),
-    .trace_index (trace_index)
+    .clk           (core_clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .step          (step_back),
+    .decision      (decision),
+    .decision_fill (decision_fill),
+    .merge_word    (merge_word),
+    .decode_word   (decode_word),
+    .merge_fill    (merge_fill),
+    .decode_fill   (decode_fill),
+    .trace_index   (trace_index)
   );
 
   tjd_traceback #(
@@ -221,8 +245,11 @@ module tjd #(
     .rst                  (rst),
     .scan_en              (scan_en),
     .step                 (step_back),
+    .path_metric          (path_metric),
     .merge_word           (merge_word),
     .decode_word          (decode_word),
+    .merge_fill           (merge_fill),
+    .decode_fill          (decode_fill),
     .trace_index          (trace_index),
     .delayed_real         (delayed_real),
     .delayed_sector_start (delayed_sector_start),
@@ -276,7 +303,8 @@ module tjd #(
   logic [5:0]   adapt_zone;
 
   tjd_adapt #(
-    .STATES (STATES)
+    .STATES     (STATES),
+    .FILL_DEPTH (FILL_DEPTH)
   ) u_adapt (
     .clk                 (core_clk),
     .rst                 (rst),
