@@ -89,3 +89,11 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 8,334.7
+   * - ``signoff_m2``
+     - full sign-off of the layout routed from M2 up, SIGNOFF PASS
+     - +96.0
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 8,336.5
