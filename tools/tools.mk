@@ -25,7 +25,7 @@ SIM_VERILATE = $(SIM) verilate
 
 # EQUIVALENCE
 EQCHECK := eqcheck
-EQCHECK_CMD = python3 tools/eqcheck.py --top $(TOP) --states $(STATES) --kit $(KIT) --netlist $(EQ_NETLIST) \
+EQUIVALENCE_CMD = python3 tools/eqcheck.py --top $(TOP) --states $(STATES) --kit $(KIT) --netlist $(EQ_NETLIST) \
 	--stages $(SYNTH_DIR)/stages --work $(BUILD)/eqcheck --threads $(THREADS) $(RTL_FILES)
 
 # SYNTHESIS REPORTS
