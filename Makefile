@@ -117,7 +117,7 @@ check-cases: $(KIT)/approved_cells.txt
 EQ_NETLIST = $(or $(FLOW_NETLIST),$(SYNTH_NETLIST))
 
 equivalence: $(EQ_NETLIST) $(KIT)/approved_cells.txt
-	$(EQCHECK_CMD)
+	$(EQUIVALENCE_CMD)
 
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
