@@ -89,3 +89,11 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 8,334.7
+   * - ``rtl_check_points``
+     - synthesis and RTL check, three settings
+     - +8 (estimate)
+     - 0
+     -
+     -
+     -
+     - 6,966
