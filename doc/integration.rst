@@ -218,6 +218,40 @@ Seven bad cases derived from the views must each fail the check: a pin removed, 
 wrong size, a pin's arcs removed, the slow model passed as the fast one, a net's parasitics
 removed, and a port delay moved by 50 ps.
 
+Equivalence
+-----------
+
+``make equivalence`` proves the netlist equal to the RTL in every register and output, with the
+synthesis stages as hints. The sign-off RTL check proves the same netlist without hints, and leaves
+909 of its 26,368 compare points to 20,000 random cycles. We found them in three groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Cause
+   * - ``u_bmu.g_slice[*].u_slice.g_lane[*].scaled[14:1]``
+     - 896
+     - Synthesis builds each 10 x 8 weight product from radix-4 digits, while the check reads the
+       RTL product as rows of AND gates. The two forms share no inner signal, so the check's solver
+       must prove every bit whole and gives up at its conflict limit. Only bit 0 is proved.
+   * - ``u_adapt.square0[11:7]``, ``u_adapt.square1[11:8]``
+     - 9
+     - The squares of the error stage have seven inputs each and are proved at once when cut out
+       alone. They fall to the effort limit of the whole-design run.
+   * - ``u_cdc.hold_rdata``, ``u_traceback.reversal_out``, ``u_adapt.g_work[*].value[3]``
+     - 4
+     - Single bits of wide read selects and of the variance update, also at the effort limit.
+       Which bits they are changes from one netlist to the next.
+
+No synthesis setting removes them. The form of a product follows timing and area alone, and it
+stayed radix 4 at every goal, effort and clock that we tried. Keeping the branch-metric slice and
+the adaptation unit as hierarchy costs 7.5% more cells and leaves 909 points, and provable rewrites
+leave 911 (record "Compare points of the RTL check"). We list none of these registers as retimed in
+the sign-off configuration, because synthesis moves no register and such an entry would only leave
+more of the design to the random cycles.
+
 Estimates
 ---------
 
