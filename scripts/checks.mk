@@ -23,36 +23,64 @@ xprop-cases:
 
 .PHONY: xprop xprop-cases
 
-# CLOCK INSERTION DELAY
+# CLOCK INSERTION DELAY AND PORT BOUNDARY
 # The final layout is read with its extracted parasitics. Any other layout
 # given as CLOCK_INPUT_DEF is read with wire estimates from its placement.
+# ASAP7 has one RC set, so one SPEF serves every corner unless one is given
+# per corner.
 CLOCK_DIR := $(OWNCHECK)/clock
 CLOCK_INPUT_DEF ?= $(FLOW)/final/tjd.def
 CLOCK_INPUT_SPEF ?= $(if $(filter $(FLOW)/final/tjd.def,$(CLOCK_INPUT_DEF)),$(FLOW)/final/tjd.spef)
+CLOCK_INPUT_SPEF_SS ?= $(CLOCK_INPUT_SPEF)
+CLOCK_INPUT_SPEF_FF ?= $(CLOCK_INPUT_SPEF)
+CLOCK_INPUT_SPEF_TT ?= $(CLOCK_INPUT_SPEF)
 CLOCK_PLACED_DEF ?= $(FLOW)/6_place.def
 CLOCK_TIMEOUT_S := 1800
+CLOCK_CORNERS := SS FF TT
+CLOCK_SECTIONS := "neighbours" "port smp_ setup" "port smp_ hold" "port dec_ setup" "port dec_ hold"
 
 # $(call clock_insertion,DEF,SPEF,NAME,SETTINGS)
 define clock_insertion
 @mkdir -p $(CLOCK_DIR)
 $(4) KIT_DIR=$(KIT) SDC_FUNC=$(SDC_FUNC) CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_REPORT=$(CLOCK_DIR)/$(3).rpt \
-	timeout $(CLOCK_TIMEOUT_S) openroad -no_init -no_splash -exit scripts/clock_insertion.tcl \
+	timeout $(CLOCK_TIMEOUT_S) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_insertion.tcl \
 	> $(CLOCK_DIR)/$(3).log 2>&1; echo $$? > $(CLOCK_DIR)/$(3).status
-@grep -E '^(Error|CLOCK INSERTION)' $(CLOCK_DIR)/$(3).log || echo "CLOCK INSERTION FAIL: cannot run, see $(CLOCK_DIR)/$(3).log"
+@grep -E '^(Error|CLOCK INSERTION|PORT BOUNDARY)' $(CLOCK_DIR)/$(3).log || echo "CLOCK INSERTION FAIL: cannot run, see $(CLOCK_DIR)/$(3).log"
 endef
 
+# The fast and typical corners take the neighbours' depth from the slow
+# corner's report.
 clock-insertion: $(CLOCK_INPUT_DEF) $(KIT)/approved_cells.txt
-	$(call clock_insertion,$(CLOCK_INPUT_DEF),$(CLOCK_INPUT_SPEF),layout)
-	@cat $(CLOCK_DIR)/layout.rpt
-	@test "$$(cat $(CLOCK_DIR)/layout.status)" = 0 && grep -q '^CLOCK INSERTION PASS' $(CLOCK_DIR)/layout.log
+	$(call clock_insertion,$(CLOCK_INPUT_DEF),$(CLOCK_INPUT_SPEF_SS),layout_SS,CLOCK_CORNER=SS)
+	$(call clock_insertion,$(CLOCK_INPUT_DEF),$(CLOCK_INPUT_SPEF_FF),layout_FF,CLOCK_CORNER=FF CLOCK_SLOW_REPORT=$(CLOCK_DIR)/layout_SS.rpt)
+	$(call clock_insertion,$(CLOCK_INPUT_DEF),$(CLOCK_INPUT_SPEF_TT),layout_TT,CLOCK_CORNER=TT CLOCK_SLOW_REPORT=$(CLOCK_DIR)/layout_SS.rpt)
+	@cat $(CLOCK_DIR)/layout_SS.rpt
+	@grep -h -s -E '^(neighbours|port) ' $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/layout_$(corner).rpt) \
+		> $(CLOCK_DIR)/port_boundary.rpt || true
+	@cat $(CLOCK_DIR)/port_boundary.rpt
+	@for corner in $(CLOCK_CORNERS); do \
+		for section in $(CLOCK_SECTIONS); do \
+			grep -q "^$$section at $$corner:" $(CLOCK_DIR)/port_boundary.rpt || \
+				{ echo "PORT BOUNDARY FAIL: no $$section line at $$corner"; exit 1; }; \
+		done; \
+	done
+	@test "$$(cat $(CLOCK_DIR)/layout_SS.status)" = 0 && grep -q '^CLOCK INSERTION PASS' $(CLOCK_DIR)/layout_SS.log
+	@for corner in $(CLOCK_CORNERS); do \
+		test "$$(cat $(CLOCK_DIR)/layout_$$corner.status)" = 0 && grep -q "^PORT BOUNDARY PASS at $$corner" $(CLOCK_DIR)/layout_$$corner.log || exit 1; \
+	done
 
 # The placed layout has no clock tree, so one net drives every sink and the
 # latencies fall far outside the band. No tree meets a limit of 100 ps.
+# Neighbours clocked at 600 ps, far past the cap, take the sample setup and
+# decision hold below zero.
 clock-insertion-cases: $(CLOCK_PLACED_DEF) $(CLOCK_INPUT_DEF) $(KIT)/approved_cells.txt
 	$(call clock_insertion,$(CLOCK_PLACED_DEF),,no_tree)
-	$(call clock_insertion,$(CLOCK_INPUT_DEF),$(CLOCK_INPUT_SPEF),tight_limit,CLOCK_LIMIT=100)
+	$(call clock_insertion,$(CLOCK_INPUT_DEF),$(CLOCK_INPUT_SPEF_SS),tight_limit,CLOCK_LIMIT=100)
+	$(call clock_insertion,$(CLOCK_INPUT_DEF),$(CLOCK_INPUT_SPEF_SS),late_neighbours,CLOCK_NEIGHBOUR_DEPTH=600)
 	@test "$$(cat $(CLOCK_DIR)/no_tree.status)" = 1 && grep -q '^CLOCK INSERTION FAIL: .* ps' $(CLOCK_DIR)/no_tree.log
 	@test "$$(cat $(CLOCK_DIR)/tight_limit.status)" = 1 && grep -q 'over 100.0 ps' $(CLOCK_DIR)/tight_limit.log
+	@test "$$(cat $(CLOCK_DIR)/late_neighbours.status)" = 1 && \
+		grep -q '^PORT BOUNDARY FAIL at SS: .*smp_ setup -.*dec_ hold -' $(CLOCK_DIR)/late_neighbours.log
 
 .PHONY: clock-insertion clock-insertion-cases
 

@@ -3,8 +3,9 @@ set layout_def $::env(CLOCK_DEF)
 set limit [expr {[info exists ::env(CLOCK_LIMIT)] ? $::env(CLOCK_LIMIT) : 350.0}]
 set band_low [expr {[info exists ::env(CLOCK_BAND_LOW)] ? $::env(CLOCK_BAND_LOW) : 320.0}]
 set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : ""}]
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
 
-# SLOW CORNER
+# LIBRARIES
 read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $kit_dir/lef/asap7sc7p5t_28_*.lef]] {
   read_lef $lef
@@ -12,7 +13,7 @@ foreach lef [lsort [glob $kit_dir/lef/asap7sc7p5t_28_*.lef]] {
 foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_64x256} {
   read_lef $kit_dir/lef/$macro.lef
 }
-foreach lib [lsort [glob $kit_dir/lib/asap7sc7p5t_*_SS_nldm_*.lib]] {
+foreach lib [lsort [glob $kit_dir/lib/asap7sc7p5t_*_${corner}_nldm_*.lib]] {
   read_liberty $lib
 }
 foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_64x256} {
@@ -108,48 +109,218 @@ set output_pins [port_clock_pins [find_timing_paths -to [get_ports dec_*] -path_
 
 # FIGURES
 set lines {}
-lappend lines "parasitics $parasitics, $layout_def"
+proc report {line} {
+  puts $line
+  lappend ::lines $line
+}
+
+report "corner $corner, parasitics $parasitics, $layout_def"
 lassign [summary core_clk $core_sinks] earliest latest mean count
-lappend lines [format "core_clk %d sinks, latency %.1f to %.1f ps, mean %.1f ps" $count [lindex $earliest 0] \
+report [format "core_clk %d sinks, latency %.1f to %.1f ps, mean %.1f ps" $count [lindex $earliest 0] \
   [lindex $latest 0] $mean]
-lappend lines [format "  earliest %s" [lindex $earliest 1]]
-lappend lines [format "  latest   %s" [lindex $latest 1]]
+report [format "  earliest %s" [lindex $earliest 1]]
+report [format "  latest   %s" [lindex $latest 1]]
 foreach macro $macros {
   set pin $clock_pin([get_full_name $macro])
-  lappend lines [format "  %-40s %.1f ps" [get_full_name $pin] [latency $pin]]
+  report [format "  %-40s %.1f ps" [get_full_name $pin] [latency $pin]]
 }
 
 foreach {label pins} [list "smp_ input registers" $input_pins "dec_ output registers" $output_pins] {
   lassign [summary core_clk $pins] port_earliest port_latest port_mean port_count
-  lappend lines [format "%s %d, latency %.1f to %.1f ps, mean %.1f ps, %+.1f ps against the 350 ps of the equalizer and ECC front end" \
+  report [format "%s %d, latency %.1f to %.1f ps, mean %.1f ps, %+.1f ps against the 350 ps of the equalizer and ECC front end" \
     $label $port_count [lindex $port_earliest 0] [lindex $port_latest 0] $port_mean [expr {$port_mean - 350.0}]]
 }
 
 lassign [summary hclk [clock_sinks hclk]] hclk_earliest hclk_latest hclk_mean hclk_count
-lappend lines [format "hclk %d sinks, latency %.1f to %.1f ps, mean %.1f ps (no limit)" $hclk_count \
+report [format "hclk %d sinks, latency %.1f to %.1f ps, mean %.1f ps (no limit)" $hclk_count \
   [lindex $hclk_earliest 0] [lindex $hclk_latest 0] $hclk_mean]
 
-# VERDICT
+# INSERTION VERDICT
+# The insertion limit and band hold at the slow corner.
 set failures {}
-if {[lindex $latest 0] > $limit} {
-  lappend failures [format "latest sink %.1f ps over %.1f ps" [lindex $latest 0] $limit]
-}
-if {[lindex $earliest 0] < $band_low} {
-  lappend failures [format "earliest sink %.1f ps under the band's %.1f ps" [lindex $earliest 0] $band_low]
-}
-if {[llength $failures] == 0} {
-  lappend lines [format "CLOCK INSERTION PASS: core_clk %.1f to %.1f ps within %.0f to %.0f ps" \
-    [lindex $earliest 0] [lindex $latest 0] $band_low $limit]
-} else {
-  lappend lines "CLOCK INSERTION FAIL: [join $failures {, }]"
+if {$corner eq "SS"} {
+  if {[lindex $latest 0] > $limit} {
+    lappend failures [format "latest sink %.1f ps over %.1f ps" [lindex $latest 0] $limit]
+  }
+  if {[lindex $earliest 0] < $band_low} {
+    lappend failures [format "earliest sink %.1f ps under the band's %.1f ps" [lindex $earliest 0] $band_low]
+  }
+  if {[llength $failures] == 0} {
+    report [format "CLOCK INSERTION PASS: core_clk %.1f to %.1f ps within %.0f to %.0f ps" \
+      [lindex $earliest 0] [lindex $latest 0] $band_low $limit]
+  } else {
+    report "CLOCK INSERTION FAIL: [join $failures {, }]"
+  }
 }
 
-foreach line $lines {
-  puts $line
+# SIGN-OFF VIEW OF THE PORTS
+# Worst path of each port group as {slack startpoint endpoint}. Path ends are
+# read at once, since a later constraint invalidates them.
+proc worst_path {label args} {
+  set worst {}
+  foreach path_end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    error "no $label paths"
+  }
+  return $worst
 }
+
+set port_checks {smp_ setup smp_ hold dec_ setup dec_ hold}
+set signoff(smp_,setup) [worst_path "smp_ setup" -from [get_ports smp_*] -path_delay max]
+set signoff(smp_,hold) [worst_path "smp_ hold" -from [get_ports smp_*] -path_delay min]
+set signoff(dec_,setup) [worst_path "dec_ setup" -to [get_ports dec_*] -path_delay max]
+set signoff(dec_,hold) [worst_path "dec_ hold" -to [get_ports dec_*] -path_delay min]
+set block_mean [mean_clock_arrival core_clk]
+
+# NEIGHBOURS' DEPTH
+# The FF and TT depths scale the SS depth like this block's own tree, by the
+# ratio of its mean arrivals as sign-off counts them.
+if {$corner eq "SS"} {
+  set depth [expr {[info exists ::env(CLOCK_NEIGHBOUR_DEPTH)] ? $::env(CLOCK_NEIGHBOUR_DEPTH) : 350.0}]
+  report [format "neighbours at SS: depth %.1f ps, block mean arrival %.1f ps" $depth $block_mean]
+} else {
+  set channel [open $::env(CLOCK_SLOW_REPORT)]
+  set slow_text [read $channel]
+  close $channel
+  if {![regexp {neighbours at SS: depth ([0-9.]+) ps, block mean arrival ([0-9.]+) ps} $slow_text -> slow_depth slow_mean]} {
+    error "no depth at SS in $::env(CLOCK_SLOW_REPORT)"
+  }
+  set depth [expr {$slow_depth * $block_mean / $slow_mean}]
+  report [format "neighbours at %s: depth %.1f ps, block mean arrival %.1f ps, %.1f ps x %.1f / %.1f ps at SS" \
+    $corner $depth $block_mean $slow_depth $block_mean $slow_mean]
+}
+
+# CONSTRAINTS AS READ
+# The timer writes the functional constraints back as it holds them, and the
+# neighbours' clock and port delays take their numbers from that copy.
+if {$report_file ne ""} {
+  set sdc_copy [file rootname $report_file].sdc
+} else {
+  close [file tempfile sdc_copy .sdc]
+}
+write_sdc -no_timestamp -digits 6 $sdc_copy
+
+set ::sdc_records {}
+proc record_sdc {command args} {
+  lappend ::sdc_records [list $command $args]
+}
+set reader [interp create]
+foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay} {
+  interp alias $reader $command {} record_sdc $command
+}
+$reader eval {
+  proc get_ports {args} { return [lindex $args end] }
+  proc get_pins {args} { return [lindex $args end] }
+  proc get_clocks {args} { return [lindex $args end] }
+  proc unknown {args} {}
+}
+$reader eval [list source $sdc_copy]
+interp delete $reader
+if {$report_file eq ""} {
+  file delete $sdc_copy
+}
+
+# SDC COMMAND PARTS
+proc sdc_parts {arguments} {
+  set parts [dict create flags {} positional {}]
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    if {$word in {-clock -reference_pin -name -period -waveform -from -to}} {
+      dict set parts $word [lindex $arguments [incr index]]
+    } elseif {$word eq "-add_delay"} {
+      continue
+    } elseif {[string match -* $word] && ![string is double -strict $word]} {
+      dict lappend parts flags $word
+    } else {
+      dict lappend parts positional $word
+    }
+  }
+  return $parts
+}
+
+# NEIGHBOURS' CLOCK
+set neighbour_delays {input 0 output 0}
+foreach record $::sdc_records {
+  lassign $record command arguments
+  set parts [sdc_parts $arguments]
+  set positional [dict get $parts positional]
+  switch $command {
+    create_clock {
+      if {[dict get $parts -name] eq "core_clk"} {
+        set period [dict get $parts -period]
+        set waveform [expr {[dict exists $parts -waveform] ? [dict get $parts -waveform] : [list 0 [expr {$period / 2.0}]]}]
+      }
+    }
+    set_clock_uncertainty {
+      if {[lindex $positional end] eq "core_clk" && ![dict exists $parts -from]} {
+        lappend uncertainties [list [dict get $parts flags] [lindex $positional 0]]
+      }
+    }
+  }
+}
+if {![info exists period] || ![info exists uncertainties]} {
+  error "no core_clk period or uncertainty in the constraints as read"
+}
+create_clock -name neighbour_clk -period $period -waveform $waveform
+set_clock_latency -source $depth [get_clocks neighbour_clk]
+foreach uncertainty $uncertainties {
+  set_clock_uncertainty {*}[lindex $uncertainty 0] [lindex $uncertainty 1] [get_clocks neighbour_clk]
+}
+
+# NEIGHBOURS' PORT DELAYS
+# Each delay on core_clk is repeated on the neighbours' clock beside it, with
+# no reference pin. The committed delay stays, because OpenSTA can't remove an
+# input delay that has a reference pin.
+foreach record $::sdc_records {
+  lassign $record command arguments
+  set parts [sdc_parts $arguments]
+  if {![dict exists $parts -clock] || [dict get $parts -clock] ne "core_clk"} {
+    continue
+  }
+  lassign [dict get $parts positional] value port
+  if {$command eq "set_input_delay" && [string match smp_* $port]} {
+    set_input_delay {*}[dict get $parts flags] -clock neighbour_clk -add_delay $value [get_ports $port]
+    dict incr neighbour_delays input
+  } elseif {$command eq "set_output_delay" && [string match dec_* $port]} {
+    set_output_delay {*}[dict get $parts flags] -clock neighbour_clk -add_delay $value [get_ports $port]
+    dict incr neighbour_delays output
+  }
+}
+if {[dict get $neighbour_delays input] == 0 || [dict get $neighbour_delays output] == 0} {
+  error "no smp_ input or dec_ output delays on core_clk in the constraints as read"
+}
+
+# PORT BOUNDARY
+set boundary(smp_,setup) [worst_path "smp_ setup at the boundary" -from [get_clocks neighbour_clk] -path_delay max]
+set boundary(smp_,hold) [worst_path "smp_ hold at the boundary" -from [get_clocks neighbour_clk] -path_delay min]
+set boundary(dec_,setup) [worst_path "dec_ setup at the boundary" -to [get_clocks neighbour_clk] -path_delay max]
+set boundary(dec_,hold) [worst_path "dec_ hold at the boundary" -to [get_clocks neighbour_clk] -path_delay min]
+
+set boundary_failures {}
+foreach {group check} $port_checks {
+  lassign $boundary($group,$check) slack start end
+  report [format "port %s %s at %s: boundary %+.1f ps, sign-off %+.1f ps, %s -> %s" \
+    $group $check $corner $slack [lindex $signoff($group,$check) 0] $start $end]
+  if {$slack < 0} {
+    lappend boundary_failures [format "%s %s %+.1f ps" $group $check $slack]
+  }
+}
+
+# BOUNDARY VERDICT
+if {[llength $boundary_failures] == 0} {
+  report "PORT BOUNDARY PASS at $corner"
+} else {
+  report "PORT BOUNDARY FAIL at $corner: [join $boundary_failures {, }]"
+}
+
 if {$report_file ne ""} {
   set channel [open $report_file w]
   puts $channel [join $lines "\n"]
   close $channel
 }
-exit [expr {[llength $failures] == 0 ? 0 : 1}]
+exit [expr {[llength $failures] + [llength $boundary_failures] == 0 ? 0 : 1}]
