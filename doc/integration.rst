@@ -40,6 +40,19 @@ not to its minimum. The equalizer and the ECC front end hang off the same root a
 350 ps, and the band keeps the block's registers close to theirs. The SRAM clock pins sit on the
 register tree inside the same band.
 
+We also time the ``smp_`` and ``dec_`` ports in our own clock check as they meet at the chip
+boundary. The equalizer's launch and the ECC front end's capture are placed on a clock at the
+neighbours' depth, while this block's registers keep their propagated arrival and the port delays
+keep their functional values. At the slow corner that depth is 350 ps. At the fast and typical
+corners it is 350 ps times the ratio of this block's mean arrival at that corner to its mean
+arrival at the slow corner (both as sign-off counts them), because the neighbours' trees use the
+same approved clock cells from the same root. The depth carries no derate and earns no common-path
+credit. The check fails on negative setup or hold slack in either group at any corner, and ``make
+clock-insertion`` writes the worst path of each group and corner to
+``build/owncheck/clock/port_boundary.rpt``. A worst slack is also the margin by which the
+neighbours may sit deeper (sample setup, decision hold) or shallower (sample hold, decision setup)
+than assumed.
+
 Resets
 ------
 
