@@ -26,9 +26,9 @@ ALLOW_BOTH = 3
 NOT_CHECKED = 0
 NO_REFERENCE = 0xFFFF
 
-# Checks made on the model's results, named after their rows in the bench's pending list
-FILL_CHECK = "review_fill_tail"
-ROW_CHECK = "review_active_row"
+# Checks made on the model's results, which stop the vectors of a run where they fail
+FILL_CHECK = "fill_tail"
+ROW_CHECK = "active_row"
 
 
 class CheckFailure(Exception):
@@ -508,6 +508,38 @@ def run_gaps_fill(seed):
         run.stream(channel, 80, bits=ending_in(80, state))
         run.drain()
     run.read_variances()
+
+    # jumps between tracks after a completed flush, the new track noise-free in every fourth case
+    run.control(enable=1, adapt=1)
+    case = "noise-free stream after a jump between tracks"
+    for jump in range(40):
+        run.stream(channel, run.random.randrange(60, 160))
+        run.idle(run.core.fill_gap + tm.FILL_DEPTH + (0, 1, 7, 90)[jump % 4])
+        assert run.core.drained()
+        channel.bits ^= run.random.randrange(1, 16)
+        if jump % 4 == 3:
+            run.stream_clean(channel, 40, case, tail=8)
+        else:
+            run.stream(channel, 40)
+    run.stream(channel, 100)
+    run.drain()
+    run.read_variances()
+
+    # fill over a whole traceback block, cut by a real step in the first step of the next block
+    run.control(enable=1, adapt=1, fill_gap=16)
+    run.stream_past_window(channel)
+    case = "noise-free end of a block-long fill"
+    for gap in range(24):
+        if gap % 2:
+            run.stream_clean(channel, run.random.randrange(100, 200), case, skip=8)
+        else:
+            run.stream(channel, run.random.randrange(100, 200))
+        first_fill = run.core.steps
+        while run.core.steps % tm.BLOCK or run.core.steps - first_fill < tm.BLOCK:
+            run.idle(1)
+        run.stream(channel, 60)
+    run.drain()
+    run.read_variances()
     return run
 
 
@@ -929,6 +961,73 @@ def run_zone_timing(seed):
     run.read_row(zone_a)
     run.read_row(zone_b)
     run.read_row(zone_c)
+
+    # Bus row writes around zone changes, each made in a short gap that stops the stream at the
+    # step it names. The steps count from the sector start that changes the zone, whose change
+    # reaches the adaptation in step DECIDED_LAG.
+    incoming_steps = [1, 2, 3, 4, 5, 8, 261, 520, 521, 522]
+    outgoing_steps = [522, 523, 524, 525, 526, 527, 528, 530]
+    zones = list(range(8, 8 + len(incoming_steps) + len(outgoing_steps) + 2))
+    original = {zone: channel.variance_codes(0.5 + 0.1 * (zone % 8)) for zone in zones}
+    written = {}
+    for zone in zones:
+        run.write_row(zone, original[zone])
+    run.stream(channel, 700, {0: zones[0]})
+    run.stream_past_window(channel)
+
+    def load_rowbuf(codes):
+        for i in range(8):
+            group = codes[4 * i:4 * i + 4]
+            run.write(tm.ADDRESS_ROWBUF + 4 * i, group[0] | (group[1] << 8) | (group[2] << 16) | (group[3] << 24),
+                      blocking=False)
+        run.settle(channel)
+
+    def write_at(start, offset, row):
+        run.stream(channel, start + offset - run.core.steps)
+        run.write(tm.ADDRESS_ZT_CMD, (2 << 8) | row)
+
+    # write into the BMU set's new zone while its change is in flight
+    for zone, offset in zip(zones[1:], incoming_steps):
+        written[zone] = raised_codes(original[zone])
+        load_rowbuf(written[zone])
+        start = run.core.steps
+        run.stream(channel, 1, {0: zone})
+        write_at(start, offset, zone)
+        assert run.core.in_flight
+        run.stream(channel, start + 700 - run.core.steps)
+    last = zones[len(incoming_steps)]
+    run.drain()
+    run.expect_variances("bus write of the new zone's row %d steps after its change" % incoming_steps[-1],
+                         written[last], original[last])
+    run.stream_past_window(channel)
+
+    # write into the outgoing zone's row once its change has reached the adaptation
+    outgoing = zones[len(incoming_steps) + 1]
+    run.stream(channel, 700, {0: outgoing})
+    for zone, offset in zip(zones[len(incoming_steps) + 2:], outgoing_steps):
+        start = run.core.steps
+        run.stream(channel, 1, {0: zone})
+        written[outgoing] = raised_codes(original[outgoing])
+        load_rowbuf(written[outgoing])
+        write_at(start, offset, outgoing)
+        run.stream(channel, start + 700 - run.core.steps)
+        outgoing = zone
+    run.drain()
+
+    # Incoming rows hold codes adapted from the written ones after their write-back. Outgoing rows
+    # written after the arrival keep the written codes, whether their write-back was dropped or made
+    # before the write.
+    for zone, offset in zip(zones[1:], incoming_steps):
+        run.expect_row(zone, "bus write of the new zone's row %d steps after its change" % offset,
+                       written[zone], original[zone])
+    for zone, offset in zip(zones[len(incoming_steps) + 1:], outgoing_steps):
+        case = "bus write of the outgoing zone's row %d steps after the change" % offset
+        if offset > tm.DECIDED_LAG:
+            run.expect_row(zone, case, written[zone])
+        else:
+            run.expect_row(zone, case, written[zone], original[zone])
+    run.read(tm.ADDRESS_STATUS)
+    run.read_variances()
     return run
 
 
