@@ -141,8 +141,10 @@ DR29 from the review of the fill and zone-row change. Bench runs are named by th
        the state across fill steps, and each merge starts from the best state after its block's last
        step.
      - model tests of a noise-free stream end, every end state, 300- and 600-cycle gaps inside a
-       sector and a gap across a sector start; ``test=gaps_fill`` and ``test=short_gaps`` against the
-       model
+       sector and a gap across a sector start; ``test=gaps_fill`` (noise-free stream ends in every
+       end state, and fill over a whole block cut by a real step in the next block's first step,
+       which shows a best-state search that is one step late) and ``test=short_gaps`` (noise-free
+       gaps in a sector and fill cut by real steps), against the model and the sent bits
    * - DR17
      - An AHB write of the row of the zone held in the working set is not seen by the detector, and
        the next write-back of that zone overwrites it, although every access returned OKAY.
@@ -152,8 +154,11 @@ DR29 from the review of the fill and zone-row change. Bench runs are named by th
        until that read, and a write-back of the row still to come is dropped. The interface
        specification gives the outcome of each collision.
      - model tests of a bus load of the active zone's row and of each collision (write-back, issued
-       load, zone change, intermediate zone, both sets, gap); ``test=regs`` (a row write of the
-       adapted zone, read back after its write-back)
+       load, zone change, intermediate zone, both sets, gap); ``test=regs`` (loads of the adapted
+       zone's row while idle and in traffic); ``test=zones`` (a load of every row in turn);
+       ``test=zone_timing`` (writes into the new zone's row 1 to 522 steps after its change, and into
+       the outgoing zone's row 522 to 530 steps after it), each checked on ``VAR`` and on the rows
+       read back
    * - DR18
      - Several short gaps, each under ``FILL_GAP``, add up while a step waits and break the
        1,040-cycle limit (64 steps and a 100-cycle pause, repeated, gave 1,321 cycles on the plan).
@@ -190,12 +195,12 @@ DR29 from the review of the fill and zone-row change. Bench runs are named by th
      - Zone-table write path (see DR17).
      - moderate
      - See DR17.
-     - DR17's bench cases
+     - ``test=regs``, ``test=zones`` and ``test=zone_timing``
    * - DR23
      - Zone-table write path (see DR17).
      - moderate
      - See DR17.
-     - DR17's bench cases
+     - ``test=regs``, ``test=zones`` and ``test=zone_timing``
    * - DR24
      - After a completed flush the first two real steps of the next stream are adapted against the
        last bits of the stream before (one sample moved a variance from 1024 to 8752).
@@ -206,7 +211,8 @@ DR29 from the review of the fill and zone-row change. Bench runs are named by th
        real steps after a run of 522 decided fill steps. The last real step's bits rest on best
        states taken at least 267 steps before the clear.
      - model tests of the clear, of a jump between tracks after a completed flush and of the
-       adaptation skip; bench run gaps_fill (to be extended)
+       adaptation skip; ``test=gaps_fill`` (40 jumps between tracks after a completed flush, idle for
+       ``FILL_GAP + 522`` cycles or up to 90 more, and streams drained before the ``VAR`` reads)
    * - DR25
      - A noise-free stream was said to decide every bit whatever its end state. That holds only while
        the end patterns' variances are similar, because with adapted variances a one-sample choice
@@ -244,4 +250,4 @@ DR29 from the review of the fill and zone-row change. Bench runs are named by th
      - An operating rule. Between reads that do not continue the track, the input must stay idle
        until the flush completes (``FILL_GAP + 522`` cycles, 778 at the reset value). With the clear
        of DR24 the new stream then starts from equal metrics.
-     - model test of a jump between tracks after a completed flush
+     - model test of a jump between tracks after a completed flush; ``test=gaps_fill``
