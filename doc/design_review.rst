@@ -192,15 +192,26 @@ DR29 from the review of the fill and zone-row change. Bench runs are named by th
        timing by its steps. The bench compares gapped runs with the model.
      - ``test=gaps_fill`` and ``test=short_gaps`` against the model
    * - DR22
-     - Zone-table write path (see DR17).
+     - The plan kept only reloads off the write-back step ``a + 3`` and gave two to three steps from a
+       zone change to its BMU-set commit. A BMU load at ``a + 3`` followed by the working-set read at
+       ``a + 4`` and an idle cycle would commit the wrong zone's codes to the BMU set, and the row
+       read at ``a + 4`` was not stated.
      - moderate
-     - See DR17.
-     - ``test=regs``, ``test=zones`` and ``test=zone_timing``
+     - The RTL and model already kept ``a + 3`` free of reads. The specification now states that no
+       read is issued at ``a + 3`` even without a write-back, that the BMU-set load waits for a free
+       step and commits three to six steps after the change, and that load or suspension and the
+       loaded row are fixed at the arrival step.
+     - model tests of the port schedule (write-back made, dropped and absent after reset, BMU load
+       with the port free, load of the zone current at arrival, change in the arrival step) and the
+       model's check that no read follows a read; ``test=zone_timing``
    * - DR23
-     - Zone-table write path (see DR17).
+     - The collision row said that a row held by both sets reloads the working set first, while the
+       per-set rules reload the BMU set first when the write falls on a free step.
      - moderate
-     - See DR17.
-     - ``test=regs``, ``test=zones`` and ``test=zone_timing``
+     - Each set reloads by its own rule, and the working set goes first only when both reads could
+       be issued in one step, as in the model and the RTL.
+     - model tests of a row held by both sets (BMU set at ``n``, working set at ``n + 2``) and of both
+       reloads due in one step (working set at ``n + 1``, BMU set at ``n + 3``)
    * - DR24
      - After a completed flush the first two real steps of the next stream are adapted against the
        last bits of the stream before (one sample moved a variance from 1024 to 8752).
