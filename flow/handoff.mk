@@ -71,6 +71,15 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,tjd.gds tjd.lef tjd.v tjd_power.v \
 
 handoff: $(HANDOFF_VIEWS)
 
+# COMMITTED VIEWS
+# The abstract and the timing models are also kept in views/, and sign-off holds them equal to the
+# views just built. Run this after every layout change and commit the result.
+VIEWS := views
+COMMITTED_VIEWS := tjd.lef $(foreach corner,$(HANDOFF_CORNERS),tjd_$(corner).lib)
+
+views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+	cp $^ $(VIEWS)/
+
 # CHECKS
 HANDOFF_CHECK = python3 flow/handoff/check_views.py --def $(HANDOFF_DEF) --netlist $(HANDOFF)/tjd.v \
 	--work $(HANDOFF)/check --cells ss "$(LIB_SS)" --cells tt "$(LIB_TT)" --cells ff "$(LIB_FF)"
@@ -92,4 +101,4 @@ check-handoff: $(HANDOFF_VIEWS)
 # Every session runs on the thread limit, so the sessions run one at a time.
 .NOTPARALLEL: handoff check-handoff
 
-.PHONY: handoff check-handoff
+.PHONY: handoff views check-handoff
