@@ -79,3 +79,20 @@ reason = "unmapped words in the first block (5 to 7 and 16 to 31) get ERROR on t
 module = "tjd_regs"
 text = ["default: ;"]
 reason = "words 96 and above are unmapped, get ERROR on the AHB side and never cross to the core"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/tjd.lef"
+built = "build/handoff/tjd.lef"
+
+[[rebuilt]]
+committed = "views/tjd_ss.lib"
+built = "build/handoff/tjd_ss.lib"
+
+[[rebuilt]]
+committed = "views/tjd_tt.lib"
+built = "build/handoff/tjd_tt.lib"
+
+[[rebuilt]]
+committed = "views/tjd_ff.lib"
+built = "build/handoff/tjd_ff.lib"
