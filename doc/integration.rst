@@ -126,17 +126,17 @@ The current routed layout gave these figures in the functional mode:
      - hclk mean arrival
      - Worst clock-to-output of the model
    * - slow
-     - 320.4 ps
-     - 130.6 ps
-     - 577.6 ps
+     - 316.7 ps
+     - 129.8 ps
+     - 554.6 ps
    * - typical
      - not resolved
      - not resolved
-     - 409.7 ps
+     - 381.1 ps
    * - fast
-     - 171.6 ps
-     - 70.0 ps
-     - 312.1 ps
+     - 168.9 ps
+     - 69.2 ps
+     - 283.6 ps
 
 Power
 -----
@@ -152,7 +152,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed layout into ``build/handoff/``, and
-``make check-handoff`` reads them back.
+``make check-handoff`` reads them back. The LEF abstract and the three timing models are also
+committed in ``views/``, where ``make views`` copies them. Every sign-off run compares the
+committed copies with the views just built and fails when they differ, so they are refreshed and
+committed after each change of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -181,9 +184,9 @@ counts the same delays from the clock port. An input delay grows by that registe
 an output delay shrinks by it. The ``-max`` delays take the late arrival at the slow corner and the
 ``-min`` delays the early arrival at the fast corner, derate included, because setup binds at the
 slow corner and hold at the fast one. Each corner is resolved in a session of its own on sign-off's
-timer, so every port path keeps the slack that sign-off gives it at that corner. The first lines of
-each file give the mean arrivals and the reference registers with their arrivals. Driving cells
-name no library, so each corner uses its own.
+timer, so every port path keeps the slack that the committed constraints give it at that corner
+on the hand-off parasitics. The first lines of each file give the mean arrivals and the reference
+registers with their arrivals. Driving cells name no library, so each corner uses its own.
 
 We resolve the delays on OpenSTA rather than on the router's timer. In the shift mode the two
 timers found different mean arrivals of core_clk on a routed layout of this block (307.0 and
@@ -201,6 +204,10 @@ Notes on the other views:
   bit 1. Its pin has no arc in the models.
 - The platform's extraction rules hold one process corner, so the three SPEF files carry the same
   resistance and capacitance. The corners differ in the cells only.
+- The technology LEF gives the via layers no resistance, so the platform's via resistances are set
+  before extraction. The router's extraction still finds more wire capacitance than sign-off's
+  own extraction of the same layout (60.3 against 54.7 pF in total), so the SPEF and the models
+  are somewhat slower than the layout that sign-off times.
 - The abstract closes every layer that the block uses over its whole area. The chip routes no
   signal across the block.
 
