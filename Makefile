@@ -129,8 +129,13 @@ signoff-function:
 signoff-early: $(EARLY_INPUT)
 	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/ci_early
 
-signoff: all owncheck
+# The own clock check runs after the sign-off command, on the sign-off run's own extraction of each
+# corner, which gives a few ps more clock insertion than the flow's.
+SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/$(TOP)/parasitics
+
+signoff: all
 	signoff run signoff/$(TOP).toml
+	$(MAKE) owncheck $(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(SIGNOFF_PARASITICS)/$(corner).spef)
 
 # TOP TARGETS
 # The steps of test run one after another, cheap checks first, so that a failure stops the rest early.
