@@ -9,6 +9,15 @@ notes give the chip team what it needs to place, connect and time the block. Por
 are specified in the Stonechat-TJD interface specification, and function in the Stonechat-TJD
 specification.
 
+Sample stream
+-------------
+
+The detector treats the samples as one continuous track, and the tail of a read is decided together
+with the next read's first steps if they arrive before the flush has completed. Between two reads
+that do not continue the track (a jump between tracks, for example) the equalizer must therefore
+leave ``smp_valid`` low for at least ``CTRL.FILL_GAP`` + 522 core cycles (778 at the reset value), so
+that the flush completes and the next read starts from equal path metrics (review finding DR29).
+
 Clocks
 ------
 
