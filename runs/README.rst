@@ -105,3 +105,19 @@ layout. Area is standard-cell area without the SRAMs.
      -
      -
      - 6,966
+   * - ``place_fill_change``
+     - placement of the fill and zone-row change (flow estimate)
+     - +69.7
+     - 0
+     -
+     - 0
+     -
+     - 8,356.2
+   * - ``signoff_fill_change``
+     - full sign-off of the fill and zone-row change, SIGNOFF PASS
+     - +68.1
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 8,914.9
