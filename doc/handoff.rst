@@ -152,9 +152,9 @@ and 86 hclk registers that the sample, decision, AHB and scan ports reach. Sign-
 budgets from the mean arrival, and no port register lies more than 8.0 ps (core_clk) or 2.8 ps
 (hclk) from it at any corner.
 
-Our own clock check reads the layout at the slow corner with the flow's final SPEF, the driving
-cell of the clock port and the late derate, so its figures run 15 to 20 ps above sign-off's. These
-are the figures that we hold to the 350 ps limit:
+Our own clock check reads the layout at each corner with the sign-off run's own extraction, the
+driving cell of the clock port and the late derate. These are the figures that we hold to the
+350 ps limit, at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -162,28 +162,64 @@ are the figures that we hold to the 350 ps limit:
    * - Sinks
      - Insertion at the slow corner (ps)
      - Mean (ps)
-   * - core_clk, 9,326 flop and SRAM clock pins
-     - 325.1 to 345.1
-     - 339.6
+   * - core_clk flop and SRAM clock pins
+     - 328.4 to 349.8
+     -
    * - SRAM clock pins (7, estimate)
-     - 326.2 to 339.7
-     - 335.4
+     - 330.1 to 343.3
+     -
    * - ``smp_`` input registers (215)
-     - 331.1 to 345.0
-     - 340.5
+     - 335.3 to 348.8
+     - 344.5
    * - ``dec_`` output registers (4)
-     - 330.4 to 341.4
-     - 335.0
+     - 334.6 to 345.1
+     - 339.2
    * - hclk, 96 flops
-     - 138.7 to 142.1
-     - 140.2
+     - 138.0 to 141.2
+     - 139.8
 
-Every core_clk sink is within the 350 ps limit. On average the sample registers are clocked 9.5 ps
-and the decision registers 15.0 ps before the equalizer and the ECC front end, which the chip
-clocks at 350 ps.
+Every core_clk sink is within the 350 ps limit, the latest by 0.2 ps. The flow's own extraction,
+at which the ECO stage aims the tree, reads 325.0 to 345.0 ps on the same layout.
 
-The boundary comparison with the 350 ps at which the equalizer and the ECC front end are clocked
-is being added to the clock check and is not part of these figures.
+The same check then times the sample and decision ports against an equalizer and an ECC front end
+clocked at the depth that the chip gives them: 350 ps at the slow corner, and at the fast and
+typical corners 350 ps scaled by this block's own mean arrival at that corner over its mean at the
+slow corner (187.2 ps at FF, 246.1 ps at TT). The port delays are the committed ones. Sign-off
+counts the same delays from the block's mean arrival, which is kinder for the decision hold and
+the sample setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, check
+     - Slow (ps)
+     - Fast (ps)
+     - Typical (ps)
+     - Sign-off's figure, fast (ps)
+   * - ``smp_`` setup
+     - +157.4
+     - +377.2
+     - +302.0
+     - +383.8
+   * - ``smp_`` hold
+     - +110.4
+     - +50.8
+     - +71.3
+     - +20.2
+   * - ``dec_`` setup
+     - +275.7
+     - +374.8
+     - +339.9
+     - +368.2
+   * - ``dec_`` hold
+     - +93.8
+     - +34.0
+     - +56.0
+     - +64.6
+
+The tightest boundary figure is the decision hold at the fast corner, +34.0 ps from
+``u_traceback.dec_bits[0]`` to ``dec_bits[0]``. Each figure is also how far the neighbours' clock may
+arrive away from the assumed depth before that check fails.
 
 Power and IR drop
 -----------------
@@ -434,13 +470,15 @@ We list here what this hand-off leaves open and what no check covered:
   the IR drop rests on the same power.
 - The hand-off SPEF comes from the router's extraction, which finds 60.3 pF of wire capacitance
   where sign-off's extraction of the same layout finds 54.7 pF. The SPEF and the timing models are
-  therefore somewhat slower than the layout that sign-off times. The flow's own final SPEF, which
-  our clock check reads, also lacks the via resistances that the hand-off extraction sets.
+  therefore somewhat slower than the layout that sign-off times. The flow's own final SPEF also
+  lacks the via resistances that the hand-off extraction sets, and reads 4.8 ps less clock
+  insertion than the sign-off extraction.
 - The timing models carry no power, and their area of 13,184 um2 is that of the cells and SRAMs,
   not the block's footprint of 24,356 um2.
 - The hand-off SDC resolves the port delays at the slow and fast corners only. The typical corner
   has no resolved mean arrival.
-- The DRC deck ran on 51 of the die's 252 windows, and 32,419 markers in 13 rules that stock blocks
+- The DRC deck ran on 51 of the die's 252 windows in a run. Five draws covered at least 138 windows
+  with no judged marker, and the rest were not checked. In the sign-off run 32,419 markers in 13 rules that stock blocks
   also break were not judged. The SRAMs are empty cells in the GDS and were taken as their LEF
   pins.
 - The kit has no LVS deck. Sign-off traced the GDS metal and vias to the cells' pins and extracted

@@ -121,3 +121,11 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 8,914.9
+   * - ``drc_draws``
+     - five window draws of the deck on the final layout
+     -
+     -
+     -
+     -
+     - 0 in 138 windows
+     -
