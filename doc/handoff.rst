@@ -4,7 +4,9 @@ Stonechat-TJD hand-off note
 ``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 58,041 standard
 cells (tap, fill and decap cells aside) and seven SRAM macros, built on the fab's approved cell
 list. It runs its core at 850 MHz and its AHB slave at 400 MHz. The figures below come from the
-sign-off run of commit ``817c4a6``, which ended ``SIGNOFF PASS`` on the delivered layout. Where a
+release 1.0 sign-off run of commit ``ed9d8ef`` (``make signoff`` from a clean checkout), which ended
+``SIGNOFF PASS`` on the delivered layout. The same layout was first signed off at commit
+``817c4a6`` with the same figures. Where a
 table names one of the project's own checks instead, that check ran on the same layout. The views,
 the port budgets and the resets are described in the Stonechat-TJD integration notes.
 
@@ -491,5 +493,3 @@ We list here what this hand-off leaves open and what no check covered:
   simulated.
 - The keep-out and the pin access were not tried in a chip, and no DRC ran with chip cells next to
   the block.
-- The run's bench used the vectors of that commit. Vectors added later (track jumps, block-long
-  fill and zone-change row writes) were not part of it.

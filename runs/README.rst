@@ -129,3 +129,11 @@ layout. Area is standard-cell area without the SRAMs.
      -
      - 0 in 138 windows
      -
+   * - ``release_1_0``
+     - ``make signoff`` from a clean checkout and ``signoff --release``, both SIGNOFF PASS
+     - +68.1
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 8,914.9
