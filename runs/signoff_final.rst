@@ -103,5 +103,10 @@ Not covered
   The drop is static, with the supplies ideal at the block's M9 pins.
 - The RTL check rests on 20,000 random cycles for 909 of its 26,368 compare points, in the
   adaptation's datapath.
+
+  Correction (added after the run, the record above stands as written): the run record "Compare
+  points of the RTL check" traced the 909 points, and 896 of them are the radix-4 weight products
+  of the branch-metric unit, not the adaptation's datapath; the rest are bits left at the
+  check's effort limit.
 - One mutant survives, a survivor bank's enable stuck at 1, which only adds reads of an idle bank
   that nothing captures.

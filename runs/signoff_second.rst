@@ -87,6 +87,11 @@ Notes
   so both are estimates. The drop was computed with the supply fed at the block's M9 pins.
 - The RTL check proved most compare points and took 909 in the adaptation's datapath on 20,000
   random cycles.
+
+  Correction (added after the run, the record above stands as written): the run record "Compare
+  points of the RTL check" traced the 909 points, and 896 of them are the radix-4 weight products
+  of the branch-metric unit, not the adaptation's datapath; the rest are bits left at the
+  check's effort limit.
 - The surviving mutant (a survivor bank's enable stuck at 1) only adds reads of an idle bank that
   nothing captures, and no output can show it.
 - The deck ran on 51 of the die's 252 windows, so markers in the other windows were not looked for.
