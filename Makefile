@@ -112,6 +112,8 @@ check-cases: $(KIT)/approved_cells.txt
 	python3 scripts/check_cells.py --kit $(KIT) tests/cases/cells/removed.def; test $$? -eq 1
 	python3 scripts/slvt_share.py --limit 28 tests/cases/slvt/within.v
 	python3 scripts/slvt_share.py --limit 28 tests/cases/slvt/over.v; test $$? -eq 1
+	python3 scripts/power_breakdown.py --signoff tests/cases/power/unreadable --kit $(KIT) \
+		--clock-pins tests/cases/power/clock_pins.tsv --out $(BUILD)/cases/power_breakdown.rst; test $$? -eq 1
 
 # EQUIVALENCE
 EQ_NETLIST = $(or $(FLOW_NETLIST),$(SYNTH_NETLIST))
@@ -133,6 +135,24 @@ signoff-early: $(EARLY_INPUT)
 # corner, which gives a few ps more clock insertion than the flow's.
 SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/$(TOP)/parasitics
 
+# POWER BREAKDOWN
+# Splits the power of the last whole sign-off run by SRAM, clock tree, unit and register bank
+# (scripts/power_breakdown.py), with each register's clock-pin power from an own analysis of the same
+# layout, activity and extraction (scripts/flop_clock_power.tcl).
+SIGNOFF_RUN = $(SIGNOFF_OUT)/$(TOP)
+POWER_BREAKDOWN = $(BUILD)/power_breakdown
+
+power-breakdown: $(KIT)/approved_cells.txt
+	@test -f $(SIGNOFF_RUN)/report.json || { echo "no whole sign-off run in $(SIGNOFF_RUN)"; exit 1; }
+	@mkdir -p $(POWER_BREAKDOWN)
+	cd $(POWER_BREAKDOWN) && POWER_LIBS="$(abspath $(LIB_TT))" POWER_ODB=$(abspath $(SIGNOFF_RUN))/layout/final.odb \
+		POWER_SPEF=$(abspath $(SIGNOFF_RUN))/parasitics/TT.spef POWER_SDC=$(abspath $(SIGNOFF_RUN))/power/ports.sdc \
+		POWER_ACTIVITY=$(abspath $(SIGNOFF_RUN))/activity/activity.tcl POWER_OUT=clock_pins.tsv \
+		openroad -no_splash -no_init -threads 1 -exit $(CURDIR)/scripts/flop_clock_power.tcl > clock_pins.log 2>&1 \
+		|| { tail -20 clock_pins.log; exit 1; }
+	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_RUN) --kit $(KIT) --clock-pins $(POWER_BREAKDOWN)/clock_pins.tsv \
+		--out $(POWER_BREAKDOWN)/breakdown.rst
+
 signoff: all
 	signoff run signoff/$(TOP).toml
 	$(MAKE) owncheck $(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(SIGNOFF_PARASITICS)/$(corner).spef)
@@ -149,4 +169,4 @@ test:
 
 all: kit synth vectors bench flow handoff check-cells slvt equivalence
 
-.PHONY: all kit synth lint check-cells slvt check-cases equivalence signoff-function signoff-early signoff test
+.PHONY: all kit synth lint check-cells slvt check-cases equivalence signoff-function signoff-early signoff power-breakdown test

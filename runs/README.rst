@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Setup slack is core_clk's worst at the slow corner (SS,
 5% OCV, uncertainty in) and hold the worst over the fast corner. Synthesis and placement figures are
 the flow's own estimates, and the sign-off rows come from the sign-off command on the extracted
-layout. Area is standard-cell area without the SRAMs.
+layout. Area is standard-cell area without the SRAMs. Power is the sign-off power of the workload at
+the typical corner, or the estimate before routing where the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +18,7 @@ layout. Area is standard-cell area without the SRAMs.
      - Overflow
      - DRC
      - Area (um2)
+     - Power (mW)
    * - ``synthesis_states``
      - synthesis, 16 and 8 states
      - +11 (estimate)
@@ -25,6 +27,7 @@ layout. Area is standard-cell area without the SRAMs.
      -
      -
      - 6,967
+     -
    * - ``place_first``
      - placement
      - +44.9
@@ -33,6 +36,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      -
      - 7,845
+     -
    * - ``place_route_first``
      - detailed route, GDS
      - +29.0
@@ -41,6 +45,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 0 router markers
      - 8,176
+     -
    * - ``signoff_first``
      - full sign-off
      - +39.1
@@ -49,6 +54,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 2,473
      - 8,080.5
+     -
    * - ``eco_first``
      - ECO on the routed layout
      - +69.5
@@ -57,6 +63,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - not run
      - 8,334.7
+     -
    * - ``signoff_second``
      - full sign-off
      - +69.5
@@ -65,6 +72,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 10
      - 8,334.7
+     -
    * - ``drc_sram_pins`` (M1 to M7)
      - fixed outline, DRC on the routed layout
      - +69.5
@@ -73,6 +81,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 0 (one with another window draw)
      - 8,334.7
+     -
    * - ``drc_sram_pins`` (M2 to M7)
      - routed from M2 up; DRC, LVS, routing, slack, clocks
      - +96.0
@@ -81,6 +90,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 0 on three window draws
      - not recorded
+     -
    * - ``signoff_final``
      - full sign-off, SIGNOFF PASS
      - +69.5
@@ -89,6 +99,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 8,334.7
+     -
    * - ``signoff_m2``
      - full sign-off of the layout routed from M2 up, SIGNOFF PASS
      - +96.0
@@ -97,6 +108,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 8,336.5
+     -
    * - ``rtl_check_points``
      - synthesis and RTL check, three settings
      - +8 (estimate)
@@ -105,6 +117,7 @@ layout. Area is standard-cell area without the SRAMs.
      -
      -
      - 6,966
+     -
    * - ``place_fill_change``
      - placement of the fill and zone-row change (flow estimate)
      - +69.7
@@ -113,6 +126,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      -
      - 8,356.2
+     -
    * - ``signoff_fill_change``
      - full sign-off of the fill and zone-row change, SIGNOFF PASS
      - +68.1
@@ -121,6 +135,7 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 8,914.9
+     -
    * - ``drc_draws``
      - five window draws of the deck on the final layout
      -
@@ -128,6 +143,7 @@ layout. Area is standard-cell area without the SRAMs.
      -
      -
      - 0 in 138 windows
+     -
      -
    * - ``release_1_0``
      - ``make signoff`` from a clean checkout and ``signoff --release``, both SIGNOFF PASS
@@ -137,3 +153,13 @@ layout. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 8,914.9
+     - 45.77
+   * - ``power_1_0``
+     - breakdown of release 1.0's sign-off power (no new layout)
+     - +68.1
+     - 0
+     - +14.3
+     -
+     -
+     - 8,914.9
+     - 45.77
