@@ -780,3 +780,54 @@ of setup and the 5% derate, which leaves about 1,000 ps for logic and wire. We p
 the 14-bit add, 250 ps for the compares, 60 ps for the decode, 120 ps for the select with its fan-out
 and up to 100 ps of wire across the butterfly. Branch-metric differences are formed outside the loop
 so that each compare is one carry-save add and one sign.
+
+Power plan
+~~~~~~~~~~
+
+The workload's power at release 1.0 is 45.77 mW at the typical corner (run record "Power of release
+1.0"): 25.35 mW in the seven SRAMs, of which 15.4 mW is their clock pins' energy at every edge, 0.9
+mW leakage and 8.4 mW the 1.2 mW per macro that sign-off adds; 8.3 mW in the clock trees (3.7 mW
+buffers, 0.55 mW gates, 4.1 mW the registers' clock pins); 11.2 mW in the branch-metric unit's
+registers and logic, 2.4 mW in the add-compare-select and under 1 mW in each other unit. The
+target of release 1.1 is at most 38.9 mW (15% below 1.0), with every other target of 1.0 kept.
+Each step names the breakdown line behind it and its expected saving; each is judged with the power
+estimate before routing (``make power-estimate``, the workload on the netlist after the clock tree
+with placement parasitics) and then by sign-off on the routed layout.
+
+P1. SRAM clock gates (breakdown line: SRAM clock pins, 15.4 mW at 100 edges per 100 cycles). Each
+    macro's clock passes an approved clock gate opened by the macro's own chip enable, in the macro
+    wrapper, with ``scan_en`` as its test enable like every other gated bank. A macro then sees an
+    edge only in a cycle with an access: 0.05 in 100 cycles for the zone table, 20.8 for each delay
+    bank and 62 to 63 for each survivor bank in the workload. Expected saving about 9.0 mW (2.29 +
+    2 x 2.22 x 0.79 + 4 x 2.17 x 0.38, less about 0.1 mW for the seven gates), to about 36.8 mW. The
+    function is unchanged: a macro does nothing at an edge with its chip enable low, and the gate
+    opens in exactly the cycles in which the chip enable is high. The clock pins stay on the
+    register tree, within 350 ps at the slow corner, and the ECO stage sizes the cell that drives
+    each one until it arrives with the registers' median, as for the ungated pins of 1.0.
+
+P2. Cell size and threshold voltage (breakdown lines: combinational logic 7.9 mW, the registers'
+    data side 4.2 mW). After the clock tree and its repair, a scripted stage gives the spare setup
+    slack of paths far from critical to smaller cells and higher threshold voltages. Expected saving
+    0.3 to 0.8 mW (a few percent of the switching and internal power of the logic). The stage keeps
+    40 ps of estimated setup slack at SS after the tree, above the critical paths (with P1, the
+    worst path after the tree read +29.5 ps there and +32.7 ps at sign-off), so that the paths that set the
+    sign-off slack are not touched and the routed layout keeps at least 25 ps at SS for the wiring
+    and extraction differences seen between the flow and sign-off (14 to 18 ps). Hold repair and
+    its margins (20 ps after the tree, 5 ps in the ECO) are unchanged, and a smaller or slower cell
+    only adds hold slack, so hold keeps at least 10 ps at FF. The stage is kept only if the estimate
+    shows a saving.
+
+Considered and not taken, from the same breakdown:
+
+- Finer register gating. The large banks (BMU slices, branch sums, metrics) are gated by the step
+  and their words change in nearly every step, though each bit changes in only a third of them; a
+  gate per word would open as often. The adaptation's step-gated bank (gate open in 83 of 100
+  cycles, data changing in 12) takes 0.44 mW in all, so finer gating there saves under 0.3 mW
+  against new gates and control.
+- Operand isolation in the branch metrics and adaptation. Their operands change only at steps,
+  when the results are used; fill steps, whose branch metrics the trellis ignores, are 3 of 83
+  steps in 100 cycles, so isolation would save about 0.2 mW of the branch-metric unit's logic.
+- A smaller clock tree. The tree's depth is set by the insertion band of 320 to 350 ps that the
+  port budgets need, and its leaf count by the slew limit and the 12 ps skew limit; a larger sink
+  cluster would trade skew, and with it setup slack in the ACS loop, for a fraction of the 3.7 mW
+  of buffers.
