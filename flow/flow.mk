@@ -127,3 +127,50 @@ finish: $(FLOW_FINAL_DEF) $(FLOW_GDS)
 flow: place finish
 
 .PHONY: floorplan place cts route eco finish flow check-floorplan check-floorplan-cases
+
+# POWER ESTIMATE BEFORE ROUTING
+# The bench's workload runs on the netlist of a stage before routing (by default the one after the
+# clock tree and the shift-hold repair), and flow/power.tcl estimates that stage's power at the
+# typical corner with placement parasitics, adding each SRAM's specified 1.2 mW as sign-off does.
+# It judges a change before routing; sign-off's power check judges the routed layout. Most of its
+# 25 minutes or so go into building the simulation, which traces every net.
+POWER_STAGE ?= 7_scan_hold
+POWER_DIR = $(FLOW)/power
+POWER_KIT_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 \
+	SEQ_RVT_TT_220101,$(PLATFORM)/verilog/stdcell/asap7sc7p5t_$(group).v)
+POWER_ENV = POWER_STAGE=$(POWER_STAGE) POWER_DIR=$(POWER_DIR) $(FLOW_ENV)
+
+$(POWER_DIR)/$(POWER_STAGE).v: $(FLOW)/$(POWER_STAGE).odb flow/power.tcl
+	@mkdir -p $(POWER_DIR)
+	$(POWER_ENV) POWER_STEP=netlist $(PNR_CMD) flow/power.tcl > $(POWER_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(POWER_DIR)/netlist.log; exit 1; }
+
+# The kit's cell models are RVT; copies renamed to LVT and SLVT serve those cells.
+$(POWER_DIR)/models/done: $(POWER_KIT_MODELS)
+	@mkdir -p $(@D)
+	for model in $(POWER_KIT_MODELS); do for vt in R L SL; do \
+		sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$$vt-$$(basename $$model); \
+	done; done
+	touch $@
+
+# Nets named with a leading underscore are traced too, or most of the netlist's wires would be left out.
+$(POWER_DIR)/obj/power_harness: $(POWER_DIR)/$(POWER_STAGE).v $(POWER_DIR)/models/done $(MACRO_MODELS) \
+		$(BENCH_SOURCES) tests/power/power_harness.sv
+	$(SIM_VERILATE) --binary --timing -j $(THREADS) --timescale 1ns/1ps --trace-saif --trace-underscore \
+		-Wno-fatal -Wno-lint -Wno-style --top-module power_harness -Mdir $(POWER_DIR)/obj -o power_harness \
+		$(POWER_DIR)/$(POWER_STAGE).v $(MACRO_MODELS) $(BENCH_SOURCES) tests/power/power_harness.sv \
+		$$(for model in $(POWER_DIR)/models/*.v; do printf -- '-v %s ' $$model; done) > $(POWER_DIR)/build.log 2>&1 \
+		|| { tail -30 $(POWER_DIR)/build.log; exit 1; }
+
+$(POWER_DIR)/workload.saif: $(POWER_DIR)/obj/power_harness
+	$(POWER_DIR)/obj/power_harness +test=workload +period_ns=$(BENCH_PERIOD_NS) +cases=tests/cases \
+		+saif=$@ > $(POWER_DIR)/workload.log 2>&1 || { tail -20 $(POWER_DIR)/workload.log; exit 1; }
+	@test "$$(grep -v '^- ' $(POWER_DIR)/workload.log | tail -n 1)" = "BENCH PASS" \
+		|| { echo "the workload failed on the netlist of $(POWER_STAGE)"; rm -f $@; exit 1; }
+
+power-estimate: $(POWER_DIR)/workload.saif
+	$(POWER_ENV) POWER_STEP=report POWER_SAIF=$< $(PNR_CMD) flow/power.tcl > $(POWER_DIR)/report.log 2>&1 \
+		|| { tail -20 $(POWER_DIR)/report.log; exit 1; }
+	@cat $(POWER_DIR)/$(POWER_STAGE).txt
+
+.PHONY: power-estimate
