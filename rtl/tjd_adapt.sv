@@ -487,12 +487,13 @@ module tjd_adapt #(
   assign table_wdata = write_back_issue ? write_back_row : zt_wdata;
 
   tjd_sram_64x256 u_zone_table (
-    .clk   (clk),
-    .ce    (table_ce),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (table_wdata),
-    .rdata (table_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (table_ce),
+    .we      (table_we),
+    .addr    (table_addr),
+    .wdata   (table_wdata),
+    .rdata   (table_rdata)
   );
 
   assign zt_rdata = table_rdata;

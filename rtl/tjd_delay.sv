@@ -104,12 +104,13 @@ module tjd_delay #(
     assign bank_address = write_slot ? write_step[9:2] : read_step[9:2];
 
     tjd_sram_256x64 u_bank (
-      .clk   (clk),
-      .ce    (bank_enable),
-      .we    (bank_write),
-      .addr  (bank_address),
-      .wdata (row_wdata),
-      .rdata (row_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_enable),
+      .we      (bank_write),
+      .addr    (bank_address),
+      .wdata   (row_wdata),
+      .rdata   (row_rdata[b])
     );
   end
 

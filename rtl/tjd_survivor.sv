@@ -108,12 +108,13 @@ module tjd_survivor #(
     end
 
     tjd_sram_256x32 u_bank (
-      .clk   (clk),
-      .ce    (bank_enable[b]),
-      .we    (bank_write[b]),
-      .addr  (bank_address[b]),
-      .wdata (bank_wdata),
-      .rdata (bank_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_enable[b]),
+      .we      (bank_write[b]),
+      .addr    (bank_address[b]),
+      .wdata   (bank_wdata),
+      .rdata   (bank_rdata[b])
     );
   end
 
