@@ -96,9 +96,9 @@ set signatures [net_signatures]
 
 # INSERTION DELAY BAND
 # The routed tree spreads over about 35 ps, and the band is 30 wide. Each
-# SRAM clock pin hangs alone on a strong leaf buffer and comes 10 to 20 ps
-# ahead of the flops, so that buffer is sized down until the pin arrives
-# with the flops' median.
+# SRAM clock pin hangs alone on a leaf buffer below its clock gate, or on the
+# gate itself, and need not arrive with the flops, so that cell is sized
+# until the pin arrives with the flops' median.
 set sinks [all_registers -clock core_clk -clock_pins]
 set flop_arrivals {}
 set sram_pins {}
@@ -115,13 +115,15 @@ set median [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
 puts [format "flop median %.1f ps" $median]
 foreach pin $sram_pins {
   set leaf [clock_driver [sta::sta_to_db_pin $pin]]
-  if {[llength [[[$leaf findITerm Y] getNet] getITerms]] != 2} {
+  set gated [string match ICG* [[$leaf getMaster] getName]]
+  set output [$leaf findITerm [expr {$gated ? "GCLK" : "Y"}]]
+  if {[llength [[$output getNet] getITerms]] != 2} {
     puts "[get_full_name $pin] shares its leaf [$leaf getName], left as it is"
     continue
   }
   set best [$leaf getMaster]
   set best_error 1e9
-  foreach cell $sram_leaf_cells {
+  foreach cell [expr {$gated ? $sram_gate_cells : $sram_leaf_cells}] {
     $leaf swapMaster [$database findMaster $cell]
     set error [expr {abs([get_property $pin arrival_max_rise] - $median)}]
     if {$error < $best_error} {
@@ -136,7 +138,7 @@ foreach pin $sram_pins {
 # The clock buffers that drive the latest sinks, or the gates in front of
 # them, move to a faster threshold voltage. The footprint stays, and so do
 # the wires.
-set target [expr {[lindex $latency_band 1] - $latency_margin}]
+set target [expr {[lindex $latency_band 1] - $latency_top_margin}]
 for {set round 0} {$round < 6} {incr round} {
   lassign [sink_arrivals core_clk] earliest latest
   puts [format "core_clk sinks at %.1f to %.1f ps" $earliest $latest]

@@ -60,6 +60,10 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set latency_band {320 350}
 set latency_margin 5
+# The flow's extraction put the latest core_clk sink of release 1.0 4.8 ps earlier than the
+# sign-off extraction did (run record "Release 1.0"), so the top of the band is aimed 10 ps under
+# the cap: the difference is covered, and 5 ps remain for the next change to the layout.
+set latency_top_margin 10
 set root_delay_cell BUFx4_ASAP7_75t_R
 set root_delay_step 20
 # Options of the router's own tree builder come from the tools make include.
@@ -93,6 +97,13 @@ set root_trim_least 12
 set sram_leaf_cells {}
 foreach size {12 10 8 6f 5 4 3 2} {
   lappend sram_leaf_cells BUFx${size}_ASAP7_75t_R
+}
+# A gated SRAM clock pin hangs alone on its clock gate, which is sized among these.
+set sram_gate_cells {}
+foreach vt {R L} {
+  foreach size {1 2 3 4 5} {
+    lappend sram_gate_cells ICGx${size}_ASAP7_75t_$vt
+  }
 }
 set root_trim_cells {}
 foreach vt {R L} {
