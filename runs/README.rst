@@ -163,3 +163,13 @@ the typical corner, or the estimate before routing where the row says so.
      -
      - 8,914.9
      - 45.77
+   * - ``power_sram_gates``
+     - SRAM clock gates: estimate before routing, then sign-off slack, power and clocks on the routed
+       layout
+     - +32.7
+     - 0
+     - +12.4
+     - 0
+     - not run
+     - 9,034.4
+     - 36.23 (36.78 estimated before routing; release 1.0's layout 45.93)
