@@ -810,12 +810,17 @@ P2. Cell size and threshold voltage (breakdown lines: combinational logic 7.9 mW
     slack of paths far from critical to smaller cells and higher threshold voltages. Expected saving
     0.3 to 0.8 mW (a few percent of the switching and internal power of the logic). The stage keeps
     40 ps of estimated setup slack at SS after the tree, above the critical paths (with P1, the
-    worst path after the tree read +29.5 ps there and +32.7 ps at sign-off), so that the paths that set the
-    sign-off slack are not touched and the routed layout keeps at least 25 ps at SS for the wiring
-    and extraction differences seen between the flow and sign-off (14 to 18 ps). Hold repair and
-    its margins (20 ps after the tree, 5 ps in the ECO) are unchanged, and a smaller or slower cell
-    only adds hold slack, so hold keeps at least 10 ps at FF. The stage is kept only if the estimate
-    shows a saving.
+    worst path after the tree read +29.5 ps there and +32.7 ps at sign-off), so that the paths that
+    set the sign-off slack are not touched and the routed layout keeps at least 25 ps at SS for the
+    wiring and extraction differences seen between the flow and sign-off (14 to 18 ps). Hold repair
+    and its margins (20 ps after the tree, 5 ps in the ECO) are unchanged, and a smaller or slower
+    cell only adds hold slack, so hold keeps at least 10 ps at FF. The stage is kept only if the
+    estimate shows a saving.
+
+    Outcome: not taken (run record "Cell size and threshold voltage"). With 40 ps kept nothing was
+    given away, since the worst path lies under the margin; aimed at 29 ps the stage saved 0.23 mW
+    (0.6%) with 10,584 cells changed. The block therefore keeps the setup slack of P1's layout,
+    +32.7 ps at SS, and its hold of +12.4 ps at FF: both above the 25 ps and 10 ps stated here.
 
 Considered and not taken, from the same breakdown:
 

@@ -173,3 +173,12 @@ the typical corner, or the estimate before routing where the row says so.
      - not run
      - 9,034.4
      - 36.23 (36.78 estimated before routing; release 1.0's layout 45.93)
+   * - ``power_recovery``
+     - cell size and threshold stage after the tree, three tries, not taken
+     - +29.5 after the tree (the tries +29.5, +57.4, +48.5)
+     - 0
+     -
+     -
+     -
+     -
+     - 28.38 to 28.14 from the views (last try; 36.78 before routing with the SRAMs' 8.4)
