@@ -153,8 +153,9 @@ power-breakdown: $(KIT)/approved_cells.txt
 	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_RUN) --kit $(KIT) --clock-pins $(POWER_BREAKDOWN)/clock_pins.tsv \
 		--out $(POWER_BREAKDOWN)/breakdown.rst
 
+# The whole run records its figures in runs/signoff.csv, which the next run's record check compares with.
 signoff: all
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml --record
 	$(MAKE) owncheck $(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(SIGNOFF_PARASITICS)/$(corner).spef)
 
 # TOP TARGETS
