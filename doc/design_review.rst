@@ -4,7 +4,8 @@ Stonechat-TJD design review
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete
 failing cases through it. The table keeps each finding with its fix and the test or run that covers
 it. DR14 and DR15 came from the bench, DR16 to DR19 from a second review of the plan, and DR20 to
-DR29 from the review of the fill and zone-row change. Bench runs are named by their plusargs
+DR29 from the review of the fill and zone-row change, and DR30 to DR34 from the review of release 1.0.
+Bench runs are named by their plusargs
 (``test=NAME``), and the record of each layout run is in the run table.
 
 .. list-table::
@@ -262,3 +263,41 @@ DR29 from the review of the fill and zone-row change. Bench runs are named by th
        until the flush completes (``FILL_GAP + 522`` cycles, 778 at the reset value). With the clear
        of DR24 the new stream then starts from equal metrics.
      - model test of a jump between tracks after a completed flush; ``test=gaps_fill``
+   * - DR30
+     - The README and the release record said that release 1.0 is tagged ``tjd-1.0``, but the
+       repository holds no tag, so the release could not be found by that name.
+     - moderate
+     - Each release is named by its commits: the README's releases table gives the judged commit,
+       the record commit, the verdict and the power, and says how to rebuild each release from its
+       commit. Nothing depends on a tag.
+     - README, section Releases; run records "Release 1.0" and "Release 1.1"
+   * - DR31
+     - The ECO stage aimed the core clock tree at 345 ps on the flow's extraction, which reads about
+       4.8 ps less than sign-off's, so the latest sink of release 1.0 lay 0.2 ps inside the 350 ps
+       cap and any change to the layout could push it over.
+     - moderate
+     - The tree is aimed 10 ps under the cap (``latency_top_margin``): the difference is covered and
+       5 ps remain.
+     - own clock check on the sign-off extraction (runs ``power_sram_gates`` and ``release_1_1``)
+   * - DR32
+     - The hand-off note did not say which part of the SRAM power is the Liberty views' clock-pin
+       energy and which the 1.2 mW per macro that the limits add, nor which power and IR figures
+       rest on the typical-only views.
+     - minor
+     - The hand-off note splits each SRAM's power into clock pin, other pins, leakage and the added
+       1.2 mW, and marks the figures that rest on the typical-only views.
+     - hand-off note, section Power and IR drop; run record "Power of release 1.0"
+   * - DR33
+     - The records of the earlier sign-off runs placed the 909 unproved rtl-check points in the
+       adaptation's datapath, while the later trace places 896 of them in the branch-metric unit's
+       weight products.
+     - minor
+     - A correction line in each of those records names the record that corrected it; the history
+       stays.
+     - run records ``signoff_final`` and ``signoff_second``
+   * - DR34
+     - The README gave two times for ``make signoff`` (about 47 minutes, and about an hour and a
+       half).
+     - minor
+     - One time, with the run that measured it.
+     - README, section Building and testing; run record "Release 1.1"
