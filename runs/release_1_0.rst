@@ -63,6 +63,10 @@ The tag ``tjd-1.0`` is on the commit that adds this record, the run table's row,
 figures and the hand-off note's source line to ``ed9d8ef``. No build step reads those files, so the
 tagged commit builds exactly what was judged.
 
+Correction (added after the release, the record above stands as written): the repository holds no
+tag ``tjd-1.0``, so release 1.0 is named by its commits, judged on ``ed9d8ef`` and recorded in
+``bf28e4d`` (README, section Releases; review finding DR30). Nothing depends on a tag.
+
 Figures
 -------
 
