@@ -112,6 +112,8 @@ check-cases: $(KIT)/approved_cells.txt
 	python3 scripts/check_cells.py --kit $(KIT) tests/cases/cells/removed.def; test $$? -eq 1
 	python3 scripts/slvt_share.py --limit 28 tests/cases/slvt/within.v
 	python3 scripts/slvt_share.py --limit 28 tests/cases/slvt/over.v; test $$? -eq 1
+	python3 scripts/pin_positions.py --check tests/cases/pins/pins.tcl tests/cases/pins/same.lef
+	python3 scripts/pin_positions.py --check tests/cases/pins/pins.tcl tests/cases/pins/moved.lef; test $$? -eq 1
 	python3 scripts/power_breakdown.py --signoff tests/cases/power/unreadable --kit $(KIT) \
 		--clock-pins tests/cases/power/clock_pins.tsv --out $(BUILD)/cases/power_breakdown.rst; test $$? -eq 1
 

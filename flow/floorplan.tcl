@@ -145,22 +145,22 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $row_halo_x -halo_width_y $row_halo_y
 
 # PINS
-# Regions are the plan's, scaled to the outline and shifted by the core margin.
-proc edge_span {from to scale} {
-  global core_margin
-  return [format "%.2f-%.2f" [expr {$core_margin + $from * $scale}] [expr {$core_margin + $to * $scale}]]
+# Every signal pin stands where release 1.0 put it (flow/pins.tcl, taken from
+# that release's LEF abstract), so that a chip routed to 1.0 fits later
+# releases. Release 1.0 had placed them inside the plan's regions: samples
+# west, decisions east, AHB, clocks and resets south, scan north.
+source flow/pins.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
 }
-
-set_io_pin_constraint -region left:[edge_span 60 85 $scale_y] \
-  -pin_names [get_ports smp_*]
-set_io_pin_constraint -region right:[edge_span 24 50 $scale_y] \
-  -pin_names [get_ports dec_*]
-set_io_pin_constraint -region bottom:[edge_span 136 178 $scale_x] \
-  -pin_names [concat [get_ports ahb_*] [get_ports hclk]]
-set_io_pin_constraint -region bottom:[edge_span 84 96 $scale_x] \
-  -pin_names [get_ports {core_clk core_rst_n}]
-set_io_pin_constraint -region top:[edge_span 4 176 $scale_x] \
-  -pin_names [get_ports scan_*]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {[llength $unplaced] > 0} {
+  error "no position in flow/pins.tcl for [join $unplaced {, }]"
+}
 
 save_stage 1_floorplan

@@ -13,7 +13,7 @@ $(FLOW_ENV) $(PNR_CMD) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || { tail -40 $(FLO
 endef
 
 # FLOORPLAN
-$(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST),$(FLOW_ENV),$(STAMPS)/kit.hash))
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/pins.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST),$(FLOW_ENV),$(STAMPS)/kit.hash))
 
 $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.hash $(SYNTH_NETLIST)
 	$(call run_stage,floorplan)

@@ -112,9 +112,17 @@ scan-shift-flow-cases: $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 .PHONY: scan-shift scan-shift-cases scan-shift-flow-cases
 
+# PIN POSITIONS
+# The committed LEF abstract, which the rebuilt check holds equal to the one built from the layout,
+# has every signal pin where flow/pins.tcl (release 1.0's positions) puts it.
+check-pins:
+	python3 scripts/pin_positions.py --check flow/pins.tcl views/tjd.lef
+
+.PHONY: check-pins
+
 # ALL OWN CHECKS
 # Utilization, outline and pin sides are held by the floorplan check.
-owncheck: xprop scan-shift clock-insertion check-floorplan
+owncheck: xprop scan-shift clock-insertion check-floorplan check-pins
 owncheck-cases: xprop-cases scan-shift-cases
 owncheck-flow-cases: scan-shift-flow-cases clock-insertion-cases
 
