@@ -1,16 +1,16 @@
 name,figure,value
 tjd,bench_bits_per_cycle,2
 tjd,bench_latency_cycles,780
-tjd,cell_area_um2,8914.85
+tjd,cell_area_um2,8907.99
 tjd,core_area_um2,23015.8
 tjd,die_area_um2,24356.4
 tjd,excepted_endpoints,316
 tjd,exceptions,8
-tjd,hold_slack_ns,0.014304
+tjd,hold_slack_ns,0.015874
 tjd,max_delays_ns,1.176
 tjd,period_ns,1.176
-tjd,power_mw,45.7709
-tjd,setup_slack_ns,0.068088
-tjd,synth_cells,49893
-tjd,timed_endpoints,39686
-tjd,wire_length_um,352290
+tjd,power_mw,36.3777
+tjd,setup_slack_ns,0.06441
+tjd,synth_cells,49890
+tjd,timed_endpoints,39700
+tjd,wire_length_um,337464
