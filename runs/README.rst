@@ -182,3 +182,12 @@ the typical corner, or the estimate before routing where the row says so.
      -
      -
      - 28.38 to 28.14 from the views (last try; 36.78 before routing with the SRAMs' 8.4)
+   * - ``signoff_power``
+     - ``make signoff`` on the SRAM clock gates with release 1.0's pins, SIGNOFF PASS
+     - +64.4
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 8,908.0
+     - 36.38 (36.70 estimated before routing)
