@@ -47,7 +47,8 @@ core clock enters at the middle of the south edge.
 The core clock tree is built to a band of 320 to 350 ps of insertion delay at the slow corner,
 not to its minimum. The equalizer and the ECC front end hang off the same root at a depth of
 350 ps, and the band keeps the block's registers close to theirs. The SRAM clock pins sit on the
-register tree inside the same band.
+register tree inside the same band, each behind its own clock gate, which the macro's chip enable
+opens.
 
 We also time the ``smp_`` and ``dec_`` ports in our own clock check as they meet at the chip
 boundary. The equalizer's launch and the ECC front end's capture are placed on a clock at the
@@ -167,8 +168,9 @@ The block has one supply, ``VDD`` and ``VSS``. Both are pins on M9 straps of 1.6
 pitch, running north to south over the core, and the chip's grid must land on them from
 above. The block's grid is sized for a static drop of 3% per rail measured from these pins, with
 each SRAM taken at 1.2 mW. The chip's own drop down to the pins adds to the block's, so the chip
-grid must stay within what remains of the supply tolerance. The SRAM power is an assumption,
-since the memory models carry none, and the block's drop figure is an estimate for that reason.
+grid must stay within what remains of the supply tolerance. The SRAM power rests on the
+macros' typical-only views and on the 1.2 mW per macro that sign-off adds from the requirements, so
+the block's drop figure is an estimate.
 
 Hand-off views
 --------------

@@ -661,8 +661,8 @@ Modes and scan
 There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 by case analysis and both
 clocks run at 100 MHz. Full scan uses 16 chains. Chains do not cross clock domains, so the hclk flops
 form chain 15 and the core flops are balanced over chains 0 to 14. ASAP7's scan flop has only QN, so
-the chains invert. Every enabled register bank has a clock gate (ICG cell) whose test enable is tied
-to ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are
+the chains invert. Every enabled register bank and every SRAM macro has a clock gate (ICG cell)
+whose test enable is tied to ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are
 stitched in the layout.
 
 Physical plan
@@ -743,7 +743,8 @@ Only the 32-bit register path and the row index and command cross the zone table
 pins face the logic that uses them. Routing passes over the macros on M5 to M7. Channels at macro pin
 edges get partial placement blockages so that pin access does not congest. Macros are flush with the
 core edge where they meet it, because short rows beside a macro get no taps. Pins are placed by side:
-samples west, decisions east, AHB, clocks and resets south, scan north.
+samples west, decisions east, AHB, clocks and resets south, scan north. From release 1.1 on, every
+signal pin stays where release 1.0 placed it, so that a chip routed to one release fits the next.
 
 Power grid
 ~~~~~~~~~~
@@ -804,6 +805,10 @@ P1. SRAM clock gates (breakdown line: SRAM clock pins, 15.4 mW at 100 edges per 
     opens in exactly the cycles in which the chip enable is high. The clock pins stay on the
     register tree, within 350 ps at the slow corner, and the ECO stage sizes the cell that drives
     each one until it arrives with the registers' median, as for the ungated pins of 1.0.
+
+    Outcome: taken. The estimate before routing fell from 45.93 to 36.78 mW, and sign-off reads
+    36.38 mW on the layout of release 1.1 (run records "SRAM clock gates" and "Sign-off of the
+    power change"), with the SRAM clock pins at 334.3 to 340.1 ps.
 
 P2. Cell size and threshold voltage (breakdown lines: combinational logic 7.9 mW, the registers'
     data side 4.2 mW). After the clock tree and its repair, a scripted stage gives the spare setup
