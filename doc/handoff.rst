@@ -1,14 +1,18 @@
 Stonechat-TJD hand-off note
 ===========================
 
-``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 58,041 standard
+``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 57,861 standard
 cells (tap, fill and decap cells aside) and seven SRAM macros, built on the fab's approved cell
-list. It runs its core at 850 MHz and its AHB slave at 400 MHz. The figures below come from the
-release 1.0 sign-off run of commit ``ed9d8ef`` (``make signoff`` from a clean checkout), which ended
-``SIGNOFF PASS`` on the delivered layout. The same layout was first signed off at commit
-``817c4a6`` with the same figures. Where a
-table names one of the project's own checks instead, that check ran on the same layout. The views,
-the port budgets and the resets are described in the Stonechat-TJD integration notes.
+list. It runs its core at 850 MHz and its AHB slave at 400 MHz. Release 1.1 keeps the function,
+outline, pins and timing targets of release 1.0 and lowers its power. The clock of each SRAM macro
+now passes a clock gate in the SRAM wrapper, which the macro's chip enable opens, so the macro's
+clock pin toggles only in cycles with an access.
+
+The figures below come from the release 1.1 sign-off run of commit ``0c24bb2`` (``make signoff``
+from a clean checkout), which ended ``SIGNOFF PASS`` on the delivered layout, as did the release run
+after it on the same build. Where a table names one of the project's own
+checks instead, that check ran on the same layout. The views, the port budgets and the resets are
+described in the Stonechat-TJD integration notes.
 
 Views
 -----
@@ -23,7 +27,8 @@ Timing
 
 Timing is signed off with extracted parasitics, 5% OCV, the specified uncertainty (setup 35 ps on
 core_clk and 75 ps on hclk, hold 10 ps) and a 10% derate on the SRAMs. Each row gives the worst
-path over the register endpoints and the output ports. No endpoint fails, so every TNS is 0.
+path over the register and clock-gate endpoints and the output ports. No endpoint fails, so every
+TNS is 0.
 
 .. list-table::
    :header-rows: 1
@@ -37,55 +42,57 @@ path over the register endpoints and the output ports. No endpoint fails, so eve
    * - func
      - slow
      - setup
-     - +68.1
+     - +64.4
      - 0
-     - ``u_input.group_slot[0]$_SDFFE_PP0P_/QN`` to ``u_input.window_idle[12]$_SDFF_PP0_/D``
+     - ``u_bmu.g_slice[0].u_slice.slice_weight[4]$_SDFF_PP0_/QN`` to ``u_bmu.g_slice[0].u_slice.g_lane[1].scaled[13]$_DFF_P_/D``
    * - func
      - slow
      - hold
-     - +38.1
+     - +42.0
      - 0
-     - ``u_adapt.lookup_variance[9]$_SDFF_PP0_/QN`` to ``u_adapt.term_old0[14]$_SDFF_PP0_/SI``
+     - ``u_bmu.g_slice[29].u_slice.g_lane[0].metric[0]$_DFF_P_/QN`` to ``u_bmu.g_slice[13].u_slice.g_lane[1].square[8]$_DFF_P_/SI``
    * - func
      - fast
      - setup
-     - +371.2
+     - +352.5
      - 0
-     - ``u_traceback.dec_valid$_SDFF_PP0_/QN`` to the port ``dec_valid``
+     - the port ``smp_valid`` to ``u_input.g_group[3].u_count_gate.u_icg/ENA``
    * - func
      - fast
      - hold
-     - +14.3 (estimate)
+     - +15.9
      - 0
-     - ``u_delay.g_lane[0].lane_data[13]$_DFF_P_/QN`` to ``u_delay.g_bank[1].u_bank.u_macro/wd_in[13]``
+     - ``u_adapt.error_shift[6]$_SDFF_PP0_/QN`` to ``u_adapt.error1[5]$_SDFF_PP0_/SI``
    * - shift
      - slow
      - setup
-     - +930.6
+     - +921.8
      - 0
-     - ``u_cdc.hold_address[2]$_DFF_P_/QN`` to ``u_cdc.reg_address[2]$_SDFF_PP0_/D``
+     - ``u_cdc.hold_rdata[0]$_DFF_P_/QN`` to ``u_ahb.hrdata_q[0]$_DFF_P_/D``
    * - shift
      - slow
      - hold
-     - +38.1
+     - +42.0
      - 0
      - as in func
    * - shift
      - fast
      - setup
-     - +1064.4
+     - +1057.7
      - 0
      - as at the slow corner
    * - shift
      - fast
      - hold
-     - +14.3 (estimate)
+     - +15.9
      - 0
      - as in func
 
 The shift mode runs both clocks at 100 MHz, so its setup slack is large. Hold does not depend on
-the period, and both modes give the same hold figures. The fast-corner hold path ends at an SRAM
-data pin, so its slack is an estimate.
+the period, and both modes give the same hold figures. None of these worst paths touches an SRAM.
+The tightest path that does is a hold path at the fast corner, +19.8 ps from
+``u_delay.write_step[2]$_SDFF_PP1_/QN`` to ``u_delay.g_bank[0].u_bank.u_macro/addr_in[1]``, and
+its slack is an estimate because the SRAM views are typical only.
 
 Cell list and SLVT
 ------------------
@@ -102,24 +109,26 @@ and decap cells.
      - Outside the approved list
      - SLVT share (limit 28%)
    * - Synthesized netlist
-     - 49,900
+     - 49,897
      - 0
-     - 4.6% (2,300)
+     - 4.4% (2,191)
    * - Routed netlist, hand-off ``tjd.v``
-     - 58,048
+     - 57,868
      - 0
-     - 5.7% (3,334)
+     - 4.5% (2,630)
    * - Routed layout, with tap, fill and decap cells
-     - 140,996
+     - 140,216
      - 0
-     - 5.7% (3,334 of 58,048)
+     - 4.5% (2,630 of 57,868)
 
 Clock
 -----
 
 The core clock enters at the middle of the south edge and hclk beside the AHB pins. Both trees are
-built on the approved clock buffers, and the SRAM clock pins hang on the register tree. Sign-off
-gives these insertion delays from the clock ports to the register clock pins:
+built on the approved clock buffers. Each SRAM clock pin hangs alone on a leaf buffer below its own
+clock gate, which the macro's chip enable opens and which ``scan_en`` also opens as its test
+enable. Sign-off gives these
+insertion delays from the clock ports to the register clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -131,27 +140,27 @@ gives these insertion delays from the clock ports to the register clock pins:
      - hclk insertion (ps)
      - hclk mean (ps)
    * - slow
-     - 306.5 to 329.4
-     - 320.2
-     - 312.3 (``u_traceback.dec_bits[1]``, 8.0 early)
-     - 127.8 to 132.1
-     - 129.4
+     - 304.0 to 321.8
+     - 314.0
+     - 306.6 (``u_input.g_group[0].count[6]``, 7.4 early)
+     - 127.5 to 132.6
+     - 128.9
    * - typical
-     - 215.7 to 231.1
-     - 225.2
-     - 218.6 (``u_traceback.dec_bits[1]``, 6.5 early)
-     - 89.5 to 92.5
-     - 91.0
+     - 212.9 to 225.3
+     - 219.9
+     - 224.2 (``u_input.sample0_bmu[44]``, 4.3 late)
+     - 89.5 to 92.7
+     - 90.9
    * - fast
-     - 163.5 to 176.8
-     - 171.2
-     - 165.7 (``u_traceback.dec_bits[1]``, 5.5 early)
-     - 67.6 to 70.4
-     - 69.0
+     - 160.4 to 171.4
+     - 166.7
+     - 163.6 (``u_input.step_bmu``, 3.1 early)
+     - 67.7 to 70.0
+     - 69.1
 
 The table covers the 9,319 core_clk and 96 hclk flops. The port registers are the 249 core_clk
-and 86 hclk registers that the sample, decision, AHB and scan ports reach. Sign-off counts the port
-budgets from the mean arrival, and no port register lies more than 8.0 ps (core_clk) or 2.8 ps
+and 87 hclk registers that the sample, decision, AHB and scan ports reach. Sign-off counts the port
+budgets from the mean arrival, and no port register lies more than 7.4 ps (core_clk) or 3.7 ps
 (hclk) from it at any corner.
 
 Our own clock check reads the layout at each corner with the sign-off run's own extraction, the
@@ -165,28 +174,31 @@ driving cell of the clock port and the late derate. These are the figures that w
      - Insertion at the slow corner (ps)
      - Mean (ps)
    * - core_clk flop and SRAM clock pins
-     - 328.4 to 349.8
+     - 326.8 to 344.2
      -
    * - SRAM clock pins (7, estimate)
-     - 330.1 to 343.3
+     - 334.3 to 340.1
      -
    * - ``smp_`` input registers (215)
-     - 335.3 to 348.8
-     - 344.5
+     - 331.0 to 343.2
+     - 337.1
    * - ``dec_`` output registers (4)
-     - 334.6 to 345.1
-     - 339.2
+     - 334.3 to 340.7
+     - 337.5
    * - hclk, 96 flops
-     - 138.0 to 141.2
-     - 139.8
+     - 137.7 to 141.2
+     - 139.2
 
-Every core_clk sink is within the 350 ps limit, the latest by 0.2 ps. The flow's own extraction,
-at which the ECO stage aims the tree, reads 325.0 to 345.0 ps on the same layout.
+Every core_clk sink is within the 350 ps limit, the latest by 5.8 ps. The ECO stage aims the tree
+10 ps under the limit on the flow's own extraction, because that extraction reads the clock earlier
+than sign-off's (by 4.8 ps at the latest sink of release 1.0). On this layout that extraction
+read 323.9 to 340.0 ps after the stage's clock edits, 4.2 ps under the sign-off extraction at the
+latest sink.
 
 The same check then times the sample and decision ports against an equalizer and an ECC front end
 clocked at the depth that the chip gives them: 350 ps at the slow corner, and at the fast and
 typical corners 350 ps scaled by this block's own mean arrival at that corner over its mean at the
-slow corner (187.2 ps at FF, 246.1 ps at TT). The port delays are the committed ones. Sign-off
+slow corner (185.8 ps at FF, 245.1 ps at TT). The port delays are the committed ones. Sign-off
 counts the same delays from the block's mean arrival, which is kinder for the decision hold and
 the sample setup:
 
@@ -199,36 +211,42 @@ the sample setup:
      - Typical (ps)
      - Sign-off's figure, fast (ps)
    * - ``smp_`` setup
-     - +157.4
-     - +377.2
-     - +302.0
-     - +383.8
+     - +102.4
+     - +345.0
+     - +260.3
+     - +352.3
    * - ``smp_`` hold
-     - +110.4
-     - +50.8
-     - +71.3
-     - +20.2
+     - +125.9
+     - +58.2
+     - +82.4
+     - +27.4
    * - ``dec_`` setup
-     - +275.7
-     - +374.8
-     - +339.9
-     - +368.2
+     - +292.4
+     - +404.3
+     - +364.3
+     - +397.0
    * - ``dec_`` hold
-     - +93.8
-     - +34.0
-     - +56.0
-     - +64.6
+     - +86.1
+     - +32.1
+     - +51.5
+     - +62.9
 
-The tightest boundary figure is the decision hold at the fast corner, +34.0 ps from
-``u_traceback.dec_bits[0]`` to ``dec_bits[0]``. Each figure is also how far the neighbours' clock may
-arrive away from the assumed depth before that check fails.
+The tightest boundary figure is the decision hold at the fast corner, +32.1 ps from
+``u_traceback.dec_bits[1]`` to ``dec_bits[1]``. Both sample figures end at clock-gate enables in
+the input stage, ``u_input.g_group[3].u_count_gate`` for setup and ``u_input.u_zone_gate`` for
+hold. Each figure is also how far the neighbours' clock may arrive away from the assumed depth
+before that check fails.
 
 Power and IR drop
 -----------------
 
 Power is taken at the typical corner in the functional mode over the sustained workload of the
-bench (``test=workload``, 20,530 ns and 940 nJ). The SRAM models carry no power, so sign-off gives
-each SRAM a power built from the assumed 1.2 mW at full activity. Static IR drop is computed with
+bench (``test=workload``, 20,530 ns and 747 nJ), with the sign-off extraction. The cells use the
+kit's typical views and the activity of the workload, simulated on the routed netlist without cell
+delays, so glitch power is left out. The SRAM part rests on the SRAMs' typical-only Liberty views
+and on the 1.2 mW per macro that the requirements assume at full activity, which sign-off adds to
+every macro whatever its activity (``power.macro_mw`` in the limits). Every power figure below is
+therefore an estimate, and so is the IR drop computed from it. Static IR drop is computed with
 ideal supplies on the nine M9 pin straps of each rail.
 
 .. list-table::
@@ -238,10 +256,10 @@ ideal supplies on the nine M9 pin straps of each rail.
      - Static drop (limit 3%)
      - Worst point
    * - VDD
-     - 0.93% (6.49 mV)
-     - ``u_survivor.g_bank[0].u_bank.u_macro`` at (170.878, 114.432)
+     - 0.71% (4.96 mV)
+     - ``u_survivor.g_bank[1].u_bank.u_macro`` at (170.878, 71.952)
    * - VSS
-     - 0.92% (6.47 mV)
+     - 0.70% (4.88 mV)
      - ``u_survivor.g_bank[0].u_bank.u_macro`` at (170.878, 114.048)
 
 .. list-table::
@@ -250,25 +268,115 @@ ideal supplies on the nine M9 pin straps of each rail.
    * - Power (mW)
      - Value
    * - Total
-     - 45.77
+     - 36.38
    * - Internal
-     - 27.95
+     - 18.61
    * - Switching
-     - 8.48
+     - 8.43
    * - Leakage
      - 0.94
    * - Clock network
-     - 4.22
+     - 4.45
    * - Sequential
      - 8.27
    * - Combinational
-     - 7.92
-   * - Macros
-     - 25.35
-   * - The seven SRAMs among them
-     - 16.95
+     - 7.66
+   * - Macros (the seven SRAMs)
+     - 16.00
+   * - of which from the SRAM views
+     - 7.60
+   * - of which added from the limits
+     - 8.40
 
-Both tables are estimates, because the SRAM power rests on that assumption.
+Internal, switching and leakage power do not include the 8.40 mW that sign-off adds. Clock
+network, sequential, combinational and macros add up to the total. Release 1.0 drew 45.77 mW on
+the same workload (run record "Power of release 1.0"), 9.39 mW more, and 9.35 mW of the difference
+lies in the SRAMs.
+
+``make power-breakdown`` splits the SRAM power of the sign-off run per macro. The Liberty views
+charge 1.345 pJ at each rising and each falling edge of the clock pin and a small energy at the
+other pins, and they leak 128.9 uW per macro. Accesses are the cycles with the chip enable
+asserted, and clock edges are the rising edges at the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Accesses per 100 cycles
+     - Clock edges per 100 cycles
+     - Clock pin (mW)
+     - Other pins (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Added (mW)
+     - Total (mW)
+   * - ``u_adapt.u_zone_table.u_macro``
+     - 0.0
+     - 0.0
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.13
+     - 1.20
+     - 1.33
+   * - ``u_delay.g_bank[0].u_bank.u_macro``
+     - 20.8
+     - 20.8
+     - 0.41
+     - 0.07
+     - 0.00
+     - 0.13
+     - 1.20
+     - 1.81
+   * - ``u_delay.g_bank[1].u_bank.u_macro``
+     - 20.8
+     - 20.8
+     - 0.41
+     - 0.07
+     - 0.00
+     - 0.13
+     - 1.20
+     - 1.81
+   * - ``u_survivor.g_bank[0].u_bank.u_macro``
+     - 62.7
+     - 62.7
+     - 1.32
+     - 0.11
+     - 0.01
+     - 0.13
+     - 1.20
+     - 2.77
+   * - ``u_survivor.g_bank[1].u_bank.u_macro``
+     - 62.6
+     - 62.6
+     - 1.32
+     - 0.11
+     - 0.00
+     - 0.13
+     - 1.20
+     - 2.76
+   * - ``u_survivor.g_bank[2].u_bank.u_macro``
+     - 61.9
+     - 61.9
+     - 1.30
+     - 0.11
+     - 0.01
+     - 0.13
+     - 1.20
+     - 2.75
+   * - ``u_survivor.g_bank[3].u_bank.u_macro``
+     - 62.4
+     - 62.4
+     - 1.31
+     - 0.11
+     - 0.00
+     - 0.13
+     - 1.20
+     - 2.76
+
+Of the 7.60 mW that the views give, 6.67 mW is internal power, almost all of it at the clock pins,
+0.02 mW is switching and 0.90 mW leakage. The leakage and the added 8.40 mW do not depend on the
+activity, and together they make up 58% of the SRAM figure.
 
 Scan
 ----
@@ -374,13 +482,16 @@ should not disturb the shift. We hold both resets high while shifting. During ca
 ``core_rst_n`` acts through its two-flop synchronizer as in functional operation.
 
 Our scan shift simulation sends a random pattern through all 16 chains of the routed netlist and
-compares every bit. It passed on the delivered netlist, with 11,529 bits compared over chains of
-96 to 622 flops.
+compares every bit. It passed on this layout, with 11,529 bits compared over chains of 96 to 622
+flops.
 
 Pins, power and keep-out
 ------------------------
 
-Every signal pin is a stub 84 nm deep and 24 nm wide at the block edge.
+Every signal pin is a stub 84 nm deep and 24 nm wide at the block edge. The pins stand exactly
+where release 1.0 put them, and the LEF abstract equals release 1.0's. The floorplan places them
+from a list taken from that abstract, and our own pin check (``make check-pins``) holds the
+committed abstract to the list.
 
 .. list-table::
    :header-rows: 1
@@ -467,26 +578,27 @@ We list here what this hand-off leaves open and what no check covered:
 
 - The SRAM views are typical only, so every path to or from an SRAM, the clock arrival at the SRAM
   clock pins, the power and the IR drop are estimates, as marked above.
-- The SRAMs draw 2.4 mW each in the power figure, twice the 1.2 mW at full activity that the
-  requirements assume. We have not traced how sign-off turns the assumption into that figure, and
-  the IR drop rests on the same power.
-- The hand-off SPEF comes from the router's extraction, which finds 60.3 pF of wire capacitance
-  where sign-off's extraction of the same layout finds 54.7 pF. The SPEF and the timing models are
-  therefore somewhat slower than the layout that sign-off times. The flow's own final SPEF also
-  lacks the via resistances that the hand-off extraction sets, and reads 4.8 ps less clock
-  insertion than the sign-off extraction.
-- The timing models carry no power, and their area of 13,184 um2 is that of the cells and SRAMs,
+- Each SRAM's power is what its view charges at the clock pin and the other pins, the view's
+  leakage, and the 1.2 mW that sign-off adds whatever the activity (second table under Power and
+  IR drop). The added 8.40 mW is 23% of the total. It may count part of the SRAM power twice,
+  because the assumption stands for a whole macro at full activity while the views already charge
+  the clock-pin energy. The IR drop rests on the same power.
+- The hand-off SPEF comes from the router's extraction, which finds 57.1 pF of wire capacitance
+  where sign-off's extraction of the same layout finds 51.6 pF. The SPEF and the timing models are
+  therefore somewhat slower than the layout that sign-off times.
+- The timing models carry no power, and their area of 13,177 um2 is that of the cells and SRAMs,
   not the block's footprint of 24,356 um2.
 - The hand-off SDC resolves the port delays at the slow and fast corners only. The typical corner
   has no resolved mean arrival.
-- The DRC deck ran on 51 of the die's 252 windows in a run. Five draws covered at least 138 windows
-  with no judged marker, and the rest were not checked. In the sign-off run 32,419 markers in 13 rules that stock blocks
-  also break were not judged. The SRAMs are empty cells in the GDS and were taken as their LEF
-  pins.
+- The DRC deck ran on 51 of the die's 252 windows in a run. Five draws on this layout covered 136
+  windows with no judged marker (run record "Window draws of the deck on the release 1.1 layout"),
+  and the other 116 were not checked. In the sign-off run 31,580 markers in 12 rules that stock
+  blocks also break were not judged. The SRAMs are empty cells in the GDS and were taken as their
+  LEF pins.
 - The kit has no LVS deck. Sign-off traced the GDS metal and vias to the cells' pins and extracted
   no device. The kit has no antenna rules either, so antennas were not checked.
 - Equivalence with the RTL was proven with ``scan_en`` at 0 only and without the scan outputs, and
-  909 of 28,870 compare points rest on 20,000 random cycles.
+  909 of 28,877 compare points rest on 20,000 random cycles.
 - The activity for power comes from a simulation without cell delays, so glitch power is left out.
 - Clock-domain crossings were searched in the functional mode only.
 - The scan chains were shifted with both resets high only, and no capture or test pattern was

@@ -191,3 +191,21 @@ the typical corner, or the estimate before routing where the row says so.
      - 0
      - 8,908.0
      - 36.38 (36.70 estimated before routing)
+   * - ``drc_draws_1_1``
+     - five window draws of the deck on the release 1.1 layout
+     -
+     -
+     -
+     -
+     - 0 in 136 windows
+     -
+     -
+   * - ``release_1_1``
+     - ``make signoff`` from a clean checkout and ``signoff --release``, both SIGNOFF PASS
+     - +64.4
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 8,908.0
+     - 36.38 (release 1.0: 45.77)
