@@ -841,3 +841,108 @@ Considered and not taken, from the same breakdown:
   port budgets need, and its leaf count by the slew limit and the 12 ps skew limit; a larger sink
   cluster would trade skew, and with it setup slack in the ACS loop, for a fraction of the 3.7 mW
   of buffers.
+
+Spare cells
+~~~~~~~~~~~
+
+Once the base layers are on masks, a functional fix can change only metal and vias. From release
+1.2 on, the base layout therefore carries spare cells in small clusters over the standard-cell area,
+and a scripted stage connects them (see Metal-only fixes below). The likely fixes of this block are a
+few gates of control logic and a register or two: in the bus and register block, in the
+adaptation's control (step, skip and zone-change conditions) and in the traceback's control (block
+counters, fill flags, best-state handling). The mix serves those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Count
+     - Use
+   * - ``flop0``, ``flop1``
+     - SDFHx1
+     - 2
+     - a new or cloned register; the scan flop of the chains, so that a used spare stays scanned
+   * - ``gate``
+     - ICGx1
+     - 1
+     - clock of the two spare flops, enable tied low until a fix connects it
+   * - ``low0`` to ``low2``
+     - TIELOx1
+     - 3
+     - hold the spare inputs, at most 16 each
+   * - ``high``
+     - TIEHIx1
+     - 1
+     - a constant 1 for a fix, for example to open the spare clock gate for an ungated register
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - 2
+     - polarity, and a pair to re-drive a long net
+   * - ``buf``
+     - BUFx2
+     - 1
+     - re-drive, or delay on a hold path
+   * - ``nand2_0``, ``nand2_1``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 3
+     - two-input terms of control fixes
+   * - ``nand3``, ``nor3``
+     - NAND3x1, NOR3x1
+     - 2
+     - three-input decode of a state or an address
+   * - ``and2``, ``or2``
+     - AND2x2, OR2x2
+     - 2
+     - qualify an enable or a valid without changing its polarity
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 4
+     - and-or terms in one stage; the approved list keeps these forms at x1
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - a 2:1 mux with ``inv0`` on its select, since the approved list has no mux cell
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - compare, parity, or a bit inverted under control
+
+A cluster holds 23 cells, all RVT at x1 or larger and on the approved list, in three rows of 4.32 um
+(2.95 um2 of cells, 4.32 x 0.81 um).
+
+Grid and count. The clusters stand on a grid of equal cells over the core, at most 22 um on a side:
+8 x 7 points at a pitch of 21.6 x 19.0 um. In open area no site is then farther than 14.4 um from a
+grid point. A cluster takes the place within 1 um of its point where global placement left the least
+cell area. A point that falls in a macro, its halo, a tap column or a macro's pin-access strip moves
+to the nearest free place within a pitch, and is dropped where that place lies within half a pitch of
+another cluster. None stands in a halo or a pin-access strip. We expect 52 clusters (four of the 56
+points fall in the delay banks and the zone table with a cluster beside them) and 1,196 spare cells,
+2.0% of about 59,000 placed cells, with the farthest standard-cell site under 15 um from a cluster.
+The spare report (``make spare-report``) measures these on the final layout.
+
+Holding. Every spare input is tied to one of its cluster's tie-low cells, and every output is open.
+The logic spares and their tie nets are don't-touch, so that repair neither removes nor buffers them.
+The clusters are placed after global placement, as a stage of their own, and fixed, so that detailed
+placement, the clock tree, repair and routing place around them and never move them. Global
+placement runs without them and is exactly that of release 1.1; the rest of the layout moves only
+where legalization makes room for a cluster (about 3 um2 of cells at each, chosen where global
+placement left the least) and where the later stages answer to the spares' own loads.
+
+Spare flops. The two flops of a cluster hang on the cluster's spare clock gate, whose clock pin is a
+sink of the core clock tree and whose enable is tied low. In function mode the flops see no edge.
+The gate's test enable is ``scan_en``, as on every other gated bank, so in shift mode the flops shift,
+and they are stitched into the chains by location like every other scan flop. The two clusters
+nearest the bus flops hang on ``hclk`` instead and join chain 15, so that a fix in the fabric
+domain finds flops of its own. A fix that uses a spare flop connects its D and QN and the gate's
+enable: to the enable of the bank that the register joins, or to the cluster's tie-high for an
+ungated register. The flop keeps its place on its chain and its clock path, so full scan on 16
+chains, the insertion delay (the tree builder balances the spare gates with every other sink) and the
+clock gating of enabled banks stay as they are. A clone of a gated register takes its original's
+enable and is gated exactly like it.
+
+Cost. 1,196 cells and 153 um2, which raises the utilization by 0.7 points. In function mode the
+spare flops' clocks are off, so the clock cost is the spare gates' clock pins (54 sinks) and the tree
+that reaches them, and their leakage. Flops clocked straight from the tree would add 108 clock pins
+toggling every cycle, about twice the cost. We expect the workload's power to rise by 0.1 to 0.3 mW
+from release 1.1's 36.38 mW, well inside the 38.9 mW target.
