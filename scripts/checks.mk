@@ -120,10 +120,40 @@ check-pins:
 
 .PHONY: check-pins
 
+# SPARE CELLS
+SPARE_DIR := $(BUILD)/spares
+SPARE_DEF := $(FLOW)/final/tjd.def
+SPARE_SETTINGS := flow/settings.tcl
+SPARE_CASES := $(BUILD)/cases/spares
+SPARE_BAD_CASES := cluster_removed floating_input not_fixed wrong_master output_connected macro_overlap
+
+# $(call spare_check,DEF,REPORT)
+spare_check = python3 scripts/spare_report.py --settings $(SPARE_SETTINGS) --kit $(KIT) --def $(1) --out $(2)
+
+check-spares: $(SPARE_DEF) $(KIT)/approved_cells.txt
+	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/report.txt)
+
+# The final layout must pass, and each case derived from it must fail with
+# its own finding (exit 1), not a crash.
+check-spares-cases: $(SPARE_DEF) $(KIT)/approved_cells.txt
+	@mkdir -p $(SPARE_CASES)
+	$(call spare_check,$(SPARE_DEF),$(SPARE_CASES)/good.txt) > $(SPARE_CASES)/good.log 2>&1 \
+		|| { grep -E '^(FAIL|spare check)' $(SPARE_CASES)/good.log; exit 1; }
+	python3 tests/cases/spares/make_cases.py --def $(SPARE_DEF) --kit $(KIT) --out $(SPARE_CASES)
+	@for case in $(SPARE_BAD_CASES); do \
+		$(call spare_check,$(SPARE_CASES)/$$case.def,$(SPARE_CASES)/$$case.txt) > $(SPARE_CASES)/$$case.log 2>&1; \
+		status=$$?; \
+		echo "$$case: exit $$status, $$(grep -m1 '^FAIL' $(SPARE_CASES)/$$case.log)"; \
+		test $$status -eq 1 && grep -q -E -f $(SPARE_CASES)/$$case.expect $(SPARE_CASES)/$$case.log \
+			|| { echo "bad case $$case was not caught"; exit 1; }; \
+	done
+
+.PHONY: check-spares check-spares-cases
+
 # ALL OWN CHECKS
 # Utilization, outline and pin sides are held by the floorplan check.
-owncheck: xprop scan-shift clock-insertion check-floorplan check-pins
+owncheck: xprop scan-shift clock-insertion check-floorplan check-pins check-spares
 owncheck-cases: xprop-cases scan-shift-cases
-owncheck-flow-cases: scan-shift-flow-cases clock-insertion-cases
+owncheck-flow-cases: scan-shift-flow-cases clock-insertion-cases check-spares-cases
 
 .PHONY: owncheck owncheck-cases owncheck-flow-cases
