@@ -130,6 +130,19 @@ SPARE_BAD_CASES := cluster_removed floating_input not_fixed wrong_master output_
 # $(call spare_check,DEF,REPORT)
 spare_check = python3 scripts/spare_report.py --settings $(SPARE_SETTINGS) --kit $(KIT) --def $(1) --out $(2)
 
+# Selection needs the viewer, which runs offscreen and must not be left waiting.
+SPARE_PICTURE_CMD = QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -exit
+
+# The report is written whatever the check finds, and only a layout or
+# setting that cannot be read stops it.
+spare-report: $(SPARE_DEF) $(KIT)/approved_cells.txt
+	@mkdir -p $(SPARE_DIR)
+	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/report.txt) || test $$? -eq 1
+	PICTURE_DEF=$(SPARE_DEF) PICTURE_PNG=$(SPARE_DIR)/spares.png KIT_DIR=$(KIT) \
+		$(SPARE_PICTURE_CMD) scripts/spare_picture.tcl > $(SPARE_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(SPARE_DIR)/picture.log; exit 1; }
+	$(PALETTE_CMD)$(SPARE_DIR)/spares.png >> $(SPARE_DIR)/picture.log 2>&1
+
 check-spares: $(SPARE_DEF) $(KIT)/approved_cells.txt
 	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/report.txt)
 
@@ -148,7 +161,7 @@ check-spares-cases: $(SPARE_DEF) $(KIT)/approved_cells.txt
 			|| { echo "bad case $$case was not caught"; exit 1; }; \
 	done
 
-.PHONY: check-spares check-spares-cases
+.PHONY: spare-report check-spares check-spares-cases
 
 # ALL OWN CHECKS
 # Utilization, outline and pin sides are held by the floorplan check.
