@@ -155,6 +155,13 @@ power-breakdown: $(KIT)/approved_cells.txt
 	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_RUN) --kit $(KIT) --clock-pins $(POWER_BREAKDOWN)/clock_pins.tsv \
 		--out $(POWER_BREAKDOWN)/breakdown.rst
 
+# CLOCK TREE CELLS
+# Buffers of the core clock tree after the tree stage and in the final layout, by the gate above them,
+# the step that added them, region and cell.
+clock-cells: $(KIT)/approved_cells.txt
+	python3 scripts/clock_tree_cells.py $(foreach macro,$(MACROS),--lef $(KIT)/lef/$(macro).lef) \
+		tree=$(FLOW)/7_cts.def final=$(FLOW_FINAL_DEF)
+
 # The whole run records its figures in runs/signoff.csv, which the next run's record check compares with.
 signoff: all
 	signoff run signoff/$(TOP).toml --record
@@ -172,4 +179,4 @@ test:
 
 all: kit synth vectors bench flow handoff check-cells slvt equivalence
 
-.PHONY: all kit synth lint check-cells slvt check-cases equivalence signoff-function signoff-early signoff power-breakdown test
+.PHONY: all kit synth lint check-cells slvt check-cases equivalence signoff-function signoff-early signoff power-breakdown clock-cells test
