@@ -878,14 +878,10 @@ counters, fill flags, best-state handling). The mix serves those.
    * - ``inv0``, ``inv1``
      - INVx2
      - 2
-     - polarity, and a pair to re-drive a long net
-   * - ``buf``
-     - BUFx2
-     - 1
-     - re-drive, or delay on a hold path
-   * - ``nand2_0``, ``nand2_1``, ``nor2``
+     - polarity, and as a pair a buffer to re-drive a net or delay a hold path
+   * - ``nand2``, ``nor2``
      - NAND2x1, NOR2x1
-     - 3
+     - 2
      - two-input terms of control fixes
    * - ``nand3``, ``nor3``
      - NAND3x1, NOR3x1
@@ -908,20 +904,21 @@ counters, fill flags, best-state handling). The mix serves those.
      - 1
      - compare, parity, or a bit inverted under control
 
-A cluster holds 23 cells, all RVT at x1 or larger and on the approved list, in three rows of 4.32 um
-(2.95 um2 of cells, 4.32 x 0.81 um).
+A cluster holds 21 cells, all RVT at x1 or larger and on the approved list, in three rows (2.79 um2
+of cells, 3.73 x 0.81 um).
 
-Grid and count. The clusters stand on a grid of equal cells over the core, at most 22 um on a side:
-8 x 7 points at a pitch of 21.6 x 19.0 um. In open area no site is then farther than 14.4 um from a
-grid point. A cluster takes the place within 1 um of its point where global placement left the least
-cell area. A point that falls in a macro, its halo, a tap column or a macro's pin-access strip moves
+Grid and count. The clusters stand on a grid of equal cells over the core, at most 20 um on a side:
+9 x 7 points at a pitch of 19.2 x 19.0 um. In open area no site is then farther than 13.5 um from a
+grid point, which leaves 1.5 um for the moves below. A cluster takes the place within 0.5 um of its
+point where global placement left the least cell area. A point that falls in a macro, its halo, a tap column or a macro's pin-access strip moves
 to the nearest free place within a pitch, and is dropped where that place lies within half a pitch of
-another cluster. None stands in a halo or a pin-access strip. We expect 52 clusters (four of the 56
-points fall in the delay banks and the zone table with a cluster beside them) and 1,196 spare cells,
-2.0% of about 59,000 placed cells, with the farthest standard-cell site under 15 um from a cluster.
+another cluster. None stands in a halo or a pin-access strip. We expect 59 clusters (four of the 63
+points fall in the delay banks and the zone table with a cluster beside them) and 1,239 spare cells,
+2.1% of about 59,100 placed cells, with the farthest standard-cell site within 15 um of a cluster.
 The spare report (``make spare-report``) measures these on the final layout.
 
-Holding. Every spare input is tied to one of its cluster's tie-low cells, and every output is open.
+Holding. Every spare input is tied to one of its cluster's tie-low cells, and every gate output is
+open.
 The logic spares and their tie nets are don't-touch, so that repair neither removes nor buffers them.
 The clusters are placed after global placement, as a stage of their own, and fixed, so that detailed
 placement, the clock tree, repair and routing place around them and never move them. Global
@@ -929,20 +926,22 @@ placement runs without them and is exactly that of release 1.1; the rest of the 
 where legalization makes room for a cluster (about 3 um2 of cells at each, chosen where global
 placement left the least) and where the later stages answer to the spares' own loads.
 
-Spare flops. The two flops of a cluster hang on the cluster's spare clock gate, whose clock pin is a
-sink of the core clock tree and whose enable is tied low. In function mode the flops see no edge.
-The gate's test enable is ``scan_en``, as on every other gated bank, so in shift mode the flops shift,
-and they are stitched into the chains by location like every other scan flop. The two clusters
-nearest the bus flops hang on ``hclk`` instead and join chain 15, so that a fix in the fabric
-domain finds flops of its own. A fix that uses a spare flop connects its D and QN and the gate's
-enable: to the enable of the bank that the register joins, or to the cluster's tie-high for an
-ungated register. The flop keeps its place on its chain and its clock path, so full scan on 16
-chains, the insertion delay (the tree builder balances the spare gates with every other sink) and the
-clock gating of enabled banks stay as they are. A clone of a gated register takes its original's
-enable and is gated exactly like it.
+Spare flops. The two flops of a cluster hang on the clock tree like every other register, with D
+tied low and SE on ``scan_en``, and are stitched into the chains by location. The chains through
+them are then timed in both modes, and a used spare flop keeps its chain place, so full scan on 16
+chains stays. The two clusters nearest the bus flops hang on ``hclk`` instead and join chain 15, so
+that a fix in the fabric domain finds flops of its own. The tree builder balances the spare flops
+with every other sink, so they arrive within the insertion band of the clock plan. A fix that clones
+an ungated register, or adds one, connects only D and QN and needs no clock change. A fix that needs a
+gated register uses the cluster's spare clock gate, whose clock pin is a sink of the tree, whose
+enable is tied low and whose output is open: the fix moves the spare flop's clock pin from its leaf
+net to the gate's output and connects the gate's enable to the bank's enable. That moves one sink of
+the tree, and the clock check must then be run on the patched layout.
 
-Cost. 1,196 cells and 153 um2, which raises the utilization by 0.7 points. In function mode the
-spare flops' clocks are off, so the clock cost is the spare gates' clock pins (54 sinks) and the tree
-that reaches them, and their leakage. Flops clocked straight from the tree would add 108 clock pins
-toggling every cycle, about twice the cost. We expect the workload's power to rise by 0.1 to 0.3 mW
-from release 1.1's 36.38 mW, well inside the 38.9 mW target.
+A spare flop behind a closed spare gate would take no clock power, but it is not clocked, so the
+scan links out of it are not timed in function mode. We therefore clock the spare flops.
+
+Cost. 1,239 cells and 165 um2, which raises the utilization by 0.7 points. The spare flops' and gates'
+clock pins (177 sinks) toggle in every cycle, and the tree grows to reach them. We expect 0.2 to
+0.4 mW more in the workload (the clock pins and the tree, and the spares' leakage) over release 1.1's
+36.38 mW, inside the 38.9 mW target.

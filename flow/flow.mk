@@ -36,10 +36,16 @@ $(eval $(call content_stamp,global-place,flow/global_place.tcl $(FLOW_SETTINGS) 
 $(FLOW)/4_global_place.odb: $(STAMPS)/global-place.hash $(FLOW)/3_pdn.odb
 	$(call run_stage,global_place)
 
-# SCAN CHAINS
-$(eval $(call content_stamp,scan-stitch,flow/scan_stitch.tcl $(FLOW_SETTINGS),,$(STAMPS)/global-place.hash))
+# SPARE CELLS
+$(eval $(call content_stamp,spares,flow/spares.tcl $(FLOW_SETTINGS),,$(STAMPS)/global-place.hash))
 
-$(FLOW)/5_scan_stitch.odb: $(STAMPS)/scan-stitch.hash $(FLOW)/4_global_place.odb
+$(FLOW)/4_spares.odb: $(STAMPS)/spares.hash $(FLOW)/4_global_place.odb
+	$(call run_stage,spares)
+
+# SCAN CHAINS
+$(eval $(call content_stamp,scan-stitch,flow/scan_stitch.tcl $(FLOW_SETTINGS),,$(STAMPS)/spares.hash))
+
+$(FLOW)/5_scan_stitch.odb: $(STAMPS)/scan-stitch.hash $(FLOW)/4_spares.odb
 	$(call run_stage,scan_stitch)
 
 # PLACEMENT

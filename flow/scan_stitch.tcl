@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage 4_global_place
+load_stage 4_spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

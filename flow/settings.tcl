@@ -55,6 +55,22 @@ set placed_utilization_max 0.70
 set scan_chains 16
 set port_buffer BUFx4_ASAP7_75t_R
 
+# SPARES
+# Clusters on a grid of at most spare_pitch, so that no site lies farther
+# than spare_reach from one. The cluster mix and its cost are derived in
+# the specification's spare plan.
+set spare_pitch 20.0
+set spare_reach 15.0
+set spare_search 0.5
+set spare_distance_cost 0.2
+set spare_fabric_clusters 2
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_rows {
+  {flop0 SDFHx1_ASAP7_75t_R flop1 SDFHx1_ASAP7_75t_R gate ICGx1_ASAP7_75t_R}
+  {low0 TIELOx1_ASAP7_75t_R low1 TIELOx1_ASAP7_75t_R low2 TIELOx1_ASAP7_75t_R high TIEHIx1_ASAP7_75t_R inv0 INVx2_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R nand3 NAND3x1_ASAP7_75t_R nor3 NOR3x1_ASAP7_75t_R}
+  {and2 AND2x2_ASAP7_75t_R or2 OR2x2_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R}
+}
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
