@@ -124,6 +124,17 @@ foreach macro $macros {
   set pin $clock_pin([get_full_name $macro])
   report [format "  %-40s %.1f ps" [get_full_name $pin] [latency $pin]]
 }
+set spare_pins {}
+foreach pin $core_sinks {
+  if {[string match spare_* [get_full_name $pin]]} {
+    lappend spare_pins $pin
+  }
+}
+if {[llength $spare_pins] > 0} {
+  lassign [summary core_clk $spare_pins] spare_earliest spare_latest spare_mean spare_count
+  report [format "  spare flops %d, latency %.1f to %.1f ps" $spare_count [lindex $spare_earliest 0] \
+    [lindex $spare_latest 0]]
+}
 
 foreach {label pins} [list "smp_ input registers" $input_pins "dec_ output registers" $output_pins] {
   lassign [summary core_clk $pins] port_earliest port_latest port_mean port_count

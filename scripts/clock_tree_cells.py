@@ -144,7 +144,8 @@ def trace(cells, nets, clock):
                 frontier.append((pins[inst]["Y"], gate, inst))
             elif master.startswith("ICG") and pin == "CLK":
                 gates[inst] = {"gate": gate, "parent": parent, "master": master}
-                frontier.append((pins[inst]["GCLK"], inst, inst))
+                if "GCLK" in pins[inst]:
+                    frontier.append((pins[inst]["GCLK"], inst, inst))
             elif master.startswith("fakeram") and pin == "clk":
                 sinks[inst] = {"gate": gate, "parent": parent, "kind": "SRAM"}
             elif pin == "CLK":

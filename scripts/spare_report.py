@@ -306,6 +306,14 @@ class SpareCheck:
     def fail(self, message):
         self.failures.append(message)
 
+    @staticmethod
+    def clock_vt_swap(actual, planned):
+        # The spare flops and clock gate stay free for the clock tree, whose
+        # insertion trim may move them to another threshold voltage.
+        stem = re.compile(r"^((?:SDFH|ICG)\w+_ASAP7_75t_)(R|L|SL)$")
+        first, second = stem.match(actual), stem.match(planned)
+        return bool(first and second and first.group(1) == second.group(1))
+
     def master(self, name):
         return self.layout.components[name][0]
 
@@ -340,7 +348,7 @@ class SpareCheck:
             for spare, master in mix.items():
                 if spare not in cells:
                     self.fail(f"{cluster} lacks {spare} ({master})")
-                elif self.master(cells[spare]) != master:
+                elif self.master(cells[spare]) != master and not self.clock_vt_swap(self.master(cells[spare]), master):
                     self.fail(f"{cells[spare]} is {self.master(cells[spare])}, planned {master}")
             for spare, name in cells.items():
                 if spare not in mix:
@@ -438,14 +446,12 @@ class SpareCheck:
 
     def pins(self, cluster, cells, name):
         master = self.master(name)
-        gates = {cells[spare] for spare in cells if self.layout.components[cells[spare]][0].startswith("ICG")}
         for pin, record in sorted(self.masters[master]["pins"].items()):
             if record["use"] in ("POWER", "GROUND"):
                 continue
             net = self.netlist.net_of.get((name, pin))
             if record["direction"] == "OUTPUT":
-                allowed = ((master.startswith("SDFH") and pin == "QN") or (master.startswith("ICG") and pin == "GCLK")
-                           or master.startswith("TIELO"))
+                allowed = (master.startswith("SDFH") and pin == "QN") or master.startswith("TIELO")
                 if net is not None and not allowed:
                     self.fail(f"{name} output {pin} is connected (net {net})")
                 continue
@@ -466,9 +472,8 @@ class SpareCheck:
                     or (source[0] != "PIN" and self.layout.components[source[0]][0].startswith("SDFH")
                         and source[1] == "QN")):
                 continue
-            if master.startswith("SDFH") and pin == "CLK" and source and source[0] in gates and source[1] == "GCLK":
-                continue
-            if master.startswith("ICG") and pin == "CLK" and source and source[0] == "PIN" and source[1] in CLOCK_PORTS:
+            if (master.startswith(("SDFH", "ICG")) and pin == "CLK" and source and source[0] == "PIN"
+                    and source[1] in CLOCK_PORTS):
                 continue
             where = f"{driver[0]} {driver[1]}" if driver else "nothing"
             self.fail(f"{name} input {pin} is on net {net}, driven by {where}, not by a tie of {cluster}")
