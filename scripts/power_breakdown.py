@@ -201,7 +201,8 @@ def main():
             cell = netlist[name][0]
             if cell.startswith("ICG") and pin == "CLK":
                 clock_cells[name] = "clock gates"
-                frontier.append((netlist[name][1]["GCLK"], name))
+                if "GCLK" in netlist[name][1]:
+                    frontier.append((netlist[name][1]["GCLK"], name))
             elif re.match(r"(BUF|INV|CKINV)", cell) and pin == "A":
                 clock_cells[name] = "clock buffers"
                 frontier.append((netlist[name][1]["Y"], gate))
