@@ -90,6 +90,7 @@ lint: $(BUILD)/lint/cell_ports.sv
 -include model/vectors.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/metal_eco.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 
