@@ -523,22 +523,29 @@ foreach entry $touched {
     [join [lsearch -all -inline -regexp $old_layers {^M}] " "] [join [lsearch -all -inline -regexp $new_layers {^M}] " "]]
 }
 
-# A layer has changed when the touched nets' shapes on it differ from the
-# base, in place or in number.
+# A layer has changed when the touched nets' shapes on it, taken together,
+# differ from the base's. Shapes that only pass from one touched net to
+# another, as in a swap of like pins, leave the mask as it was.
 set changed_layers {}
 set kept_layers {}
 foreach layer $all_layers {
-  set moved 0
+  set old_set {}
+  set new_set {}
   foreach entry $touched {
     lassign $entry name pin_count new old_shapes
     set shapes [dict get $new_shapes $name]
-    set old_set [expr {[dict exists $old_shapes $layer] ? [lsort -unique [dict get $old_shapes $layer]] : {}}]
-    set new_set [expr {[dict exists $shapes $layer] ? [lsort -unique [dict get $shapes $layer]] : {}}]
-    if {$old_set ne $new_set} {
-      set moved 1
+    if {[dict exists $old_shapes $layer]} {
+      lappend old_set {*}[dict get $old_shapes $layer]
+    }
+    if {[dict exists $shapes $layer]} {
+      lappend new_set {*}[dict get $shapes $layer]
     }
   }
-  lappend [expr {$moved ? "changed_layers" : "kept_layers"}] $layer
+  if {[lsort -unique $old_set] ne [lsort -unique $new_set]} {
+    lappend changed_layers $layer
+  } else {
+    lappend kept_layers $layer
+  }
 }
 
 set route [read_figures $eco_dir/route.txt]
