@@ -59,8 +59,8 @@ def main():
         touched = [line.rstrip("\n") for line in handle if line.strip()]
 
     # The patch may change connections only, so cells, pins and rules must
-    # come back exactly as the base has them.
-    # The global router lays its own gcell grid, which the base keeps.
+    # come back exactly as the base has them. The gcell grid is the global
+    # router's own and is taken from the base.
     header_end = next(i for i, line in enumerate(base) if line.startswith(("VIAS", "COMPONENTS")))
     routed_end = next(i for i, line in enumerate(routed) if line.startswith(("VIAS", "COMPONENTS")))
     if [line for line in routed[:routed_end] if not line.startswith("GCELLGRID")] != \
@@ -76,12 +76,12 @@ def main():
     routed_vias = find_section(routed, "VIAS")
     added_vias = []
     if routed_vias is not None:
-        routed_entries, routed_order = section_entries(routed, routed_vias)
-        base_entries = section_entries(base, base_vias)[0] if base_vias else {}
-        for name in routed_order:
-            if name not in base_entries:
-                added_vias.extend(routed_entries[name])
-            elif base_entries[name] != routed_entries[name]:
+        routed_via_entries, routed_via_order = section_entries(routed, routed_vias)
+        base_via_entries = section_entries(base, base_vias)[0] if base_vias else {}
+        for name in routed_via_order:
+            if name not in base_via_entries:
+                added_vias.extend(routed_via_entries[name])
+            elif base_via_entries[name] != routed_via_entries[name]:
                 sys.exit(f"def_splice: via {name} differs from the base's")
     via_count = sum(1 for line in added_vias if re.match(r"\s*- ", line))
     if added_vias and base_vias is None:
