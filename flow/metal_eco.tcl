@@ -1,8 +1,5 @@
 source flow/settings.tcl
 source flow/reports.tcl
-if {![info exists metal_eco_layer_ranges]} {
-  source flow/metal_eco_settings.tcl
-}
 foreach name {METAL_ECO_STEP METAL_ECO_DIR} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
