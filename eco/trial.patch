@@ -1,34 +1,28 @@
-# Trial of the metal-only ECO stage on the spare base. Both changes keep
-# the function.
+# Trial of the metal-only ECO stage on the base of release 1.2. Both
+# changes keep the function, and both take their spares from cluster x6y1,
+# whose nets, like those of the register and the load below, stay on M1 to
+# M3.
 
 # CLONED REGISTER
-# Spares taken: spare_x3y2_flop0 and spare_x3y2_gate. The spare gate takes
-# the enable of the register's own clock gate, so the clone is clocked and
-# gated as the register is. Its CLK stays on the tree and SE on scan_en.
-disconnect spare_x3y2_gate ENA
-connect spare_x3y2_gate ENA u_adapt.g_work\[28\].u_variance_gate.u_icg/ENA
-disconnect spare_x3y2_flop0 D
-connect spare_x3y2_flop0 D u_adapt.g_work\[28\].value\[0\]$_SDFF_PP0_/D
-
-# The clone takes two of the register's three loads. Its QN stays on the
-# scan chain as well.
-disconnect _060430_ A2
-connect _060430_ A2 spare_x3y2_flop0/QN
-disconnect _060430_ A3
-connect _060430_ A3 spare_x3y2_flop0/QN
-disconnect _073692_ C2
-connect _073692_ C2 spare_x3y2_flop0/QN
+# Spare taken: spare_x6y1_flop0. It hangs on the same clock leaf as the
+# register u_input.idle[3], which has no clock gate either, so only D and
+# QN change. The clone takes the load _062048_/A, and the register keeps
+# _087423_/B3 and its scan link. The clone's SI and QN stay on its chain.
+disconnect spare_x6y1_flop0 D
+connect spare_x6y1_flop0 D u_input.idle\[3\]$_SDFFE_PP0P_/D
+disconnect _062048_ A
+connect _062048_ A spare_x6y1_flop0/QN
 
 # LOAD THROUGH TWO INVERTERS
-# Spares taken: spare_x3y2_inv0 and spare_x3y2_inv1, in series in front of
-# the load _095435_/C of _044000_.
-disconnect spare_x3y2_inv0 A
-connect spare_x3y2_inv0 A _044000_
-net spare_x3y2_inv0_y
-connect spare_x3y2_inv0 Y spare_x3y2_inv0_y
-disconnect spare_x3y2_inv1 A
-connect spare_x3y2_inv1 A spare_x3y2_inv0_y
-net spare_x3y2_inv1_y
-connect spare_x3y2_inv1 Y spare_x3y2_inv1_y
-disconnect _095435_ C
-connect _095435_ C spare_x3y2_inv1_y
+# Spares taken: spare_x6y1_inv0 and spare_x6y1_inv1, in series in front of
+# the load _076276_/B of the net _014862_.
+disconnect spare_x6y1_inv0 A
+connect spare_x6y1_inv0 A _014862_
+net spare_x6y1_inv0_y
+connect spare_x6y1_inv0 Y spare_x6y1_inv0_y
+disconnect spare_x6y1_inv1 A
+connect spare_x6y1_inv1 A spare_x6y1_inv0_y
+net spare_x6y1_inv1_y
+connect spare_x6y1_inv1 Y spare_x6y1_inv1_y
+disconnect _076276_ B
+connect _076276_ B spare_x6y1_inv1_y

@@ -6,7 +6,7 @@ METAL_ECO_BASE ?= $(FLOW)/final/tjd.def
 METAL_ECO_NAME = $(basename $(notdir $(PATCH)))
 METAL_ECO_DIR = $(BUILD)/metal_eco/$(METAL_ECO_NAME)
 METAL_ECO_BASE_DIR = $(BUILD)/metal_eco/base_timing
-METAL_ECO_SCRIPTS := flow/metal_eco.tcl $(wildcard flow/metal_eco_settings.tcl) flow/def_splice.py flow/gds.py
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/def_splice.py flow/gds.py
 METAL_ECO_ENV = KIT_DIR=$(KIT) FLOW_BUILD=$(FLOW) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
 
 # $(call metal_eco_step,STEP,FOLDER,LOG,VARIABLES)
@@ -49,3 +49,22 @@ metal-eco: $(METAL_ECO_DIR)/report.txt
 	@cat $<
 
 .PHONY: metal-eco
+
+# SIGN-OFF OF A PATCH
+# The patch's own sign-off configuration (signoff/tjd_NAME.toml), which records its figures in
+# runs/signoff.csv, then the project's own checks on the
+# patched netlist and layout, the clock check on that run's extraction. The spare check is left out,
+# since a patch uses spares.
+METAL_ECO_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)_$(METAL_ECO_NAME)
+METAL_ECO_OWNCHECK = $(METAL_ECO_DIR)/owncheck
+
+metal-eco-signoff: $(METAL_ECO_DIR)/report.txt
+	signoff run signoff/$(TOP)_$(METAL_ECO_NAME).toml --record --out $(METAL_ECO_SIGNOFF)
+	$(MAKE) metal-eco-owncheck PATCH=$(PATCH) METAL_ECO_BASE=$(METAL_ECO_BASE)
+
+metal-eco-owncheck: $(METAL_ECO_DIR)/report.txt
+	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ECO_DIR)/tjd.v OWNCHECK=$(METAL_ECO_OWNCHECK)
+	$(MAKE) clock-insertion CLOCK_INPUT_DEF=$(METAL_ECO_DIR)/tjd.def OWNCHECK=$(METAL_ECO_OWNCHECK) \
+		$(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(METAL_ECO_SIGNOFF)/parasitics/$(corner).spef)
+
+.PHONY: metal-eco-signoff metal-eco-owncheck
