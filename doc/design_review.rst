@@ -301,3 +301,26 @@ Bench runs are named by their plusargs
      - minor
      - One time, with the run that measured it.
      - README, section Building and testing; run record "Release 1.1"
+   * - DR35
+     - The core clock tree grew from 600 buffers at release 1.0 to 878 at release 1.1 (+0.23 mW),
+       and no record said which part of the tree they serve.
+     - minor
+     - Traced: all come from the tree stage, under the large register-bank gates, set off by the
+       SRAM clock gates and paid for because of the tree builder's 12 ps skew limit. A 40 ps limit
+       gives 663 buffers on the release 1.2 base but misses the insertion band (earliest sink
+       304.6 ps), and 20 ps gives the same tree as 12 ps there, so the limit and the buffers stay.
+     - ``make clock-cells``; run record "Clock tree growth from release 1.0 to 1.1"
+   * - DR36
+     - The setup slack moved by about 30 ps when only the pin positions changed, so a base meant for
+       metal-only fixes must be shown to rebuild the same layout from the same files.
+     - moderate
+     - The flow runs at a fixed thread count, and two builds of the release commit give equal
+       sign-off figures. The spare stage runs after global placement, which is then exactly that of
+       release 1.1, and places each cluster where the fewest cells must move.
+     - run records "Spare cells at placement and global route" and "Release 1.2"
+   * - DR37
+     - The README gave 56 minutes for ``make signoff`` from a clean checkout, measured with other
+       runs on the machine, while an unshared run took 29 minutes.
+     - minor
+     - The README gives the time of an unshared run and names it.
+     - README, section Building and testing; run record "Release 1.2"

@@ -945,3 +945,53 @@ Cost. 1,239 cells and 165 um2, which raises the utilization by 0.7 points. The s
 clock pins (177 sinks) toggle in every cycle, and the tree grows to reach them. We expect 0.2 to
 0.4 mW more in the workload (the clock pins and the tree, and the spares' leakage) over release 1.1's
 36.38 mW, inside the 38.9 mW target.
+
+Outcome (run records "Spare cells at placement and global route" and "Release 1.2"): 59 clusters,
+1,239 spare cells, 2.1% of 59,534 placed cells, and the farthest standard-cell site 14.27 um from a
+cluster. The spare flops arrive at 330.3 to 342.0 ps on the sign-off extraction, inside the band.
+The workload's power rose by 0.59 mW to 36.96 mW, more than the 0.2 to 0.4 mW expected: the spare
+flops take 0.12 mW and the spare gates 0.02 mW, the clock buffers 0.36 mW more (40 more buffers, and
+longer leaves, to reach 177 sinks spread over the core), the hold buffers of the new scan links 0.06
+mW and the rest of the logic 0.03 mW. The logic spares' leakage is under 0.001 mW.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A metal-only fix changes connections on the routed base layout and nothing else. Every cell stays
+where it is, at its size, so the base layers and the fill are those of the base. The new function
+comes from the spare clusters. The fix is written as a patch in ``eco/`` and made with ``make
+metal-eco PATCH=eco/NAME.patch`` on the base's final DEF, into ``build/metal_eco/NAME/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch line
+     - Effect
+   * - ``net NAME``
+     - creates a new net
+   * - ``disconnect INST PIN``
+     - takes the pin off its net
+   * - ``connect INST PIN NET``
+     - puts a free pin on ``NET``, a net name or ``INST/PIN`` for the net now on that pin
+
+Lines apply in order, and ``#`` starts a comment, which names the spares that the fix takes. A pin
+is disconnected before it is connected again, so the patch names every connection that it makes or
+breaks. An unknown instance, pin or net, a supply pin, or any other line stops the stage with the
+line's number. A patch cannot add, remove, move or resize a cell.
+
+The stage routes only the touched nets, those whose pins differ from the base or that the patch
+creates. In a scratch session from the base DEF, every other routed signal net is made special with
+its wire copied segment by segment and via by via, so that the router sees only the touched nets and
+takes every other shape as fixed. The touched nets lose their old wire and are routed on the lowest
+layer range that leaves them clean (M2 to M3, then M2 to M4 and M2 to M5). Their new entries are
+spliced into a copy of the base DEF in place of the old ones, and every other line of the base stays
+byte for byte. A fresh session then checks placement, the connection of every touched net and its
+antennas, writes the netlist and the GDS, and reports timing at SS and FF and the clock arrivals.
+The stage repairs nothing: a fix that breaks setup, hold or slew is changed by hand.
+
+Each fix has its own sign-off configuration with the same limits, modes and exceptions as the
+block's, its files in ``build/metal_eco/NAME/``, and a ``[frozen]`` table that starts from the base
+layout and keeps the base layers, pins, outline, clock tree and every metal and via layer that the
+stage reports unchanged. A fix that keeps the function is compared with the base's synthesized
+netlist, a functional fix with the netlist of its new RTL.
+
