@@ -209,3 +209,30 @@ the typical corner, or the estimate before routing where the row says so.
      - 0
      - 8,908.0
      - 36.38 (release 1.0: 45.77)
+   * - ``clock_tree_growth``
+     - trace of the core clock tree from 600 to 878 buffers (1.0 to 1.1), skew limit of 40 and 20 ps tried on the spare base, limit kept
+     - +60.9 at 40 ps (flow, final)
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - ``spare_placement``
+     - spare stage judged at placement and global route against release 1.1, flow to the final layout
+     - +77.3 at placement, +75.0 final (flow)
+     - 0
+     -
+     - 6 tracks at placement, 0 after routing
+     - 0
+     - 9,117.0
+     -
+   * - ``metal_eco_trial``
+     - trial patch through the metal-only ECO stage, whole sign-off of the patched layout with ``[frozen]``, SIGNOFF PASS
+     - +84.0
+     - 0
+     - +16.8
+     - 0
+     - 0
+     - 9,117.0
+     - 36.96

@@ -14,3 +14,18 @@ tjd,setup_slack_ns,0.06441
 tjd,synth_cells,49890
 tjd,timed_endpoints,39700
 tjd,wire_length_um,337464
+tjd_trial,bench_bits_per_cycle,2
+tjd_trial,bench_latency_cycles,780
+tjd_trial,cell_area_um2,9117.01
+tjd_trial,core_area_um2,23015.8
+tjd_trial,die_area_um2,24356.4
+tjd_trial,excepted_endpoints,316
+tjd_trial,exceptions,8
+tjd_trial,hold_slack_ns,0.016769
+tjd_trial,max_delays_ns,1.176
+tjd_trial,period_ns,1.176
+tjd_trial,power_mw,36.9649
+tjd_trial,setup_slack_ns,0.084047
+tjd_trial,synth_cells,49890
+tjd_trial,timed_endpoints,39938
+tjd_trial,wire_length_um,342080
