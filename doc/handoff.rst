@@ -1,18 +1,16 @@
 Stonechat-TJD hand-off note
 ===========================
 
-``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 57,861 standard
+``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 59,534 standard
 cells (tap, fill and decap cells aside) and seven SRAM macros, built on the fab's approved cell
-list. It runs its core at 850 MHz and its AHB slave at 400 MHz. Release 1.1 keeps the function,
-outline, pins and timing targets of release 1.0 and lowers its power. The clock of each SRAM macro
-now passes a clock gate in the SRAM wrapper, which the macro's chip enable opens, so the macro's
-clock pin toggles only in cycles with an access.
+list. It runs its core at 850 MHz and its AHB slave at 400 MHz. Release 1.2 is the layout of
+release 1.1 with 1,239 spare cells added for metal-only fixes (section Spare cells). The function,
+outline, pins, LEF abstract and timing targets are those of release 1.1.
 
-The figures below come from the release 1.1 sign-off run of commit ``0c24bb2`` (``make signoff``
-from a clean checkout), which ended ``SIGNOFF PASS`` on the delivered layout, as did the release run
-after it on the same build. Where a table names one of the project's own
-checks instead, that check ran on the same layout. The views, the port budgets and the resets are
-described in the Stonechat-TJD integration notes.
+The figures below come from the release 1.2 sign-off run of commit ``RELEASE_COMMIT`` (``make
+signoff`` from a clean checkout), which ended ``SIGNOFF PASS`` on the delivered layout. TODO-FIGURE
+Where a table names one of the project's own checks instead, that check ran on the same layout.
+The views, the port budgets and the resets are described in the Stonechat-TJD integration notes.
 
 Views
 -----
@@ -42,56 +40,56 @@ TNS is 0.
    * - func
      - slow
      - setup
-     - +64.4
+     - +84.0
      - 0
-     - ``u_bmu.g_slice[0].u_slice.slice_weight[4]$_SDFF_PP0_/QN`` to ``u_bmu.g_slice[0].u_slice.g_lane[1].scaled[13]$_DFF_P_/D``
+     - ``u_bmu.g_slice[7].u_slice.slice_weight[2]$_SDFF_PP0_/QN`` to ``u_bmu.g_slice[7].u_slice.g_lane[1].scaled[13]$_DFF_P_/D``
    * - func
      - slow
      - hold
-     - +42.0
+     - +43.9
      - 0
-     - ``u_bmu.g_slice[29].u_slice.g_lane[0].metric[0]$_DFF_P_/QN`` to ``u_bmu.g_slice[13].u_slice.g_lane[1].square[8]$_DFF_P_/SI``
+     - ``u_bmu.g_slice[19].u_slice.slice_weight[0]$_SDFF_PP0_/QN`` to ``u_bmu.g_slice[18].u_slice.g_lane[1].square[3]$_DFF_P_/SI``
    * - func
      - fast
      - setup
-     - +352.5
+     - +372.7
      - 0
-     - the port ``smp_valid`` to ``u_input.g_group[3].u_count_gate.u_icg/ENA``
+     - the port ``smp_valid`` to ``u_input.g_group[5].u_count_gate.u_icg/ENA``
    * - func
      - fast
      - hold
-     - +15.9
+     - +16.3
      - 0
-     - ``u_adapt.error_shift[6]$_SDFF_PP0_/QN`` to ``u_adapt.error1[5]$_SDFF_PP0_/SI``
+     - the port ``smp_sample1[1]`` to ``u_input.sample1[1]$_SDFF_PP0_/D``
    * - shift
      - slow
      - setup
-     - +921.8
+     - +923.4
      - 0
-     - ``u_cdc.hold_rdata[0]$_DFF_P_/QN`` to ``u_ahb.hrdata_q[0]$_DFF_P_/D``
+     - ``u_cdc.hold_rdata[4]$_DFF_P_/QN`` to ``u_ahb.hrdata_q[4]$_DFF_P_/D``
    * - shift
      - slow
      - hold
-     - +42.0
+     - +43.9
      - 0
      - as in func
    * - shift
      - fast
      - setup
-     - +1057.7
+     - +1059.7
      - 0
      - as at the slow corner
    * - shift
      - fast
      - hold
-     - +15.9
+     - +16.3
      - 0
      - as in func
 
 The shift mode runs both clocks at 100 MHz, so its setup slack is large. Hold does not depend on
 the period, and both modes give the same hold figures. None of these worst paths touches an SRAM.
-The tightest path that does is a hold path at the fast corner, +19.8 ps from
-``u_delay.write_step[2]$_SDFF_PP1_/QN`` to ``u_delay.g_bank[0].u_bank.u_macro/addr_in[1]``, and
+The tightest path that does is a hold path at the fast corner, +19.7 ps from
+``u_survivor.write_word[7]$_DFF_P_/QN`` to ``u_survivor.g_bank[1].u_bank.u_macro/wd_in[7]``, and
 its slack is an estimate because the SRAM views are typical only.
 
 Cell list and SLVT
@@ -99,7 +97,7 @@ Cell list and SLVT
 
 The project's own cell-list and SLVT checks (``make check-cells``, ``make slvt``) read the netlists
 and the routed layout. The SLVT share is counted over the functional instances, without tap, fill
-and decap cells.
+and decap cells. The spare cells are counted with them, and every spare is RVT.
 
 .. list-table::
    :header-rows: 1
@@ -113,22 +111,23 @@ and decap cells.
      - 0
      - 4.4% (2,191)
    * - Routed netlist, hand-off ``tjd.v``
-     - 57,868
+     - 59,541
      - 0
-     - 4.5% (2,630)
+     - 4.6% (2,719)
    * - Routed layout, with tap, fill and decap cells
-     - 140,216
+     - 140,704
      - 0
-     - 4.5% (2,630 of 57,868)
+     - 4.6% (2,719 of 59,541)
 
 Clock
 -----
 
 The core clock enters at the middle of the south edge and hclk beside the AHB pins. Both trees are
-built on the approved clock buffers. Each SRAM clock pin hangs alone on a leaf buffer below its own
-clock gate, which the macro's chip enable opens and which ``scan_en`` also opens as its test
-enable. Sign-off gives these
-insertion delays from the clock ports to the register clock pins:
+built on the approved clock buffers, 895 on core_clk and 23 on hclk (918 in all, 40 more than in
+release 1.1 to reach the spare flops and clock gates). Each SRAM clock pin hangs alone on a leaf
+buffer below its own clock gate, which the macro's chip enable opens and which ``scan_en`` also
+opens as its test enable. Sign-off gives these insertion delays from the clock ports to the
+register clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -140,28 +139,28 @@ insertion delays from the clock ports to the register clock pins:
      - hclk insertion (ps)
      - hclk mean (ps)
    * - slow
-     - 304.0 to 321.8
-     - 314.0
-     - 306.6 (``u_input.g_group[0].count[6]``, 7.4 early)
-     - 127.5 to 132.6
-     - 128.9
+     - 300.7 to 321.1
+     - 310.9
+     - 319.1 (``u_input.sample1_bmu[38]``, 8.2 late)
+     - 128.1 to 132.5
+     - 129.1
    * - typical
-     - 212.9 to 225.3
-     - 219.9
-     - 224.2 (``u_input.sample0_bmu[44]``, 4.3 late)
-     - 89.5 to 92.7
-     - 90.9
+     - 210.9 to 223.6
+     - 218.4
+     - 223.1 (``u_input.sample1_bmu[38]``, 4.7 late)
+     - 90.0 to 93.0
+     - 91.1
    * - fast
-     - 160.4 to 171.4
-     - 166.7
-     - 163.6 (``u_input.step_bmu``, 3.1 early)
-     - 67.7 to 70.0
-     - 69.1
+     - 159.8 to 171.9
+     - 166.3
+     - 170.2 (``u_bmu.g_slice[31].u_slice.g_lane[0].metric[9]``, 3.9 late)
+     - 68.2 to 70.5
+     - 69.3
 
-The table covers the 9,319 core_clk and 96 hclk flops. The port registers are the 249 core_clk
-and 87 hclk registers that the sample, decision, AHB and scan ports reach. Sign-off counts the port
-budgets from the mean arrival, and no port register lies more than 7.4 ps (core_clk) or 3.7 ps
-(hclk) from it at any corner.
+The table covers the 9,433 core_clk and 100 hclk flops, of which 114 and 4 are spare flops. The
+port registers are the 249 core_clk and 87 hclk registers that the sample, decision, AHB and scan
+ports reach. Sign-off counts the port budgets from the mean arrival, and no port register lies
+more than 8.2 ps (core_clk) or 3.3 ps (hclk) from it at any corner.
 
 Our own clock check reads the layout at each corner with the sign-off run's own extraction, the
 driving cell of the clock port and the late derate. These are the figures that we hold to the
@@ -173,32 +172,35 @@ driving cell of the clock port and the late derate. These are the figures that w
    * - Sinks
      - Insertion at the slow corner (ps)
      - Mean (ps)
-   * - core_clk flop and SRAM clock pins
-     - 326.8 to 344.2
-     -
+   * - core_clk flop and SRAM clock pins (9,440)
+     - 325.1 to 342.0
+     - 334.1
    * - SRAM clock pins (7, estimate)
-     - 334.3 to 340.1
+     - 330.9 to 336.7
+     -
+   * - spare flops on core_clk (114)
+     - 330.3 to 342.0
      -
    * - ``smp_`` input registers (215)
-     - 331.0 to 343.2
-     - 337.1
+     - 329.5 to 339.4
+     - 333.8
    * - ``dec_`` output registers (4)
-     - 334.3 to 340.7
-     - 337.5
-   * - hclk, 96 flops
-     - 137.7 to 141.2
-     - 139.2
+     - 330.9 to 337.1
+     - 334.0
+   * - hclk, 100 flops
+     - 138.8 to 141.4
+     - 139.6
 
-Every core_clk sink is within the 350 ps limit, the latest by 5.8 ps. The ECO stage aims the tree
-10 ps under the limit on the flow's own extraction, because that extraction reads the clock earlier
-than sign-off's (by 4.8 ps at the latest sink of release 1.0). On this layout that extraction
-read 323.9 to 340.0 ps after the stage's clock edits, 4.2 ps under the sign-off extraction at the
-latest sink.
+Every core_clk sink is within the 350 ps limit, the latest (``spare_x2y6_flop1``) by 8.0 ps. The
+ECO stage aims the tree 10 ps under the limit on the flow's own extraction, because that
+extraction reads the clock earlier than sign-off's (by 4.8 ps at the latest sink of release 1.0).
+On this layout that extraction read 325.1 to 340.0 ps after the stage's clock edits, 2.0 ps under
+the sign-off extraction at the latest sink.
 
 The same check then times the sample and decision ports against an equalizer and an ECC front end
 clocked at the depth that the chip gives them: 350 ps at the slow corner, and at the fast and
 typical corners 350 ps scaled by this block's own mean arrival at that corner over its mean at the
-slow corner (185.8 ps at FF, 245.1 ps at TT). The port delays are the committed ones. Sign-off
+slow corner (187.2 ps at FF, 245.9 ps at TT). The port delays are the committed ones. Sign-off
 counts the same delays from the block's mean arrival, which is kinder for the decision hold and
 the sample setup:
 
@@ -211,37 +213,38 @@ the sample setup:
      - Typical (ps)
      - Sign-off's figure, fast (ps)
    * - ``smp_`` setup
-     - +102.4
-     - +345.0
-     - +260.3
-     - +352.3
+     - +149.4
+     - +364.7
+     - +288.9
+     - +372.7
    * - ``smp_`` hold
-     - +125.9
-     - +58.2
-     - +82.4
-     - +27.4
+     - +108.6
+     - +50.1
+     - +71.9
+     - +16.3
    * - ``dec_`` setup
-     - +292.4
-     - +404.3
-     - +364.3
-     - +397.0
+     - +301.2
+     - +408.4
+     - +370.4
+     - +400.4
    * - ``dec_`` hold
-     - +86.1
-     - +32.1
-     - +51.5
-     - +62.9
+     - +83.2
+     - +30.8
+     - +49.6
+     - +64.6
 
-The tightest boundary figure is the decision hold at the fast corner, +32.1 ps from
-``u_traceback.dec_bits[1]`` to ``dec_bits[1]``. Both sample figures end at clock-gate enables in
-the input stage, ``u_input.g_group[3].u_count_gate`` for setup and ``u_input.u_zone_gate`` for
-hold. Each figure is also how far the neighbours' clock may arrive away from the assumed depth
-before that check fails.
+The tightest boundary figure is the decision hold at the fast corner, +30.8 ps from
+``u_traceback.dec_bits[1]`` to ``dec_bits[1]``. The sample setup figures end at the enable of the
+clock gate ``u_input.g_group[5].u_count_gate`` at every corner. The sample hold figures end at
+input registers, ``u_input.sample1[1]`` (from ``smp_sample1[1]``) at the fast corner. Each figure
+is also how far the neighbours' clock may arrive away from the assumed depth before that check
+fails.
 
 Power and IR drop
 -----------------
 
 Power is taken at the typical corner in the functional mode over the sustained workload of the
-bench (``test=workload``, 20,530 ns and 747 nJ), with the sign-off extraction. The cells use the
+bench (``test=workload``, 20,530 ns and 759 nJ), with the sign-off extraction. The cells use the
 kit's typical views and the activity of the workload, simulated on the routed netlist without cell
 delays, so glitch power is left out. The SRAM part rests on the SRAMs' typical-only Liberty views
 and on the 1.2 mW per macro that the requirements assume at full activity, which sign-off adds to
@@ -256,10 +259,10 @@ ideal supplies on the nine M9 pin straps of each rail.
      - Static drop (limit 3%)
      - Worst point
    * - VDD
-     - 0.71% (4.96 mV)
+     - 0.71% (4.97 mV)
      - ``u_survivor.g_bank[1].u_bank.u_macro`` at (170.878, 71.952)
    * - VSS
-     - 0.70% (4.88 mV)
+     - 0.70% (4.90 mV)
      - ``u_survivor.g_bank[0].u_bank.u_macro`` at (170.878, 114.048)
 
 .. list-table::
@@ -268,19 +271,19 @@ ideal supplies on the nine M9 pin straps of each rail.
    * - Power (mW)
      - Value
    * - Total
-     - 36.38
+     - 36.96
    * - Internal
-     - 18.61
+     - 18.98
    * - Switching
-     - 8.43
+     - 8.64
    * - Leakage
      - 0.94
    * - Clock network
-     - 4.45
+     - 4.81
    * - Sequential
-     - 8.27
+     - 8.41
    * - Combinational
-     - 7.66
+     - 7.75
    * - Macros (the seven SRAMs)
      - 16.00
    * - of which from the SRAM views
@@ -289,9 +292,9 @@ ideal supplies on the nine M9 pin straps of each rail.
      - 8.40
 
 Internal, switching and leakage power do not include the 8.40 mW that sign-off adds. Clock
-network, sequential, combinational and macros add up to the total. Release 1.0 drew 45.77 mW on
-the same workload (run record "Power of release 1.0"), 9.39 mW more, and 9.35 mW of the difference
-lies in the SRAMs.
+network, sequential, combinational and macros add up to the total. Release 1.1 drew 36.38 mW on
+the same workload, 0.59 mW less. The difference is the cost of the spare cells, split up under
+Spare cells. The SRAM figures below have not changed from release 1.1.
 
 ``make power-breakdown`` splits the SRAM power of the sign-off run per macro. The Liberty views
 charge 1.345 pJ at each rising and each falling edge of the clock pin and a small energy at the
@@ -382,7 +385,8 @@ Scan
 ----
 
 Full scan uses 16 chains. The hclk flops form chain 15, and the core_clk flops are balanced over
-chains 0 to 14. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and every scan pin is on
+chains 0 to 14. The 118 spare flops are stitched in by location, 114 on chains 0 to 14 and 4 on
+chain 15. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and every scan pin is on
 the north edge. Both clocks shift at 100 MHz, in phase.
 
 .. list-table::
@@ -395,82 +399,82 @@ the north edge. Both clocks shift at 100 MHz, in phase.
      - Output
    * - 0
      - core_clk
-     - 621
+     - 628
      - ``scan_in[0]``
      - ``scan_out[0]``
    * - 1
      - core_clk
-     - 621
+     - 629
      - ``scan_in[1]``
      - ``scan_out[1]``
    * - 2
      - core_clk
-     - 621
+     - 629
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
      - core_clk
-     - 622
+     - 629
      - ``scan_in[3]``
      - ``scan_out[3]``
    * - 4
      - core_clk
-     - 621
+     - 629
      - ``scan_in[4]``
      - ``scan_out[4]``
    * - 5
      - core_clk
-     - 621
+     - 629
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
      - core_clk
-     - 621
+     - 629
      - ``scan_in[6]``
      - ``scan_out[6]``
    * - 7
      - core_clk
-     - 622
+     - 628
      - ``scan_in[7]``
      - ``scan_out[7]``
    * - 8
      - core_clk
-     - 621
+     - 629
      - ``scan_in[8]``
      - ``scan_out[8]``
    * - 9
      - core_clk
-     - 621
+     - 629
      - ``scan_in[9]``
      - ``scan_out[9]``
    * - 10
      - core_clk
-     - 621
+     - 629
      - ``scan_in[10]``
      - ``scan_out[10]``
    * - 11
      - core_clk
-     - 622
+     - 629
      - ``scan_in[11]``
      - ``scan_out[11]``
    * - 12
      - core_clk
-     - 621
+     - 629
      - ``scan_in[12]``
      - ``scan_out[12]``
    * - 13
      - core_clk
-     - 621
+     - 629
      - ``scan_in[13]``
      - ``scan_out[13]``
    * - 14
      - core_clk
-     - 622
+     - 629
      - ``scan_in[14]``
      - ``scan_out[14]``
    * - 15
      - hclk
-     - 96
+     - 100
      - ``scan_in[15]``
      - ``scan_out[15]``
 
@@ -482,7 +486,7 @@ should not disturb the shift. We hold both resets high while shifting. During ca
 ``core_rst_n`` acts through its two-flop synchronizer as in functional operation.
 
 Our scan shift simulation sends a random pattern through all 16 chains of the routed netlist and
-compares every bit. It passed on this layout, with 11,529 bits compared over chains of 96 to 622
+compares every bit. It passed on this layout, with 11,635 bits compared over chains of 100 to 629
 flops.
 
 Pins, power and keep-out
@@ -571,6 +575,193 @@ spacing rules. It needs room in front of its pins, and we ask for:
 - chip rows beside the block that are either blocked or at least 14 um long, because tap
   insertion can leave a shorter row segment beside a macro without a tap.
 
+Spare cells
+-----------
+
+Once the base masks are made, a fix of the function can change only metal and vias. Release 1.2
+therefore carries spare cells in small clusters over the standard-cell area, and a stage of the
+flow connects them for a metal-only fix. The mix serves the fixes that we expect in this block, a
+few gates of control logic and a register or two in the bus and register block, the adaptation's
+control and the traceback's control.
+
+The clusters stand on a grid of 9 x 7 points at a pitch of 19.2 x 19.0 um. The four points that
+fall in the delay banks and the zone table (x1y0, x5y0, x1y1 and x5y1) have no cluster, which
+leaves 59 clusters and 1,239 spare cells. Every standard-cell site lies within 14.27 um of a
+cluster. A cluster is named after its grid point, and its cells are named
+``spare_x<i>y<j>_<spare>`` (for example ``spare_x6y1_flop0``). The 57 clusters on core_clk serve the
+core. The two nearest the bus logic, ``spare_x6y0`` and ``spare_x7y0``, hang on hclk, so that a fix
+in the fabric domain finds flops of its own.
+
+Each cluster holds the same 21 cells, all RVT at x1 or larger and on the approved list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Count
+     - Use
+   * - ``flop0``, ``flop1``
+     - SDFHx1
+     - 2
+     - a new or cloned register, scanned like every other
+   * - ``gate``
+     - ICGx1
+     - 1
+     - a clock gate for a spare flop of a gated register bank
+   * - ``low0`` to ``low2``
+     - TIELOx1
+     - 3
+     - hold the spare inputs low
+   * - ``high``
+     - TIEHIx1
+     - 1
+     - a constant 1 for a fix
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - 2
+     - polarity, or as a pair a buffer that re-drives a net or delays a hold path
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2
+     - two-input terms
+   * - ``nand3``, ``nor3``
+     - NAND3x1, NOR3x1
+     - 2
+     - three-input decode of a state or an address
+   * - ``and2``, ``or2``
+     - AND2x2, OR2x2
+     - 2
+     - qualify an enable or a valid
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 4
+     - and-or terms in one stage
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - a 2:1 mux with ``inv0`` on its select, since the approved list has no mux cell
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - compare, parity, or a bit inverted under control
+
+The spares are held as follows:
+
+- Every spare input is tied to one of its cluster's tie-low cells, and every gate output is open.
+- The logic spares and their tie nets are don't-touch, so repair neither removed nor buffered them.
+- The clusters were placed after global placement and fixed, so no later stage moved them.
+- The spare flops hang on the clock tree like every other register, with D tied low and SE on
+  ``scan_en``, and sit in the scan chains. The spare clock gate's clock pin is a sink of the tree,
+  its enable is tied low and its output is open. A fix that needs a gated register moves a spare
+  flop's clock pin to that output.
+
+What the spares cost, against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Standard cells (tap, fill and decap cells aside)
+     - 57,861
+     - 59,534 (1,239 spares)
+   * - Utilization
+     - 58.1%
+     - 59.0%
+   * - Clock buffers
+     - 878
+     - 918
+   * - Power of the workload (mW)
+     - 36.38
+     - 36.96
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power added by the spares
+     - mW
+   * - Spare flops
+     - 0.12
+   * - Spare clock gates
+     - 0.02
+   * - Clock buffers
+     - 0.36
+   * - Hold buffers of the new scan links
+     - 0.06
+   * - Other logic
+     - 0.03
+   * - Total
+     - 0.59
+
+Most of the cost is clock power, because the 177 clock pins of the spare flops and gates toggle in
+every cycle and the tree grew to reach them across the core. The logic spares leak less than
+0.001 mW.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix is written as a patch in ``eco/`` and made with ``make metal-eco PATCH=eco/NAME.patch`` on
+the final layout of the release. The patch has three kinds of line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch line
+     - Effect
+   * - ``net NAME``
+     - creates a new net
+   * - ``disconnect INST PIN``
+     - takes the pin off its net
+   * - ``connect INST PIN NET``
+     - puts a free pin on ``NET``, a net name or ``INST/PIN`` for the net now on that pin
+
+A patch cannot add, remove, move or resize a cell. The stage routes only the nets that the patch
+changes or creates, on the lowest layers that leave them clean (M2 to M3 first), and holds every
+other wire as it is in the release. It reports the metal and via layers that changed, and timing
+at the slow and fast corners, and it repairs nothing. Each fix then has its own sign-off
+configuration with the block's limits and a ``[frozen]`` table. That table starts from the
+release's layout and holds the base layers, the pins, the pin order, the outline, the clock tree
+and every metal and via layer that the stage reports unchanged. ``make metal-eco-signoff
+PATCH=eco/NAME.patch`` runs that sign-off and then the scan shift and clock checks on the patched
+layout.
+
+For the chip this means:
+
+- The base masks stay. A fix changes only the metal and via masks that its report names.
+- The LEF abstract and the pins do not change with a metal-only fix. The chip's floorplan and its
+  routing to the block stay as they are.
+- A touched net is rerouted in full, so a fix that takes a load from a long net can change upper
+  metal layers too. The report names them.
+- We re-issue the timing models, the netlist, the SPEF and the GDS with every fix, because the
+  rerouted nets and the spares that a fix uses change the timing.
+- A used spare flop keeps its place in its chain, so the chains keep their length and order.
+
+We tried the stage on this layout with a patch that keeps the function (run record "Trial of the
+metal-only ECO stage"). It clones a register onto a spare flop and drives one load through two
+spare inverters. The trial is not part of the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial
+   * - Nets rerouted
+     - 7 (two of them new)
+   * - Masks changed
+     - M1, V1, M2, V2, M3
+   * - Cells added, removed, resized or moved
+     - 0
+   * - Sign-off
+     - ``SIGNOFF PASS``, with the ``frozen`` check passing all 19 of its items
+   * - Setup, func, slow corner (ps)
+     - +84.0, as on the release
+   * - Hold, func, fast corner (ps)
+     - +16.8, against +16.3 on the release
+   * - Scan shift, 16 chains
+     - pass, the clone on its chain
+
 What is open or not checked
 ---------------------------
 
@@ -583,25 +774,27 @@ We list here what this hand-off leaves open and what no check covered:
   IR drop). The added 8.40 mW is 23% of the total. It may count part of the SRAM power twice,
   because the assumption stands for a whole macro at full activity while the views already charge
   the clock-pin energy. The IR drop rests on the same power.
-- The hand-off SPEF comes from the router's extraction, which finds 57.1 pF of wire capacitance
-  where sign-off's extraction of the same layout finds 51.6 pF. The SPEF and the timing models are
+- The hand-off SPEF comes from the router's extraction, which finds 57.9 pF of wire capacitance
+  where sign-off's extraction of the same layout finds 52.3 pF. The SPEF and the timing models are
   therefore somewhat slower than the layout that sign-off times.
-- The timing models carry no power, and their area of 13,177 um2 is that of the cells and SRAMs,
+- The timing models carry no power, and their area of 13,386 um2 is that of the cells and SRAMs,
   not the block's footprint of 24,356 um2.
 - The hand-off SDC resolves the port delays at the slow and fast corners only. The typical corner
   has no resolved mean arrival.
 - The DRC deck ran on 51 of the die's 252 windows in a run. Five draws on this layout covered 136
   windows with no judged marker (run record "Window draws of the deck on the release 1.1 layout"),
-  and the other 116 were not checked. In the sign-off run 31,580 markers in 12 rules that stock
-  blocks also break were not judged. The SRAMs are empty cells in the GDS and were taken as their
-  LEF pins.
+  and the other 116 were not checked. TODO-FIGURE In the sign-off run 32,326 markers in 13 rules
+  that stock blocks also break were not judged. The SRAMs are empty cells in the GDS and were taken
+  as their LEF pins.
 - The kit has no LVS deck. Sign-off traced the GDS metal and vias to the cells' pins and extracted
   no device. The kit has no antenna rules either, so antennas were not checked.
 - Equivalence with the RTL was proven with ``scan_en`` at 0 only and without the scan outputs, and
-  909 of 28,877 compare points rest on 20,000 random cycles.
+  912 of 28,949 compare points rest on 20,000 random cycles.
 - The activity for power comes from a simulation without cell delays, so glitch power is left out.
 - Clock-domain crossings were searched in the functional mode only.
 - The scan chains were shifted with both resets high only, and no capture or test pattern was
   simulated.
 - The keep-out and the pin access were not tried in a chip, and no DRC ran with chip cells next to
   the block.
+- The metal-only fix stage was tried with one patch that keeps the function. No fix that changes
+  the function, and none that uses a spare clock gate, has been made and signed off.
