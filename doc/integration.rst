@@ -230,8 +230,8 @@ Notes on the other views:
   resistance and capacitance. The corners differ in the cells only.
 - The technology LEF gives the via layers no resistance, so the platform's via resistances are set
   before extraction. The router's extraction still finds more wire capacitance than sign-off's
-  own extraction of the same layout (60.3 against 54.7 pF in total), so the SPEF and the models
-  are somewhat slower than the layout that sign-off times.
+  own extraction of the same layout (57.9 against 52.3 pF in total on release 1.2), so the SPEF
+  and the models are somewhat slower than the layout that sign-off times.
 - The abstract closes every layer that the block uses over its whole area. The chip routes no
   signal across the block.
 
@@ -248,6 +248,15 @@ The check fails unless every view reads back and matches the layout:
 Seven bad cases derived from the views must each fail the check: a pin removed, a pin moved, a
 wrong size, a pin's arcs removed, the slow model passed as the fast one, a net's parasitics
 removed, and a port delay moved by 50 ps.
+
+Metal-only fixes
+----------------
+
+From release 1.2 the block carries spare cells, and a fix of its function after the base masks are
+made is a metal-only ECO (specification, section Metal-only fixes). Such a fix keeps the outline,
+the pins, the LEF abstract and the base layers. It comes with its own netlist, GDS, timing models,
+SPEF and SDC, built from the patched layout by ``make handoff``, and names the metal and via masks
+that it changed. The chip's timing must then be run again on the new models.
 
 Equivalence
 -----------
