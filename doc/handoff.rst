@@ -7,8 +7,8 @@ list. It runs its core at 850 MHz and its AHB slave at 400 MHz. Release 1.2 is t
 release 1.1 with 1,239 spare cells added for metal-only fixes (section Spare cells). The function,
 outline, pins, LEF abstract and timing targets are those of release 1.1.
 
-The figures below come from the release 1.2 sign-off run of commit ``RELEASE_COMMIT`` (``make
-signoff`` from a clean checkout), which ended ``SIGNOFF PASS`` on the delivered layout. TODO-FIGURE
+The figures below come from the release 1.2 sign-off run of commit ``05393a2`` (``make
+signoff`` from a clean checkout), which ended ``SIGNOFF PASS`` on the delivered layout.
 Where a table names one of the project's own checks instead, that check ran on the same layout.
 The views, the port budgets and the resets are described in the Stonechat-TJD integration notes.
 
@@ -781,10 +781,9 @@ We list here what this hand-off leaves open and what no check covered:
   not the block's footprint of 24,356 um2.
 - The hand-off SDC resolves the port delays at the slow and fast corners only. The typical corner
   has no resolved mean arrival.
-- The DRC deck ran on 51 of the die's 252 windows in a run. Five draws on this layout covered 136
-  windows with no judged marker (run record "Window draws of the deck on the release 1.1 layout"),
-  and the other 116 were not checked. TODO-FIGURE In the sign-off run 32,326 markers in 13 rules
-  that stock blocks also break were not judged. The SRAMs are empty cells in the GDS and were taken
+- The DRC deck ran on 51 of the die's 252 windows in a run. Five draws on this layout covered 134
+  windows with no judged marker (run record "Release 1.2"), and the other 118 were not checked.
+  In the sign-off run 32,326 markers in 13 rules that stock blocks also break were not judged. The SRAMs are empty cells in the GDS and were taken
   as their LEF pins.
 - The kit has no LVS deck. Sign-off traced the GDS metal and vias to the cells' pins and extracted
   no device. The kit has no antenna rules either, so antennas were not checked.

@@ -236,3 +236,12 @@ the typical corner, or the estimate before routing where the row says so.
      - 0
      - 9,117.0
      - 36.96
+   * - ``release_1_2``
+     - closing whole run of the working build, then ``make signoff`` from a clean checkout and ``signoff --release``, both SIGNOFF PASS
+     - +84.0
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 9,117.0
+     - 36.96 (release 1.1: 36.38)
