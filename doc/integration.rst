@@ -203,8 +203,8 @@ committed after each change of the layout.
 
 We deliver the constraints as an integrator reads them, self-contained and in plain numbers. The
 committed constraints count each port delay from the clock arrival at the register nearest the
-block's mean arrival, through a command of the sign-off timer that a chip flow does not have. The hand-off SDC
-counts the same delays from the clock port. An input delay grows by that register's arrival, and
+block's mean arrival, through a command of the sign-off timer that a chip flow does not have. The
+hand-off SDC counts the same delays from the clock port. An input delay grows by that register's arrival, and
 an output delay shrinks by it. The ``-max`` delays take the late arrival at the slow corner and the
 ``-min`` delays the early arrival at the fast corner, derate included, because setup binds at the
 slow corner and hold at the fast one. Each corner is resolved in a session of its own on sign-off's
