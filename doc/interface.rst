@@ -181,8 +181,8 @@ Offsets are byte addresses from the slave's base. ``P`` is the pattern count (32
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x544A, [15:8] version 0x01, [7:0] STATES
-     - 0x544A0110
+     - [31:16] 0x544A, [15:8] version 0x02, [7:0] STATES
+     - 0x544A0210
    * - 0x004
      - CTRL
      - RW
@@ -196,8 +196,8 @@ Offsets are byte addresses from the slave's base. ``P`` is the pattern count (32
    * - 0x00C
      - STATUS
      - RO
-     - [0] zone loaded, [1] fill active, [2] zone change in flight, [13:8] current zone, [21:16]
-       adapted zone
+     - [0] zone loaded, [1] fill active, [2] zone change in flight, [3] FLUSH_CUT (sticky, cleared by
+       the read that returns it), [13:8] current zone, [21:16] adapted zone
      - 0x00000000
    * - 0x010
      - ZT_CMD

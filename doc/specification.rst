@@ -419,6 +419,41 @@ reads that do not continue the track, the input must therefore stay idle until t
 for ``FILL_GAP + 522`` cycles (778 at the reset value). The new stream then starts from equal
 metrics.
 
+Flush cut short
+~~~~~~~~~~~~~~~
+
+``STATUS.FLUSH_CUT`` (bit 3) tells firmware that the rule above was broken in the one way the block
+can see: a real step arrived while a flush was running. It is sticky and read-only, and it was added
+in version 0x02 of the block (``ID`` 0x544A0210).
+
+- It is set in the core cycle in which a real step arrives while the idle count has reached
+  ``FILL_GAP``, at least one fill step has followed the last real step, and fewer than ``FILL_DEPTH``
+  (522) have. The register shows it from the next cycle.
+- Counted from the cycle of the last real step (cycle 0), and with no fill from the budget in the
+  gap, a real step in cycle ``FILL_GAP + 2`` is the first that sets it (the gap had ``FILL_GAP`` idle
+  cycles and one fill step), and a real step in cycle ``FILL_GAP + 522`` is the last (521 fill
+  steps). At the reset value these are cycles 258 and 778. A step in cycle ``FILL_GAP + 1`` arrives
+  as fill would have started and finds no fill step; a step in cycle ``FILL_GAP + 523`` or later
+  finds the flush completed. Neither sets it.
+- A gap shorter than ``FILL_GAP`` idle cycles is a pause within the stream and sets nothing, even
+  where the budget has inserted fill in it. Where the budget started fill before the idle count
+  reached ``FILL_GAP``, the flush completes earlier, and the window closes with it.
+- A read of ``STATUS`` returns the bit and clears it, in the core cycle that completes the read. A
+  cut in that same cycle is not returned and stays set for the next read. A core reset clears it.
+- A core reset that cuts a ``STATUS`` read short answers the read with ERROR and ``HRDATA`` 0, as for
+  any register, and leaves the bit clear, with any cut recorded before the reset lost. An AHB reset
+  that abandons a ``STATUS`` read after the core has seen its request clears the bit, and the value
+  that the read took is lost with it.
+
+What it cannot see:
+
+- A jump between tracks after a gap shorter than ``FILL_GAP``, or with no gap at all. The block
+  cannot tell a pause within a stream from a new read that follows too soon.
+- A real step in cycle ``FILL_GAP + 1``, before any fill step.
+- Whether the new samples continue the track. A flush cut short by a read that does continue the
+  track is harmless and still sets the bit.
+- Steps while ``CTRL.ENABLE`` is 0, which are not real steps.
+
 Cases
 ~~~~~
 
