@@ -87,6 +87,7 @@ module tjd #(
   logic [5:0]               zone;
   logic                     fill_active;
   logic                     flush_clear;
+  logic                     flush_cut;
 
   tjd_input #(
     .STATES     (STATES),
@@ -115,7 +116,8 @@ module tjd #(
     .zone_change      (zone_change),
     .zone             (zone),
     .fill_active      (fill_active),
-    .flush_clear      (flush_clear)
+    .flush_clear      (flush_clear),
+    .flush_cut        (flush_cut)
   );
 
   // ==========================================================================
@@ -393,6 +395,7 @@ module tjd #(
     .zt_rdata        (zt_rdata),
     .zone_loaded     (zone_loaded),
     .fill_active     (fill_active),
+    .flush_cut       (flush_cut),
     .zone_in_flight  (zone_in_flight),
     .bmu_zone        (bmu_zone),
     .adapt_zone      (adapt_zone)

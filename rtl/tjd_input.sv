@@ -27,7 +27,8 @@ module tjd_input #(
   output logic zone_change,
   output logic [5:0] zone,                       // current zone, the new one during a change
   output logic fill_active,
-  output logic flush_clear                       // fill step that completes a flush
+  output logic flush_clear,                      // fill step that completes a flush
+  output logic flush_cut                         // real step that cuts a running flush short
 );
 
   localparam int REP = STATES / 2;
@@ -41,6 +42,8 @@ module tjd_input #(
   logic [DEPTH_BITS-1:0] since_real;
   logic zone_seen;
   logic real_now;
+  logic gap_reached;                             // the idle count has reached FILL_GAP
+  logic flushing;                                // fewer than FILL_DEPTH steps since the last real step
   logic fill_now;
   logic step_now;
   logic zone_change_now;
@@ -58,10 +61,17 @@ module tjd_input #(
 
   // STEP DECISION
   assign real_now = smp_valid & ctrl_enable;
-  assign fill_now = ~real_now & ((idle >= fill_gap) | budget_reached) & (since_real < DEPTH_BITS'(FILL_DEPTH));
+  assign gap_reached = idle >= fill_gap;
+  assign flushing = since_real < DEPTH_BITS'(FILL_DEPTH);
+  assign fill_now = ~real_now & (gap_reached | budget_reached) & flushing;
   assign step_now = real_now | fill_now;
   assign idle_now = ~step_now;
   assign zone_change_now = real_now & smp_sector_start & (~zone_seen | (smp_zone != zone));
+
+  // FLUSH CUT SHORT
+  // A real step after a gap of at least FILL_GAP idle cycles, once fill has started and before the
+  // flush has completed. A shorter gap is a pause within the stream.
+  assign flush_cut = real_now & gap_reached & (since_real != '0) & flushing;
 
   // IDLE COUNT
   always_ff @(posedge clk) begin

@@ -45,13 +45,14 @@ module tjd_regs #(
   // STATUS
   input  logic         zone_loaded,
   input  logic         fill_active,
+  input  logic         flush_cut,
   input  logic         zone_in_flight,
   input  logic [5:0]   bmu_zone,
   input  logic [5:0]   adapt_zone
 );
 
   localparam logic [15:0] ID_CODE = 16'h544A;
-  localparam logic [7:0]  VERSION = 8'h01;
+  localparam logic [7:0]  VERSION = 8'h02;
 
   localparam logic [9:0] WORD_ID = 10'd0;
   localparam logic [9:0] WORD_CTRL = 10'd1;
@@ -116,6 +117,22 @@ module tjd_regs #(
       end else if (zt_done) begin
         zt_req <= 1'b0;
       end
+    end
+  end
+
+  // FLUSH_CUT
+  // Sticky. A STATUS read returns it in the cycle that completes the read, which clears it; a cut
+  // in that same cycle is kept for the next read.
+  logic status_read;
+  logic flush_cut_seen;
+
+  assign status_read = done && !write && address == WORD_STATUS;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_cut_seen <= 1'b0;
+    end else begin
+      flush_cut_seen <= flush_cut || (flush_cut_seen && !status_read);
     end
   end
 
@@ -250,7 +267,8 @@ module tjd_regs #(
           WORD_ID[4:0]: rdata = {ID_CODE, VERSION, 8'(STATES)};
           WORD_CTRL[4:0]: rdata = {7'd0, fill_gap, 14'd0, adapt_enable, ctrl_enable};
           WORD_ADAPT[4:0]: rdata = {29'd0, mu};
-          WORD_STATUS[4:0]: rdata = {10'd0, adapt_zone, 2'd0, bmu_zone, 5'd0, zone_in_flight, fill_active, zone_loaded};
+          WORD_STATUS[4:0]: rdata = {10'd0, adapt_zone, 2'd0, bmu_zone, 4'd0, flush_cut_seen, zone_in_flight, fill_active,
+                                     zone_loaded};
           WORD_ZT_CMD[4:0]: rdata = {26'd0, zt_row};
           default: begin
             if (address[4:3] == 2'd1) begin
