@@ -90,15 +90,31 @@ lint: $(BUILD)/lint/cell_ports.sv
 -include model/vectors.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/base.mk
 -include flow/metal_eco.mk
+
+# RELEASE LAYOUT
+# The layout of this release is the release 1.2 base with the patch of the metal-only stage. The
+# hand-off views, the cell checks and the own checks read it, and the flow of the RTL from scratch
+# stays for the next all-layer revision.
+LAYOUT_DEF := $(BUILD)/metal_eco/flush_cut/tjd.def
+LAYOUT_GDS := $(BUILD)/metal_eco/flush_cut/tjd.gds
+LAYOUT_NETLIST := $(BUILD)/metal_eco/flush_cut/tjd.v
+HANDOFF_DEF := $(LAYOUT_DEF)
+HANDOFF_GDS := $(LAYOUT_GDS)
+SCAN_NETLIST := $(LAYOUT_NETLIST)
+SCAN_CHAINS := $(BASE_CHAINS)
+CLOCK_INPUT_DEF := $(LAYOUT_DEF)
+CLOCK_PLACED_DEF := $(BASE_PLACED_DEF)
+SPARE_DEF := $(LAYOUT_DEF)
+
 -include flow/handoff.mk
 -include scripts/checks.mk
 
 # CELL CHECKS
-# The cell list holds for the synthesized netlist, the last netlist of the flow and the routed layout.
-# The SLVT share is read from the last layout the flow wrote.
-CELL_INPUTS = $(SYNTH_NETLIST) $(FLOW_NETLIST) $(FLOW_FINAL_DEF)
-SLVT_INPUT = $(or $(FLOW_FINAL_DEF),$(FLOW_NETLIST),$(SYNTH_NETLIST))
+# The cell list holds for the synthesized netlist and for the netlist and layout of the release.
+CELL_INPUTS = $(SYNTH_NETLIST) $(LAYOUT_NETLIST) $(LAYOUT_DEF)
+SLVT_INPUT = $(LAYOUT_DEF)
 
 check-cells: $(CELL_INPUTS) $(KIT)/approved_cells.txt
 	python3 scripts/check_cells.py --kit $(KIT) $(CELL_INPUTS)
@@ -119,7 +135,9 @@ check-cases: $(KIT)/approved_cells.txt
 		--clock-pins tests/cases/power/clock_pins.tsv --out $(BUILD)/cases/power_breakdown.rst; test $$? -eq 1
 
 # EQUIVALENCE
-EQ_NETLIST = $(or $(FLOW_NETLIST),$(SYNTH_NETLIST))
+# CI proves the placed netlist of the flow from scratch against the RTL. The release run proves the
+# synthesized netlist, which sign-off's equiv check then holds equal to the patched layout.
+EQ_NETLIST ?= $(FLOW_NETLIST)
 
 equivalence: $(EQ_NETLIST) $(KIT)/approved_cells.txt
 	$(EQUIVALENCE_CMD)
@@ -166,7 +184,8 @@ clock-cells: $(KIT)/approved_cells.txt
 # The whole run records its figures in runs/signoff.csv, which the next run's record check compares with.
 signoff: all
 	signoff run signoff/$(TOP).toml --record
-	$(MAKE) owncheck $(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(SIGNOFF_PARASITICS)/$(corner).spef)
+	$(MAKE) owncheck FLOORPLAN_DEF=$(BASE_PLACED_DEF) FLOORPLAN_CHAINS=$(BASE_CHAINS) \
+		$(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(SIGNOFF_PARASITICS)/$(corner).spef)
 
 # TOP TARGETS
 # The steps of test run one after another, cheap checks first, so that a failure stops the rest early.
@@ -178,6 +197,7 @@ test:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 
-all: kit synth vectors bench flow handoff check-cells slvt equivalence
+all: kit synth vectors bench metal-eco handoff check-cells slvt
+	$(MAKE) equivalence EQ_NETLIST=$(SYNTH_NETLIST)
 
 .PHONY: all kit synth lint check-cells slvt check-cases equivalence signoff-function signoff-early signoff power-breakdown clock-cells test

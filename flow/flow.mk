@@ -101,9 +101,13 @@ $(FLOW)/final/tjd.gds: $(FLOW)/final/tjd.def flow/gds.py
 	$(PALETTE_CMD)$(FLOW)/reports/final/layout.png >> $(FLOW)/picture_final.log 2>&1
 
 # CHECKS
-check-floorplan: $(FLOW)/6_place.odb
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --kit $(KIT) --def $(FLOW)/6_place.def \
-		--chains $(FLOW)/scan_chains.txt
+# The release checks the placement of its base layout, which the metal-only patch keeps.
+FLOORPLAN_DEF ?= $(FLOW)/6_place.def
+FLOORPLAN_CHAINS ?= $(FLOW)/scan_chains.txt
+
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --kit $(KIT) --def $(FLOORPLAN_DEF) \
+		--chains $(FLOORPLAN_CHAINS)
 
 # The good case must pass, and each bad case must fail with a finding (exit 1), not a crash.
 FLOORPLAN_CASES := $(BUILD)/cases/floorplan

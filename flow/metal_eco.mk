@@ -1,8 +1,8 @@
 # METAL-ONLY ECO
 # A patch of connections on spare cells, routed on the base layout with
 # every other wire held, into $(BUILD)/metal_eco/NAME/ for the patch NAME.
-PATCH ?= eco/trial.patch
-METAL_ECO_BASE ?= $(FLOW)/final/tjd.def
+PATCH ?= eco/flush_cut.patch
+METAL_ECO_BASE ?= $(BASE_DEF)
 METAL_ECO_NAME = $(basename $(notdir $(PATCH)))
 METAL_ECO_DIR = $(BUILD)/metal_eco/$(METAL_ECO_NAME)
 METAL_ECO_BASE_DIR = $(BUILD)/metal_eco/base_timing

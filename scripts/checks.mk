@@ -122,7 +122,7 @@ check-pins:
 
 # SPARE CELLS
 SPARE_DIR := $(BUILD)/spares
-SPARE_DEF := $(FLOW)/final/tjd.def
+SPARE_DEF ?= $(FLOW)/final/tjd.def
 SPARE_SETTINGS := flow/settings.tcl
 SPARE_CASES := $(BUILD)/cases/spares
 SPARE_BAD_CASES := cluster_removed floating_input not_fixed wrong_master output_connected macro_overlap

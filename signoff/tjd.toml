@@ -2,10 +2,20 @@ include = "signoff/tjd.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout is release 1.2's, rebuilt from its commit, with the metal-only patch eco/flush_cut.patch
+# (make metal-eco). synth is the netlist of the changed RTL, which equiv holds the patched layout to.
 [files]
 synth = "build/synth/tjd.v"
-def = "build/flow/final/tjd.def"
-gds = "build/flow/final/tjd.gds"
+def = "build/metal_eco/flush_cut/tjd.def"
+gds = "build/metal_eco/flush_cut/tjd.gds"
+
+# FROZEN
+# Every base layer of release 1.2 stays. The layers are those that the stage's report
+# (build/metal_eco/flush_cut/report.txt) lists as unchanged: the patch changes M1 to M4 and V1 to V3.
+[frozen]
+start = "build/base/source/build/flow/final/tjd.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 # MODES
 [[mode]]
