@@ -12,7 +12,8 @@ BASE_NETLIST := $(BASE_FLOW)/final/tjd.v
 BASE_PLACED_DEF := $(BASE_FLOW)/6_place.def
 BASE_CHAINS := $(BASE_FLOW)/scan_chains.txt
 
-$(eval $(call content_stamp,base,flow/base.mk,$(BASE_COMMIT)))
+# The commit alone decides the base, so the stamp holds no file.
+$(eval $(call content_stamp,base,/dev/null,$(BASE_COMMIT)))
 
 # The checkout needs the commit in the clone's history; a shallow clone stops here.
 $(BASE_DIR)/checkout.txt: $(STAMPS)/base.hash
@@ -29,3 +30,12 @@ $(BASE_DEF) $(BASE_GDS) $(BASE_NETLIST) $(BASE_PLACED_DEF) $(BASE_CHAINS) &: $(B
 base: $(BASE_DEF) $(BASE_GDS)
 
 .PHONY: base
+
+# Another build of the same commit, elsewhere, must give the same layout: the DEF byte for byte and
+# the GDS record for record, the dates of writing aside.
+base-compare: $(BASE_DEF) $(BASE_GDS)
+	@test -n "$(BASE_REFERENCE)" || { echo "set BASE_REFERENCE to the final folder of another build of $(BASE_COMMIT)"; exit 1; }
+	cmp $(BASE_DEF) $(BASE_REFERENCE)/tjd.def
+	python3 scripts/gds_compare.py $(BASE_GDS) $(BASE_REFERENCE)/tjd.gds
+
+.PHONY: base-compare

@@ -3,6 +3,7 @@
 # every other wire held, into $(BUILD)/metal_eco/NAME/ for the patch NAME.
 PATCH ?= eco/flush_cut.patch
 METAL_ECO_BASE ?= $(BASE_DEF)
+METAL_ECO_MAP ?= spare_x6y1_flop0=u_regs.flush_cut_seen
 METAL_ECO_NAME = $(basename $(notdir $(PATCH)))
 METAL_ECO_DIR = $(BUILD)/metal_eco/$(METAL_ECO_NAME)
 METAL_ECO_BASE_DIR = $(BUILD)/metal_eco/base_timing
@@ -45,8 +46,26 @@ $(METAL_ECO_DIR)/report.txt: $(METAL_ECO_DIR)/tjd.def $(METAL_ECO_DIR)/tjd.gds $
 
 $(METAL_ECO_DIR)/tjd.v: $(METAL_ECO_DIR)/report.txt
 
-metal-eco: $(METAL_ECO_DIR)/report.txt
+# PATHS OF THE PATCH
+# The worst setup path at SS and hold path at FF through each touched net, in both modes, one corner
+# and mode to a timer session, on the stage's extraction.
+METAL_ECO_PATH_RUNS := func_ss func_ff shift_ss shift_ff
+
+# $(call metal_eco_paths,MODE,CORNER,CELLS)
+metal_eco_paths = MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc CELLS="$(3)" NETLIST=$(METAL_ECO_DIR)/tjd.v \
+	SPEF=$(METAL_ECO_DIR)/tjd.spef NETS=$(METAL_ECO_DIR)/touched_nets.txt OUT=$(METAL_ECO_DIR)/paths_$(1)_$(2).txt \
+	sta -no_init -exit flow/metal_eco_paths.tcl > $(METAL_ECO_DIR)/paths_$(1)_$(2).log 2>&1
+
+$(METAL_ECO_DIR)/paths.txt: $(METAL_ECO_DIR)/report.txt flow/metal_eco_paths.tcl $(SDC_FILES)
+	( $(call metal_eco_paths,func,ss,$(LIB_SS)) ) & a=$$!; ( $(call metal_eco_paths,func,ff,$(LIB_FF)) ) & b=$$!; \
+		( $(call metal_eco_paths,shift,ss,$(LIB_SS)) ) & c=$$!; ( $(call metal_eco_paths,shift,ff,$(LIB_FF)) ) & d=$$!; \
+		failed=0; for job in $$a $$b $$c $$d; do wait $$job || failed=1; done; \
+		test $$failed -eq 0 || { tail -5 $(METAL_ECO_DIR)/paths_*.log; exit 1; }
+	cat $(foreach run,$(METAL_ECO_PATH_RUNS),$(METAL_ECO_DIR)/paths_$(run).txt) > $@
+
+metal-eco: $(METAL_ECO_DIR)/report.txt $(METAL_ECO_DIR)/paths.txt
 	@cat $<
+	@sort -k5 -n $(METAL_ECO_DIR)/paths.txt | head -8
 
 .PHONY: metal-eco
 
@@ -68,3 +87,22 @@ metal-eco-owncheck: $(METAL_ECO_DIR)/report.txt
 		$(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(METAL_ECO_SIGNOFF)/parasitics/$(corner).spef)
 
 .PHONY: metal-eco-signoff metal-eco-owncheck
+
+# PATCH AGAINST THE CHANGED RTL
+# The patched netlist of the base layout must give every register of the synthesized netlist of the
+# changed RTL its next state and clock enable, and every output its value, over random patterns. The
+# patch without its last change must fail. Sign-off's equiv check gives the proof.
+ECO_CONE = python3 scripts/eco_cone.py --lib $(KIT)/lib --hold scan_en=0
+ECO_VERIFY = $(ECO_CONE) verify --new $(SYNTH_NETLIST) --layout $(BASE_NETLIST) --ignore-output 'scan_out*' \
+	$(addprefix --map ,$(METAL_ECO_MAP))
+
+eco-verify: $(SYNTH_NETLIST) $(BASE_NETLIST) $(KIT)/approved_cells.txt
+	@mkdir -p $(METAL_ECO_DIR)
+	$(ECO_CONE) compare --old $(BASE_SOURCE)/build/synth/tjd.v --new $(SYNTH_NETLIST)
+	$(ECO_VERIFY) --patch $(PATCH)
+	awk '/^# /{section=$$0} {lines[NR]=$$0; of[NR]=section} END {for (i=1;i<=NR;i++) if (of[i]!=section) print lines[i]}' \
+		$(PATCH) > $(METAL_ECO_DIR)/short.patch
+	$(ECO_VERIFY) --patch $(METAL_ECO_DIR)/short.patch > $(METAL_ECO_DIR)/short.log; status=$$?; \
+		tail -3 $(METAL_ECO_DIR)/short.log; test $$status -eq 1 || { echo "the patch without its last change passed"; exit 1; }
+
+.PHONY: eco-verify
