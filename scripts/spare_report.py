@@ -189,6 +189,37 @@ class Layout:
         return entries
 
 
+# PATCH
+class Patch:
+    def __init__(self, paths):
+        self.paths = paths
+        self.targets = {}
+        self.named = {}
+        for path in paths:
+            with open(path) as handle:
+                lines = handle.readlines()
+            for number, line in enumerate(lines, 1):
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if words[0] == "net" and len(words) == 2:
+                    continue
+                if words[0] == "disconnect" and len(words) == 3:
+                    self.name(words[1], words[2])
+                    self.targets[(unescape(words[1]), words[2])] = None
+                elif words[0] == "connect" and len(words) == 4:
+                    self.name(words[1], words[2])
+                    self.targets[(unescape(words[1]), words[2])] = unescape(words[3])
+                    if "/" in words[3]:
+                        instance, pin = words[3].rsplit("/", 1)
+                        self.name(instance, pin)
+                else:
+                    raise InputError(f"{path} line {number}: cannot read '{line.strip()}'")
+
+    def name(self, instance, pin):
+        self.named.setdefault(unescape(instance), set()).add(pin)
+
+
 def footprint(size, location):
     width, height = size
     if location[2] in ("R90", "R270", "MXR90", "MYR90", "W", "E", "FW", "FE"):
@@ -291,11 +322,12 @@ def farthest_site(rows, sites, centres):
 
 # CHECKS
 class SpareCheck:
-    def __init__(self, settings, layout, masters, sites):
+    def __init__(self, settings, layout, masters, sites, patch):
         self.settings = settings
         self.layout = layout
         self.masters = masters
         self.sites = sites
+        self.patch = patch
         unknown = sorted({master for master, _, _ in layout.components.values() if master not in masters})
         if unknown:
             raise InputError(f"the kit's LEFs do not define {', '.join(unknown[:3])}")
@@ -339,6 +371,9 @@ class SpareCheck:
                 self.fail(f"{name} is not named spare_x<column>y<row>_<name>")
         if not clusters:
             self.fail("the layout holds no spare cell")
+        for name in sorted(self.patch.named):
+            if name.startswith("spare_") and name not in self.layout.components:
+                self.fail(f"the patch names {name}, which the layout does not hold")
 
         by_master = {}
         centres = []
@@ -372,13 +407,21 @@ class SpareCheck:
                 centre_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
                 centres.append((cluster, centre_x, centre_y, len(cells)))
             for name in sorted(cells.values()):
-                self.pins(cluster, cells, name)
+                named = self.patch.named.get(name, set())
+                if named:
+                    self.patched_pins(name, named)
+                start = len(self.failures)
+                if self.pins(cluster, cells, name, named) and not named:
+                    self.failures.insert(start, f"{name} is connected and no patch names it")
 
         # SUMMARY
         total = sum(by_master.values())
         share = 100.0 * total / placed if placed else 0.0
         self.lines.append(f"{total} spare cells in {len(clusters)} clusters, {share:.2f}% of {placed} placed cells")
         self.lines.append("(placed cells: every component except FILLER*, DECAP*, TAPCELL* and macros, spares included)")
+        if self.patch.paths:
+            used = sum(1 for cells in clusters.values() for name in cells.values() if name in self.patch.named)
+            self.lines.append(f"Patch {' '.join(self.patch.paths)} uses {used} spares")
         self.grid(clusters)
         self.clocks(clusters)
 
@@ -393,6 +436,8 @@ class SpareCheck:
         entries = [f"{name[6:]:<7}{x:>6.1f}{y:>6.1f}{count:>3}" for name, x, y, count in centres]
         for start in range(0, len(entries), 4):
             self.lines.append("  " + "   ".join(entries[start:start + 4]))
+
+        self.usage(clusters)
 
         # REACH
         reach = self.settings["spare_reach"]
@@ -444,16 +489,82 @@ class SpareCheck:
         self.lines.append(f"Clock gates on hclk: {len(fabric)} ({' '.join(fabric) or 'none'}), planned {planned}; "
                           f"most loads on one tie: {most}")
 
-    def pins(self, cluster, cells, name):
+    def usage(self, clusters):
+        mix = self.settings["spare_rows"]
+        used = {}
+        left = {}
+        self.lines.append("")
+        self.lines.append("USED AND LEFT BY CLUSTER (used spares with the net on their output)")
+        for key in sorted(clusters):
+            cells = clusters[key]
+            taken = []
+            free = []
+            for spare in [spare for spare in mix if spare in cells] + sorted(set(cells) - set(mix)):
+                name = cells[spare]
+                master = self.master(name)
+                if name in self.patch.named:
+                    outputs = [self.netlist.net_of.get((name, pin)) or "open"
+                               for pin, record in sorted(self.masters[master]["pins"].items())
+                               if record["direction"] == "OUTPUT"]
+                    taken.append(f"{spare} ({' '.join(outputs)})")
+                    used[master] = used.get(master, 0) + 1
+                else:
+                    free.append(spare)
+                    left[master] = left.get(master, 0) + 1
+            if not taken and len(free) == len(mix) and set(cells) == set(mix):
+                remainder = f"all {len(free)}"
+            else:
+                remainder = f"{len(free)}: {' '.join(free)}" if free else "none"
+            self.lines.append(f"  {'x%dy%d' % key:<7} used {len(taken)}{': ' + ', '.join(taken) if taken else ''}; "
+                              f"left {remainder}")
+
+        self.lines.append("")
+        self.lines.append("USED AND LEFT BY TYPE")
+        self.lines.append(f"  {'master':<22}{'used':>6}{'left':>6}")
+        for master in sorted(set(used) | set(left)):
+            self.lines.append(f"  {master:<22}{used.get(master, 0):>6}{left.get(master, 0):>6}")
+        self.lines.append(f"  {'total':<22}{sum(used.values()):>6}{sum(left.values()):>6}")
+
+    def patched_pins(self, name, named):
         master = self.master(name)
+        for pin in sorted(named):
+            if pin not in self.masters[master]["pins"]:
+                self.fail(f"the patch names pin {pin} of {name}, which {master} does not have")
+                continue
+            net = self.netlist.net_of.get((name, pin))
+            if (name, pin) not in self.patch.targets:
+                if net is None:
+                    self.fail(f"{name} {pin} is unconnected, and the patch joins a pin to its net")
+                continue
+            target = self.patch.targets[(name, pin)]
+            expected = target
+            if target and "/" in target and target.rsplit("/", 1)[0] in self.layout.components:
+                expected = self.netlist.net_of.get(tuple(target.rsplit("/", 1)))
+                if expected is None:
+                    self.fail(f"the patch joins {name} {pin} to {target}, which is unconnected")
+                    continue
+            if net != expected:
+                self.fail(f"{name} {pin} is on {'net ' + net if net else 'no net'}, "
+                          f"the patch puts it on {'net ' + expected if expected else 'no net'}")
+
+    def pins(self, cluster, cells, name, named):
+        # Pins that a patch names are checked against the patch instead. The result tells whether any
+        # other pin carries a signal.
+        master = self.master(name)
+        connected = False
         for pin, record in sorted(self.masters[master]["pins"].items()):
             if record["use"] in ("POWER", "GROUND"):
                 continue
             net = self.netlist.net_of.get((name, pin))
+            if pin in named:
+                if record["direction"] == "INPUT" and net is None:
+                    self.fail(f"{name} input {pin} is unconnected")
+                continue
             if record["direction"] == "OUTPUT":
                 allowed = (master.startswith("SDFH") and pin == "QN") or master.startswith("TIELO")
                 if net is not None and not allowed:
                     self.fail(f"{name} output {pin} is connected (net {net})")
+                    connected = True
                 continue
             if record["direction"] != "INPUT":
                 continue
@@ -477,6 +588,8 @@ class SpareCheck:
                 continue
             where = f"{driver[0]} {driver[1]}" if driver else "nothing"
             self.fail(f"{name} input {pin} is on net {net}, driven by {where}, not by a tie of {cluster}")
+            connected = True
+        return connected
 
 
 def main():
@@ -485,13 +598,15 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--kit", default="build/kit")
     parser.add_argument("--out")
+    parser.add_argument("--patch", action="append", default=[])
     arguments = parser.parse_args()
 
     try:
         settings = read_settings(arguments.settings)
         masters, sites = read_kit(arguments.kit)
+        patch = Patch(arguments.patch)
         layout = Layout(arguments.def_file)
-        check = SpareCheck(settings, layout, masters, sites)
+        check = SpareCheck(settings, layout, masters, sites, patch)
         failures = check.run()
     except (OSError, InputError, ValueError) as error:
         message = f"spare check: cannot run ({error})"
