@@ -127,34 +127,37 @@ SPARE_SETTINGS := flow/settings.tcl
 SPARE_CASES := $(BUILD)/cases/spares
 SPARE_BAD_CASES := cluster_removed floating_input not_fixed wrong_master output_connected macro_overlap
 
-# $(call spare_check,DEF,REPORT)
-spare_check = python3 scripts/spare_report.py --settings $(SPARE_SETTINGS) --kit $(KIT) --def $(1) --out $(2)
+# The spares that the patches name are the used ones. Give PATCH= for a layout without a patch.
+SPARE_PATCHES = $(foreach patch,$(PATCH),--patch $(patch))
+
+# $(call spare_check,DEF,REPORT,PATCH OPTIONS)
+spare_check = python3 scripts/spare_report.py --settings $(SPARE_SETTINGS) --kit $(KIT) --def $(1) --out $(2) $(3)
 
 # Selection needs the viewer, which runs offscreen and must not be left waiting.
 SPARE_PICTURE_CMD = QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -exit
 
 # The report is written whatever the check finds, and only a layout or
 # setting that cannot be read stops it.
-spare-report: $(SPARE_DEF) $(KIT)/approved_cells.txt
+spare-report: $(SPARE_DEF) $(PATCH) $(KIT)/approved_cells.txt
 	@mkdir -p $(SPARE_DIR)
-	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/report.txt) || test $$? -eq 1
+	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/report.txt,$(SPARE_PATCHES)) || test $$? -eq 1
 	PICTURE_DEF=$(SPARE_DEF) PICTURE_PNG=$(SPARE_DIR)/spares.png KIT_DIR=$(KIT) \
 		$(SPARE_PICTURE_CMD) scripts/spare_picture.tcl > $(SPARE_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(SPARE_DIR)/picture.log; exit 1; }
 	$(PALETTE_CMD)$(SPARE_DIR)/spares.png >> $(SPARE_DIR)/picture.log 2>&1
 
-check-spares: $(SPARE_DEF) $(KIT)/approved_cells.txt
-	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/report.txt)
+check-spares: $(SPARE_DEF) $(PATCH) $(KIT)/approved_cells.txt
+	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/report.txt,$(SPARE_PATCHES))
 
-# The final layout must pass, and each case derived from it must fail with
-# its own finding (exit 1), not a crash.
-check-spares-cases: $(SPARE_DEF) $(KIT)/approved_cells.txt
+# The layout must pass with its patches, and each case derived from it must
+# fail with its own finding (exit 1), not a crash.
+check-spares-cases: $(SPARE_DEF) $(PATCH) $(KIT)/approved_cells.txt
 	@mkdir -p $(SPARE_CASES)
-	$(call spare_check,$(SPARE_DEF),$(SPARE_CASES)/good.txt) > $(SPARE_CASES)/good.log 2>&1 \
+	$(call spare_check,$(SPARE_DEF),$(SPARE_CASES)/good.txt,$(SPARE_PATCHES)) > $(SPARE_CASES)/good.log 2>&1 \
 		|| { grep -E '^(FAIL|spare check)' $(SPARE_CASES)/good.log; exit 1; }
 	python3 tests/cases/spares/make_cases.py --def $(SPARE_DEF) --kit $(KIT) --out $(SPARE_CASES)
 	@for case in $(SPARE_BAD_CASES); do \
-		$(call spare_check,$(SPARE_CASES)/$$case.def,$(SPARE_CASES)/$$case.txt) > $(SPARE_CASES)/$$case.log 2>&1; \
+		$(call spare_check,$(SPARE_CASES)/$$case.def,$(SPARE_CASES)/$$case.txt,$(SPARE_PATCHES)) > $(SPARE_CASES)/$$case.log 2>&1; \
 		status=$$?; \
 		echo "$$case: exit $$status, $$(grep -m1 '^FAIL' $(SPARE_CASES)/$$case.log)"; \
 		test $$status -eq 1 && grep -q -E -f $(SPARE_CASES)/$$case.expect $(SPARE_CASES)/$$case.log \
