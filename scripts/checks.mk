@@ -125,7 +125,7 @@ SPARE_DIR := $(BUILD)/spares
 SPARE_DEF ?= $(FLOW)/final/tjd.def
 SPARE_SETTINGS := flow/settings.tcl
 SPARE_CASES := $(BUILD)/cases/spares
-SPARE_BAD_CASES := cluster_removed floating_input not_fixed wrong_master output_connected macro_overlap
+SPARE_BAD_CASES := cluster_removed floating_input not_fixed wrong_master output_connected macro_overlap unnamed_spare
 
 # The spares that the patches name are the used ones. Give PATCH= for a layout without a patch.
 SPARE_PATCHES = $(foreach patch,$(PATCH),--patch $(patch))
@@ -150,16 +150,20 @@ check-spares: $(SPARE_DEF) $(PATCH) $(KIT)/approved_cells.txt
 	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/report.txt,$(SPARE_PATCHES))
 
 # The layout must pass with its patches, and each case derived from it must
-# fail with its own finding (exit 1), not a crash.
+# fail with its own finding (exit 1), not a crash. A case that comes with
+# its own patch (a copy with one used spare left out) is checked with that
+# one alone.
 check-spares-cases: $(SPARE_DEF) $(PATCH) $(KIT)/approved_cells.txt
 	@mkdir -p $(SPARE_CASES)
 	$(call spare_check,$(SPARE_DEF),$(SPARE_CASES)/good.txt,$(SPARE_PATCHES)) > $(SPARE_CASES)/good.log 2>&1 \
 		|| { grep -E '^(FAIL|spare check)' $(SPARE_CASES)/good.log; exit 1; }
-	python3 tests/cases/spares/make_cases.py --def $(SPARE_DEF) --kit $(KIT) --out $(SPARE_CASES)
+	python3 tests/cases/spares/make_cases.py --def $(SPARE_DEF) --kit $(KIT) --out $(SPARE_CASES) $(SPARE_PATCHES)
 	@for case in $(SPARE_BAD_CASES); do \
-		$(call spare_check,$(SPARE_CASES)/$$case.def,$(SPARE_CASES)/$$case.txt,$(SPARE_PATCHES)) > $(SPARE_CASES)/$$case.log 2>&1; \
+		patches="$(SPARE_PATCHES)"; \
+		test -f $(SPARE_CASES)/$$case.patch && patches="--patch $(SPARE_CASES)/$$case.patch"; \
+		$(call spare_check,$(SPARE_CASES)/$$case.def,$(SPARE_CASES)/$$case.txt,$$patches) > $(SPARE_CASES)/$$case.log 2>&1; \
 		status=$$?; \
-		echo "$$case: exit $$status, $$(grep -m1 '^FAIL' $(SPARE_CASES)/$$case.log)"; \
+		echo "$$case: exit $$status, $$(grep '^FAIL' $(SPARE_CASES)/$$case.log | grep -m1 -E -f $(SPARE_CASES)/$$case.expect)"; \
 		test $$status -eq 1 && grep -q -E -f $(SPARE_CASES)/$$case.expect $(SPARE_CASES)/$$case.log \
 			|| { echo "bad case $$case was not caught"; exit 1; }; \
 	done

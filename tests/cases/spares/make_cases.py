@@ -5,8 +5,10 @@ import os
 import re
 import sys
 
-# Bad cases for the spare check, derived from a layout that passes it. Each breaks one rule of the
-# spare plan, and its CASE.expect holds a pattern that the check's finding must match.
+# Bad cases for the spare check, derived from a layout that passes it with the patches given. Each
+# breaks one rule of the spare plan on spares that no patch uses, and its CASE.expect holds a pattern
+# that the check's finding must match. A case that comes with CASE.patch is checked with that patch
+# in place of the given ones.
 
 SPARE = re.compile(r"spare_x(\d+)y(\d+)_(\S+)$")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -18,6 +20,7 @@ CASES = {
     "wrong_master": r"is \S+, planned",
     "output_connected": r"output \S+ is connected",
     "macro_overlap": r"overlaps macro",
+    "unnamed_spare": r"is connected and no patch names it",
 }
 
 
@@ -39,8 +42,10 @@ def read_sizes(kit):
 
 
 class Layout:
-    def __init__(self, path, sizes):
+    def __init__(self, path, sizes, patch):
         self.sizes = sizes
+        self.patch = patch
+        self.case_patch = None
         with open(path) as handle:
             text = handle.read()
         units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -103,12 +108,39 @@ class Layout:
             handle.write(self.tail)
 
 
+# PATCH
+class Patch:
+    def __init__(self, paths):
+        self.lines = []
+        self.used = set()
+        for path in paths:
+            with open(path) as handle:
+                self.lines.extend(handle.readlines())
+        for line in self.lines:
+            words = line.split()
+            if len(words) >= 3 and words[0] in ("connect", "disconnect"):
+                self.used.add(words[1])
+                if len(words) == 4 and "/" in words[3]:
+                    self.used.add(words[3].rsplit("/", 1)[0])
+
+    def without(self, name):
+        kept = []
+        for line in self.lines:
+            words = line.split()
+            if not (len(words) >= 3 and words[0] in ("connect", "disconnect") and words[1] == name):
+                kept.append(line)
+        return kept
+
+    def referred(self, name):
+        return any(len(line.split()) == 4 and line.split()[3].startswith(name + "/") for line in self.lines)
+
+
 def first_spare(layout, clusters, prefixes):
     for key in sorted(clusters):
         for spare, name in sorted(clusters[key].items()):
-            if layout.components[name][0].startswith(prefixes):
+            if layout.components[name][0].startswith(prefixes) and name not in layout.patch.used:
                 return name
-    sys.exit(f"make_cases: no spare cell of {prefixes}")
+    sys.exit(f"make_cases: no unused spare cell of {prefixes}")
 
 
 # CASES
@@ -121,7 +153,10 @@ def cluster_removed(layout, clusters):
         centres[key] = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
     middle_x = sum(centre[0] for centre in centres.values()) / len(centres)
     middle_y = sum(centre[1] for centre in centres.values()) / len(centres)
-    key = min(centres, key=lambda key: (centres[key][0] - middle_x) ** 2 + (centres[key][1] - middle_y) ** 2)
+    unused = [key for key in centres if not set(clusters[key].values()) & layout.patch.used]
+    if not unused:
+        sys.exit("make_cases: every cluster holds a used spare")
+    key = min(unused, key=lambda key: (centres[key][0] - middle_x) ** 2 + (centres[key][1] - middle_y) ** 2)
     removed = set(clusters[key].values())
 
     for name in sorted(removed):
@@ -187,7 +222,7 @@ def macro_overlap(layout, clusters):
         for cells in clusters.values():
             for name in cells.values():
                 cell_master, x, y, line = layout.components[name]
-                if not cell_master.startswith(LOGIC):
+                if not cell_master.startswith(LOGIC) or name in layout.patch.used:
                     continue
                 cell_width, cell_height = (round(value * layout.units) for value in layout.sizes[cell_master])
                 shift_x = max(0, mx + margin - x - cell_width) + min(0, mx + width - margin - x)
@@ -202,20 +237,52 @@ def macro_overlap(layout, clusters):
     return f"{name} moved {distance / layout.units:.3f} um to ( {x} {y} ), into {macro}"
 
 
+def unnamed_spare(layout, clusters):
+    # With a patch, one used spare is left out of it. Without one, an unused spare takes its input A
+    # from the net ahead of a core inverter.
+    spares = {name for cells in clusters.values() for name in cells.values()}
+    if layout.patch.lines:
+        left_out = [name for name in sorted(layout.patch.used & spares) if not layout.patch.referred(name)]
+        if not left_out:
+            sys.exit("make_cases: the patch uses no spare that it can leave out")
+        layout.case_patch = layout.patch.without(left_out[0])
+        return f"{left_out[0]} left out of the patch"
+
+    name = first_spare(layout, clusters, LOGIC)
+    inverter = next((component for component, (master, x, y, line) in sorted(layout.components.items())
+                     if master and master.startswith("INV") and component not in spares), None)
+    signal = inverter and layout.net_of(inverter, "A")
+    if not signal:
+        sys.exit("make_cases: no core inverter with a driven input")
+    for net, (members, use) in layout.nets.items():
+        if (name, "A") in members:
+            members.remove((name, "A"))
+    layout.nets[signal][0].append((name, "A"))
+    return f"{name} A moved onto {signal}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Derives the bad cases of the spare check from a good layout.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--kit", default="build/kit")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--patch", action="append", default=[])
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.kit)
+    patch = Patch(arguments.patch)
 
     os.makedirs(arguments.out, exist_ok=True)
     for case, pattern in CASES.items():
-        layout = Layout(arguments.def_file, sizes)
+        layout = Layout(arguments.def_file, sizes, patch)
         change = globals()[case](layout, layout.spares())
         layout.write(os.path.join(arguments.out, f"{case}.def"))
+        case_patch = os.path.join(arguments.out, f"{case}.patch")
+        if layout.case_patch is not None:
+            with open(case_patch, "w") as handle:
+                handle.writelines(layout.case_patch)
+        elif os.path.exists(case_patch):
+            os.remove(case_patch)
         with open(os.path.join(arguments.out, f"{case}.expect"), "w") as handle:
             handle.write(pattern + "\n")
         print(f"{case}: {change}")
