@@ -16,6 +16,9 @@ $(METAL_ECO_ENV) METAL_ECO_STEP=$(1) METAL_ECO_DIR=$(2) $(4) $(PNR_CMD) flow/met
 	|| { tail -30 $(2)/$(3).log; exit 1; }
 endef
 
+# The stamps hash the base layout, which must therefore be built before them.
+$(STAMPS)/metal-eco-base.hash $(STAMPS)/metal-eco-$(METAL_ECO_NAME).hash: $(METAL_ECO_BASE)
+
 # BASE TIMING
 $(eval $(call content_stamp,metal-eco-base,$(METAL_ECO_BASE) $(METAL_ECO_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILES),$(METAL_ECO_BASE),$(STAMPS)/kit.hash))
 
@@ -69,11 +72,10 @@ metal-eco: $(METAL_ECO_DIR)/report.txt $(METAL_ECO_DIR)/paths.txt
 
 .PHONY: metal-eco
 
-# SIGN-OFF OF A PATCH
-# The patch's own sign-off configuration (signoff/tjd_NAME.toml), which records its figures in
-# runs/signoff.csv, then the project's own checks on the
-# patched netlist and layout, the clock check on that run's extraction. The spare check is left out,
-# since a patch uses spares.
+# SIGN-OFF OF A TRIAL PATCH
+# A patch that is not released (the trial) has its own sign-off configuration (signoff/tjd_NAME.toml),
+# which records its figures in runs/signoff.csv, then the project's own checks on the patched netlist
+# and layout, the clock check on that run's extraction. The release patch is signed off by make signoff.
 METAL_ECO_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)_$(METAL_ECO_NAME)
 METAL_ECO_OWNCHECK = $(METAL_ECO_DIR)/owncheck
 

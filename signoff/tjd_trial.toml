@@ -2,10 +2,11 @@ include = "signoff/tjd.limits.toml"
 design = "design.json"
 patience = 3
 
-# The trial patch of the metal-only ECO stage on the spare base (make metal-eco), checked against that
-# base. The synthesized netlist stays, since the patch keeps the function.
+# The trial patch of the metal-only ECO stage on the base of release 1.2 (make metal-eco
+# PATCH=eco/trial.patch), checked against that base. It keeps release 1.2's function, so its equiv
+# and rtl checks hold only in the tree of release 1.2 (commit 05393a2), where it was signed off.
 [files]
-synth = "build/synth/tjd.v"
+synth = "build/base/source/build/synth/tjd.v"
 def = "build/metal_eco/trial/tjd.def"
 gds = "build/metal_eco/trial/tjd.gds"
 
@@ -13,7 +14,7 @@ gds = "build/metal_eco/trial/tjd.gds"
 # The layers are those whose shapes the stage's report (build/metal_eco/trial/report.txt) lists as
 # unchanged.
 [frozen]
-start = "build/flow/final/tjd.def"
+start = "build/base/source/build/flow/final/tjd.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
