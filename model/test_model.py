@@ -586,6 +586,146 @@ class FlushAdaptation(unittest.TestCase):
         self.assertEqual([m for m in range(560, 640) if m not in adapted], [])
 
 
+FLUSH_CUT = 1 << 3
+
+
+def flush_cut_after(cycle, fill_gap=256, fill_budget=tm.FILL_BUDGET):
+    """FLUSH_CUT after a real step in cycle 0 and the next one in the given cycle."""
+    detector = tm.Detector()
+    detector.core.fill_gap = fill_gap
+    detector.core.fill_budget = fill_budget
+    detector.cycle(1, 0, 0, 0, 0)
+    for _ in range(cycle - 1):
+        detector.cycle(0, 0, 0, 0, 0)
+    detector.cycle(1, 0, 0, 0, 0)
+    _, value, _ = detector.access(False, tm.ADDRESS_STATUS)
+    return bool(value & FLUSH_CUT)
+
+
+def status_cut(detector):
+    _, value, _ = detector.access(False, tm.ADDRESS_STATUS)
+    return bool(value & FLUSH_CUT)
+
+
+def cut_flush(detector):
+    """A real step, one fill step and the real step that cuts the flush, with FILL_GAP 0."""
+    detector.core.fill_gap = 0
+    detector.cycle(1, 0, 0, 0, 0)
+    detector.cycle(0, 0, 0, 0, 0)
+    detector.cycle(1, 0, 0, 0, 0)
+
+
+class FlushCut(unittest.TestCase):
+
+    def test_first_and_last_cycle_that_set_it(self):
+        for fill_gap in (256, 16, 0, 400):
+            self.assertFalse(flush_cut_after(fill_gap + 1, fill_gap), "FILL_GAP %d" % fill_gap)
+            self.assertTrue(flush_cut_after(fill_gap + 2, fill_gap), "FILL_GAP %d" % fill_gap)
+            self.assertTrue(flush_cut_after(fill_gap + 522, fill_gap), "FILL_GAP %d" % fill_gap)
+            self.assertFalse(flush_cut_after(fill_gap + 523, fill_gap), "FILL_GAP %d" % fill_gap)
+
+    def test_reset_value_cycles(self):
+        ends = list(range(255, 262)) + list(range(774, 781))
+        self.assertEqual([c for c in ends if flush_cut_after(c)], [258, 259, 260, 261, 774, 775, 776, 777, 778])
+
+    def test_gap_shorter_than_fill_gap_sets_nothing(self):
+        for fill_gap in (256, 16):
+            self.assertFalse(flush_cut_after(fill_gap, fill_gap))
+            self.assertFalse(flush_cut_after(fill_gap - 1, fill_gap))
+
+    def test_budget_fill_in_a_short_gap_sets_nothing(self):
+        detector = tm.Detector()
+        core = detector.core
+        core.fill_gap = 511
+        detector.cycle(1, 0, 0, 0, 0)
+        for _ in range(tm.FILL_BUDGET + 2):
+            detector.cycle(0, 0, 0, 0, 0)
+        self.assertEqual(core.steps, 3)
+        detector.cycle(1, 0, 0, 0, 0)
+        self.assertFalse(status_cut(detector))
+
+    def test_window_closes_with_a_flush_that_the_budget_started(self):
+        # Fill starts after FILL_BUDGET idle cycles, so the flush completes 522 cycles later and
+        # the idle count reaches FILL_GAP on the way.
+        first_fill = tm.FILL_BUDGET + 1
+        ends = list(range(508, 516)) + list(range(first_fill + tm.FILL_DEPTH - 4, first_fill + tm.FILL_DEPTH + 4))
+        setting = [c for c in ends if flush_cut_after(c, fill_gap=511)]
+        self.assertEqual(setting, [c for c in ends if 512 <= c < first_fill + tm.FILL_DEPTH])
+
+    def test_completed_flush_sets_nothing(self):
+        for extra in (1, 7, 300):
+            self.assertFalse(flush_cut_after(256 + 522 + extra))
+
+    def test_no_flush_before_the_first_real_step(self):
+        detector = tm.Detector()
+        detector.core.fill_gap = 0
+        for _ in range(300):
+            detector.cycle(0, 0, 0, 0, 0)
+        detector.cycle(1, 0, 0, 0, 0)
+        self.assertFalse(status_cut(detector))
+
+    def test_samples_while_disabled_are_not_real_steps(self):
+        detector = tm.Detector()
+        core = detector.core
+        core.fill_gap = 0
+        detector.cycle(1, 0, 0, 0, 0)
+        detector.cycle(0, 0, 0, 0, 0)
+        core.enable = 0
+        detector.cycle(1, 0, 0, 0, 0)
+        self.assertFalse(status_cut(detector))
+        core.enable = 1
+        detector.cycle(1, 0, 0, 0, 0)
+        self.assertTrue(status_cut(detector))
+
+    def test_sticky_until_the_read_that_returns_it(self):
+        detector = tm.Detector()
+        cut_flush(detector)
+        for _ in range(600):
+            detector.cycle(1, 0, 0, 0, 0)
+        for address in (tm.ADDRESS_ID, tm.ADDRESS_CTRL, tm.ADDRESS_VAR):
+            detector.access(False, address)
+        _, peeked, _ = detector.access(False, tm.ADDRESS_STATUS, peek=True)
+        self.assertTrue(peeked & FLUSH_CUT)
+        self.assertTrue(status_cut(detector))
+        self.assertFalse(status_cut(detector))
+
+    def test_cut_in_the_completing_cycle_is_kept(self):
+        # A read between two cycles completes in the second one.
+        detector = tm.Detector()
+        detector.core.fill_gap = 0
+        detector.cycle(1, 0, 0, 0, 0)
+        detector.cycle(0, 0, 0, 0, 0)
+        self.assertFalse(status_cut(detector))
+        detector.cycle(1, 0, 0, 0, 0)
+        self.assertTrue(status_cut(detector))
+        self.assertFalse(status_cut(detector))
+
+    def test_set_before_the_read_and_again_in_its_cycle(self):
+        detector = tm.Detector()
+        cut_flush(detector)
+        detector.cycle(0, 0, 0, 0, 0)
+        self.assertTrue(status_cut(detector))
+        detector.cycle(1, 0, 0, 0, 0)
+        self.assertTrue(status_cut(detector))
+        self.assertFalse(status_cut(detector))
+
+    def test_core_reset_clears_it(self):
+        detector = tm.Detector()
+        cut_flush(detector)
+        detector.core_reset()
+        self.assertFalse(status_cut(detector))
+
+    def test_status_read_beside_the_other_fields(self):
+        detector = tm.Detector()
+        cut_flush(detector)
+        _, value, _ = detector.access(False, tm.ADDRESS_STATUS)
+        self.assertEqual(value, FLUSH_CUT)
+
+    def test_id_version(self):
+        self.assertEqual(tm.Detector(16).access(False, tm.ADDRESS_ID)[1], 0x544A0210)
+        self.assertEqual(tm.Detector(8).access(False, tm.ADDRESS_ID)[1], 0x544A0208)
+
+
 class BestState(unittest.TestCase):
 
     def test_smallest_metric_wins(self):

@@ -22,7 +22,7 @@ GROUP_IDLE_MAX = 1023
 VAR_RESET = 1024
 CODE_RESET = 0x60
 
-ID_VALUE = 0x544A0100
+ID_VALUE = 0x544A0200
 ADAPT_RESET = 5
 
 OKAY = 0
@@ -196,6 +196,8 @@ class Core:
         self.group_spread = [0] * WINDOW_GROUPS
         self.steps = 0
         self.fill_active = 0
+        self.flush_cut = 0
+        self.flush_cuts = 0
         self.history = 0
         self.decided_fill_run = 0
         self.flush_skip = 0
@@ -229,6 +231,7 @@ class Core:
         if real:
             if self.fill_uncertain and self.since_real < FILL_DEPTH:
                 raise TimingError("fill count depends on the length of a pause at step %d" % self.steps)
+            self.flush_cut_step()
             self.fill_uncertain = False
             self.idle = 0
             self.idle_spread = 0
@@ -254,6 +257,16 @@ class Core:
         else:
             slot = self.group_slot()
             self.group_idle[slot] = min(GROUP_IDLE_MAX, self.group_idle[slot] + 1)
+
+    def flush_cut_step(self):
+        """Set FLUSH_CUT for a real step that arrives while a flush runs."""
+        gap_reached = self.idle >= self.fill_gap
+        flushing = 0 < self.since_real < FILL_DEPTH
+        if flushing and gap_reached != (self.idle + self.idle_spread >= self.fill_gap):
+            raise TimingError("flush cut depends on the length of a pause at step %d" % self.steps)
+        if gap_reached and flushing:
+            self.flush_cut = 1
+            self.flush_cuts += 1
 
     def group_slot(self):
         return (self.steps // GROUP_STEPS) % WINDOW_GROUPS
@@ -554,16 +567,19 @@ class Detector:
             return not write
         return False
 
-    def access(self, write, address, data=0, size=2):
-        """Returns (response, value, mask); mask 0 where the value is unknown."""
+    def access(self, write, address, data=0, size=2, peek=False):
+        """Returns (response, value, mask); mask 0 where the value is unknown.
+
+        A peek returns what a read would, without the read's effect on FLUSH_CUT.
+        """
         if not self.legal(write, address, size):
             return ERROR, 0, 0
         if write:
             self.write(address, data & 0xFFFFFFFF)
             return OKAY, 0, 0
-        return self.read(address)
+        return self.read(address, peek)
 
-    def read(self, address):
+    def read(self, address, peek=False):
         core = self.core
         full = 0xFFFFFFFF
         if address == ADDRESS_ID:
@@ -574,7 +590,11 @@ class Detector:
             return OKAY, core.mu_field, full
         if address == ADDRESS_STATUS:
             value = (core.zone_loaded | (core.fill_active << 1) | (int(core.in_flight > 0) << 2)
-                     | (core.bmu_zone << 8) | (core.adapt_zone << 16))
+                     | (core.flush_cut << 3) | (core.bmu_zone << 8) | (core.adapt_zone << 16))
+            # A read between two cycles stands for one that completes in the second, so a cut in
+            # that cycle comes after the clear and is kept for the next read.
+            if not peek:
+                core.flush_cut = 0
             return OKAY, value, full
         if address == ADDRESS_ZT_CMD:
             return OKAY, core.zt_row, full
