@@ -10,6 +10,7 @@ ITEM_CYCLES = 40          # longest AHB transfer in core cycles, the bench fails
 RESET_QUIET = 6           # idle cycles after each core reset release
 LATENCY_EXTRA = 2         # input and output registers around the step pipeline
 LATENCY_LIMIT = 1040
+CUT_SWEEP = 24            # cycles of the flush cut against a STATUS read
 
 OP_END = 0
 OP_CYCLE = 1
@@ -25,6 +26,12 @@ ALLOW_ERROR = 2
 ALLOW_BOTH = 3
 NOT_CHECKED = 0
 NO_REFERENCE = 0xFFFF
+
+# A cut whose place against a read's completing cycle is not known is returned by exactly one of
+# two reads, the first marked CUT_FIRST and the second CUT_LAST, and their masks leave FLUSH_CUT out.
+CUT_FIRST = 4
+CUT_LAST = 8
+FLUSH_CUT = 1 << 3
 
 # Checks made on the model's results, which stop the vectors of a run where they fail
 FILL_CHECK = "fill_tail"
@@ -186,7 +193,7 @@ class Run:
             allowed = ALLOW_OKAY if response == tm.OKAY else ALLOW_ERROR
         self.expected.append((allowed, 0, 0, 0))
 
-    def read(self, address, blocking=True, size=2, allowed=None, alternative=None):
+    def read(self, address, blocking=True, size=2, allowed=None, alternative=None, cut_once=0):
         self.stim.append((OP_READ << 60) | (int(blocking) << 56) | (size << 48) | (address << 32))
         if blocking:
             self.pause_for(1)
@@ -197,11 +204,23 @@ class Run:
             allowed = ALLOW_OKAY if response == tm.OKAY else ALLOW_ERROR
         if response != tm.OKAY:
             mask = 0
+        if cut_once:
+            if address != tm.ADDRESS_STATUS or blocking:
+                raise ValueError("%s: only a queued STATUS read can share a flush cut" % self.name)
+            mask &= ~FLUSH_CUT
+            value &= ~FLUSH_CUT
         other = value if alternative is None else alternative
         index = len(self.expected)
-        self.expected.append((allowed, mask, value, other))
+        self.expected.append((allowed | cut_once, mask, value, other))
         if not blocking and response == tm.OKAY:
-            self.windows.append(ReadWindow(index, address, last))
+            self.windows.append(ReadWindow(self, index, address, last, bool(cut_once)))
+
+    def read_status(self, cut=None, blocking=True):
+        """STATUS read, where cut says whether the scenario before it must have set FLUSH_CUT."""
+        if cut is not None and bool(self.core.flush_cut) != cut:
+            raise ValueError("%s: FLUSH_CUT is %d before a read that expects %d at step %d"
+                             % (self.name, self.core.flush_cut, int(cut), self.core.steps))
+        self.read(tm.ADDRESS_STATUS, blocking=blocking)
 
     def wait_ahb(self):
         self.stim.append(OP_WAIT_AHB << 60)
@@ -360,20 +379,31 @@ class Run:
 
 
 class ReadWindow:
-    """A read queued during traffic: every value it may see until the queue reaches it."""
+    """A read queued during traffic: every value it may see until the queue reaches it.
 
-    def __init__(self, index, address, last_cycle):
+    FLUSH_CUT keeps the value that the model's read took, since the model clears it there. A STATUS
+    read must therefore not meet a flush cut, unless it shares the cut with a second read.
+    """
+
+    def __init__(self, run, index, address, last_cycle, shared=False):
         self.index = index
         self.address = address
         self.last_cycle = last_cycle
+        self.shared = shared
+        self.held = FLUSH_CUT if address == tm.ADDRESS_STATUS else 0
+        self.taken = run.expected[index][2] & self.held
+        self.cuts = run.core.flush_cuts
         self.values = []
 
     def observe(self, run):
-        _, value, _ = run.detector.access(False, self.address)
+        _, value, _ = run.detector.access(False, self.address, peek=True)
+        value = (value & ~self.held) | self.taken
         if value not in self.values:
             self.values.append(value)
 
     def close(self, run):
+        if self.held and not self.shared and run.core.flush_cuts != self.cuts:
+            raise ValueError("%s: a flush cut meets a queued STATUS read at step %d" % (run.name, run.core.steps))
         allowed, mask, value, other = run.expected[self.index]
         seen = [value] + [v for v in self.values if v != value]
         if len(seen) == 2:
@@ -509,8 +539,10 @@ def run_gaps_fill(seed):
         run.drain()
     run.read_variances()
 
-    # jumps between tracks after a completed flush, the new track noise-free in every fourth case
+    # jumps between tracks after a completed flush, the new track noise-free in every fourth case;
+    # the first real step after the flush, in cycle FILL_GAP + 523 or later, sets no FLUSH_CUT
     run.control(enable=1, adapt=1)
+    run.read_status()
     case = "noise-free stream after a jump between tracks"
     for jump in range(40):
         run.stream(channel, run.random.randrange(60, 160))
@@ -523,6 +555,7 @@ def run_gaps_fill(seed):
             run.stream(channel, 40)
     run.stream(channel, 100)
     run.drain()
+    run.read_status(cut=False)
     run.read_variances()
 
     # fill over a whole traceback block, cut by a real step in the first step of the next block
@@ -734,6 +767,36 @@ def run_regs(seed):
     run.stream(channel, 100, {0: 0})
     run.drain()
     run.expect_row(4, case, loaded, before)
+
+    # FLUSH_CUT holds through reads of other registers and clears on the STATUS read that returns it
+    run.read_status()
+    run.stream_past_window(channel)
+    run.idle(run.core.fill_gap + 40)
+    run.stream(channel, 200)
+    run.drain()
+    for address in (tm.ADDRESS_ID, tm.ADDRESS_CTRL, tm.ADDRESS_ZT_CMD, tm.ADDRESS_VAR):
+        run.read(address)
+    run.read_status(cut=True)
+    run.read_status(cut=False)
+
+    # A cut in each core cycle from the one in which a STATUS read is queued to well after it has
+    # completed, so that one falls in its completing cycle. The read and the next one must return it
+    # exactly once. With FILL_GAP 0 one idle cycle is a fill step and the next real step cuts.
+    # Three sweeps move the reads against the bus clock in different steps, so that a drift of the
+    # completing cycle between neighbouring offsets cannot skip it in all of them.
+    run.control(enable=1, adapt=1, fill_gap=0)
+    run.stream(channel, 40)
+    for spacing in range(3):
+        for offset in range(CUT_SWEEP):
+            run.read(tm.ADDRESS_STATUS, blocking=False, cut_once=CUT_FIRST)
+            run.stream(channel, offset)
+            run.idle(1)
+            run.stream(channel, 1)
+            run.read(tm.ADDRESS_STATUS, blocking=False, cut_once=CUT_LAST)
+            run.settle(channel)
+            run.stream(channel, spacing)
+    run.drain()
+    run.read_status(cut=False)
     return run
 
 
@@ -784,6 +847,17 @@ def run_resets(seed):
     run.read(tm.ADDRESS_ID, blocking=False, allowed=ALLOW_BOTH)
     run.core_reset(length=16, delay=3)
     run.read(tm.ADDRESS_ID)
+
+    # core reset during a STATUS read with FLUSH_CUT set: ERROR, and the bit is clear after it
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 300)
+    run.idle(run.core.fill_gap + 100)
+    run.stream(channel, 1)
+    assert run.core.flush_cut
+    run.stream(channel, 100)
+    run.read(tm.ADDRESS_STATUS, blocking=False, allowed=ALLOW_ERROR)
+    run.core_reset(length=16, delay=0)
+    run.read_status(cut=False)
 
     # core reset pulses at each phase of a zone-table write
     for delay in range(0, 16):
@@ -1045,8 +1119,11 @@ def run_short_gaps(seed):
         run.idle(100)
     run.stream(channel, 600)
     run.drain()
+    run.read_status(cut=False)
 
-    # longest FILL_GAP, with single gaps of exactly that length
+    # longest FILL_GAP, with single gaps of exactly that length. The budget starts fill after 504
+    # of their idle cycles, so the step after each gap finds the idle count at FILL_GAP and seven
+    # fill steps, and cuts the flush.
     run.control(enable=1, adapt=1, fill_gap=511)
     run.read(tm.ADDRESS_CTRL)
     run.stream(channel, 300)
@@ -1059,7 +1136,7 @@ def run_short_gaps(seed):
         run.idle(100)
     run.stream(channel, 64)
     run.drain()
-    run.read(tm.ADDRESS_STATUS)
+    run.read_status(cut=True)
 
     # noise-free gaps inside a sector, the first one cut after a single fill step
     run.control(enable=1, adapt=1)
@@ -1071,6 +1148,7 @@ def run_short_gaps(seed):
         run.stream_clean(channel, 200, case, tail=16)
         run.stream_past_window(channel)
     run.drain()
+    run.read_status(cut=True)
 
     # fill after a short FILL_GAP cut by the next real step
     run.control(enable=1, adapt=1, fill_gap=16)
@@ -1081,8 +1159,9 @@ def run_short_gaps(seed):
         run.idle(16 + extra)
         run.stream_clean(channel, 40, case)
     run.drain()
+    run.read_status(cut=True)
 
-    # fill from the budget cut by the next real step
+    # fill from the budget cut by the next real step, in gaps shorter than FILL_GAP
     run.control(enable=1, adapt=1, fill_gap=511)
     run.stream_past_window(channel)
     case = "noise-free fill from the budget cut by a real step"
@@ -1091,8 +1170,28 @@ def run_short_gaps(seed):
         run.idle(100)
         run.stream_clean(channel, 64, case)
     run.drain()
-    run.read(tm.ADDRESS_STATUS)
+    run.read_status(cut=False)
     run.read_variances()
+
+    # FLUSH_CUT from the real step after each gap, at the ends of the window in which it is set.
+    # A gap of g idle cycles puts that step in cycle g + 1 after the last real step. Each gap is
+    # left out of the budget window before the next, so no budget fill moves the ends.
+    for fill_gap in (256, 16):
+        run.drain()
+        run.control(enable=1, adapt=1, fill_gap=fill_gap)
+        run.read_status()
+        for gap, cut in ((fill_gap - 1, False), (fill_gap, False), (fill_gap + 1, True),
+                         (fill_gap + tm.FILL_DEPTH - 1, True), (fill_gap + tm.FILL_DEPTH, False)):
+            if fill_gap == 256:
+                run.stream_past_window(channel)
+            else:
+                run.stream(channel, 60)
+            run.idle(gap)
+            run.stream(channel, 1)
+            run.read_status(cut=cut, blocking=False)
+            run.stream(channel, 60)
+    run.drain()
+    run.read_status(cut=False)
     return run
 
 

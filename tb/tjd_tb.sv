@@ -21,6 +21,12 @@ module tjd_tb;
   localparam int RESULT_ERROR = 1;
   localparam int RESULT_CUT   = 2;
 
+  // Flags of ahb.hex beside the allowed responses. A flush cut whose place against a read's
+  // completing cycle is unknown must be returned by exactly one of the two STATUS reads so marked.
+  localparam int CUT_FIRST = 2;
+  localparam int CUT_LAST  = 3;
+  localparam int STATUS_FLUSH_CUT = 3;
+
   localparam int STIM_WORDS = 65536;
   localparam int DEC_WORDS = 65536;
   localparam int AHB_WORDS = 4096;
@@ -326,6 +332,9 @@ module tjd_tb;
                      kind, word[43:32]);
   endfunction
 
+  int cut_returns = 0;          // FLUSH_CUT returns since the last CUT_FIRST read
+  int cut_first_item = -1;
+
   function automatic bit cut_due(input int index);
     logic [63:0] next;
     if (index + 1 >= ahb_queued)
@@ -369,6 +378,18 @@ module tjd_tb;
              && (rdata & mask) !== (value_a & mask) && (rdata & mask) !== (value_b & mask))
       fail(KIND_REGISTER, $sformatf("%s read 0x%08h, expected 0x%08h or 0x%08h under mask 0x%08h",
                                     describe_item(index), rdata, value_a, value_b, mask));
+
+    // FLUSH_CUT SHARED BY TWO READS
+    if (allowed[CUT_FIRST]) begin
+      cut_returns = 0;
+      cut_first_item = index;
+    end
+    if ((allowed[CUT_FIRST] || allowed[CUT_LAST]) && result == RESULT_OKAY
+        && rdata[STATUS_FLUSH_CUT] === 1'b1)
+      cut_returns++;
+    if (allowed[CUT_LAST] && cut_returns != 1)
+      fail(KIND_REGISTER, $sformatf("%s and AHB item %0d returned FLUSH_CUT %0d times, expected once",
+                                    describe_item(index), cut_first_item, cut_returns));
   endtask
 
   // Between transfers the bus carries IDLE with HSEL set in every other
