@@ -30,3 +30,8 @@ EQUIVALENCE_CMD = python3 tools/eqcheck.py --top $(TOP) --states $(STATES) --kit
 
 # SYNTHESIS REPORTS
 SYNTH_UNITS_CMD = python3 tools/unit_slack.py $(SYNTH_DIR)/endpoints.rpt
+
+# One-thread bench run of a file list, which the caller follows with the list and the plusargs. The
+# simulator keeps a second thread beside the one that simulates, so each run counts as two.
+SIM_LIST_CMD = $(SIM) sim --threads 1 --build-threads 1 --top $(BENCH_TOP) -f
+SIM_LIST_THREADS := 2
