@@ -89,6 +89,7 @@ lint: $(BUILD)/lint/cell_ports.sv
 # MODEL, BENCH AND LAYOUT
 -include model/vectors.mk
 -include tb/bench.mk
+-include tests/mutants/mutants.mk
 -include flow/flow.mk
 -include flow/metal_eco.mk
 -include flow/handoff.mk
@@ -173,6 +174,7 @@ signoff: all
 test:
 	$(MAKE) lint check-cases model-test owncheck-cases check-floorplan-cases
 	$(MAKE) signoff-function
+	$(MAKE) mutant-check mutant-check-case
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
