@@ -1190,6 +1190,18 @@ def run_short_gaps(seed):
             run.stream(channel, 1)
             run.read_status(cut=cut, blocking=False)
             run.stream(channel, 60)
+
+    # At FILL_GAP 511 the budget starts fill after 504 idle cycles, so the flush completes, and the
+    # window closes, 522 cycles later and seven cycles before FILL_GAP + 522.
+    run.drain()
+    run.control(enable=1, adapt=1, fill_gap=511)
+    run.read_status()
+    for gap, cut in ((tm.FILL_BUDGET + tm.FILL_DEPTH - 1, True), (tm.FILL_BUDGET + tm.FILL_DEPTH, False)):
+        run.stream_past_window(channel)
+        run.idle(gap)
+        run.stream(channel, 1)
+        run.read_status(cut=cut, blocking=False)
+        run.stream(channel, 60)
     run.drain()
     run.read_status(cut=False)
     return run
