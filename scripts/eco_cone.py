@@ -5,7 +5,7 @@ import random
 import re
 import sys
 
-PATTERNS = 4096
+PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
 
 
