@@ -4,7 +4,8 @@ Stonechat-TJD design review
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete
 failing cases through it. The table keeps each finding with its fix and the test or run that covers
 it. DR14 and DR15 came from the bench, DR16 to DR19 from a second review of the plan, and DR20 to
-DR29 from the review of the fill and zone-row change, and DR30 to DR34 from the review of release 1.0.
+DR29 from the review of the fill and zone-row change, DR30 to DR34 from the review of release 1.0,
+and DR38 to DR41 from the review of release 1.2.
 Bench runs are named by their plusargs
 (``test=NAME``), and the record of each layout run is in the run table.
 
@@ -261,7 +262,8 @@ Bench runs are named by their plusargs
      - moderate
      - An operating rule. Between reads that do not continue the track, the input must stay idle
        until the flush completes (``FILL_GAP + 522`` cycles, 778 at the reset value). With the clear
-       of DR24 the new stream then starts from equal metrics.
+       of DR24 the new stream then starts from equal metrics. From version 0x02 the block flags the
+       break of the rule that it can see (DR38).
      - model test of a jump between tracks after a completed flush; ``test=gaps_fill``
    * - DR30
      - The README and the release record said that release 1.0 is tagged ``tjd-1.0``, but the
@@ -324,3 +326,39 @@ Bench runs are named by their plusargs
      - minor
      - The README gives the time of an unshared run and names it.
      - README, section Building and testing; run record "Release 1.2"
+   * - DR38
+     - Nothing in the block tells firmware that the operating rule of DR29 was broken, so a read
+       whose last steps were decided jointly with another track goes unnoticed.
+     - moderate
+     - ``STATUS.FLUSH_CUT`` (specification, section Flush cut short), sticky until the read that
+       returns it, set by a real step that arrives after a gap of at least ``FILL_GAP`` idle cycles
+       while the flush is running. ``ID`` reads version 0x02. Release 1.3 makes the change in metal
+       only on the spares of release 1.2 (``eco/flush_cut.patch``).
+     - model tests of the flush cut; ``test=short_gaps`` (both ends of the window at ``FILL_GAP``
+       256 and 16 and one cycle outside each, gaps shorter than ``FILL_GAP``, budget-filled gaps and
+       the budget's earlier window end at 511); ``test=gaps_fill`` (steps after completed flushes);
+       ``test=regs`` (clear on read, reads of other registers, a cut swept around a read's completing
+       cycle); ``test=resets`` (a STATUS read cut short by a core reset); the new ID in
+       ``test=regs``, ``test=resets`` and ``test=ahb_reset_busy``; ``make mutant-check``; sign-off
+       ``equiv`` of the patched layout (run record "Release 1.3")
+   * - DR39
+     - The README's releases table gave release 1.2's record commit as "the commit that adds the
+       record" and not by its name.
+     - minor
+     - The table names ``e830fe4``.
+     - README, section Releases
+   * - DR40
+     - DRC had checked 134 of the 252 windows of the release 1.2 layout, and 118 windows had never
+       been checked.
+     - moderate
+     - Seeded draws of the drc check on the release 1.3 layout, run side by side until every window
+       had been checked once, with each draw's verdict and the union recorded.
+     - run record "Window draws of the deck on the release 1.3 layout"
+   * - DR41
+     - The trial patch rested on sign-off's equivalence because our own equivalence step did not
+       decide the patched netlist, and no document said which step proves a metal-only change.
+     - moderate
+     - The integration notes say what each equivalence step proves from release 1.3 on: sign-off's
+       equiv check proves the patched layout against the resynthesized changed RTL, and the own step
+       proves the flow from scratch against the RTL in CI.
+     - integration notes, section Equivalence; sign-off ``equiv`` of run record "Release 1.3"

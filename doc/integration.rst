@@ -18,6 +18,15 @@ that do not continue the track (a jump between tracks, for example) the equalize
 leave ``smp_valid`` low for at least ``CTRL.FILL_GAP`` + 522 core cycles (778 at the reset value), so
 that the flush completes and the next read starts from equal path metrics (review finding DR29).
 
+From version 0x02 (``ID`` 0x544A0210) the block records a break of this rule that it can see.
+``STATUS.FLUSH_CUT`` (bit 3) is set when a real step arrives after a gap of at least ``FILL_GAP``
+idle cycles, once fill has started and before the flush has completed. At the reset value that is a
+step in cycles 258 to 778 after the last real step. Firmware should read ``STATUS`` after each read
+that ends a track, since the read returns the bit and clears it. A set bit means that the last one
+or two steps of the read before the cut may be misdecided, if the new samples came from another
+track. A jump after a shorter gap leaves the bit clear, because the block cannot tell it from a pause
+within a stream (Stonechat-TJD specification, section Flush cut short).
+
 Clocks
 ------
 
@@ -258,12 +267,32 @@ the pins, the LEF abstract and the base layers. It comes with its own netlist, G
 SPEF and SDC, built from the patched layout by ``make handoff``, and names the metal and via masks
 that it changed. The chip's timing must then be run again on the new models.
 
+Release 1.3 is the first such fix. It adds ``STATUS.FLUSH_CUT`` on 24 spare cells and changes the
+M1 to M4 and V1 to V3 masks. Every other mask, the pins and the LEF abstract are those of release
+1.2. A chip that has taped out release 1.2's base masks takes release 1.3 with the new metal masks,
+the new timing models and the new netlist, and its floorplan stays as it is.
+
 Equivalence
 -----------
 
-``make equivalence`` proves the netlist equal to the RTL in every register and output, with the
-synthesis stages as hints. The sign-off RTL check proves the same netlist without hints, and leaves
-909 of its 26,368 compare points to 20,000 random cycles. We found them in three groups:
+From release 1.3 the layout is a patched base, and three steps share the proof of its function:
+
+- Sign-off's equiv check proves the netlist of the patched layout equal to the netlist that
+  synthesis makes from the changed RTL, register by register, and fails on any point that it does
+  not decide. This is the proof of the metal-only change.
+- Sign-off's RTL check compares the same netlist with the changed RTL directly, by proof where it
+  can and over random cycles for the rest.
+- ``make equivalence`` proves a netlist equal to the RTL with the synthesis stages as hints. In CI
+  it takes the placed netlist of the flow from scratch, which stays ready for the next all-layer
+  revision, and in the release run the synthesized netlist. It has never decided a patched netlist
+  (record "Trial of the metal-only ECO stage"), so it is not run on one.
+
+``make eco-verify`` compares the patched base netlist with the synthesized netlist over random
+patterns, as a quick check while a patch is written. It proves nothing.
+
+The sign-off RTL check leaves some of its compare points to random cycles, 912 of 28,949 on release
+1.2. In the run of record "Compare points of the RTL check" it left 909 of 26,368, and we found them
+in three groups:
 
 .. list-table::
    :header-rows: 1
