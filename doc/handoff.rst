@@ -762,6 +762,99 @@ spare inverters. The trial is not part of the release.
    * - Scan shift, 16 chains
      - pass, the clone on its chain
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with one metal-only fix: the ``STATUS.FLUSH_CUT`` bit and a new
+version in ``ID`` (Stonechat-TJD specification, section Flush cut short). Every base layer of release
+1.2 stays, with the same cells in the same places and the same fill.
+
+For firmware
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2
+     - Release 1.3
+   * - ``ID`` (0x000)
+     - 0x544A0110, version 0x01
+     - 0x544A0210, version 0x02
+   * - ``STATUS`` (0x00C) bit 3
+     - reads 0
+     - ``FLUSH_CUT``, read-only and sticky, cleared by the read that returns it and by a core reset
+
+The bit is set when a real step arrives after a gap of at least ``FILL_GAP`` idle cycles, once fill
+has started and before the flush has completed (at the reset value, a step 258 to 778 cycles after
+the last real step). It flags a read that may have been cut into by the next one, so firmware reads
+``STATUS`` after each read that ends a track and retries or marks the read if the bit is set. A jump
+between tracks after a shorter gap is not seen. Firmware tells the two releases apart by ``ID``.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Release 1.3
+   * - Changed
+     - M1, V1, M2, V2, M3, V3, M4
+   * - Unchanged
+     - every base layer, V0, V4 to V9 and M5 to M9
+
+M1 to M3 and V1 and V2 carry the rerouted and new nets of the fix. V3 and M4 change because one net
+that the fix re-drives, ahead of ``ID`` bit 9, went up to M4 in release 1.2 and is now routed on M2
+and M3. The pins, the LEF abstract, the outline and the clock tree are those of release 1.2. The
+timing models, the netlists, the SPEF and the GDS are new and replace release 1.2's.
+
+The fix uses 24 spare cells in eight clusters near the input stage, the register block and the read
+mux, and leaves 1,215:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used
+     - Left
+   * - ``x6y1``
+     - ``flop0`` (the sticky bit), ``inv0``, ``nand2``, ``nor2``, ``nand3``, ``nor3``, ``and2``,
+       ``or2``, ``aoi21``, ``ao22``
+     - 11: ``flop1``, ``gate``, three ties low, the tie high, ``inv1``, ``oai21``, ``aoi22``,
+       ``oai22``, ``xor2``
+   * - ``x6y0``
+     - ``nand3``, ``nor3``
+     - 19
+   * - ``x7y1``
+     - ``nand2``, ``nand3``, ``nor3``
+     - 18
+   * - ``x6y2``
+     - ``nand2``, ``nor2``, ``nand3``, ``or2``
+     - 17
+   * - ``x7y2``
+     - ``nor2``, ``nand3``
+     - 19
+   * - ``x3y2``, ``x4y1``, ``x4y2``
+     - ``or2``, ``and2``, ``and2``
+     - 20 each
+   * - the other 51 clusters
+     - none
+     - 21 each
+
+By type, 117 spare flops, all 59 clock gates, 54 NAND3 and 56 each of NAND2, NOR2, NOR3, AND2 and
+OR2 are left. ``make spare-report`` lists every cluster.
+
+The next fix
+~~~~~~~~~~~~
+
+A second metal-only fix starts from this layout, not from release 1.2's. Its patch is applied with
+``METAL_ECO_BASE`` set to this release's DEF (``build/metal_eco/flush_cut/tjd.def``), and the spare
+check reads both patches, so that the spares of this fix stay counted as used. Its ``[frozen]``
+table keeps the base layers of release 1.2 and every metal layer that its own report leaves
+unchanged. The spares of ``x6y1`` near the input stage are mostly used, so a further fix there takes
+its cells from ``x6y0``, ``x7y1`` or ``x6y2``.
+
 What is open or not checked
 ---------------------------
 
