@@ -108,3 +108,16 @@ eco-verify: $(SYNTH_NETLIST) $(BASE_NETLIST) $(KIT)/approved_cells.txt
 		tail -3 $(METAL_ECO_DIR)/short.log; test $$status -eq 1 || { echo "the patch without its last change passed"; exit 1; }
 
 .PHONY: eco-verify
+
+# PICTURE OF A PATCH
+# The spares that the patch names and the nets that it touched, over PATCH_PICTURE_AREA (um).
+PATCH_PICTURE_AREA ?= 60 0 150 60
+
+patch-picture: $(METAL_ECO_DIR)/report.txt
+	PICTURE_DEF=$(METAL_ECO_DIR)/tjd.def PICTURE_PATCH=$(PATCH) PICTURE_NETS=$(METAL_ECO_DIR)/touched_nets.txt \
+		PICTURE_AREA="$(PATCH_PICTURE_AREA)" PICTURE_PNG=$(METAL_ECO_DIR)/patch.png KIT_DIR=$(KIT) \
+		$(SPARE_PICTURE_CMD) scripts/patch_picture.tcl > $(METAL_ECO_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(METAL_ECO_DIR)/picture.log; exit 1; }
+	$(PALETTE_CMD)$(METAL_ECO_DIR)/patch.png >> $(METAL_ECO_DIR)/picture.log 2>&1
+
+.PHONY: patch-picture
