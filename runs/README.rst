@@ -245,3 +245,30 @@ the typical corner, or the estimate before routing where the row says so.
      - 0
      - 9,117.0
      - 36.96 (release 1.1: 36.38)
+   * - ``base_1_3``
+     - release 1.2's layout rebuilt from ``05393a2`` in ``build/base``, compared with another build of that commit: DEF equal, GDS equal but for its dates
+     - +75.0 (flow, final)
+     - 0
+     - +17.2 (flow, final)
+     - 0
+     -
+     - 9,117.0
+     -
+   * - ``flush_cut_patch``
+     - ``eco/flush_cut.patch`` through the metal-only stage on the base: 65 nets rerouted on M2 and M3, M1 to M4 and V1 to V3 changed; ``equiv`` and ``frozen`` PASS
+     - +75.0 (flow, final); new paths +167.4
+     - 0
+     - +17.2 (flow, final); new paths +30.2
+     - 0
+     - 0
+     - 9,117.0
+     -
+   * - ``release_1_3``
+     - closing whole run of the working build, then ``make signoff`` from a clean checkout of ``5101c9e`` and ``signoff --release``, both SIGNOFF PASS, the clean build's layout equal to the working one
+     - +84.0
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 9,117.0
+     - 36.97 (release 1.2: 36.96)

@@ -72,6 +72,12 @@ over 16,384 random patterns, and the patch without its bit-9 change failed on ``
     opens on touched nets: 0
     antenna violations on touched nets: 0
 
+.. image:: flush_cut_patch.png
+   :alt: the east half of the core from 60 to 150 um and 0 to 60 um, with the nets of the patch highlighted from the input stage and register block in the east to the read mux west of the zone table
+
+The picture (``make patch-picture``) shows the nets that the patch touched. The long run to the
+west carries the STATUS bit and the inverted word 0 to the read mux.
+
 M1 to M3 and V1 and V2 change because the touched nets are rerouted there, V3 and M4 because the
 old wire of ``_052320_`` went up to M4. V0 and every layer from V4 up keep the base's shapes.
 

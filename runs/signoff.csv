@@ -6,14 +6,14 @@ tjd,core_area_um2,23015.8
 tjd,die_area_um2,24356.4
 tjd,excepted_endpoints,316
 tjd,exceptions,8
-tjd,hold_slack_ns,0.016295
+tjd,hold_slack_ns,0.016731
 tjd,max_delays_ns,1.176
 tjd,period_ns,1.176
-tjd,power_mw,36.9649
-tjd,setup_slack_ns,0.084047
-tjd,synth_cells,49890
-tjd,timed_endpoints,39936
-tjd,wire_length_um,342060
+tjd,power_mw,36.9656
+tjd,setup_slack_ns,0.084048
+tjd,synth_cells,49946
+tjd,timed_endpoints,39938
+tjd,wire_length_um,342841
 tjd_trial,bench_bits_per_cycle,2
 tjd_trial,bench_latency_cycles,780
 tjd_trial,cell_area_um2,9117.01
