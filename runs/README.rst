@@ -245,3 +245,12 @@ the typical corner, or the estimate before routing where the row says so.
      - 0
      - 9,117.0
      - 36.96 (release 1.1: 36.38)
+   * - ``drc_draws_1_3``
+     - 18 window draws of the deck on the release 1.3 layout
+     -
+     -
+     -
+     -
+     - 0 in 198 windows
+     -
+     -
