@@ -263,6 +263,15 @@ the typical corner, or the estimate before routing where the row says so.
      - 0
      - 9,117.0
      -
+   * - ``drc_draws_1_3``
+     - 18 window draws of the deck on the release 1.3 layout
+     -
+     -
+     -
+     -
+     - 0 in 198 windows
+     -
+     -
    * - ``release_1_3``
      - closing whole run of the working build, then ``make signoff`` from a clean checkout of ``5101c9e`` and ``signoff --release``, both SIGNOFF PASS, the clean build's layout equal to the working one
      - +84.0
