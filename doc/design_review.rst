@@ -351,8 +351,10 @@ Bench runs are named by their plusargs
      - DRC had checked 134 of the 252 windows of the release 1.2 layout, and 118 windows had never
        been checked.
      - moderate
-     - Seeded draws of the drc check on the release 1.3 layout, run side by side until every window
-       had been checked once, with each draw's verdict and the union recorded.
+     - Seeded draws of the drc check on the release 1.3 layout, run side by side, with each draw's
+       verdict and the union recorded: 24 draws checked 204 windows with no judged marker. The draw
+       favours windows with many cells, and the other 48 (34 over the SRAMs, which are empty cells
+       in the GDS) were drawn by no seed. They stay unchecked and are listed in the record.
      - run record "Window draws of the deck on the release 1.3 layout"
    * - DR41
      - The trial patch rested on sign-off's equivalence because our own equivalence step did not

@@ -3,11 +3,12 @@ Stonechat-TJD hand-off note
 
 ``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 59,534 standard
 cells (tap, fill and decap cells aside) and seven SRAM macros, built on the fab's approved cell
-list. It runs its core at 850 MHz and its AHB slave at 400 MHz. Release 1.2 is the layout of
-release 1.1 with 1,239 spare cells added for metal-only fixes (section Spare cells). The function,
-outline, pins, LEF abstract and timing targets are those of release 1.1.
+list. It runs its core at 850 MHz and its AHB slave at 400 MHz. Release 1.3 is the layout of
+release 1.2, which added 1,239 spare cells to release 1.1 (section Spare cells), with one
+metal-only fix: the ``STATUS.FLUSH_CUT`` bit and ``ID`` version 0x02 (section Release 1.3). The
+outline, pins, LEF abstract, base layers and timing targets are those of release 1.2.
 
-The figures below come from the release 1.2 sign-off run of commit ``05393a2`` (``make
+The figures below come from the release 1.3 sign-off run of commit ``5101c9e`` (``make
 signoff`` from a clean checkout), which ended ``SIGNOFF PASS`` on the delivered layout.
 Where a table names one of the project's own checks instead, that check ran on the same layout.
 The views, the port budgets and the resets are described in the Stonechat-TJD integration notes.
@@ -52,19 +53,19 @@ TNS is 0.
    * - func
      - fast
      - setup
-     - +372.7
+     - +373.1
      - 0
      - the port ``smp_valid`` to ``u_input.g_group[5].u_count_gate.u_icg/ENA``
    * - func
      - fast
      - hold
-     - +16.3
+     - +16.7
      - 0
-     - the port ``smp_sample1[1]`` to ``u_input.sample1[1]$_SDFF_PP0_/D``
+     - ``u_survivor.write_flags[78]$_SDFF_PP0_/QN`` to ``u_input.g_group[2].count[2]$_SDFF_PP0_/SI``
    * - shift
      - slow
      - setup
-     - +923.4
+     - +923.3
      - 0
      - ``u_cdc.hold_rdata[4]$_DFF_P_/QN`` to ``u_ahb.hrdata_q[4]$_DFF_P_/D``
    * - shift
@@ -76,13 +77,13 @@ TNS is 0.
    * - shift
      - fast
      - setup
-     - +1059.7
+     - +1059.6
      - 0
-     - as at the slow corner
+     - ``u_cdc.hold_rdata[5]$_DFF_P_/QN`` to ``u_ahb.hrdata_q[5]$_DFF_P_/D``
    * - shift
      - fast
      - hold
-     - +16.3
+     - +16.7
      - 0
      - as in func
 
@@ -106,10 +107,10 @@ and decap cells. The spare cells are counted with them, and every spare is RVT.
      - Instances
      - Outside the approved list
      - SLVT share (limit 28%)
-   * - Synthesized netlist
-     - 49,897
+   * - Synthesized netlist of the changed RTL, the reference of ``equiv``
+     - 49,953
      - 0
-     - 4.4% (2,191)
+     - 4.9% (2,460)
    * - Routed netlist, hand-off ``tjd.v``
      - 59,541
      - 0
@@ -271,7 +272,7 @@ ideal supplies on the nine M9 pin straps of each rail.
    * - Power (mW)
      - Value
    * - Total
-     - 36.96
+     - 36.97
    * - Internal
      - 18.98
    * - Switching
@@ -292,9 +293,10 @@ ideal supplies on the nine M9 pin straps of each rail.
      - 8.40
 
 Internal, switching and leakage power do not include the 8.40 mW that sign-off adds. Clock
-network, sequential, combinational and macros add up to the total. Release 1.1 drew 36.38 mW on
-the same workload, 0.59 mW less. The difference is the cost of the spare cells, split up under
-Spare cells. The SRAM figures below have not changed from release 1.1.
+network, sequential, combinational and macros add up to the total. Release 1.2 drew 36.965 mW on
+the same workload, and the fix of release 1.3 adds 0.0007 mW. Release 1.1 drew 36.38 mW, 0.59 mW
+less, and the difference is the cost of the spare cells, split up under Spare cells. The SRAM
+figures below have not changed from release 1.1.
 
 ``make power-breakdown`` splits the SRAM power of the sign-off run per macro. The Liberty views
 charge 1.345 pJ at each rising and each falling edge of the clock pin and a small energy at the
@@ -867,26 +869,32 @@ We list here what this hand-off leaves open and what no check covered:
   IR drop). The added 8.40 mW is 23% of the total. It may count part of the SRAM power twice,
   because the assumption stands for a whole macro at full activity while the views already charge
   the clock-pin energy. The IR drop rests on the same power.
-- The hand-off SPEF comes from the router's extraction, which finds 57.9 pF of wire capacitance
-  where sign-off's extraction of the same layout finds 52.3 pF. The SPEF and the timing models are
+- The hand-off SPEF comes from the router's extraction, which finds 58.1 pF of wire capacitance
+  where sign-off's extraction of the same layout finds 52.4 pF. The SPEF and the timing models are
   therefore somewhat slower than the layout that sign-off times.
 - The timing models carry no power, and their area of 13,386 um2 is that of the cells and SRAMs,
   not the block's footprint of 24,356 um2.
 - The hand-off SDC resolves the port delays at the slow and fast corners only. The typical corner
   has no resolved mean arrival.
-- The DRC deck ran on 51 of the die's 252 windows in a run. Five draws on this layout covered 134
-  windows with no judged marker (run record "Release 1.2"), and the other 118 were not checked.
-  In the sign-off run 32,326 markers in 13 rules that stock blocks also break were not judged. The SRAMs are empty cells in the GDS and were taken
-  as their LEF pins.
+- The DRC deck runs on 51 of the die's 252 windows in a run. 24 seeded draws on this layout
+  checked 204 windows with no judged marker (run record "Window draws of the deck on the release 1.3
+  layout"). The other 48, 34 of them over the SRAMs, were drawn by no seed and were not checked. In
+  the sign-off run
+  32,326 markers in 13 rules that stock blocks also break were not judged. The SRAMs are empty
+  cells in the GDS and were taken as their LEF pins.
 - The kit has no LVS deck. Sign-off traced the GDS metal and vias to the cells' pins and extracted
   no device. The kit has no antenna rules either, so antennas were not checked.
-- Equivalence with the RTL was proven with ``scan_en`` at 0 only and without the scan outputs, and
-  912 of 28,949 compare points rest on 20,000 random cycles.
+- Equivalence was proven with ``scan_en`` at 0 only and without the scan outputs. The patched
+  layout is proven equal to the synthesized changed RTL in every point, and against the RTL
+  itself 914 of 28,952 compare points rest on 20,000 random cycles.
+- ``STATUS.FLUSH_CUT`` cannot see a jump between tracks after a gap shorter than ``FILL_GAP``. An
+  AHB reset that abandons a ``STATUS`` read after the core has seen it clears the bit, and that case
+  is not tested.
 - The activity for power comes from a simulation without cell delays, so glitch power is left out.
 - Clock-domain crossings were searched in the functional mode only.
 - The scan chains were shifted with both resets high only, and no capture or test pattern was
   simulated.
 - The keep-out and the pin access were not tried in a chip, and no DRC ran with chip cells next to
   the block.
-- The metal-only fix stage was tried with one patch that keeps the function. No fix that changes
-  the function, and none that uses a spare clock gate, has been made and signed off.
+- No metal-only fix that uses a spare clock gate has been made. The fix of release 1.3 changed V3
+  and M4 for one net, because the stage reroutes a touched net in full.

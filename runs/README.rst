@@ -264,12 +264,12 @@ the typical corner, or the estimate before routing where the row says so.
      - 9,117.0
      -
    * - ``drc_draws_1_3``
-     - 18 window draws of the deck on the release 1.3 layout
+     - 24 window draws of the deck on the release 1.3 layout, 204 of 252 windows checked, 48 left (most over the SRAMs)
      -
      -
      -
      -
-     - 0 in 198 windows
+     - 0 in 204 windows
      -
      -
    * - ``release_1_3``

@@ -164,8 +164,9 @@ figures of the two sign-off reports are equal but the RTL simulation's time (17.
 What failed or went unchecked
 -----------------------------
 
-- The DRC deck checks 51 of the 252 windows in a run. The draws of record "Window draws of the
-  deck on the release 1.3 layout" cover the rest.
+- The DRC deck checks 51 of the 252 windows in a run. The 24 draws of record "Window draws of the
+  deck on the release 1.3 layout" checked 204 windows with no judged marker, and the other 48, most
+  of them over the SRAMs, were drawn by no seed and stay unchecked.
 - The kit has no LVS deck and no antenna rules. The GDS holds the SRAMs as empty cells.
 - The SRAM views are typical only, so timing through the SRAMs, power and IR drop are estimates.
 - An AHB reset that abandons a ``STATUS`` read after the core has seen it is not tested, and
