@@ -1024,9 +1024,12 @@ byte for byte. A fresh session then checks placement, the connection of every to
 antennas, writes the netlist and the GDS, and reports timing at SS and FF and the clock arrivals.
 The stage repairs nothing: a fix that breaks setup, hold or slew is changed by hand.
 
-Each fix has its own sign-off configuration with the same limits, modes and exceptions as the
-block's, its files in ``build/metal_eco/NAME/``, and a ``[frozen]`` table that starts from the base
-layout and keeps the base layers, pins, outline, clock tree and every metal and via layer that the
-stage reports unchanged. A fix that keeps the function is compared with the base's synthesized
-netlist, a functional fix with the netlist of its new RTL.
+A released fix is signed off by the block's own configuration, whose files are then the patched
+layout in ``build/metal_eco/NAME/``, and a trial fix by a configuration of its own with the same
+limits, modes and exceptions. Either has a ``[frozen]`` table that starts from the base layout and
+keeps the base layers, pins, outline, clock tree and every metal and via layer that the stage
+reports unchanged. A fix that keeps the function is compared with the base's synthesized netlist, a
+functional fix with the netlist of its new RTL. Release 1.3 is the first released fix: its base is
+release 1.2's layout, rebuilt from that release's commit (``make base``), and its patch is
+``eco/flush_cut.patch``.
 
