@@ -1,3 +1,7 @@
+# The crossing bounds (crossings.sdc) keep one period of the 850 MHz grade, as they always had in
+# this mode, whichever grade the part is.
+set core_period 1176
+
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
