@@ -2,20 +2,20 @@ include = "signoff/tjd.limits.toml"
 design = "design.json"
 patience = 3
 
-# The layout is release 1.2's, rebuilt from its commit, with the metal-only patch eco/flush_cut.patch
-# (make metal-eco). synth is the netlist of the changed RTL, which equiv holds the patched layout to.
+# The 850 MHz grade. The layout is the all-layer layout of the RTL, closed at the 950 MHz grade
+# (make flow), which signoff/tjd_950.toml signs off too. synth is the synthesized netlist that equiv
+# holds the layout to.
 [files]
 synth = "build/synth/tjd.v"
-def = "build/metal_eco/flush_cut/tjd.def"
-gds = "build/metal_eco/flush_cut/tjd.gds"
+def = "build/flow/final/tjd.def"
+gds = "build/flow/final/tjd.gds"
 
-# FROZEN
-# Every base layer of release 1.2 stays. The layers are those that the stage's report
-# (build/metal_eco/flush_cut/report.txt) lists as unchanged: the patch changes M1 to M4 and V1 to V3.
-[frozen]
-start = "build/base/source/build/flow/final/tjd.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+# POWER OF THE 850 MHZ GRADE
+# Release 1.1's target: 15% below release 1.0's 45.77 mW on the workload. The 950 MHz grade's
+# ceiling is in its locked limits.
+[[goal]]
+figure = "power_mw"
+max = 38.9
 
 # MODES
 [[mode]]
