@@ -12,9 +12,10 @@ def unit_of(pin):
     return name.split(".", 1)[0] if "." in name else "(top)"
 
 
-def main(report):
+def main(report, period=None, shorter=()):
     worst = {}
     failing = collections.Counter()
+    failing_at = {at: collections.Counter() for at in shorter}
     with open(report) as handle:
         for line in handle:
             match = ENDPOINT.match(line)
@@ -24,16 +25,28 @@ def main(report):
             unit = unit_of(endpoint)
             if slack < 0:
                 failing[unit] += 1
+            for at in shorter:
+                if slack - (period - at) < 0:
+                    failing_at[at][unit] += 1
             if unit not in worst or slack < worst[unit][0]:
                 worst[unit] = (slack, start, endpoint)
     if not worst:
         print(f"unit_slack: no endpoints in {report}", file=sys.stderr)
         return 2
-    print(f"{'unit':16s} {'worst ps':>9s} {'failing':>8s}  path")
+    print(f"{'unit':16s} {'worst ps':>9s} {'failing':>8s}" + "".join(f" {'at %g' % at:>8s}" for at in shorter) + "  path")
     for unit, (slack, start, endpoint) in sorted(worst.items(), key=lambda item: item[1][0]):
-        print(f"{unit:16s} {slack:9.1f} {failing[unit]:8d}  {start} -> {endpoint}")
+        print(f"{unit:16s} {slack:9.1f} {failing[unit]:8d}" + "".join(f" {failing_at[at][unit]:8d}" for at in shorter)
+              + f"  {start} -> {endpoint}")
     return 0
 
 
+# unit_slack.py REPORT [PERIOD SHORTER ...]: with the run's core period in ps, the endpoints that
+# would fail at each shorter period are counted too.
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1]))
+    arguments = sys.argv[1:]
+    if len(arguments) == 1:
+        sys.exit(main(arguments[0]))
+    if len(arguments) < 3:
+        print("usage: unit_slack.py REPORT [PERIOD SHORTER ...]", file=sys.stderr)
+        sys.exit(2)
+    sys.exit(main(arguments[0], float(arguments[1]), [float(value) for value in arguments[2:]]))
