@@ -64,14 +64,15 @@ proc sink_arrivals {clock} {
 }
 
 # The equalizer and the ECC front end are clocked at the cap, so the tree is
-# delayed at its root until its latest sink nears the top of the band.
+# delayed at its root until its latest sink nears the top of the band, as the
+# estimate before extraction sees it.
 proc delay_clock_root {estimate} {
-  global latency_band latency_top_margin root_delay_step root_delay_cell
+  global latency_band latency_top_margin latency_estimate_allowance root_delay_step root_delay_cell
   set root_net [[[ord::get_db_block] findBTerm core_clk] getNet]
   for {set step 0} {$step < 8} {incr step} {
     lassign [sink_arrivals core_clk] earliest latest
     puts [format "core_clk sinks at %.1f to %.1f ps" $earliest $latest]
-    if {$latest + $root_delay_step > [lindex $latency_band 1] - $latency_top_margin} {
+    if {$latest + $root_delay_step > [lindex $latency_band 1] - $latency_top_margin + $latency_estimate_allowance} {
       return
     }
     insert_buffer -net [$root_net getName] -buffer_cell $root_delay_cell \

@@ -80,6 +80,12 @@ set latency_margin 5
 # sign-off extraction did (run record "Release 1.0"), so the top of the band is aimed 10 ps under
 # the cap: the difference is covered, and 5 ps remain for the next change to the layout.
 set latency_top_margin 10
+# Before routing, the tree's latest sink is aimed up to 30 ps above that target. Extraction reads
+# the routed tree's latest sink about 10 ps earlier than the tree stage's estimate and its earliest
+# about 20 ps earlier, and the ECO stage's threshold voltage swaps pull the latest sinks down by
+# about 20 ps (run record "Routed layout of release 2.0"). A tree aimed at the target itself came
+# out with its earliest sinks 12 ps under the band, on leaves that were already at their smallest.
+set latency_estimate_allowance 30
 set root_delay_cell BUFx4_ASAP7_75t_R
 set root_delay_step 20
 # Options of the router's own tree builder come from the tools make include.
