@@ -11,7 +11,10 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 # SOURCES
 RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
 MACRO_MODELS := $(sort $(wildcard tests/models/*.sv))
-SDC_FUNC := constraints/func.sdc
+# The layout closes at the 950 MHz grade (func_950.sdc), and both grades sign it off. The 850 MHz
+# grade's functional constraints are func.sdc.
+SDC_FUNC := constraints/func_950.sdc
+SDC_FUNC_850 := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
@@ -91,22 +94,21 @@ lint: $(BUILD)/lint/cell_ports.sv
 -include tb/bench.mk
 -include tests/mutants/mutants.mk
 -include flow/flow.mk
--include flow/base.mk
 -include flow/metal_eco.mk
 
 # RELEASE LAYOUT
-# The layout of this release is the release 1.2 base with the patch of the metal-only stage. The
-# hand-off views, the cell checks and the own checks read it, and the flow of the RTL from scratch
-# stays for the next all-layer revision.
-LAYOUT_DEF := $(BUILD)/metal_eco/flush_cut/tjd.def
-LAYOUT_GDS := $(BUILD)/metal_eco/flush_cut/tjd.gds
-LAYOUT_NETLIST := $(BUILD)/metal_eco/flush_cut/tjd.v
+# Release 2.0 is an all-layer layout of the RTL, closed at the 950 MHz grade by make flow and signed
+# off at both grades. The hand-off views, the cell checks and the own checks read it. Release 1.3's
+# metal-only stage stays for fixes on this layout (make metal-eco PATCH=...).
+LAYOUT_DEF := $(FLOW_FINAL_DEF)
+LAYOUT_GDS := $(FLOW_GDS)
+LAYOUT_NETLIST := $(FLOW)/final/tjd.v
 HANDOFF_DEF := $(LAYOUT_DEF)
 HANDOFF_GDS := $(LAYOUT_GDS)
 SCAN_NETLIST := $(LAYOUT_NETLIST)
-SCAN_CHAINS := $(BASE_CHAINS)
+SCAN_CHAINS := $(FLOW)/scan_chains.txt
 CLOCK_INPUT_DEF := $(LAYOUT_DEF)
-CLOCK_PLACED_DEF := $(BASE_PLACED_DEF)
+CLOCK_PLACED_DEF := $(FLOW_PLACED_DEF)
 SPARE_DEF := $(LAYOUT_DEF)
 
 -include flow/handoff.mk
@@ -147,11 +149,18 @@ equivalence: $(EQ_NETLIST) $(KIT)/approved_cells.txt
 SIGNOFF_OUT := $(BUILD)/signoff
 EARLY_INPUT = $(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
 
+# The 950 MHz grade's configuration (signoff/tjd_950.toml) and design description (design_950.json)
+# are derived from the 850 MHz grade's by scripts/speed_grade.py, and must stay so.
+speed-grade-check:
+	python3 scripts/speed_grade.py --check
+	python3 scripts/speed_grade.py --check --config-out tests/cases/grade/stale_tjd_950.toml; test $$? -eq 1
+
 signoff-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
 signoff-early: $(EARLY_INPUT)
-	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/ci_early
+	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/ci_early_$(TOP)
+	signoff run signoff/$(TOP)_950.toml --early $(EARLY_INPUT) --out $(SIGNOFF_OUT)/ci_early_$(TOP)_950
 
 # The own clock check runs after the sign-off command, on the sign-off run's own extraction of each
 # corner, which gives a few ps more clock insertion than the flow's.
@@ -161,6 +170,7 @@ SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/$(TOP)/parasitics
 # Splits the power of the last whole sign-off run by SRAM, clock tree, unit and register bank
 # (scripts/power_breakdown.py), with each register's clock-pin power from an own analysis of the same
 # layout, activity and extraction (scripts/flop_clock_power.tcl).
+# Give SIGNOFF_RUN=$(SIGNOFF_OUT)/tjd_950 and another POWER_BREAKDOWN for the 950 MHz grade.
 SIGNOFF_RUN = $(SIGNOFF_OUT)/$(TOP)
 POWER_BREAKDOWN = $(BUILD)/power_breakdown
 
@@ -182,16 +192,18 @@ clock-cells: $(KIT)/approved_cells.txt
 	python3 scripts/clock_tree_cells.py $(foreach macro,$(MACROS),--lef $(KIT)/lef/$(macro).lef) \
 		tree=$(FLOW)/7_cts.def final=$(FLOW_FINAL_DEF)
 
-# The whole run records its figures in runs/signoff.csv, which the next run's record check compares with.
+# Each grade's whole run has its own folder and records its figures in runs/signoff.csv, which the
+# next run's record check compares with. Both read the same layout and extract it alike, so the own
+# checks take the 850 MHz run's extraction.
 signoff: all
-	signoff run signoff/$(TOP).toml --record
-	$(MAKE) owncheck FLOORPLAN_DEF=$(BASE_PLACED_DEF) FLOORPLAN_CHAINS=$(BASE_CHAINS) \
-		$(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(SIGNOFF_PARASITICS)/$(corner).spef)
+	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run signoff/$(TOP)_950.toml --record --out $(SIGNOFF_OUT)/$(TOP)_950
+	$(MAKE) owncheck $(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(SIGNOFF_PARASITICS)/$(corner).spef)
 
 # TOP TARGETS
 # The steps of test run one after another, cheap checks first, so that a failure stops the rest early.
 test:
-	$(MAKE) lint check-cases model-test owncheck-cases check-floorplan-cases
+	$(MAKE) lint speed-grade-check check-cases model-test owncheck-cases check-floorplan-cases
 	$(MAKE) signoff-function
 	$(MAKE) mutant-check mutant-check-case
 	$(MAKE) place
@@ -199,7 +211,7 @@ test:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 
-all: kit synth vectors bench metal-eco handoff check-cells slvt
+all: kit synth vectors bench flow handoff check-cells slvt
 	$(MAKE) equivalence EQ_NETLIST=$(SYNTH_NETLIST)
 
-.PHONY: all kit synth lint check-cells slvt check-cases equivalence signoff-function signoff-early signoff power-breakdown clock-cells test
+.PHONY: all kit synth lint check-cells slvt check-cases equivalence speed-grade-check signoff-function signoff-early signoff power-breakdown clock-cells test

@@ -128,6 +128,13 @@ FLOW_PLACED_DEF := $(FLOW)/6_place.def
 FLOW_FINAL_DEF := $(FLOW)/final/tjd.def
 FLOW_GDS := $(FLOW)/final/tjd.gds
 
+# Another build of the same commit, elsewhere, must give the same layout: the DEF byte for byte and
+# the GDS record for record, the dates of writing aside.
+layout-compare: $(FLOW_FINAL_DEF) $(FLOW_GDS)
+	@test -n "$(LAYOUT_REFERENCE)" || { echo "set LAYOUT_REFERENCE to the final folder of another build"; exit 1; }
+	cmp $(FLOW_FINAL_DEF) $(LAYOUT_REFERENCE)/tjd.def
+	python3 scripts/gds_compare.py $(FLOW_GDS) $(LAYOUT_REFERENCE)/tjd.gds
+
 floorplan: $(FLOW)/3_pdn.odb
 place: $(FLOW)/6_place.odb check-floorplan
 cts: $(FLOW)/7_cts.odb
@@ -136,7 +143,7 @@ eco: $(FLOW)/9_eco.odb
 finish: $(FLOW_FINAL_DEF) $(FLOW_GDS)
 flow: place finish
 
-.PHONY: floorplan place cts route eco finish flow check-floorplan check-floorplan-cases
+.PHONY: floorplan place cts route eco finish flow layout-compare check-floorplan check-floorplan-cases
 
 # POWER ESTIMATE BEFORE ROUTING
 # The bench's workload runs on the netlist of a stage before routing (by default the one after the

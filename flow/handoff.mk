@@ -3,7 +3,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_DEF ?= $(FLOW_FINAL_DEF)
 HANDOFF_GDS ?= $(FLOW_GDS)
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_MODES := func shift
+# One functional SDC for each speed grade: tjd_func.sdc (850 MHz) and tjd_func_950.sdc (950 MHz).
+HANDOFF_MODES := func func_950 shift
 HANDOFF_INPUTS = $(HANDOFF_DEF) flow/handoff.tcl $(FLOW_SETTINGS) $(KIT)/approved_cells.txt
 HANDOFF_ENV = HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF) KIT_DIR=$(KIT) FLOW_BUILD=$(FLOW)
 
@@ -85,13 +86,14 @@ HANDOFF_CHECK = python3 flow/handoff/check_views.py --def $(HANDOFF_DEF) --netli
 	--work $(HANDOFF)/check --cells ss "$(LIB_SS)" --cells tt "$(LIB_TT)" --cells ff "$(LIB_FF)"
 HANDOFF_GOOD = --lef $(HANDOFF)/tjd.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),--lib $(corner) $(HANDOFF)/tjd_$(corner).lib --spef $(corner) $(HANDOFF)/tjd_$(corner).spef) \
-	--sdc func $(HANDOFF)/tjd_func.sdc $(SDC_FUNC) --sdc shift $(HANDOFF)/tjd_shift.sdc $(SDC_SHIFT)
+	--sdc func $(HANDOFF)/tjd_func.sdc $(SDC_FUNC_850) --sdc func_950 $(HANDOFF)/tjd_func_950.sdc $(SDC_FUNC) \
+	--sdc shift $(HANDOFF)/tjd_shift.sdc $(SDC_SHIFT)
 HANDOFF_CASES := $(BUILD)/cases/handoff
 
 # The views must pass, and each bad case must fail with a finding (exit 1), not a crash.
 check-handoff: $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK) $(HANDOFF_GOOD)
-	python3 tests/cases/handoff/make_cases.py --views $(HANDOFF) --out $(HANDOFF_CASES) --sdc $(SDC_FUNC)
+	python3 tests/cases/handoff/make_cases.py --views $(HANDOFF) --out $(HANDOFF_CASES) --sdc $(SDC_FUNC_850)
 	for case in $$(cat $(HANDOFF_CASES)/cases.txt); do \
 		$(HANDOFF_CHECK) $$(cat $(HANDOFF_CASES)/$$case.args) > $(HANDOFF_CASES)/$$case.log 2>&1; \
 		test $$? -eq 1 || { cat $(HANDOFF_CASES)/$$case.log; echo "bad case $$case was not caught"; exit 1; }; \

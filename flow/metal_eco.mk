@@ -1,9 +1,10 @@
 # METAL-ONLY ECO
 # A patch of connections on spare cells, routed on the base layout with
 # every other wire held, into $(BUILD)/metal_eco/NAME/ for the patch NAME.
-PATCH ?= eco/flush_cut.patch
-METAL_ECO_BASE ?= $(BASE_DEF)
-METAL_ECO_MAP ?= spare_x6y1_flop0=u_regs.flush_cut_seen
+# The base is the release layout of make flow; give PATCH=eco/NAME.patch.
+PATCH ?=
+METAL_ECO_BASE ?= $(FLOW_FINAL_DEF)
+METAL_ECO_MAP ?=
 METAL_ECO_NAME = $(basename $(notdir $(PATCH)))
 METAL_ECO_DIR = $(BUILD)/metal_eco/$(METAL_ECO_NAME)
 METAL_ECO_BASE_DIR = $(BUILD)/metal_eco/base_timing

@@ -28,7 +28,10 @@ xprop-cases:
 # given as CLOCK_INPUT_DEF is read with wire estimates from its placement.
 # ASAP7 has one RC set, so one SPEF serves every corner unless one is given
 # per corner.
-CLOCK_DIR := $(OWNCHECK)/clock
+# The port boundary depends on the period, so the check runs for each grade: CLOCK_SDC gives the
+# grade's functional constraints and CLOCK_DIR its folder.
+CLOCK_SDC ?= $(SDC_FUNC)
+CLOCK_DIR ?= $(OWNCHECK)/clock
 CLOCK_INPUT_DEF ?= $(FLOW)/final/tjd.def
 CLOCK_INPUT_SPEF ?= $(if $(filter $(FLOW)/final/tjd.def,$(CLOCK_INPUT_DEF)),$(FLOW)/final/tjd.spef)
 CLOCK_INPUT_SPEF_SS ?= $(CLOCK_INPUT_SPEF)
@@ -42,7 +45,7 @@ CLOCK_SECTIONS := "neighbours" "port smp_ setup" "port smp_ hold" "port dec_ set
 # $(call clock_insertion,DEF,SPEF,NAME,SETTINGS)
 define clock_insertion
 @mkdir -p $(CLOCK_DIR)
-$(4) KIT_DIR=$(KIT) SDC_FUNC=$(SDC_FUNC) CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_REPORT=$(CLOCK_DIR)/$(3).rpt \
+$(4) KIT_DIR=$(KIT) SDC_FUNC=$(CLOCK_SDC) CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_REPORT=$(CLOCK_DIR)/$(3).rpt \
 	timeout $(CLOCK_TIMEOUT_S) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_insertion.tcl \
 	> $(CLOCK_DIR)/$(3).log 2>&1; echo $$? > $(CLOCK_DIR)/$(3).status
 @grep -E '^(Error|CLOCK INSERTION|PORT BOUNDARY)' $(CLOCK_DIR)/$(3).log || echo "CLOCK INSERTION FAIL: cannot run, see $(CLOCK_DIR)/$(3).log"
@@ -82,7 +85,11 @@ clock-insertion-cases: $(CLOCK_PLACED_DEF) $(CLOCK_INPUT_DEF) $(KIT)/approved_ce
 	@test "$$(cat $(CLOCK_DIR)/late_neighbours.status)" = 1 && \
 		grep -q '^PORT BOUNDARY FAIL at SS: .*smp_ setup -.*dec_ hold -' $(CLOCK_DIR)/late_neighbours.log
 
-.PHONY: clock-insertion clock-insertion-cases
+# The same check with the 850 MHz grade's constraints.
+clock-insertion-850:
+	$(MAKE) clock-insertion CLOCK_SDC=$(SDC_FUNC_850) CLOCK_DIR=$(OWNCHECK)/clock_850
+
+.PHONY: clock-insertion clock-insertion-850 clock-insertion-cases
 
 # SCAN SHIFT
 SCAN_DIR := $(OWNCHECK)/scan
@@ -172,7 +179,7 @@ check-spares-cases: $(SPARE_DEF) $(PATCH) $(KIT)/approved_cells.txt
 
 # ALL OWN CHECKS
 # Utilization, outline and pin sides are held by the floorplan check.
-owncheck: xprop scan-shift clock-insertion check-floorplan check-pins check-spares
+owncheck: xprop scan-shift clock-insertion clock-insertion-850 check-floorplan check-pins check-spares
 owncheck-cases: xprop-cases scan-shift-cases
 owncheck-flow-cases: scan-shift-flow-cases clock-insertion-cases check-spares-cases
 
