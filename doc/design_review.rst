@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
 failing cases through it. The table keeps each finding with its fix and the test or run that covers
 it. DR14 and DR15 came from the bench, DR16 to DR19 from a second review of the plan, and DR20 to
 DR29 from the review of the fill and zone-row change, DR30 to DR34 from the review of release 1.0,
-and DR38 to DR41 from the review of release 1.2.
+DR38 to DR41 from the review of release 1.2, SG1 to SG8 from the review of the speed-grade plan, and
+DR42 and DR43 from the layout runs of release 2.0.
 Bench runs are named by their plusargs
 (``test=NAME``), and the record of each layout run is in the run table.
 
@@ -364,3 +365,82 @@ Bench runs are named by their plusargs
        equiv check proves the patched layout against the resynthesized changed RTL, and the own step
        proves the flow from scratch against the RTL in CI.
      - integration notes, section Equivalence; sign-off ``equiv`` of run record "Release 1.3"
+   * - SG1
+     - At 1,000 ps the one-cycle ACS loop of release 1.3 is about 76 ps short. It already has
+       precomputed differences, one carry-save row, parallel compares and SLVT cells, and its 256
+       path-metric and decision flops cannot be SLVT, so 1 GHz has no change left that keeps the
+       function.
+     - serious
+     - The faster grade is 950 MHz (1,052 ps), set from the routed slack of each unit on release 1.3,
+       where the loop needed about 23 ps plus the difference between the flow's and sign-off's
+       extraction.
+     - per-unit tables at 1,052 and 1,000 ps on release 1.3 and after each layout step of release
+       2.0; sign-off of ``tjd_950`` (run records "Timing plan of the 950 MHz grade", "Routed layout
+       of release 2.0", "Release 2.0")
+   * - SG2
+     - The plan's cost list named only the BMU, the ACS and the sample port, while at 1,000 ps the
+       branch stage, the adaptation's term paths, the traceback's best-state search and the input
+       stage's window gate fail too.
+     - serious
+     - The timing plan lists every unit from the routed reports, and work goes only where a table
+       shows a failing endpoint.
+     - the same per-unit tables after each layout run
+   * - SG3
+     - Sign-off runs the bench and the power workload at the first clock's period of the design
+       description. A 950 MHz configuration reading the 850 MHz description would measure 850 MHz
+       activity against the 950 MHz power and IR limits.
+     - serious
+     - ``tjd_950`` reads ``design_950.json`` with core_clk at 1.052 ns, derived from ``design.json`` by
+       ``scripts/speed_grade.py``, whose check runs in CI.
+     - the power check of ``tjd_950``, whose workload time is 1,052/1,176 of ``tjd``'s (run record
+       "Release 2.0"); ``make speed-grade-check`` and its bad case
+   * - SG4
+     - The first power arithmetic counted the SRAMs' 0.9 mW of leakage twice, and the 850 MHz ceiling
+       of 38.9 mW stood in no configuration.
+     - minor
+     - The 950 MHz ceiling is 43.4 mW (specification, section Speed grades), and ``tjd`` has a goal
+       of at most 38.9 mW.
+     - the power goals of both configurations (run record "Release 2.0")
+   * - SG5
+     - A register added on the decision output either strands a stream's last step or moves
+       ``dec_valid`` against the step.
+     - minor
+     - No pipeline stage is added. The RTL of release 1.3 is kept, and timing is recovered by
+       synthesis, sizing, threshold voltage, placement and the clock tree.
+     - the locked bench on the RTL and on the synthesized and final netlists, at both periods (bench
+       and gatesim of both configurations)
+   * - SG6
+     - Calling the reference "the RTL of release 1.3" would contradict any RTL change made for timing.
+     - minor
+     - The RTL is the reference for the layout's equivalence. No RTL change was needed, so every unit
+       is its release 1.3 version and no unit comparison against 1.3 arises.
+     - ``equiv`` and ``rtl`` of both configurations; the RTL files equal those of ``5101c9e``
+   * - SG7
+     - With one functional SDC at 1.176 ns, ``tjd_950`` would fail its period limit and the hand-off
+       would carry no 950 MHz constraints.
+     - minor
+     - An SDC per grade (``func.sdc``, ``func_950.sdc``) with the common part written once
+       (``func_common.sdc``), for the flow, sign-off and the hand-off.
+     - timing of both configurations; ``make check-handoff`` on both hand-off SDCs
+   * - SG8
+     - Both grades sign off at the slow corner, so a bin would select nothing.
+     - minor
+     - No binning is claimed: 950 MHz is the clock of a derivative SoC, and the 850 MHz SoC uses the
+       same layout (specification, section Speed grades; hand-off note).
+     - none needed
+   * - DR42
+     - The hand-off note gave +16.3 ps as sign-off's worst sample hold at FF for release 1.3. That
+       figure was the own port boundary check's timing of sign-off's extraction; sign-off's own
+       tables give +17.4 ps, and its worst hold, +16.7 ps, is a scan link.
+     - minor
+     - The note takes each sign-off figure from sign-off's own timing tables
+       (``scripts/port_slack.py``) and names the own check's figures as such.
+     - hand-off note, section Release 2.0
+   * - DR43
+     - Closed at 950 MHz with the tree aimed at the band's target before routing, the routed tree
+       spread from 307.6 to 339.9 ps, and 234 sinks on small leaves already at their smallest buffer
+       lay under the band.
+     - moderate
+     - The tree stage aims the latest sink up to 30 ps above the target, and the ECO stage's
+       threshold swaps bring the top back, as on the earlier layouts.
+     - own clock check at both grades (run record "Routed layout of release 2.0")

@@ -40,7 +40,7 @@ Clocks
      - Uncertainty (setup, hold)
    * - core_clk
      - core_clk
-     - 1.176 ns
+     - 1.176 ns (850 MHz grade), 1.052 ns (950 MHz grade)
      - 10 ns
      - 35 ps, 10 ps
    * - hclk
@@ -48,6 +48,11 @@ Clocks
      - 2.5 ns
      - 10 ns
      - 75 ps, 10 ps
+
+From release 2.0 one layout serves two speed grades (specification, section Speed grades). The
+drive SoC clocks the core at 850 MHz and times the block with ``tjd_func.sdc``. Its 950 MHz
+derivative times it with ``tjd_func_950.sdc``. Both SoCs use ``tjd_shift.sdc`` for scan shift, the
+same timing models, netlist, parasitics, abstract and GDS, and every budget below in picoseconds.
 
 The two clocks are asynchronous to each other. Every crossing inside the block is a qualified
 4-phase handshake or a two-flop synchronizer, so the chip needs no relation between them. The
@@ -125,7 +130,7 @@ port. Inputs are driven by a BUFx2 (the clocks by a BUFx4), and outputs see 5 fF
    * - scan_en, scan_in[14:0], scan_out[14:0]
      - north
      - core_clk
-     - 470 ps
+     - 40% of the period (470.4 ps at 850 MHz, 420.8 ps at 950 MHz)
      - 4 ns
    * - scan_in[15], scan_out[15]
      - north
@@ -135,7 +140,7 @@ port. Inputs are driven by a BUFx2 (the clocks by a BUFx4), and outputs see 5 fF
    * - core_rst_n
      - south
      - none
-     - at most 1.176 ns to the synchronizer, no hold check
+     - at most one core period to the synchronizer, no hold check
      - same
 
 The neighbours are clocked at 350 ps while the budgets count from the block's mean arrival,
@@ -176,7 +181,7 @@ Power
 The block has one supply, ``VDD`` and ``VSS``. Both are pins on M9 straps of 1.6 um at a 20 um
 pitch, running north to south over the core, and the chip's grid must land on them from
 above. The block's grid is sized for a static drop of 3% per rail measured from these pins, with
-each SRAM taken at 1.2 mW. The chip's own drop down to the pins adds to the block's, so the chip
+each SRAM taken at 1.2 mW at 850 MHz and 1.35 mW at 950 MHz. The chip's own drop down to the pins adds to the block's, so the chip
 grid must stay within what remains of the supply tolerance. The SRAM power rests on the
 macros' typical-only views and on the 1.2 mW per macro that sign-off adds from the requirements, so
 the block's drop figure is an estimate.
@@ -207,8 +212,9 @@ committed after each change of the layout.
      - Timing model per corner (slow, typical, fast)
    * - tjd_ss.spef, tjd_tt.spef, tjd_ff.spef
      - Parasitics per corner
-   * - tjd_func.sdc, tjd_shift.sdc
-     - Constraints per mode, with the port budgets as plain numbers
+   * - tjd_func.sdc, tjd_func_950.sdc, tjd_shift.sdc
+     - Constraints per mode and grade (func at 850 MHz, func at 950 MHz, shift), with the port
+       budgets as plain numbers
 
 We deliver the constraints as an integrator reads them, self-contained and in plain numbers. The
 committed constraints count each port delay from the clock arrival at the register nearest the
@@ -227,6 +233,9 @@ timers found different mean arrivals of core_clk on a routed layout of this bloc
 
 Notes on the other views:
 
+- The timing models serve both grades. Written from either grade's functional constraints, each
+  of the three came out the same line for line on the release 2.0 layout, because an arc's delay
+  does not depend on the period.
 - Each timing model is written in a session of its own with only its corner loaded. With several
   corners loaded, the fast model would carry the slow clock-to-output delays and hide hold misses
   at the chip.
@@ -272,23 +281,28 @@ M1 to M4 and V1 to V3 masks. Every other mask, the pins and the LEF abstract are
 1.2. A chip that has taped out release 1.2's base masks takes release 1.3 with the new metal masks,
 the new timing models and the new netlist, and its floorplan stays as it is.
 
+Release 2.0 is a new layout of every mask with its own spare clusters. Its outline, pins and
+abstract are those of release 1.0, so a chip moves to it with a full mask set and its floorplan
+unchanged.
+
 Equivalence
 -----------
 
-From release 1.3 the layout is a patched base, and three steps share the proof of its function:
+From release 2.0 the layout is again built from the RTL by the flow, and three steps share the
+proof of its function:
 
-- Sign-off's equiv check proves the netlist of the patched layout equal to the netlist that
-  synthesis makes from the changed RTL, register by register, and fails on any point that it does
-  not decide. This is the proof of the metal-only change.
-- Sign-off's RTL check compares the same netlist with the changed RTL directly, by proof where it
-  can and over random cycles for the rest.
-- ``make equivalence`` proves a netlist equal to the RTL with the synthesis stages as hints. In CI
-  it takes the placed netlist of the flow from scratch, which stays ready for the next all-layer
-  revision, and in the release run the synthesized netlist. It has never decided a patched netlist
-  (record "Trial of the metal-only ECO stage"), so it is not run on one.
+- Sign-off's equiv check proves the netlist of the routed layout equal to the netlist that
+  synthesis makes from the RTL, register by register, and fails on any point that it does not
+  decide. Each grade's configuration runs it on the same layout.
+- Sign-off's RTL check compares the same netlist with the RTL directly, by proof where it can and
+  over random cycles for the rest.
+- ``make equivalence`` proves a netlist equal to the RTL with the synthesis stages as hints. CI
+  runs it on the placed netlist of the flow, and ``make signoff`` on the synthesized netlist.
 
-``make eco-verify`` compares the patched base netlist with the synthesized netlist over random
-patterns, as a quick check while a patch is written. It proves nothing.
+Release 1.3 was a patched base, whose proof was sign-off's equiv check of the patched layout
+against the synthesized changed RTL. ``make eco-verify`` compares a patched netlist with the
+synthesized netlist over random patterns, as a quick check while a patch is written. It proves
+nothing.
 
 The sign-off RTL check leaves some of its compare points to random cycles, 912 of 28,949 on release
 1.2. In the run of record "Compare points of the RTL check" it left 909 of 26,368, and we found them

@@ -3,7 +3,8 @@ Stonechat-TJD specification
 
 Stonechat-TJD is the pattern-dependent transition-jitter trellis detector of a HAMR read channel.
 It takes two equalized 6-bit samples per core cycle and returns two decided bits per core cycle,
-with sector markers, at 850 MHz on ASAP7. Each branch metric weights the squared error of its data
+with sector markers, at 850 MHz on ASAP7, and at 950 MHz in its faster speed grade (section Speed
+grades). Each branch metric weights the squared error of its data
 pattern by the inverse of that pattern's noise variance and adds the log of the variance, because
 transition jitter makes the noise depend on the written pattern. The variances adapt from the
 detector's own delayed decisions, per head and zone.
@@ -645,7 +646,7 @@ Clocks and resets
      - Domain
    * - core_clk
      - core_clk
-     - 1.176 ns
+     - 1.176 ns (850 MHz grade), 1.052 ns (950 MHz grade)
      - 10 ns
      - everything but the AHB slave
    * - hclk
@@ -699,6 +700,94 @@ form chain 15 and the core flops are balanced over chains 0 to 14. ASAP7's scan 
 the chains invert. Every enabled register bank and every SRAM macro has a clock gate (ICG cell)
 whose test enable is tied to ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are
 stitched in the layout.
+
+Speed grades
+------------
+
+One layout serves two SoCs. The drive SoC clocks the read channel at 850 MHz (1.7 Gb/s), and its
+faster derivative at 950 MHz (1.9 Gb/s). The block is closed at 950 MHz and signed off twice, once
+against each grade's limits. Both grades decide two bits per core cycle with the same function at
+the ports, cycle for cycle. No pipeline stage is added for the faster grade: the adaptation feeds
+back into the branch metrics, so an extra step would change the decisions, and an extra output
+stage would move ``dec_valid`` against the step and the flush. Every offset of section Pipeline
+offsets and the latency bound of 1,028 cycles hold in both grades.
+
+The 950 MHz grade is the clock of another SoC, not a bin. The layout is signed off at 950 MHz at
+the slow corner, so every good part runs at either clock, and nothing is screened by speed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - 850 MHz grade
+     - 950 MHz grade
+   * - Core clock period (func)
+     - 1,176 ps
+     - 1,052 ps
+   * - Setup uncertainty, core clock and fabric clock
+     - 35 ps, 75 ps
+     - 35 ps, 75 ps
+   * - Hold uncertainty
+     - 10 ps
+     - 10 ps
+   * - On-chip variation
+     - 5% early and late
+     - 5% early and late
+   * - Sample inputs, decision outputs, AHB
+     - 530 ps, 650 ps, 1.25 ns
+     - 530 ps, 650 ps, 1.25 ns
+   * - Neighbours' clock depth for the port budgets
+     - 350 ps
+     - 350 ps
+   * - Insertion delay to every flop and SRAM pin (SS)
+     - at most 350 ps
+     - at most 350 ps
+   * - SRAM macro at full activity
+     - 1.2 mW
+     - 1.35 mW
+   * - Power of the workload
+     - at most 38.9 mW
+     - at most 43.4 mW
+   * - Static IR drop
+     - at most 3% per rail
+     - at most 3% per rail
+   * - SLVT share
+     - at most 28% of instances
+     - at most 28% of instances
+   * - Throughput, latency
+     - 2 bits per cycle, at most 1,040 cycles
+     - 2 bits per cycle, at most 1,040 cycles
+
+Everything outside the core period is kept in picoseconds. The equalizer and the ECC front end are
+the same silicon at the same voltage in both SoCs, so their share of a boundary path does not scale
+with the period, and the block absorbs the shorter cycle. The fabric clock, the scan shift at
+100 MHz and the shift mode's constraints are the same in both grades.
+
+Power of the faster grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 mW per macro at full activity is energy per cycle at 850 MHz, so at 950 MHz it is
+1.2 x 1,176 / 1,052 = 1.341 mW, which we round up to 1.35 mW. The 950 MHz ceiling follows from the
+850 MHz one in the same way. Of 38.9 mW, 8.4 mW are the seven macro terms and 0.94 mW is leakage of
+cells and SRAMs, which does not depend on the clock. The other 29.56 mW scale to 33.04 mW, and with
+9.45 mW of macro terms and the leakage the ceiling is 43.4 mW. Leakage is counted once here, since
+the 0.94 mW already holds the SRAMs' own.
+
+Constraints and sign-off configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each grade has its own functional SDC, ``func.sdc`` at 1,176 ps and ``func_950.sdc`` at 1,052 ps.
+Both set the core period and then read ``func_common.sdc``, which holds the fabric clock, the
+uncertainties, the port budgets, the drivers, loads and derates, the crossings and the reset. Two
+constraints there follow the grade's period. The scan ports keep the tester's 40% of the period in
+func, and each crossing is bounded by one core period. The shift mode keeps ``shift.sdc`` unchanged,
+with its crossing bounds at 1,176 ps in both grades.
+
+Sign-off runs the bench and the power workload at the first clock's period of the design
+description that it reads. The 950 MHz configuration therefore reads its own description, with
+core_clk at 1.052 ns, so that its power and IR drop are measured on a 950 MHz workload. The flow
+and the hand-off read ``func_950.sdc``, and the hand-off gives an SDC for each grade. The timing
+models do not depend on the grade.
 
 Physical plan
 -------------
@@ -797,7 +886,9 @@ SRAM clock pins within 350 ps at the slow corner, with the SRAMs on the register
 and the ECC front end are clocked at that depth, while sign-off counts port budgets from this block's
 mean arrival. We therefore build the tree to a band of 320 to 350 ps at the slow corner rather than to
 its minimum, and our own script reports the port registers' arrival against 350 ps. ``scan_en`` has
-its own buffer tree.
+its own buffer tree. Extraction reads the routed tree 10 to 20 ps earlier than the estimates before
+routing, so the tree stage aims its latest sink up to 30 ps above the band's target, and the ECO
+stage brings the latest sinks back under it with faster clock cells.
 
 Vt plan
 ~~~~~~~
@@ -805,17 +896,63 @@ Vt plan
 The approved cell list removes every cell below x1 drive (xp2, xp25, xp33, xp5, xp67 and xp75 sizes)
 and every SLVT flop, latch and clock gate, and keeps tap, fill and decap cells. A build-time script
 writes filtered copies of the kit's Liberty and LEF, and every step reads only those. RVT is the base,
-LVT serves the BMU and ACS, and SLVT is kept to the ACS loop and clock buffers, under 28% of
-instances.
+and synthesis picks each cell's threshold from timing and leakage among all three. SLVT is thereby kept
+to the critical loops and to the clock buffers that the ECO stage speeds up, under 28% of instances
+(5.4% in the layout of release 2.0).
 
 Timing budget of the ACS loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the slow corner the loop has 1,176 ps less 35 ps of uncertainty, about 60 ps of clock-to-Q, 25 ps
-of setup and the 5% derate, which leaves about 1,000 ps for logic and wire. We plan about 250 ps for
-the 14-bit add, 250 ps for the compares, 60 ps for the decode, 120 ps for the select with its fan-out
-and up to 100 ps of wire across the butterfly. Branch-metric differences are formed outside the loop
-so that each compare is one carry-save add and one sign.
+The loop closes in one cycle at both grades, so the 950 MHz grade sets its budget. At the slow
+corner it has 1,052 ps less 35 ps of uncertainty, about 60 to 90 ps of clock-to-Q, 20 to 25 ps of
+setup and the 5% derate, which leaves about 888 ps for logic and wire (about 1,000 ps at 1,176 ps).
+Branch-metric differences are formed outside the loop, so that each compare is one carry-save add
+and one sign.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the loop
+     - Plan at 1,176 ps
+     - Release 1.3, 1,176 ps
+     - Release 2.0, 1,052 ps
+   * - Clock-to-Q
+     - 60
+     - 68
+     - 90
+   * - Metric fan-out to the compares
+     - with the wire
+     - 57
+     - 169
+   * - Add and compare
+     - 500
+     - 652
+     - 434
+   * - Decode of the decision
+     - 60
+     - 76
+     - 138
+   * - Select with its fan-out
+     - 120
+     - 161
+     - 105
+   * - Wire across the butterfly
+     - up to 100
+     - in the cells
+     - in the cells
+   * - Data path
+     - about 1,000
+     - 1,015
+     - 936
+
+The measured columns are the worst loop path of each layout on its hand-off extraction at SS, in
+ps (run record "Timing plan of the 950 MHz grade"). The loop needed about 23 ps more than release
+1.3 gave at 1,176 ps, plus the 15 ps or so by which the flow's extraction reads worse than
+sign-off's. It gained about 100 ps of logic, without a change to the RTL. Synthesized at 1,176 ps,
+the add and compare was a ripple of ten full-adder carry cells. Synthesized at 1,052 ps, it is a
+carry tree of AND-OR and majority cells, 218 ps faster. The tree loads the metric more, so its
+fan-out takes 112 ps more, and the scan flop at the start is RVT where release 1.3 had LVT (22 ps).
+What is left of the gain is the loop's sign-off slack at 1,052 ps.
 
 Power plan
 ~~~~~~~~~~
