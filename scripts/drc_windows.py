@@ -12,6 +12,9 @@ WINDOW = 10.0
 HALO = 1.0
 VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)  # V1 to V8 in the ASAP7 layer map
 DRAWN = re.compile(r"ran on (\d+) of the die's (\d+) windows")
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+BANDS = ((0, 0, "none"), (1, 49, "1 to 49"), (50, 199, "50 to 199"), (200, 349, "200 to 349"),
+         (350, None, "350 or more"))
 
 
 class Grid:
@@ -27,6 +30,7 @@ class Grid:
                     break
             else:
                 sys.exit(f"{def_path}: no UNITS and DIEAREA")
+        self.units = units
         self.left, self.bottom = min(numbers[0::2]), min(numbers[1::2])
         self.width = max(numbers[0::2]) - self.left
         self.height = max(numbers[1::2]) - self.bottom
@@ -55,6 +59,81 @@ class Grid:
     def name(self, window):
         x1, y1, x2, y2 = self.box(window)
         return f"column {window[0]}, row {window[1]} ({x1:.2f} to {x2:.2f} um, {y1:.2f} to {y2:.2f} um)"
+
+
+def read_macro_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        name = None
+        found = 0
+        try:
+            with open(path) as handle:
+                for line in handle:
+                    words = line.split()
+                    if words[:1] == ["MACRO"]:
+                        name = words[1]
+                    elif words[:1] == ["SIZE"] and name:
+                        sizes[name] = (float(words[1]), float(words[3]))
+                        found += 1
+        except OSError as error:
+            sys.exit(f"{path}: {error}")
+        if not found:
+            sys.exit(f"{path}: no MACRO with a SIZE")
+    return sizes
+
+
+def read_components(def_path, grid, sizes):
+    cells = {}
+    macros = []
+    statement = []
+    inside = False
+    with open(def_path) as handle:
+        for line in handle:
+            words = line.replace("(", " ").replace(")", " ").split()
+            if words[:1] == ["COMPONENTS"]:
+                inside = True
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                break
+            if not inside:
+                continue
+            statement += words
+            if statement[-1:] != [";"]:
+                continue
+            name, master = statement[1], statement[2]
+            status = next((word for word in ("PLACED", "FIXED") if word in statement), None)
+            if status:
+                at = statement.index(status)
+                x, y = (int(word) / grid.units for word in statement[at + 1:at + 3])
+                orient = statement[at + 3]
+                if master in sizes:
+                    width, height = sizes[master]
+                    if orient in ("E", "W", "FE", "FW"):
+                        width, height = height, width
+                    macros.append((name, master, db.DBox(x, y, x + width, y + height)))
+                elif not PHYSICAL.match(master):
+                    window = grid.index(x, y)
+                    cells[window] = cells.get(window, 0) + 1
+            statement = []
+    if not inside:
+        sys.exit(f"{def_path}: no COMPONENTS")
+    return cells, macros
+
+
+def covering_macro(grid, window, macros):
+    area = db.DBox(*grid.box(window))
+    best = None
+    for name, master, box in macros:
+        share = (area & box).area() / area.area()
+        if share > 0 and (best is None or share > best[2]):
+            best = (name, master, share)
+    return best
+
+
+def band(count):
+    for low, high, label in BANDS:
+        if count >= low and (high is None or count <= high):
+            return label
 
 
 def locate(path, grid):
@@ -122,17 +201,23 @@ def judged_markers(run, check):
 
 def main():
     parser = argparse.ArgumentParser(description="windows drawn by sign-off drc runs, their union and the windows left")
-    parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF, for its DIEAREA")
+    parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF, for its die and placed cells")
+    parser.add_argument("--lef", action="append", default=[], help="a macro's LEF, for its size (without one, a macro counts as a cell)")
     parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs")
     args = parser.parse_args()
 
     grid = Grid(args.def_path)
+    cells, macros = read_components(args.def_path, grid, read_macro_sizes(args.lef))
     print(f"die {grid.width:.3f} x {grid.height:.3f} um: {grid.columns} x {grid.rows} windows "
           f"of {grid.pitch_x:.3f} x {grid.pitch_y:.3f} um")
 
     union = set()
+    chosen = {}
     for run in args.runs:
         check, windows = read_run(run, grid)
+        for window in windows:
+            label = band(cells.get(window, 0))
+            chosen[label] = chosen.get(label, 0) + 1
         judged = check["figures"]["drc_violations"]["value"]
         stock = check["figures"]["drc_stock_markers"]["value"]
         new = len(windows - union)
@@ -147,10 +232,26 @@ def main():
             print(f"    {' '.join(place)}")
 
     print(f"union: {len(union)} of {grid.count()} windows")
-    for row in range(grid.rows):
-        for column in range(grid.columns):
-            if (column, row) not in union:
-                print(f"  not checked: {grid.name((column, row))}")
+
+    # LOGIC CELLS AND DRAWS
+    # Tap, fill and decap cells are left out of the count, and a cell counts in the window of its origin.
+    every = [(column, row) for row in range(grid.rows) for column in range(grid.columns)]
+    print("logic cells in the window: windows, share chosen in a draw, checked")
+    for low, high, label in BANDS:
+        members = [window for window in every if band(cells.get(window, 0)) == label]
+        if members:
+            share = 100.0 * chosen.get(label, 0) / (len(members) * len(args.runs))
+            checked = sum(window in union for window in members)
+            print(f"  {label:>12}: {len(members):3d}, {share:5.1f}%, {checked:3d}")
+
+    for window in every:
+        if window in union:
+            continue
+        line = f"  not checked: {grid.name(window)}, {cells.get(window, 0)} cells"
+        cover = covering_macro(grid, window, macros)
+        if cover:
+            line += f", {cover[2]:.0%} over {cover[0]} ({cover[1]})"
+        print(line)
 
 
 if __name__ == "__main__":
