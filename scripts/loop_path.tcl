@@ -1,0 +1,15 @@
+# Worst setup path of a register loop at the slow corner, on a routed netlist
+# and its extraction: sta -no_init -exit scripts/loop_path.tcl with CELLS,
+# NETLIST, SPEF, SDC, FROM and TO (pin patterns) and OUT set.
+foreach lib $::env(CELLS) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design tjd
+read_spef $::env(SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+report_checks -path_delay max -from [get_pins $::env(FROM)] -to [get_pins $::env(TO)] \
+  -format full_clock_expanded -fields {cap slew fanout} -digits 1 > $::env(OUT)
