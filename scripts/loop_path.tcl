@@ -1,6 +1,4 @@
-# Worst setup path of a register loop at the slow corner, on a routed netlist
-# and its extraction: sta -no_init -exit scripts/loop_path.tcl with CELLS,
-# NETLIST, SPEF, SDC, FROM and TO (pin patterns) and OUT set.
+# DESIGN
 foreach lib $::env(CELLS) {
   read_liberty $lib
 }
@@ -11,5 +9,6 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# WORST PATH FROM THE LOOP'S REGISTERS TO THEMSELVES
 report_checks -path_delay max -from [get_pins $::env(FROM)] -to [get_pins $::env(TO)] \
   -format full_clock_expanded -fields {cap slew fanout} -digits 1 > $::env(OUT)
