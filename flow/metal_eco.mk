@@ -55,8 +55,12 @@ $(METAL_ECO_DIR)/tjd.v: $(METAL_ECO_DIR)/report.txt
 # and mode to a timer session, on the stage's extraction.
 METAL_ECO_PATH_RUNS := func_ss func_ff shift_ss shift_ff
 
+# The functional runs take the grade that the layout closes at.
+METAL_ECO_SDC_func = $(SDC_FUNC)
+METAL_ECO_SDC_shift = $(SDC_SHIFT)
+
 # $(call metal_eco_paths,MODE,CORNER,CELLS)
-metal_eco_paths = MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc CELLS="$(3)" NETLIST=$(METAL_ECO_DIR)/tjd.v \
+metal_eco_paths = MODE=$(1) CORNER=$(2) MODE_SDC=$(METAL_ECO_SDC_$(1)) CELLS="$(3)" NETLIST=$(METAL_ECO_DIR)/tjd.v \
 	SPEF=$(METAL_ECO_DIR)/tjd.spef NETS=$(METAL_ECO_DIR)/touched_nets.txt OUT=$(METAL_ECO_DIR)/paths_$(1)_$(2).txt \
 	sta -no_init -exit flow/metal_eco_paths.tcl > $(METAL_ECO_DIR)/paths_$(1)_$(2).log 2>&1
 
@@ -69,7 +73,7 @@ $(METAL_ECO_DIR)/paths.txt: $(METAL_ECO_DIR)/report.txt flow/metal_eco_paths.tcl
 
 metal-eco: $(METAL_ECO_DIR)/report.txt $(METAL_ECO_DIR)/paths.txt
 	@cat $<
-	@sort -k5 -n $(METAL_ECO_DIR)/paths.txt | head -8
+	@awk '$$5 != "-"' $(METAL_ECO_DIR)/paths.txt | sort -k5 -n | head -8
 
 .PHONY: metal-eco
 
