@@ -95,22 +95,29 @@ metal-eco-owncheck: $(METAL_ECO_DIR)/report.txt
 
 .PHONY: metal-eco-signoff metal-eco-owncheck
 
-# PATCH AGAINST THE CHANGED RTL
-# The patched netlist of the base layout must give every register of the synthesized netlist of the
-# changed RTL its next state and clock enable, and every output its value, over random patterns. The
-# patch without its last change must fail. Sign-off's equiv check gives the proof.
+# PATCH AGAINST THE RTL
+# The netlist that the stage writes from the patched layout must give every register of the
+# synthesized netlist of the RTL its next state and clock enable, and every output its value, over
+# random patterns. So must the base netlist with the patch applied. Each bad copy of the patch in
+# tests/cases/eco/ must fail with its differences (exit 1), not with an error. A spare flop on a
+# register's D and clock nets takes that register's state, and METAL_ECO_MAP names a spare that
+# stands for a register of changed RTL. Sign-off's equiv check gives the proof.
+METAL_ECO_BASE_NETLIST = $(basename $(METAL_ECO_BASE)).v
+METAL_ECO_BAD_PATCHES = $(wildcard tests/cases/eco/$(METAL_ECO_NAME)_*.patch)
 ECO_CONE = python3 scripts/eco_cone.py --lib $(KIT)/lib --hold scan_en=0
-ECO_VERIFY = $(ECO_CONE) verify --new $(SYNTH_NETLIST) --layout $(BASE_NETLIST) --ignore-output 'scan_out*' \
+ECO_VERIFY = $(ECO_CONE) verify --new $(SYNTH_NETLIST) --ignore-output 'scan_out*' \
 	$(addprefix --map ,$(METAL_ECO_MAP))
 
-eco-verify: $(SYNTH_NETLIST) $(BASE_NETLIST) $(KIT)/approved_cells.txt
-	@mkdir -p $(METAL_ECO_DIR)
-	$(ECO_CONE) compare --old $(BASE_SOURCE)/build/synth/tjd.v --new $(SYNTH_NETLIST)
-	$(ECO_VERIFY) --patch $(PATCH)
-	awk '/^# /{section=$$0} {lines[NR]=$$0; of[NR]=section} END {for (i=1;i<=NR;i++) if (of[i]!=section) print lines[i]}' \
-		$(PATCH) > $(METAL_ECO_DIR)/short.patch
-	$(ECO_VERIFY) --patch $(METAL_ECO_DIR)/short.patch > $(METAL_ECO_DIR)/short.log; status=$$?; \
-		tail -3 $(METAL_ECO_DIR)/short.log; test $$status -eq 1 || { echo "the patch without its last change passed"; exit 1; }
+eco-verify: $(METAL_ECO_DIR)/tjd.v $(SYNTH_NETLIST) $(METAL_ECO_BASE_NETLIST) $(KIT)/approved_cells.txt
+	@test -n "$(METAL_ECO_BAD_PATCHES)" || { echo "no bad copy of $(PATCH) in tests/cases/eco/"; exit 1; }
+	$(ECO_VERIFY) --layout $(METAL_ECO_DIR)/tjd.v
+	$(ECO_VERIFY) --layout $(METAL_ECO_BASE_NETLIST) --patch $(PATCH)
+	@for bad in $(METAL_ECO_BAD_PATCHES); do \
+		log=$(METAL_ECO_DIR)/$$(basename $$bad .patch).log; \
+		$(ECO_VERIFY) --layout $(METAL_ECO_BASE_NETLIST) --patch $$bad > $$log 2>&1; status=$$?; \
+		echo "$$bad: exit $$status, $$(tail -1 $$log)"; \
+		test $$status -eq 1 && tail -1 $$log | grep -q '^PATCH FAIL' || { echo "bad copy $$bad was not caught"; exit 1; }; \
+	done
 
 .PHONY: eco-verify
 

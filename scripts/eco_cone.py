@@ -376,16 +376,37 @@ def points(arguments, cells, hold):
     return 0
 
 
+# A flop that the new netlist lacks, on the D and clock nets of a register that it has, is a clone
+# of that register and takes its state.
+def clone_names(layout, known):
+    sources = {}
+    for key, name in layout.registers.items():
+        pins = layout.gates[name][2]
+        if key in known and "D" in pins and "CLK" in pins:
+            sources.setdefault((pins["D"][0], pins["CLK"][0]), key)
+    names = {}
+    for key, name in sorted(layout.registers.items()):
+        pins = layout.gates[name][2]
+        if key not in known and "D" in pins and "CLK" in pins:
+            source = sources.get((pins["D"][0], pins["CLK"][0]))
+            if source is not None:
+                names[name] = source
+    return names
+
+
 def verify(arguments, cells, hold):
     variables = {}
     layout = Netlist(arguments.layout, cells)
-    layout.apply_patch(arguments.patch)
-    names = {}
+    if arguments.patch:
+        layout.apply_patch(arguments.patch)
+    new = Netlist(arguments.new, cells)
+    names = clone_names(layout, new.registers)
+    for spare, register in names.items():
+        print(f"clone {spare} takes the state of {register}")
     for item in arguments.map:
         spare, register = item.split("=")
         names[spare] = register
         layout.registers[register] = spare
-    new = Netlist(arguments.new, cells)
     new.simulate(variables, hold)
     layout.simulate(variables, hold, names)
     failures = 0
@@ -429,7 +450,7 @@ def main():
     command = commands.add_parser("verify", help="the patched layout against the changed netlist")
     command.add_argument("--new", required=True)
     command.add_argument("--layout", required=True)
-    command.add_argument("--patch", required=True)
+    command.add_argument("--patch", help="patch applied to the layout's netlist first")
     command.add_argument("--map", action="append", default=[], help="SPARE=REGISTER for a spare flop that the patch uses")
     command.add_argument("--ignore-output", action="append", default=[])
     arguments = parser.parse_args()
