@@ -1,0 +1,93 @@
+include = "signoff/tjd.limits.toml"
+design = "design.json"
+patience = 3
+
+# The trial patch of the metal-only stage on the release 2.0 layout (make metal-eco
+# PATCH=eco/trial.patch METAL_ECO_BASE=build/base/tjd.def), where build/base holds a copy of the
+# final layout of make flow. The patch keeps the function, so synth is the synthesized netlist of the
+# RTL.
+[files]
+synth = "build/synth/tjd.v"
+def = "build/metal_eco/trial/tjd.def"
+gds = "build/metal_eco/trial/tjd.gds"
+
+# FROZEN
+# The layers are those that the stage's report (build/metal_eco/trial/report.txt) lists as
+# unchanged.
+[frozen]
+start = "build/base/tjd.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tests/models/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout; the RTL has the ports with scan_out tied low"
+
+# SCAN PORTS IN FUNC
+# In func the chains are stitched but scan_en is held at 0; the scan ports keep the shift mode's tester
+# budget of 40% of their chain's clock so that no path through them is left unconstrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asynchronous core reset pin into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_q", "u_cdc.ack_q", "u_regs.core_reset_flag"]
+reason = "handshake request, acknowledge and the stretched core-reset flag, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.hold_address", "u_cdc.hold_write", "u_cdc.hold_wdata", "u_cdc.hold_rdata"]
+reason = "holding registers load only as a handshake starts and stay stable while the synchronized request or acknowledge that enables their capture is up"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike: every transfer is single, and BUSY gets OKAY like IDLE"
+
+# COVERAGE
+# The slave decodes the map from the address phase and starts a handshake only for a mapped word, so
+# the core-side read mux never sees words 5 to 7, 16 to 31 or 96 and above.
+[[coverage.exclude]]
+module = "tjd_regs"
+text = ["if (address[4:3] == 2'd1) begin"]
+reason = "unmapped words in the first block (5 to 7 and 16 to 31) get ERROR on the AHB side and never cross to the core"
+
+[[coverage.exclude]]
+module = "tjd_regs"
+text = ["default: ;"]
+reason = "words 96 and above are unmapped, get ERROR on the AHB side and never cross to the core"
