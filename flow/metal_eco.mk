@@ -84,12 +84,15 @@ metal-eco: $(METAL_ECO_DIR)/report.txt $(METAL_ECO_DIR)/paths.txt
 METAL_ECO_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)_$(METAL_ECO_NAME)
 METAL_ECO_OWNCHECK = $(METAL_ECO_DIR)/owncheck
 
+# A base copied out of the flow brings its scan chains along, and the flow's own would be rebuilt.
+METAL_ECO_CHAINS = $(firstword $(wildcard $(dir $(METAL_ECO_BASE))scan_chains.txt) $(SCAN_CHAINS))
+
 metal-eco-signoff: $(METAL_ECO_DIR)/report.txt
 	signoff run signoff/$(TOP)_$(METAL_ECO_NAME).toml --record --out $(METAL_ECO_SIGNOFF)
 	$(MAKE) metal-eco-owncheck PATCH=$(PATCH) METAL_ECO_BASE=$(METAL_ECO_BASE)
 
 metal-eco-owncheck: $(METAL_ECO_DIR)/report.txt
-	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ECO_DIR)/tjd.v OWNCHECK=$(METAL_ECO_OWNCHECK)
+	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ECO_DIR)/tjd.v SCAN_CHAINS=$(METAL_ECO_CHAINS) OWNCHECK=$(METAL_ECO_OWNCHECK)
 	$(MAKE) clock-insertion CLOCK_INPUT_DEF=$(METAL_ECO_DIR)/tjd.def OWNCHECK=$(METAL_ECO_OWNCHECK) \
 		$(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(METAL_ECO_SIGNOFF)/parasitics/$(corner).spef)
 
