@@ -55,8 +55,12 @@ $(METAL_ECO_DIR)/tjd.v: $(METAL_ECO_DIR)/report.txt
 # and mode to a timer session, on the stage's extraction.
 METAL_ECO_PATH_RUNS := func_ss func_ff shift_ss shift_ff
 
+# The functional runs take the grade that the layout closes at.
+METAL_ECO_SDC_func = $(SDC_FUNC)
+METAL_ECO_SDC_shift = $(SDC_SHIFT)
+
 # $(call metal_eco_paths,MODE,CORNER,CELLS)
-metal_eco_paths = MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc CELLS="$(3)" NETLIST=$(METAL_ECO_DIR)/tjd.v \
+metal_eco_paths = MODE=$(1) CORNER=$(2) MODE_SDC=$(METAL_ECO_SDC_$(1)) CELLS="$(3)" NETLIST=$(METAL_ECO_DIR)/tjd.v \
 	SPEF=$(METAL_ECO_DIR)/tjd.spef NETS=$(METAL_ECO_DIR)/touched_nets.txt OUT=$(METAL_ECO_DIR)/paths_$(1)_$(2).txt \
 	sta -no_init -exit flow/metal_eco_paths.tcl > $(METAL_ECO_DIR)/paths_$(1)_$(2).log 2>&1
 
@@ -69,7 +73,7 @@ $(METAL_ECO_DIR)/paths.txt: $(METAL_ECO_DIR)/report.txt flow/metal_eco_paths.tcl
 
 metal-eco: $(METAL_ECO_DIR)/report.txt $(METAL_ECO_DIR)/paths.txt
 	@cat $<
-	@sort -k5 -n $(METAL_ECO_DIR)/paths.txt | head -8
+	@awk '$$5 != "-"' $(METAL_ECO_DIR)/paths.txt | sort -k5 -n | head -8
 
 .PHONY: metal-eco
 
@@ -80,33 +84,43 @@ metal-eco: $(METAL_ECO_DIR)/report.txt $(METAL_ECO_DIR)/paths.txt
 METAL_ECO_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)_$(METAL_ECO_NAME)
 METAL_ECO_OWNCHECK = $(METAL_ECO_DIR)/owncheck
 
+# A base copied out of the flow brings its scan chains along, and the flow's own would be rebuilt.
+METAL_ECO_CHAINS = $(firstword $(wildcard $(dir $(METAL_ECO_BASE))scan_chains.txt) $(SCAN_CHAINS))
+
 metal-eco-signoff: $(METAL_ECO_DIR)/report.txt
 	signoff run signoff/$(TOP)_$(METAL_ECO_NAME).toml --record --out $(METAL_ECO_SIGNOFF)
 	$(MAKE) metal-eco-owncheck PATCH=$(PATCH) METAL_ECO_BASE=$(METAL_ECO_BASE)
 
 metal-eco-owncheck: $(METAL_ECO_DIR)/report.txt
-	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ECO_DIR)/tjd.v OWNCHECK=$(METAL_ECO_OWNCHECK)
+	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ECO_DIR)/tjd.v SCAN_CHAINS=$(METAL_ECO_CHAINS) OWNCHECK=$(METAL_ECO_OWNCHECK)
 	$(MAKE) clock-insertion CLOCK_INPUT_DEF=$(METAL_ECO_DIR)/tjd.def OWNCHECK=$(METAL_ECO_OWNCHECK) \
 		$(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(METAL_ECO_SIGNOFF)/parasitics/$(corner).spef)
 
 .PHONY: metal-eco-signoff metal-eco-owncheck
 
-# PATCH AGAINST THE CHANGED RTL
-# The patched netlist of the base layout must give every register of the synthesized netlist of the
-# changed RTL its next state and clock enable, and every output its value, over random patterns. The
-# patch without its last change must fail. Sign-off's equiv check gives the proof.
+# PATCH AGAINST THE RTL
+# The netlist that the stage writes from the patched layout must give every register of the
+# synthesized netlist of the RTL its next state and clock enable, and every output its value, over
+# random patterns. So must the base netlist with the patch applied. Each bad copy of the patch in
+# tests/cases/eco/ must fail with its differences (exit 1), not with an error. A spare flop on a
+# register's D and clock nets takes that register's state, and METAL_ECO_MAP names a spare that
+# stands for a register of changed RTL. Sign-off's equiv check gives the proof.
+METAL_ECO_BASE_NETLIST = $(basename $(METAL_ECO_BASE)).v
+METAL_ECO_BAD_PATCHES = $(wildcard tests/cases/eco/$(METAL_ECO_NAME)_*.patch)
 ECO_CONE = python3 scripts/eco_cone.py --lib $(KIT)/lib --hold scan_en=0
-ECO_VERIFY = $(ECO_CONE) verify --new $(SYNTH_NETLIST) --layout $(BASE_NETLIST) --ignore-output 'scan_out*' \
+ECO_VERIFY = $(ECO_CONE) verify --new $(SYNTH_NETLIST) --ignore-output 'scan_out*' \
 	$(addprefix --map ,$(METAL_ECO_MAP))
 
-eco-verify: $(SYNTH_NETLIST) $(BASE_NETLIST) $(KIT)/approved_cells.txt
-	@mkdir -p $(METAL_ECO_DIR)
-	$(ECO_CONE) compare --old $(BASE_SOURCE)/build/synth/tjd.v --new $(SYNTH_NETLIST)
-	$(ECO_VERIFY) --patch $(PATCH)
-	awk '/^# /{section=$$0} {lines[NR]=$$0; of[NR]=section} END {for (i=1;i<=NR;i++) if (of[i]!=section) print lines[i]}' \
-		$(PATCH) > $(METAL_ECO_DIR)/short.patch
-	$(ECO_VERIFY) --patch $(METAL_ECO_DIR)/short.patch > $(METAL_ECO_DIR)/short.log; status=$$?; \
-		tail -3 $(METAL_ECO_DIR)/short.log; test $$status -eq 1 || { echo "the patch without its last change passed"; exit 1; }
+eco-verify: $(METAL_ECO_DIR)/tjd.v $(SYNTH_NETLIST) $(METAL_ECO_BASE_NETLIST) $(KIT)/approved_cells.txt
+	@test -n "$(METAL_ECO_BAD_PATCHES)" || { echo "no bad copy of $(PATCH) in tests/cases/eco/"; exit 1; }
+	$(ECO_VERIFY) --layout $(METAL_ECO_DIR)/tjd.v
+	$(ECO_VERIFY) --layout $(METAL_ECO_BASE_NETLIST) --patch $(PATCH)
+	@for bad in $(METAL_ECO_BAD_PATCHES); do \
+		log=$(METAL_ECO_DIR)/$$(basename $$bad .patch).log; \
+		$(ECO_VERIFY) --layout $(METAL_ECO_BASE_NETLIST) --patch $$bad > $$log 2>&1; status=$$?; \
+		echo "$$bad: exit $$status, $$(tail -1 $$log)"; \
+		test $$status -eq 1 && tail -1 $$log | grep -q '^PATCH FAIL' || { echo "bad copy $$bad was not caught"; exit 1; }; \
+	done
 
 .PHONY: eco-verify
 
