@@ -281,3 +281,30 @@ the typical corner, or the estimate before routing where the row says so.
      - 0
      - 9,117.0
      - 36.97 (release 1.2: 36.96)
+   * - ``timing_plan_950``
+     - release 1.3's per-unit table at 1,052 and 1,000 ps reproduced from its sign-off; synthesis and placement of the unchanged RTL at 1,052 ps: 0 endpoints failing after placement, so no RTL change
+     - +27.2 (flow, placement, 1,052 ps)
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - ``layout_2_0``
+     - two routed layouts at 1,052 ps: the first met timing at both grades but had 234 clock sinks under the 320 ps band; the tree aimed 30 ps higher before routing put the second at 325.1 to 339.9 ps
+     - +13.7 (flow, final); +24.4 sign-off at 950 MHz
+     - 0
+     - +17.6 (flow, final); +17.0 sign-off
+     - 0
+     - 0
+     - 9,353.4
+     -
+   * - ``metal_eco_2_0``
+     - trial patch through the metal-only stage on the release 2.0 layout: 7 nets rerouted on M2 and M3, only M1 to M3, V1 and V2 changed; ``equiv``, ``frozen`` and ``routing`` PASS (SIGNOFF PARTIAL), spare check PASS
+     - +13.7 (stage, 950 MHz); touched paths +568.2
+     - 0
+     - +17.6; touched paths +22.3
+     - 0
+     - 0
+     - 9,353.4
+     -
