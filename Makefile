@@ -170,7 +170,7 @@ SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/$(TOP)/parasitics
 # Splits the power of the last whole sign-off run by SRAM, clock tree, unit and register bank
 # (scripts/power_breakdown.py), with each register's clock-pin power from an own analysis of the same
 # layout, activity and extraction (scripts/flop_clock_power.tcl).
-# Give SIGNOFF_RUN=$(SIGNOFF_OUT)/tjd_950 and another POWER_BREAKDOWN for the 950 MHz grade.
+# power-breakdown-950 takes the 950 MHz grade's run; the breakdown counts cycles at the run's own period.
 SIGNOFF_RUN = $(SIGNOFF_OUT)/$(TOP)
 POWER_BREAKDOWN = $(BUILD)/power_breakdown
 
@@ -184,6 +184,9 @@ power-breakdown: $(KIT)/approved_cells.txt
 		|| { tail -20 clock_pins.log; exit 1; }
 	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_RUN) --kit $(KIT) --clock-pins $(POWER_BREAKDOWN)/clock_pins.tsv \
 		--out $(POWER_BREAKDOWN)/breakdown.rst
+
+power-breakdown-950:
+	$(MAKE) power-breakdown SIGNOFF_RUN=$(SIGNOFF_OUT)/$(TOP)_950 POWER_BREAKDOWN=$(BUILD)/power_breakdown_950
 
 # CLOCK TREE CELLS
 # Buffers of the core clock tree after the tree stage and in the final layout, by the gate above them,
@@ -214,4 +217,4 @@ test:
 all: kit synth vectors bench flow handoff check-cells slvt
 	$(MAKE) equivalence EQ_NETLIST=$(SYNTH_NETLIST)
 
-.PHONY: all kit synth lint check-cells slvt check-cases equivalence speed-grade-check signoff-function signoff-early signoff power-breakdown clock-cells test
+.PHONY: all kit synth lint check-cells slvt check-cases equivalence speed-grade-check signoff-function signoff-early signoff power-breakdown power-breakdown-950 clock-cells test

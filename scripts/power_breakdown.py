@@ -140,7 +140,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of a whole sign-off run")
     parser.add_argument("--kit", required=True, help="approved cell kit folder (lib/ holds the SRAM views)")
     parser.add_argument("--clock-pins", required=True, help="output of scripts/flop_clock_power.tcl")
-    parser.add_argument("--period-ns", type=float, default=1.176)
+    parser.add_argument("--period-ns", type=float, help="core period of the workload (default: the run's own)")
     parser.add_argument("--banks", type=int, default=20, help="gated banks listed one by one, the rest summed")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -148,9 +148,13 @@ def main():
     report = json.load(open(f"{args.signoff}/report.json"))
     figures = report["figures"]
     for key in ("power_mw", "macro_power_mw", "leakage_power_mw", "clock_power_mw",
-                "sequential_power_mw", "combinational_power_mw", "workload_ns"):
+                "sequential_power_mw", "combinational_power_mw", "workload_ns", "period_core_clk_ns"):
         if key not in figures:
             fail(f"report.json has no figure {key}")
+    # The workload runs at the first clock's period of the configuration's design description, which
+    # differs between the speed grades.
+    if args.period_ns is None:
+        args.period_ns = figures["period_core_clk_ns"]
     power = read_instances(f"{args.signoff}/power/instances.tsv")
     activity = read_activity(f"{args.signoff}/activity/activity.tcl")
     netlist = read_netlist(f"{args.signoff}/layout/final.v")
