@@ -1,33 +1,43 @@
 Stonechat-TJD hand-off note
 ===========================
 
-``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 59,534 standard
-cells (tap, fill and decap cells aside) and seven SRAM macros, built on the fab's approved cell
-list. It runs its core at 850 MHz and its AHB slave at 400 MHz. Release 1.3 is the layout of
-release 1.2, which added 1,239 spare cells to release 1.1 (section Spare cells), with one
-metal-only fix: the ``STATUS.FLUSH_CUT`` bit and ``ID`` version 0x02 (section Release 1.3). The
-outline, pins, LEF abstract, base layers and timing targets are those of release 1.2.
+``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 61,352 standard
+cells (tap, fill and decap cells aside, 1,239 spare cells among them) and seven SRAM macros, built
+on the fab's approved cell list. Its AHB slave runs at 400 MHz. Its core runs at 850 MHz in the
+drive SoC and at 950 MHz in the faster derivative, on the same layout. Release 2.0 is a new layout
+of every mask, built by ``make flow`` from release 1.3's RTL and closed at 950 MHz. The same GDS is
+signed off twice, as configuration ``tjd`` against the 850 MHz limits and as ``tjd_950`` against
+the 950 MHz limits (Stonechat-TJD specification, section Speed grades). The function at the ports
+and the registers, with ``STATUS.FLUSH_CUT`` and ``ID`` version 0x02, are those of release 1.3. The
+outline, the pins and the LEF abstract are those of release 1.0.
 
-The figures below come from the release 1.3 sign-off run of commit ``5101c9e`` (``make
-signoff`` from a clean checkout), which ended ``SIGNOFF PASS`` on the delivered layout.
-Where a table names one of the project's own checks instead, that check ran on the same layout.
-The views, the port budgets and the resets are described in the Stonechat-TJD integration notes.
+The figures below come from the working build of commit ``f164227``, in which the whole sign-off
+runs of both configurations on the release 2.0 layout (``build/signoff/tjd`` and
+``build/signoff/tjd_950``) each ended ``SIGNOFF PASS`` with 29 checks passed. The release runs of
+the same commit from a clean checkout are in progress, and none of their figures is quoted here.
+Where a table names one of the project's own checks instead, that check ran on the same layout in
+the same build. The views, the port budgets and the resets are described in the Stonechat-TJD
+integration notes.
 
 Views
 -----
 
 The LEF abstract and the timing models at the slow, typical and fast corners are committed in
-``views/``. Every sign-off run holds them equal to the views built from the routed layout, so the
+``views/``. Both sign-off runs held them equal to the views built from the routed layout, so the
 committed files are those of this layout. The netlists, the SPEF per corner, the SDC per mode and
-the GDS are built by ``make handoff`` in ``build/handoff/``.
+grade, and the GDS are built by ``make handoff`` in ``build/handoff/``. ``make check-handoff`` read
+them back with 0 findings and caught each of its seven bad cases. Every view serves both grades
+except the functional SDC (section Release 2.0).
 
 Timing
 ------
 
 Timing is signed off with extracted parasitics, 5% OCV, the specified uncertainty (setup 35 ps on
-core_clk and 75 ps on hclk, hold 10 ps) and a 10% derate on the SRAMs. Each row gives the worst
-path over the register and clock-gate endpoints and the output ports. No endpoint fails, so every
-TNS is 0.
+core_clk and 75 ps on hclk, hold 10 ps) and a 10% derate on the SRAMs. The two configurations
+differ only in the core period of the functional mode, 1,176 ps in ``tjd`` and 1,052 ps in
+``tjd_950``. Each row gives the worst path over the register and clock-gate endpoints and the
+output ports, taken from each run's ``report.json`` and its endpoint table (``sta.tsv``). The worst
+path of every row is the same in both runs. No endpoint fails in either run, so every TNS is 0.
 
 .. list-table::
    :header-rows: 1
@@ -35,70 +45,158 @@ TNS is 0.
    * - Mode
      - Corner
      - Check
-     - WNS (ps)
+     - WNS at 850 MHz, ``tjd`` (ps)
+     - WNS at 950 MHz, ``tjd_950`` (ps)
      - TNS (ps)
      - Worst path (start, end)
    * - func
      - slow
      - setup
-     - +84.0
+     - +148.4
+     - +24.4
      - 0
-     - ``u_bmu.g_slice[7].u_slice.slice_weight[2]$_SDFF_PP0_/QN`` to ``u_bmu.g_slice[7].u_slice.g_lane[1].scaled[13]$_DFF_P_/D``
+     - ``u_bmu.g_slice[20].u_slice.slice_weight[1]$_SDFF_PP0_/QN`` to ``u_bmu.g_slice[20].u_slice.g_lane[1].scaled[13]$_DFF_P_/D``
    * - func
      - slow
      - hold
-     - +43.9
+     - +45.0
+     - +45.0
      - 0
-     - ``u_bmu.g_slice[19].u_slice.slice_weight[0]$_SDFF_PP0_/QN`` to ``u_bmu.g_slice[18].u_slice.g_lane[1].square[3]$_DFF_P_/SI``
+     - ``u_adapt.term_decay0[8]$_SDFF_PP0_/QN`` to ``u_adapt.fill_run[7]$_SDFF_PP0_/SI``
+   * - func
+     - typical
+     - setup
+     - +306.1
+     - +182.1
+     - 0
+     - the port ``smp_valid`` to ``u_input.window_idle[12]$_SDFF_PP0_/D``
+   * - func
+     - typical
+     - hold
+     - +27.1
+     - +27.1
+     - 0
+     - the port ``ahb_hresetn`` to ``u_cdc.u_flag_sync.sync_out$_DFF_P_/D``
    * - func
      - fast
      - setup
-     - +373.1
+     - +367.9
+     - +243.9
      - 0
-     - the port ``smp_valid`` to ``u_input.g_group[5].u_count_gate.u_icg/ENA``
+     - the port ``smp_valid`` to ``u_input.window_idle[12]$_SDFF_PP0_/D``
    * - func
      - fast
      - hold
-     - +16.7
+     - +17.0
+     - +17.0
      - 0
-     - ``u_survivor.write_flags[78]$_SDFF_PP0_/QN`` to ``u_input.g_group[2].count[2]$_SDFF_PP0_/SI``
+     - ``spare_x0y3_flop1/QN`` to ``spare_x0y2_flop0/SI``
    * - shift
      - slow
      - setup
-     - +923.3
+     - +932.7
+     - +932.7
      - 0
-     - ``u_cdc.hold_rdata[4]$_DFF_P_/QN`` to ``u_ahb.hrdata_q[4]$_DFF_P_/D``
+     - ``u_cdc.hold_rdata[2]$_DFF_P_/QN`` to ``u_ahb.hrdata_q[2]$_DFF_P_/D``
    * - shift
      - slow
      - hold
-     - +43.9
+     - +45.0
+     - +45.0
+     - 0
+     - as in func
+   * - shift
+     - typical
+     - setup
+     - +1016.8
+     - +1016.8
+     - 0
+     - as at the slow corner
+   * - shift
+     - typical
+     - hold
+     - +27.1
+     - +27.1
      - 0
      - as in func
    * - shift
      - fast
      - setup
-     - +1059.6
+     - +1060.8
+     - +1060.8
      - 0
-     - ``u_cdc.hold_rdata[5]$_DFF_P_/QN`` to ``u_ahb.hrdata_q[5]$_DFF_P_/D``
+     - as at the slow corner
    * - shift
      - fast
      - hold
-     - +16.7
+     - +17.0
+     - +17.0
      - 0
      - as in func
 
-The shift mode runs both clocks at 100 MHz, so its setup slack is large. Hold does not depend on
-the period, and both modes give the same hold figures. None of these worst paths touches an SRAM.
-The tightest path that does is a hold path at the fast corner, +19.7 ps from
-``u_survivor.write_word[7]$_DFF_P_/QN`` to ``u_survivor.g_bank[1].u_bank.u_macro/wd_in[7]``, and
-its slack is an estimate because the SRAM views are typical only.
+The reports give the hold slack at the typical corner as 0.02705 ns, shown here as +27.1 ps. The
+shift mode runs both clocks at 100 MHz with the same constraints in both configurations, so its
+figures are equal. Hold does not depend on the period, and both modes and both runs give the same
+hold figures. The worst hold path at the fast corner is a scan link between two spare flops.
+
+None of these worst paths touches an SRAM. The tightest path that does is a hold path at the fast
+corner, +21.1 ps in both runs from ``u_delay.g_lane[0].lane_data[6]$_DFF_P_/QN`` to
+``u_delay.g_bank[1].u_bank.u_macro/wd_in[6]``. The tightest setup path through an SRAM ends at the
+zone table's write data, +121.6 ps at 950 MHz and +245.6 ps at 850 MHz at the slow corner, from
+``u_input.step_adapt$_SDFF_PP0_/QN`` to ``u_adapt.u_zone_table.u_macro/wd_in[56]``. Both slacks are
+estimates because the SRAM views are typical only.
+
+At 950 MHz two units have little setup slack left. ``scripts/unit_table.py --period 1052 --at 1000``
+on the slow-corner table of ``tjd_950`` gives each unit's worst register endpoint and the endpoints
+that would fail at a 1,000 ps period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Worst setup at 1,052 ps (ps)
+     - Failing at 1,000 ps
+     - Worst path (start, end)
+   * - u_bmu
+     - +24.4
+     - 18
+     - ``slice_weight[1]`` to ``g_lane[1].scaled[13]`` of ``g_slice[20]``
+   * - u_traceback
+     - +25.5
+     - 2
+     - ``group_metric[2]`` to ``best_state[1]``
+   * - u_input
+     - +57.2
+     - 0
+     - the port ``smp_valid`` to ``window_idle[6]``
+   * - u_branch
+     - +63.9
+     - 0
+     - ``u_bmu.g_slice[3].u_slice.g_lane[0].metric[0]`` to ``g_state[7].difference[34]``
+   * - u_acs
+     - +63.9
+     - 0
+     - ``path_metric[85]`` to ``path_metric[166]``
+   * - u_adapt
+     - +112.8
+     - 0
+     - ``term_old1[3]`` to ``g_work[27].value[17]``
+   * - all 13 units
+     - +24.4
+     - 20
+     - 19,994 endpoints
+
+The other seven units have 134.0 ps or more. The ACS loop keeps +63.9 ps at 950 MHz
+(specification, section Timing budget of the ACS loop). The table counts register endpoints only,
+and the output ports have +152.7 ps or more at 950 MHz.
 
 Cell list and SLVT
 ------------------
 
-The project's own cell-list and SLVT checks (``make check-cells``, ``make slvt``) read the netlists
-and the routed layout. The SLVT share is counted over the functional instances, without tap, fill
-and decap cells. The spare cells are counted with them, and every spare is RVT.
+The project's own cell-list check (``make check-cells``) reads the synthesized netlist and the
+flow's final netlist and layout, and the SLVT check (``make slvt``) reads the final layout. The SLVT
+share is counted over the functional instances and the SRAMs, without tap, fill and decap cells.
+The spare cells are counted with them, and every spare is RVT.
 
 .. list-table::
    :header-rows: 1
@@ -107,28 +205,35 @@ and decap cells. The spare cells are counted with them, and every spare is RVT.
      - Instances
      - Outside the approved list
      - SLVT share (limit 28%)
-   * - Synthesized netlist of the changed RTL, the reference of ``equiv``
-     - 49,953
+   * - Synthesized netlist, the reference of ``equiv``
+     - 51,106
      - 0
-     - 4.9% (2,460)
-   * - Routed netlist, hand-off ``tjd.v``
-     - 59,541
+     - 8.6% (4,376)
+   * - Final netlist of the flow, with tap, fill and decap cells
+     - 139,427
      - 0
-     - 4.6% (2,719)
+     - 5.4% (3,316 of 61,359)
    * - Routed layout, with tap, fill and decap cells
-     - 140,704
+     - 139,427
      - 0
-     - 4.6% (2,719 of 59,541)
+     - 5.4% (3,316 of 61,359)
+
+The instance counts and the layout's share come from ``make check-cells`` and ``make slvt`` in the
+working build. Because ``make slvt`` reads only the layout, the shares of the two netlists were
+counted afterwards with the same script (``scripts/slvt_share.py``) on the same build's files. The
+hand-off netlist ``tjd.v`` holds the same 61,359 instances and 3,316 SLVT cells as the final
+netlist. Synthesis for 1,052 ps picks more SLVT cells than release 1.3's synthesis for 1,176 ps did
+(4.9%). In the layout, 806 of the 3,316 are clock buffers that the ECO stage swapped to SLVT to
+bring the clock tree into its band (run record "Routed layout of release 2.0").
 
 Clock
 -----
 
 The core clock enters at the middle of the south edge and hclk beside the AHB pins. Both trees are
-built on the approved clock buffers, 895 on core_clk and 23 on hclk (918 in all, 40 more than in
-release 1.1 to reach the spare flops and clock gates). Each SRAM clock pin hangs alone on a leaf
-buffer below its own clock gate, which the macro's chip enable opens and which ``scan_en`` also
-opens as its test enable. Sign-off gives these insertion delays from the clock ports to the
-register clock pins:
+built on the approved clock buffers, 1,001 in all, of which 806 are SLVT and 126 LVT. Each SRAM
+clock pin hangs alone on a leaf buffer below its own clock gate, which the macro's chip enable opens
+and which ``scan_en`` also opens as its test enable. The tree is the same for both grades, and both
+sign-off runs give these insertion delays from the clock ports to the register clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -140,256 +245,119 @@ register clock pins:
      - hclk insertion (ps)
      - hclk mean (ps)
    * - slow
-     - 300.7 to 321.1
-     - 310.9
-     - 319.1 (``u_input.sample1_bmu[38]``, 8.2 late)
-     - 128.1 to 132.5
-     - 129.1
+     - 304.2 to 321.8
+     - 312.4
+     - 319.6 (``u_input.sample0_bmu[6]``, 7.2 late)
+     - 128.1 to 133.8
+     - 129.6
    * - typical
-     - 210.9 to 223.6
-     - 218.4
-     - 223.1 (``u_input.sample1_bmu[38]``, 4.7 late)
-     - 90.0 to 93.0
-     - 91.1
+     - 215.2 to 228.1
+     - 221.4
+     - 226.4 (``u_input.sample0_bmu[6]``, 5.0 late)
+     - 90.1 to 93.7
+     - 91.5
    * - fast
-     - 159.8 to 171.9
-     - 166.3
-     - 170.2 (``u_bmu.g_slice[31].u_slice.g_lane[0].metric[9]``, 3.9 late)
-     - 68.2 to 70.5
-     - 69.3
+     - 162.8 to 176.0
+     - 169.2
+     - 173.3 (``u_input.flush_clear``, 4.1 late)
+     - 68.3 to 70.5
+     - 69.5
 
-The table covers the 9,433 core_clk and 100 hclk flops, of which 114 and 4 are spare flops. The
-port registers are the 249 core_clk and 87 hclk registers that the sample, decision, AHB and scan
-ports reach. Sign-off counts the port budgets from the mean arrival, and no port register lies
-more than 8.2 ps (core_clk) or 3.3 ps (hclk) from it at any corner.
+The ranges come from the clock arrival of every sink in each run's endpoint tables, and the means
+and port registers from the ``clocks`` check of ``report.json``. The table covers the 9,434 core_clk
+and 100 hclk flops, of which 114 and 4 are spare flops. The port registers are the 250 core_clk and
+85 hclk registers that the sample, decision, AHB and scan ports reach. Sign-off counts the port
+budgets from the mean arrival, and no port register lies more than 7.2 ps (core_clk) or 3.2 ps
+(hclk) from it at any corner.
 
-Our own clock check reads the layout at each corner with the sign-off run's own extraction, the
-driving cell of the clock port and the late derate. These are the figures that we hold to the
-350 ps limit, at the slow corner:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Sinks
-     - Insertion at the slow corner (ps)
-     - Mean (ps)
-   * - core_clk flop and SRAM clock pins (9,440)
-     - 325.1 to 342.0
-     - 334.1
-   * - SRAM clock pins (7, estimate)
-     - 330.9 to 336.7
-     -
-   * - spare flops on core_clk (114)
-     - 330.3 to 342.0
-     -
-   * - ``smp_`` input registers (215)
-     - 329.5 to 339.4
-     - 333.8
-   * - ``dec_`` output registers (4)
-     - 330.9 to 337.1
-     - 334.0
-   * - hclk, 100 flops
-     - 138.8 to 141.4
-     - 139.6
-
-Every core_clk sink is within the 350 ps limit, the latest (``spare_x2y6_flop1``) by 8.0 ps. The
-ECO stage aims the tree 10 ps under the limit on the flow's own extraction, because that
-extraction reads the clock earlier than sign-off's (by 4.8 ps at the latest sink of release 1.0).
-On this layout that extraction read 325.1 to 340.0 ps after the stage's clock edits, 2.0 ps under
-the sign-off extraction at the latest sink.
-
-The same check then times the sample and decision ports against an equalizer and an ECC front end
-clocked at the depth that the chip gives them: 350 ps at the slow corner, and at the fast and
-typical corners 350 ps scaled by this block's own mean arrival at that corner over its mean at the
-slow corner (187.2 ps at FF, 245.9 ps at TT). The port delays are the committed ones. Sign-off
-counts the same delays from the block's mean arrival, which is kinder for the decision hold and
-the sample setup:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port group, check
-     - Slow (ps)
-     - Fast (ps)
-     - Typical (ps)
-     - Sign-off's figure, fast (ps)
-   * - ``smp_`` setup
-     - +149.4
-     - +364.7
-     - +288.9
-     - +372.7
-   * - ``smp_`` hold
-     - +108.6
-     - +50.1
-     - +71.9
-     - +16.3
-   * - ``dec_`` setup
-     - +301.2
-     - +408.4
-     - +370.4
-     - +400.4
-   * - ``dec_`` hold
-     - +83.2
-     - +30.8
-     - +49.6
-     - +64.6
-
-The tightest boundary figure is the decision hold at the fast corner, +30.8 ps from
-``u_traceback.dec_bits[1]`` to ``dec_bits[1]``. The sample setup figures end at the enable of the
-clock gate ``u_input.g_group[5].u_count_gate`` at every corner. The sample hold figures end at
-input registers, ``u_input.sample1[1]`` (from ``smp_sample1[1]``) at the fast corner. Each figure
-is also how far the neighbours' clock may arrive away from the assumed depth before that check
-fails.
+Our own clock check, which holds the tree to the 350 ps limit and times the sample and decision
+ports at the neighbours' clock depth, was still running on this layout when this note was written,
+and its figures are not given here.
 
 Power and IR drop
 -----------------
 
 Power is taken at the typical corner in the functional mode over the sustained workload of the
-bench (``test=workload``, 20,530 ns and 759 nJ), with the sign-off extraction. The cells use the
-kit's typical views and the activity of the workload, simulated on the routed netlist without cell
-delays, so glitch power is left out. The SRAM part rests on the SRAMs' typical-only Liberty views
-and on the 1.2 mW per macro that the requirements assume at full activity, which sign-off adds to
-every macro whatever its activity (``power.macro_mw`` in the limits). Every power figure below is
-therefore an estimate, and so is the IR drop computed from it. Static IR drop is computed with
-ideal supplies on the nine M9 pin straps of each rail.
+bench (``test=workload``), with the sign-off extraction. Each configuration runs the workload at its
+own core period, so the same steps take 20,530.1 ns and 784.7 nJ at 850 MHz, and 18,525.3 ns and
+785.9 nJ at 950 MHz. The cells use the kit's typical views and the activity of the workload,
+simulated on the routed netlist without cell delays, so glitch power is left out. The SRAM part rests
+on the SRAMs' typical-only Liberty views and on the power of a macro at full activity that sign-off
+adds to every macro whatever its activity (``power.macro_mw`` in the limits), 1.2 mW at 850 MHz and
+1.35 mW at 950 MHz. Every power figure below is therefore an estimate, and so is the IR drop
+computed from it. Static IR drop is computed with ideal supplies on the nine M9 pin straps of each
+rail.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Static drop (limit 3%)
-     - Worst point
+     - Static drop at 850 MHz (limit 3%)
+     - Static drop at 950 MHz (limit 3%)
+     - Worst point, both runs
    * - VDD
-     - 0.71% (4.97 mV)
+     - 0.71% (4.99 mV)
+     - 0.79% (5.54 mV)
      - ``u_survivor.g_bank[1].u_bank.u_macro`` at (170.878, 71.952)
    * - VSS
      - 0.70% (4.90 mV)
-     - ``u_survivor.g_bank[0].u_bank.u_macro`` at (170.878, 114.048)
+     - 0.78% (5.44 mV)
+     - ``u_survivor.g_bank[1].u_bank.u_macro`` at (170.878, 71.568)
 
 .. list-table::
    :header-rows: 1
 
    * - Power (mW)
-     - Value
+     - 850 MHz, ``tjd``
+     - 950 MHz, ``tjd_950``
    * - Total
-     - 36.97
+     - 38.22 (limit 38.9)
+     - 42.42 (limit 43.4)
    * - Internal
-     - 18.98
+     - 19.88
+     - 22.05
    * - Switching
-     - 8.64
+     - 8.98
+     - 9.96
    * - Leakage
-     - 0.94
+     - 0.95
+     - 0.95
    * - Clock network
-     - 4.81
+     - 5.57
+     - 6.19
    * - Sequential
-     - 8.41
+     - 8.48
+     - 9.40
    * - Combinational
-     - 7.75
+     - 8.17
+     - 9.05
    * - Macros (the seven SRAMs)
      - 16.00
+     - 17.78
    * - of which from the SRAM views
      - 7.60
+     - 8.33
    * - of which added from the limits
      - 8.40
+     - 9.45
 
-Internal, switching and leakage power do not include the 8.40 mW that sign-off adds. Clock
-network, sequential, combinational and macros add up to the total. Release 1.2 drew 36.965 mW on
-the same workload, and the fix of release 1.3 adds 0.0007 mW. Release 1.1 drew 36.38 mW, 0.59 mW
-less, and the difference is the cost of the spare cells, split up under Spare cells. The SRAM
-figures below have not changed from release 1.1.
+Internal, switching and leakage power do not include the power that sign-off adds for the SRAMs.
+Clock network, sequential, combinational and macros add up to the total. Both totals are within
+the grade's limit (specification, section Speed grades), with 0.68 mW to spare at 850 MHz and
+0.98 mW at 950 MHz. Release 1.3 drew 36.97 mW on the same workload at 850 MHz.
 
-``make power-breakdown`` splits the SRAM power of the sign-off run per macro. The Liberty views
-charge 1.345 pJ at each rising and each falling edge of the clock pin and a small energy at the
-other pins, and they leak 128.9 uW per macro. Accesses are the cycles with the chip enable
-asserted, and clock edges are the rising edges at the clock pin.
+``make power-breakdown`` splits the power of a sign-off run per SRAM, clock tree and unit. Its
+figures for the two grades were still being made when this note was written.
 
-.. list-table::
-   :header-rows: 1
-
-   * - SRAM
-     - Accesses per 100 cycles
-     - Clock edges per 100 cycles
-     - Clock pin (mW)
-     - Other pins (mW)
-     - Switching (mW)
-     - Leakage (mW)
-     - Added (mW)
-     - Total (mW)
-   * - ``u_adapt.u_zone_table.u_macro``
-     - 0.0
-     - 0.0
-     - 0.00
-     - 0.00
-     - 0.00
-     - 0.13
-     - 1.20
-     - 1.33
-   * - ``u_delay.g_bank[0].u_bank.u_macro``
-     - 20.8
-     - 20.8
-     - 0.41
-     - 0.07
-     - 0.00
-     - 0.13
-     - 1.20
-     - 1.81
-   * - ``u_delay.g_bank[1].u_bank.u_macro``
-     - 20.8
-     - 20.8
-     - 0.41
-     - 0.07
-     - 0.00
-     - 0.13
-     - 1.20
-     - 1.81
-   * - ``u_survivor.g_bank[0].u_bank.u_macro``
-     - 62.7
-     - 62.7
-     - 1.32
-     - 0.11
-     - 0.01
-     - 0.13
-     - 1.20
-     - 2.77
-   * - ``u_survivor.g_bank[1].u_bank.u_macro``
-     - 62.6
-     - 62.6
-     - 1.32
-     - 0.11
-     - 0.00
-     - 0.13
-     - 1.20
-     - 2.76
-   * - ``u_survivor.g_bank[2].u_bank.u_macro``
-     - 61.9
-     - 61.9
-     - 1.30
-     - 0.11
-     - 0.01
-     - 0.13
-     - 1.20
-     - 2.75
-   * - ``u_survivor.g_bank[3].u_bank.u_macro``
-     - 62.4
-     - 62.4
-     - 1.31
-     - 0.11
-     - 0.00
-     - 0.13
-     - 1.20
-     - 2.76
-
-Of the 7.60 mW that the views give, 6.67 mW is internal power, almost all of it at the clock pins,
-0.02 mW is switching and 0.90 mW leakage. The leakage and the added 8.40 mW do not depend on the
-activity, and together they make up 58% of the SRAM figure.
 
 Scan
 ----
 
 Full scan uses 16 chains. The hclk flops form chain 15, and the core_clk flops are balanced over
 chains 0 to 14. The 118 spare flops are stitched in by location, 114 on chains 0 to 14 and 4 on
-chain 15. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and every scan pin is on
-the north edge. Both clocks shift at 100 MHz, in phase.
+chain 15. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and every scan pin is on the
+north edge. Both clocks shift at 100 MHz, in phase, at either grade. The lengths below are those of
+the flow's chain list (``build/flow/scan_chains.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -397,88 +365,19 @@ the north edge. Both clocks shift at 100 MHz, in phase.
    * - Chain
      - Clock
      - Flops
-     - Input
-     - Output
+     - Spare flops among them
    * - 0
      - core_clk
      - 628
-     - ``scan_in[0]``
-     - ``scan_out[0]``
-   * - 1
+     - 14
+   * - 1 to 14
      - core_clk
-     - 629
-     - ``scan_in[1]``
-     - ``scan_out[1]``
-   * - 2
-     - core_clk
-     - 629
-     - ``scan_in[2]``
-     - ``scan_out[2]``
-   * - 3
-     - core_clk
-     - 629
-     - ``scan_in[3]``
-     - ``scan_out[3]``
-   * - 4
-     - core_clk
-     - 629
-     - ``scan_in[4]``
-     - ``scan_out[4]``
-   * - 5
-     - core_clk
-     - 629
-     - ``scan_in[5]``
-     - ``scan_out[5]``
-   * - 6
-     - core_clk
-     - 629
-     - ``scan_in[6]``
-     - ``scan_out[6]``
-   * - 7
-     - core_clk
-     - 628
-     - ``scan_in[7]``
-     - ``scan_out[7]``
-   * - 8
-     - core_clk
-     - 629
-     - ``scan_in[8]``
-     - ``scan_out[8]``
-   * - 9
-     - core_clk
-     - 629
-     - ``scan_in[9]``
-     - ``scan_out[9]``
-   * - 10
-     - core_clk
-     - 629
-     - ``scan_in[10]``
-     - ``scan_out[10]``
-   * - 11
-     - core_clk
-     - 629
-     - ``scan_in[11]``
-     - ``scan_out[11]``
-   * - 12
-     - core_clk
-     - 629
-     - ``scan_in[12]``
-     - ``scan_out[12]``
-   * - 13
-     - core_clk
-     - 629
-     - ``scan_in[13]``
-     - ``scan_out[13]``
-   * - 14
-     - core_clk
-     - 629
-     - ``scan_in[14]``
-     - ``scan_out[14]``
+     - 629 each
+     - 100 in all
    * - 15
      - hclk
      - 100
-     - ``scan_in[15]``
-     - ``scan_out[15]``
+     - 4
 
 The scan flop has only an inverted output, so a chain of odd length returns its pattern inverted.
 ``scan_en`` selects the scan input of every flop and opens every clock gate, whose test enable it
@@ -488,7 +387,7 @@ should not disturb the shift. We hold both resets high while shifting. During ca
 ``core_rst_n`` acts through its two-flop synchronizer as in functional operation.
 
 Our scan shift simulation sends a random pattern through all 16 chains of the routed netlist and
-compares every bit. It passed on this layout, with 11,635 bits compared over chains of 100 to 629
+compares every bit. It passed on this layout, with 11,634 bits compared over chains of 100 to 629
 flops.
 
 Pins, power and keep-out
@@ -580,19 +479,23 @@ spacing rules. It needs room in front of its pins, and we ask for:
 Spare cells
 -----------
 
-Once the base masks are made, a fix of the function can change only metal and vias. Release 1.2
+Once the base masks are made, a fix of the function can change only metal and vias. The block
 therefore carries spare cells in small clusters over the standard-cell area, and a stage of the
-flow connects them for a metal-only fix. The mix serves the fixes that we expect in this block, a
-few gates of control logic and a register or two in the bus and register block, the adaptation's
-control and the traceback's control.
+flow connects them for a metal-only fix. Release 2.0 has its own spares, placed by the flow's spare
+stage on the new layout to the plan of release 1.2, and every one of them is unused. The mix serves
+the fixes that we expect in this block, a few gates of control logic and a register or two in the
+bus and register block, the adaptation's control and the traceback's control.
 
-The clusters stand on a grid of 9 x 7 points at a pitch of 19.2 x 19.0 um. The four points that
+The clusters stand on a grid of 9 x 7 points at a pitch of 19.21 x 19.02 um. The four points that
 fall in the delay banks and the zone table (x1y0, x5y0, x1y1 and x5y1) have no cluster, which
-leaves 59 clusters and 1,239 spare cells. Every standard-cell site lies within 14.27 um of a
-cluster. A cluster is named after its grid point, and its cells are named
-``spare_x<i>y<j>_<spare>`` (for example ``spare_x6y1_flop0``). The 57 clusters on core_clk serve the
-core. The two nearest the bus logic, ``spare_x6y0`` and ``spare_x7y0``, hang on hclk, so that a fix
-in the fabric domain finds flops of its own.
+leaves 59 clusters and 1,239 spare cells, 2.02% of the 61,352 placed cells. Every standard-cell
+site lies within 14.27 um of a cluster, the farthest from ``spare_x6y4``. These figures come from
+the spare report of the layout (``make spare-report``, kept with run record "Metal-only stage on
+the release 2.0 layout"), and ``make check-spares`` passed on it with 0 failures. A cluster is named
+after its grid point, and its cells are named ``spare_x<i>y<j>_<spare>`` (for example
+``spare_x6y1_flop0``). The 57 clusters on core_clk serve the core. The two nearest the bus logic,
+``spare_x6y0`` and ``spare_x7y0``, hang on hclk, so that a fix in the fabric domain finds flops of
+its own.
 
 Each cluster holds the same 21 cells, all RVT at x1 or larger and on the approved list:
 
@@ -658,48 +561,9 @@ The spares are held as follows:
   its enable is tied low and its output is open. A fix that needs a gated register moves a spare
   flop's clock pin to that output.
 
-What the spares cost, against release 1.1:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1
-     - Release 1.2
-   * - Standard cells (tap, fill and decap cells aside)
-     - 57,861
-     - 59,534 (1,239 spares)
-   * - Utilization
-     - 58.1%
-     - 59.0%
-   * - Clock buffers
-     - 878
-     - 918
-   * - Power of the workload (mW)
-     - 36.38
-     - 36.96
-
-.. list-table::
-   :header-rows: 1
-
-   * - Power added by the spares
-     - mW
-   * - Spare flops
-     - 0.12
-   * - Spare clock gates
-     - 0.02
-   * - Clock buffers
-     - 0.36
-   * - Hold buffers of the new scan links
-     - 0.06
-   * - Other logic
-     - 0.03
-   * - Total
-     - 0.59
-
-Most of the cost is clock power, because the 177 clock pins of the spare flops and gates toggle in
-every cycle and the tree grew to reach them across the core. The logic spares leak less than
-0.001 mW.
+On release 1.2 the spares cost 0.59 mW of the workload's power, most of it clock power for the 177
+clock pins of the spare flops and gates (run record "Release 1.2"). The cost was not measured again
+on release 2.0.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
@@ -727,8 +591,6 @@ configuration with the block's limits and a ``[frozen]`` table. That table start
 release's layout and holds the base layers, the pins, the pin order, the outline, the clock tree
 and every metal and via layer that the stage reports unchanged. ``make metal-eco-signoff
 PATCH=eco/NAME.patch`` runs that sign-off and then the scan shift and clock checks on the patched
-layout.
-
 For the chip this means:
 
 - The base masks stay. A fix changes only the metal and via masks that its report names.
@@ -740,9 +602,17 @@ For the chip this means:
   rerouted nets and the spares that a fix uses change the timing.
 - A used spare flop keeps its place in its chain, so the chains keep their length and order.
 
-We tried the stage on this layout with a patch that keeps the function (run record "Trial of the
-metal-only ECO stage"). It clones a register onto a spare flop and drives one load through two
-spare inverters. The trial is not part of the release.
+A fix of release 2.0 starts from the final layout of ``make flow`` with all 1,239 spares free. Like
+the release, it must be signed off at both grades. The stage times a patch with ``func_950.sdc``,
+the constraints of the grade that the layout closes at. When the base is given as a copy
+(``METAL_ECO_BASE``), every target that reads ``build/metal_eco/NAME`` needs the same
+``METAL_ECO_BASE``, or make rebuilds the flow's layout as the base.
+
+We tried the stage on this layout with a patch that keeps the function (run record "Metal-only
+stage on the release 2.0 layout"). It clones ``u_survivor.read_done`` onto ``spare_x8y2_flop0`` and
+drives one load of ``u_survivor.waiting_flags[117]`` through the two spare inverters of the same
+cluster. Every net that it touches stays on M1 to M3. The trial is not part of the release and is
+not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -753,33 +623,85 @@ spare inverters. The trial is not part of the release.
      - 7 (two of them new)
    * - Masks changed
      - M1, V1, M2, V2, M3
+   * - Spares used
+     - 3 (``flop0``, ``inv0`` and ``inv1`` of ``x8y2``)
    * - Cells added, removed, resized or moved
      - 0
-   * - Sign-off
-     - ``SIGNOFF PASS``, with the ``frozen`` check passing all 19 of its items
-   * - Setup, func, slow corner (ps)
-     - +84.0, as on the release
-   * - Hold, func, fast corner (ps)
-     - +16.8, against +16.3 on the release
+   * - Sign-off checks run
+     - ``equiv``, ``frozen`` (all 19 of its items) and ``routing`` passed, the others were not run
+   * - Setup, func, slow corner, 950 MHz, stage's extraction (ps)
+     - +13.7, as on the base
+   * - Hold, func, fast corner, stage's extraction (ps)
+     - +17.6, as on the base
    * - Scan shift, 16 chains
-     - pass, the clone on its chain
+     - pass, 11,634 bits, the clone on its chain
+   * - Clock insertion, stage's extraction
+     - 325.1 to 339.9 ps, pass
 
-Release 1.3
+The timing rows are the flow's own timing of the stage's extraction, not sign-off's. The trial's
+sign-off configuration carries the 850 MHz limits only.
+
+Release 2.0
 -----------
 
-Release 1.3 is release 1.2's layout with one metal-only fix: the ``STATUS.FLUSH_CUT`` bit and a new
-version in ``ID`` (Stonechat-TJD specification, section Flush cut short). Every base layer of release
-1.2 stays, with the same cells in the same places and the same fill.
+Release 2.0 is a new layout of every mask, built from release 1.3's RTL without a change and closed
+at 950 MHz. No pipeline stage was added, so both grades decide two bits per cycle with the same
+function at the ports, cycle for cycle. The bench passed at both periods on the RTL and on the
+synthesized and final netlists (``bench`` and ``gatesim`` of both runs).
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+Each SoC times the block with its own functional SDC from the hand-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SoC
+     - Core clock
+     - Functional SDC
+     - Scan shift SDC
+     - Sign-off configuration
+   * - Drive SoC
+     - 850 MHz (1,176 ps)
+     - ``tjd_func.sdc``
+     - ``tjd_shift.sdc``
+     - ``tjd``
+   * - Faster derivative
+     - 950 MHz (1,052 ps)
+     - ``tjd_func_950.sdc``
+     - ``tjd_shift.sdc``
+     - ``tjd_950``
+
+Both SoCs use the same timing models, netlist, SPEF, LEF abstract and GDS. The Liberty models do not
+depend on the grade, because an arc's delay does not depend on the period. Written from either
+grade's functional constraints, each of the three came out the same line for line (Stonechat-TJD
+integration notes, section Hand-off views). The two functional SDC files differ in the core period
+and in the two constraints that follow it, the scan ports' functional budget of 40% of the period
+and the bound of one core period on each crossing. Every port budget in picoseconds and the shift
+mode are the same for both grades.
+
+No binning is claimed. The layout is signed off at 950 MHz at the slow corner, so every good part
+runs at either clock and nothing is screened by speed. 950 MHz is the clock of the derivative SoC,
+not a speed bin (specification, section Speed grades).
+
+The outline, the pins and the LEF abstract are those of release 1.0, as in every release since. A
+chip that used release 1.3 moves to release 2.0 with a full mask set and new timing models,
+netlist, SPEF and GDS, and its floorplan stays as it is. No mask of release 1.3 is reused.
 
 For firmware
 ~~~~~~~~~~~~
+
+The registers are those of release 1.3, which added the ``STATUS.FLUSH_CUT`` bit and a new version
+in ``ID`` as a metal-only fix (specification, section Flush cut short). Release 2.0 builds the same
+function from the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Release 1.2
-     - Release 1.3
+     - Releases 1.3 and 2.0
    * - ``ID`` (0x000)
      - 0x544A0110, version 0x01
      - 0x544A0210, version 0x02
@@ -791,110 +713,150 @@ The bit is set when a real step arrives after a gap of at least ``FILL_GAP`` idl
 has started and before the flush has completed (at the reset value, a step 258 to 778 cycles after
 the last real step). It flags a read that may have been cut into by the next one, so firmware reads
 ``STATUS`` after each read that ends a track and retries or marks the read if the bit is set. A jump
-between tracks after a shorter gap is not seen. Firmware tells the two releases apart by ``ID``.
+between tracks after a shorter gap is not seen. ``ID`` reads the same in releases 1.3 and 2.0, so
+firmware cannot tell them apart, and it has no need to, because the function is the same.
 
-For the integrator
-~~~~~~~~~~~~~~~~~~
+Release 1.3 and release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are those of its sign-off run (run record "Release 1.3"). The release 2.0
+columns come from the two sign-off runs above.
 
 .. list-table::
    :header-rows: 1
 
-   * - Masks
-     - Release 1.3
-   * - Changed
+   * - Figure
+     - Release 1.3, 850 MHz
+     - Release 2.0, 850 MHz
+     - Release 2.0, 950 MHz
+   * - Setup, func, slow corner (ps)
+     - +84.0
+     - +148.4
+     - +24.4
+   * - Setup, func, typical and fast corners (ps)
+     - +298.3, +373.1
+     - +306.1, +367.9
+     - +182.1, +243.9
+   * - Setup, shift, slow corner (ps)
+     - +923.3
+     - +932.7
+     - +932.7
+   * - Hold, fast and slow corners (ps)
+     - +16.7, +43.9
+     - +17.0, +45.0
+     - +17.0, +45.0
+   * - Sign-off's worst sample hold, fast corner (ps)
+     - +17.4 (``smp_sample1[1]``)
+     - +21.1 (``smp_sample0[5]``)
+     - +21.1 (``smp_sample0[5]``)
+   * - Power of the workload (mW)
+     - 36.97
+     - 38.22
+     - 42.42
+   * - IR drop, VDD
+     - 0.71%
+     - 0.71%
+     - 0.79%
+   * - Placed cells, spares used
+     - 59,534, 24 of 1,239
+     - 61,352, none of 1,239
+     - 61,352, none of 1,239
+   * - Cell area (um2), utilization
+     - 9,117.0, 59.0%
+     - 9,353.4, 60.0%
+     - 9,353.4, 60.0%
+   * - Wire length (um)
+     - 342,841
+     - 361,124
+     - 361,124
+   * - Timed endpoints
+     - 39,938
+     - 39,940
+     - 39,940
+   * - Cells of the synthesized netlist (sign-off's count)
+     - 49,946 (synthesized for 1,176 ps)
+     - 51,099 (synthesized for 1,052 ps)
+     - 51,099
+   * - SLVT share of the layout
+     - 4.6%
+     - 5.4%
+     - 5.4%
+   * - Clock buffers
+     - 918
+     - 1,001
+     - 1,001
+   * - Sign-off's core_clk insertion, slow corner (ps)
+     - 300.7 to 321.1
+     - 304.2 to 321.8
+     - 304.2 to 321.8
+   * - Scan shift
+     - 16 chains, 11,635 bits
+     - 16 chains, 11,634 bits
+     - 16 chains, 11,634 bits
+   * - Masks changed against the previous release
      - M1, V1, M2, V2, M3, V3, M4
-   * - Unchanged
-     - every base layer, V0, V4 to V9 and M5 to M9
+     - all
+     - all
+   * - Bench line and branch coverage
+     - 100%, 100% (1,049 lines, 512 branches)
+     - 100%, 100% (1,049 lines, 512 branches)
+     - 100%, 100% (1,049 lines, 512 branches)
 
-M1 to M3 and V1 and V2 carry the rerouted and new nets of the fix. V3 and M4 change because one net
-that the fix re-drives, ahead of ``ID`` bit 9, went up to M4 in release 1.2 and is now routed on M2
-and M3. The pins, the LEF abstract, the outline and the clock tree are those of release 1.2. The
-timing models, the netlists, the SPEF and the GDS are new and replace release 1.2's.
+Sign-off's figures and our own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fix uses 24 spare cells in eight clusters near the input stage, the register block and the read
-mux, and leaves 1,215:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Used
-     - Left
-   * - ``x6y1``
-     - ``flop0`` (the sticky bit), ``inv0``, ``nand2``, ``nor2``, ``nand3``, ``nor3``, ``and2``,
-       ``or2``, ``aoi21``, ``ao22``
-     - 11: ``flop1``, ``gate``, three ties low, the tie high, ``inv1``, ``oai21``, ``aoi22``,
-       ``oai22``, ``xor2``
-   * - ``x6y0``
-     - ``nand3``, ``nor3``
-     - 19
-   * - ``x7y1``
-     - ``nand2``, ``nand3``, ``nor3``
-     - 18
-   * - ``x6y2``
-     - ``nand2``, ``nor2``, ``nand3``, ``or2``
-     - 17
-   * - ``x7y2``
-     - ``nor2``, ``nand3``
-     - 19
-   * - ``x3y2``, ``x4y1``, ``x4y2``
-     - ``or2``, ``and2``, ``and2``
-     - 20 each
-   * - the other 51 clusters
-     - none
-     - 21 each
-
-By type, 117 spare flops, all 59 clock gates, 54 NAND3 and 56 each of NAND2, NOR2, NOR3, AND2 and
-OR2 are left. ``make spare-report`` lists every cluster.
-
-The next fix
-~~~~~~~~~~~~
-
-A second metal-only fix starts from this layout, not from release 1.2's. Its patch is applied with
-``METAL_ECO_BASE`` set to this release's DEF (``build/metal_eco/flush_cut/tjd.def``), and the spare
-check reads both patches, so that the spares of this fix stay counted as used. Its ``[frozen]``
-table keeps the base layers of release 1.2 and every metal layer that its own report leaves
-unchanged. The spares of ``x6y1`` near the input stage are mostly used, so a further fix there takes
-its cells from ``x6y0``, ``x7y1`` or ``x6y2``.
+The hand-off note of release 1.3 gave +16.3 ps as sign-off's worst sample hold at the fast corner.
+That figure was our own port boundary check's timing of sign-off's extraction. Sign-off's own table
+for release 1.3 gives +17.4 ps for that path (``smp_sample1[1]`` to ``u_input.sample1[1]``), and its
+worst hold was +16.7 ps on a scan link (Stonechat-TJD design review, DR42). In this note every
+column labelled as sign-off's comes from sign-off's own timing tables, for the port groups through
+``scripts/port_slack.py``, and every figure of our own checks is labelled as ours. The two can
+differ by a picosecond or so on the same path and the same extraction.
 
 What is open or not checked
 ---------------------------
 
 We list here what this hand-off leaves open and what no check covered:
 
+- The figures come from the working build of ``f164227``. The release runs of the same commit from
+  a clean checkout were still in progress when this note was written.
 - The SRAM views are typical only, so every path to or from an SRAM, the clock arrival at the SRAM
   clock pins, the power and the IR drop are estimates, as marked above.
 - Each SRAM's power is what its view charges at the clock pin and the other pins, the view's
-  leakage, and the 1.2 mW that sign-off adds whatever the activity (second table under Power and
-  IR drop). The added 8.40 mW is 23% of the total. It may count part of the SRAM power twice,
-  because the assumption stands for a whole macro at full activity while the views already charge
-  the clock-pin energy. The IR drop rests on the same power.
-- The hand-off SPEF comes from the router's extraction, which finds 58.1 pF of wire capacitance
-  where sign-off's extraction of the same layout finds 52.4 pF. The SPEF and the timing models are
-  therefore somewhat slower than the layout that sign-off times.
-- The timing models carry no power, and their area of 13,386 um2 is that of the cells and SRAMs,
-  not the block's footprint of 24,356 um2.
+  leakage, and the 1.2 mW (1.35 mW at 950 MHz) that sign-off adds whatever the activity. The added
+  8.40 mW is 22% of the 850 MHz total, and the added 9.45 mW 22% of the 950 MHz total. It may count
+  part of the SRAM power twice, because the assumption stands for a whole macro at full activity
+  while the views already charge the clock-pin energy. The IR drop rests on the same power.
+- The activity for power comes from a simulation without cell delays, so glitch power is left out.
+- The hand-off SPEF comes from the router's extraction, which finds 61.4 pF of wire capacitance
+  where sign-off's extraction of the same layout finds 55.5 pF (the totals of the two SPEF files of
+  the slow corner). The SPEF and the timing models are therefore somewhat slower than the layout
+  that sign-off times.
+- The timing models carry no power, and their area of 13,622.78 um2 is that of the cells and
+  SRAMs, not the block's footprint of 24,356 um2.
 - The hand-off SDC resolves the port delays at the slow and fast corners only. The typical corner
   has no resolved mean arrival.
-- The DRC deck runs on 51 of the die's 252 windows in a run. 24 seeded draws on this layout
-  checked 204 windows with no judged marker (run record "Window draws of the deck on the release 1.3
-  layout"). The other 48, 34 of them over the SRAMs, were drawn by no seed and were not checked. In
-  the sign-off run
-  32,326 markers in 13 rules that stock blocks also break were not judged. The SRAMs are empty
-  cells in the GDS and were taken as their LEF pins.
+- The DRC deck runs on 51 of the die's 252 windows in a run. In each sign-off run 32,867 markers in
+  13 rules that stock blocks also break were not judged. The seeded window draws on the release 2.0
+  layout were still running when this note was written (run record "Window draws of the deck on
+  the release 2.0 layout"), so the other windows are not yet checked. The SRAMs are empty cells in
+  the GDS and were taken as their LEF pins.
 - The kit has no LVS deck. Sign-off traced the GDS metal and vias to the cells' pins and extracted
   no device. The kit has no antenna rules either, so antennas were not checked.
-- Equivalence was proven with ``scan_en`` at 0 only and without the scan outputs. The patched
-  layout is proven equal to the synthesized changed RTL in every point, and against the RTL
-  itself 914 of 28,952 compare points rest on 20,000 random cycles.
+- Equivalence was proven with ``scan_en`` at 0 only and without the scan outputs. The layout is
+  proven equal to the synthesized netlist in every point, and against the RTL itself 909 of 28,945
+  compare points rest on 20,000 random cycles (``rtl`` check of both runs).
 - ``STATUS.FLUSH_CUT`` cannot see a jump between tracks after a gap shorter than ``FILL_GAP``. An
   AHB reset that abandons a ``STATUS`` read after the core has seen it clears the bit, and that case
   is not tested.
-- The activity for power comes from a simulation without cell delays, so glitch power is left out.
+- The block has 61,352 placed cells, against the about 50,000 placed instances that the
+  requirements plan. The synthesized netlist already has 51,106 instances, and repair, the clock
+  trees and the spares add the rest.
 - Clock-domain crossings were searched in the functional mode only.
 - The scan chains were shifted with both resets high only, and no capture or test pattern was
   simulated.
 - The keep-out and the pin access were not tried in a chip, and no DRC ran with chip cells next to
   the block.
-- No metal-only fix that uses a spare clock gate has been made. The fix of release 1.3 changed V3
-  and M4 for one net, because the stage reroutes a touched net in full.
+- No metal-only fix has been made on release 2.0. The trial of the stage on this layout was not
+  signed off, and no sign-off configuration of a fix yet carries the 950 MHz limits. No fix on any
+  release has used a spare clock gate.
