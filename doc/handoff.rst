@@ -270,9 +270,112 @@ and 100 hclk flops, of which 114 and 4 are spare flops. The port registers are t
 budgets from the mean arrival, and no port register lies more than 7.2 ps (core_clk) or 3.2 ps
 (hclk) from it at any corner.
 
-Our own clock check, which holds the tree to the 350 ps limit and times the sample and decision
-ports at the neighbours' clock depth, was still running on this layout when this note was written,
-and its figures are not given here.
+Our own clock check (``make clock-insertion``) reads the layout at each corner with the sign-off
+run's own extraction, the driving cell of the clock port and the late derate. It ran once with each
+grade's functional constraints, and the insertion delay came out the same in both. These are the
+figures that we hold to the 350 ps limit, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Insertion at the slow corner (ps)
+     - Mean (ps)
+   * - core_clk flop and SRAM clock pins (9,441)
+     - 326.2 to 343.0
+     - 334.5
+   * - SRAM clock pins (7, estimate)
+     - 334.5 to 341.5
+     -
+   * - spare flops on core_clk (114)
+     - 327.2 to 343.0
+     -
+   * - ``smp_`` input registers (216)
+     - 327.1 to 341.4
+     - 333.5
+   * - ``dec_`` output registers (4)
+     - 331.1 to 331.9
+     - 331.5
+   * - hclk, 100 flops
+     - 138.5 to 142.6
+     - 140.1
+
+Every core_clk sink lies in the band of 320 to 350 ps, the latest (``spare_x7y4_flop1``) 7.0 ps
+under the limit. The ECO stage aims the top of the tree 10 ps under the limit on the flow's own
+extraction, because that extraction reads the clock earlier than sign-off's. On that extraction the same check read 325.1 to 339.9 ps
+(run record "Routed layout of release 2.0"), 3.1 ps under the sign-off extraction at the latest
+sink.
+
+The same check then times the sample and decision ports against an equalizer and an ECC front end
+clocked at the depth that the chip gives them. That depth is 350 ps at the slow corner, and at the
+fast and typical corners 350 ps scaled by this block's own mean arrival at that corner over its mean
+at the slow corner (189.6 ps at FF, 248.0 ps at TT). The port delays are the committed ones. Sign-off
+counts the same delays from the block's mean arrival, which is kinder for the decision hold and the
+sample setup. The table gives our check's figures beside sign-off's own, which
+``scripts/port_slack.py`` takes from each run's timing tables. Hold does not depend on the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, check
+     - Own check, slow (ps)
+     - Own check, fast (ps)
+     - Own check, typical (ps)
+     - Sign-off, slow (ps)
+     - Sign-off, fast (ps)
+     - Sign-off, typical (ps)
+   * - ``smp_`` setup, 850 MHz
+     - +165.7
+     - +359.5
+     - +294.9
+     - +181.2
+     - +367.9
+     - +306.1
+   * - ``smp_`` setup, 950 MHz
+     - +41.7
+     - +235.5
+     - +170.9
+     - +57.2
+     - +243.9
+     - +182.1
+   * - ``smp_`` hold, both grades
+     - +113.7
+     - +53.4
+     - +78.4
+     - +54.0
+     - +21.1
+     - +36.3
+   * - ``dec_`` setup, 850 MHz
+     - +292.1
+     - +383.8
+     - +351.3
+     - +276.7
+     - +375.3
+     - +340.1
+   * - ``dec_`` setup, 950 MHz
+     - +168.1
+     - +259.8
+     - +227.3
+     - +152.7
+     - +251.3
+     - +216.1
+   * - ``dec_`` hold, both grades
+     - +52.0
+     - +21.3
+     - +33.1
+     - +111.6
+     - +53.5
+     - +75.2
+
+Our check passed at every corner with both grades' constraints. Its tightest figure is the
+decision hold at the fast corner, +21.3 ps from ``u_traceback.dec_bits[0]`` to ``dec_bits[0]``, and
+at 950 MHz the sample setup at the slow corner follows with +41.7 ps. The sample setup figures end
+at ``u_input.window_idle[6]`` (slow corner) and ``u_input.window_idle[12]`` (fast and typical),
+from ``smp_valid``. The sample hold figures end at input registers, ``u_input.sample0[5]`` (from
+``smp_sample0[5]``) at the fast corner. Each figure of our check is also how far the neighbours'
+clock may arrive away from the assumed depth before that check fails. Our check also times each
+path with sign-off's counting, and those figures differ from sign-off's own by up to 1.7 ps (the
+sample hold at the typical corner, +34.6 against +36.3 ps), so they are not given here.
 
 Power and IR drop
 -----------------
@@ -720,7 +823,8 @@ Release 1.3 and release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3's figures are those of its sign-off run (run record "Release 1.3"). The release 2.0
-columns come from the two sign-off runs above.
+columns come from the two sign-off runs above, and the clock and port boundary rows from our own
+clock check.
 
 .. list-table::
    :header-rows: 1
@@ -789,6 +893,14 @@ columns come from the two sign-off runs above.
      - 300.7 to 321.1
      - 304.2 to 321.8
      - 304.2 to 321.8
+   * - Own clock check, core_clk at the slow corner (ps)
+     - 325.1 to 342.0
+     - 326.2 to 343.0
+     - 326.2 to 343.0
+   * - Own check's worst port boundary (ps)
+     - +30.8 (decision hold, fast corner)
+     - +21.3 (decision hold, fast corner)
+     - +21.3 (decision hold, fast corner)
    * - Scan shift
      - 16 chains, 11,635 bits
      - 16 chains, 11,634 bits
