@@ -230,7 +230,8 @@ Clock
 -----
 
 The core clock enters at the middle of the south edge and hclk beside the AHB pins. Both trees are
-built on the approved clock buffers, 1,001 in all, of which 806 are SLVT and 126 LVT. Each SRAM
+built on the approved clock buffers, 1,001 in all, of which the ECO stage left 806 SLVT and 126 LVT
+(run record "Routed layout of release 2.0"). Each SRAM
 clock pin hangs alone on a leaf buffer below its own clock gate, which the macro's chip enable opens
 and which ``scan_en`` also opens as its test enable. The tree is the same for both grades, and both
 sign-off runs give these insertion delays from the clock ports to the register clock pins:
@@ -271,7 +272,8 @@ budgets from the mean arrival, and no port register lies more than 7.2 ps (core_
 (hclk) from it at any corner.
 
 Our own clock check (``make clock-insertion``) reads the layout at each corner with the sign-off
-run's own extraction, the driving cell of the clock port and the late derate. It ran once with each
+run's own extraction (that of ``tjd``, which equals that of ``tjd_950`` but for the date in its
+header), the driving cell of the clock port and the late derate. It ran once with each
 grade's functional constraints, and the insertion delay came out the same in both. These are the
 figures that we hold to the 350 ps limit, at the slow corner:
 
@@ -447,11 +449,255 @@ rail.
 Internal, switching and leakage power do not include the power that sign-off adds for the SRAMs.
 Clock network, sequential, combinational and macros add up to the total. Both totals are within
 the grade's limit (specification, section Speed grades), with 0.68 mW to spare at 850 MHz and
-0.98 mW at 950 MHz. Release 1.3 drew 36.97 mW on the same workload at 850 MHz.
+0.98 mW at 950 MHz.
 
-``make power-breakdown`` splits the power of a sign-off run per SRAM, clock tree and unit. Its
-figures for the two grades were still being made when this note was written.
+Against release 1.3 at 850 MHz (36.97 mW), the clock network draws 0.76 mW more and the
+combinational cells 0.42 mW more, while the SRAMs and the registers draw about the same. The tree
+has 1,001 buffers against 918, 806 of them SLVT, and synthesis for the shorter period gave 1,153
+more cells.
 
+``make power-breakdown`` splits the power of each sign-off run by kind of cell, SRAM, clock tree and
+unit (``build/power_breakdown`` for ``tjd``, ``build/power_breakdown_950`` for ``tjd_950``). Its
+split by kind follows the cells' roles in the netlist and differs from sign-off's groups above by a
+few hundredths of a mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - 850 MHz (mW)
+     - 950 MHz (mW)
+   * - SRAMs, from their views
+     - 7
+     - 7.60
+     - 8.33
+   * - SRAMs, added from the limits
+     - 7
+     - 8.40
+     - 9.45
+   * - Registers
+     - 9,534
+     - 8.48
+     - 9.40
+   * - Combinational cells
+     - 50,361
+     - 8.15
+     - 9.03
+   * - Clock buffers
+     - 1,001
+     - 4.95
+     - 5.51
+   * - Clock gates
+     - 456
+     - 0.64
+     - 0.71
+   * - Fill and tap cells
+     - 78,068
+     - 0.00
+     - 0.00
+   * - Sum
+     - 139,427
+     - 38.22
+     - 42.42
+
+With the internal power of the registers' clock pins (4.22 and 4.67 mW), the clock trees draw
+9.81 mW at 850 MHz and 10.89 mW at 950 MHz. By unit, the branch-metric unit draws most of the logic
+power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (registers and logic)
+     - Cells
+     - 850 MHz (mW)
+     - 950 MHz (mW)
+   * - branch metrics
+     - 30,247
+     - 11.47
+     - 12.71
+   * - add-compare-select
+     - 7,368
+     - 2.42
+     - 2.68
+   * - adaptation and lookup
+     - 8,481
+     - 1.01
+     - 1.12
+   * - survivor store and traceback
+     - 4,573
+     - 0.87
+     - 0.96
+   * - input
+     - 930
+     - 0.33
+     - 0.37
+   * - delay
+     - 479
+     - 0.18
+     - 0.20
+   * - bus and registers
+     - 2,537
+     - 0.03
+     - 0.03
+   * - not traced to a unit
+     - 5,280
+     - 0.32
+     - 0.36
+
+The SRAM power is split per macro below. The Liberty views charge 1.345 pJ at each rising and each
+falling edge of the clock pin and a small energy at the other pins, and they leak 128.9 uW per
+macro. Accesses are the cycles with the chip enable asserted, and each macro's clock gate passes an
+edge only in those cycles (at 850 MHz the breakdown counts as many clock edges as accesses).
+
+.. list-table:: SRAM power at 850 MHz (``tjd``, 1.2 mW added per macro)
+   :header-rows: 1
+
+   * - SRAM
+     - Accesses per 100 cycles
+     - Clock pin (mW)
+     - Other pins (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Added (mW)
+     - Total (mW)
+   * - ``u_adapt.u_zone_table.u_macro``
+     - 0.0
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.13
+     - 1.20
+     - 1.33
+   * - ``u_delay.g_bank[0].u_bank.u_macro``
+     - 20.8
+     - 0.41
+     - 0.07
+     - 0.00
+     - 0.13
+     - 1.20
+     - 1.81
+   * - ``u_delay.g_bank[1].u_bank.u_macro``
+     - 20.8
+     - 0.41
+     - 0.07
+     - 0.00
+     - 0.13
+     - 1.20
+     - 1.81
+   * - ``u_survivor.g_bank[0].u_bank.u_macro``
+     - 62.7
+     - 1.32
+     - 0.11
+     - 0.01
+     - 0.13
+     - 1.20
+     - 2.77
+   * - ``u_survivor.g_bank[1].u_bank.u_macro``
+     - 62.6
+     - 1.32
+     - 0.11
+     - 0.00
+     - 0.13
+     - 1.20
+     - 2.76
+   * - ``u_survivor.g_bank[2].u_bank.u_macro``
+     - 61.9
+     - 1.30
+     - 0.11
+     - 0.01
+     - 0.13
+     - 1.20
+     - 2.75
+   * - ``u_survivor.g_bank[3].u_bank.u_macro``
+     - 62.4
+     - 1.31
+     - 0.11
+     - 0.00
+     - 0.13
+     - 1.20
+     - 2.76
+
+.. list-table:: SRAM power at 950 MHz (``tjd_950``, 1.35 mW added per macro)
+   :header-rows: 1
+
+   * - SRAM
+     - Accesses per 100 cycles
+     - Clock pin (mW)
+     - Other pins (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Added (mW)
+     - Total (mW)
+   * - ``u_adapt.u_zone_table.u_macro``
+     - 0.0
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.13
+     - 1.35
+     - 1.48
+   * - ``u_delay.g_bank[0].u_bank.u_macro``
+     - 20.6
+     - 0.46
+     - 0.07
+     - 0.00
+     - 0.13
+     - 1.35
+     - 2.01
+   * - ``u_delay.g_bank[1].u_bank.u_macro``
+     - 20.6
+     - 0.46
+     - 0.07
+     - 0.00
+     - 0.13
+     - 1.35
+     - 2.01
+   * - ``u_survivor.g_bank[0].u_bank.u_macro``
+     - 62.1
+     - 1.46
+     - 0.13
+     - 0.01
+     - 0.13
+     - 1.35
+     - 3.08
+   * - ``u_survivor.g_bank[1].u_bank.u_macro``
+     - 62.1
+     - 1.46
+     - 0.13
+     - 0.00
+     - 0.13
+     - 1.35
+     - 3.07
+   * - ``u_survivor.g_bank[2].u_bank.u_macro``
+     - 61.4
+     - 1.44
+     - 0.13
+     - 0.01
+     - 0.13
+     - 1.35
+     - 3.06
+   * - ``u_survivor.g_bank[3].u_bank.u_macro``
+     - 61.8
+     - 1.46
+     - 0.13
+     - 0.00
+     - 0.13
+     - 1.35
+     - 3.06
+
+Of the 7.60 mW that the views give at 850 MHz, 6.67 mW is internal power, almost all of it at the
+clock pins, 0.03 mW is switching and 0.90 mW leakage. At 950 MHz the views give 8.33 mW, of which
+7.40 mW is internal. The leakage and the added power do not depend on the activity, and together
+they make up 58% of the SRAM figure at either grade.
+
+The 950 MHz breakdown counts its rates per 100 cycles with the 850 MHz period, because ``make
+power-breakdown`` does not pass the grade's period to the script (``--period-ns``, 1.176 by default).
+It gives 15,753 cycles for the 950 MHz workload, which has about 17,610 at 1,052 ps. Its clock edges
+per 100 cycles (23.0 for a delay bank and 69.4 for the first survivor bank, for example) and the
+edge and toggle rates of its register banks therefore read 1,176/1,052 times too high, and the
+tables above leave them out. The accesses come from the enable's duty, and no power figure depends
+on the period given to the script.
 
 Scan
 ----
@@ -781,8 +1027,8 @@ depend on the grade, because an arc's delay does not depend on the period. Writt
 grade's functional constraints, each of the three came out the same line for line (Stonechat-TJD
 integration notes, section Hand-off views). The two functional SDC files differ in the core period
 and in the two constraints that follow it, the scan ports' functional budget of 40% of the period
-and the bound of one core period on each crossing. Every port budget in picoseconds and the shift
-mode are the same for both grades.
+and the bound of one core period on each crossing. The other port budgets are given in
+picoseconds and are the same for both grades, and so is the shift mode.
 
 No binning is claimed. The layout is signed off at 950 MHz at the slow corner, so every good part
 runs at either clock and nothing is screened by speed. 950 MHz is the clock of the derivative SoC,
@@ -940,6 +1186,8 @@ We list here what this hand-off leaves open and what no check covered:
   part of the SRAM power twice, because the assumption stands for a whole macro at full activity
   while the views already charge the clock-pin energy. The IR drop rests on the same power.
 - The activity for power comes from a simulation without cell delays, so glitch power is left out.
+- The 950 MHz power breakdown counts its rates per 100 cycles with the 850 MHz period (section
+  Power and IR drop). Its power figures are not affected.
 - The hand-off SPEF comes from the router's extraction, which finds 61.4 pF of wire capacitance
   where sign-off's extraction of the same layout finds 55.5 pF (the totals of the two SPEF files of
   the slow corner). The SPEF and the timing models are therefore somewhat slower than the layout
