@@ -691,13 +691,12 @@ clock pins, 0.03 mW is switching and 0.90 mW leakage. At 950 MHz the views give 
 7.40 mW is internal. The leakage and the added power do not depend on the activity, and together
 they make up 58% of the SRAM figure at either grade.
 
-The 950 MHz breakdown counts its rates per 100 cycles with the 850 MHz period, because ``make
-power-breakdown`` does not pass the grade's period to the script (``--period-ns``, 1.176 by default).
-It gives 15,753 cycles for the 950 MHz workload, which has about 17,610 at 1,052 ps. Its clock edges
-per 100 cycles (23.0 for a delay bank and 69.4 for the first survivor bank, for example) and the
-edge and toggle rates of its register banks therefore read 1,176/1,052 times too high, and the
-tables above leave them out. The accesses come from the enable's duty, and no power figure depends
-on the period given to the script.
+At 950 MHz the breakdown counts 17,610 cycles of 1,052 ps in the workload, and its clock edges per
+100 cycles equal the accesses, as at 850 MHz. Each bank's rates per 100 cycles are a little lower
+than at 850 MHz, because the configuration at the start of the workload takes the same time on the
+fabric clock and so more core cycles. The first 950 MHz breakdown had counted the cycles at
+1,176 ps, 12% too few. The script now takes the period from the sign-off run, and every figure
+here comes from the corrected run. No power figure depends on the period.
 
 Scan
 ----
@@ -1186,8 +1185,6 @@ We list here what this hand-off leaves open and what no check covered:
   part of the SRAM power twice, because the assumption stands for a whole macro at full activity
   while the views already charge the clock-pin energy. The IR drop rests on the same power.
 - The activity for power comes from a simulation without cell delays, so glitch power is left out.
-- The 950 MHz power breakdown counts its rates per 100 cycles with the 850 MHz period (section
-  Power and IR drop). Its power figures are not affected.
 - The hand-off SPEF comes from the router's extraction, which finds 61.4 pF of wire capacitance
   where sign-off's extraction of the same layout finds 55.5 pF (the totals of the two SPEF files of
   the slow corner). The SPEF and the timing models are therefore somewhat slower than the layout
