@@ -110,7 +110,8 @@ def read_components(def_path, grid, sizes):
                     width, height = sizes[master]
                     if orient in ("E", "W", "FE", "FW"):
                         width, height = height, width
-                    macros.append((name, master, db.DBox(x, y, x + width, y + height)))
+                    # DEF escapes the brackets of generated names; the list gives them plain
+                    macros.append((name.replace("\\", ""), master, db.DBox(x, y, x + width, y + height)))
                 elif not PHYSICAL.match(master):
                     window = grid.index(x, y)
                     cells[window] = cells.get(window, 0) + 1
