@@ -11,10 +11,13 @@ the 950 MHz limits (Stonechat-TJD specification, section Speed grades). The func
 and the registers, with ``STATUS.FLUSH_CUT`` and ``ID`` version 0x02, are those of release 1.3. The
 outline, the pins and the LEF abstract are those of release 1.0.
 
-The figures below come from the working build of commit ``f164227``, in which the whole sign-off
-runs of both configurations on the release 2.0 layout (``build/signoff/tjd`` and
-``build/signoff/tjd_950``) each ended ``SIGNOFF PASS`` with 29 checks passed. The release runs of
-the same commit from a clean checkout are in progress, and none of their figures is quoted here.
+The figures below come from the whole sign-off runs of both configurations on the release 2.0
+layout, made by ``make signoff`` from a clean checkout of the judged commit ``5430527``
+(``build/signoff/tjd`` and ``build/signoff/tjd_950``), which each ended ``SIGNOFF PASS`` with 29
+checks passed. The release runs of both configurations on the same build passed as well (run record
+"Release 2.0"). The figures equal those of the working build of ``f164227``, on which the layout was
+closed: the two commits differ only in documents and in the power breakdown script, its bad case and its
+make target, which the layout and sign-off do not read.
 Where a table names one of the project's own checks instead, that check ran on the same layout in
 the same build. The views, the port budgets and the resets are described in the Stonechat-TJD
 integration notes.
@@ -1175,8 +1178,6 @@ What is open or not checked
 
 We list here what this hand-off leaves open and what no check covered:
 
-- The figures come from the working build of ``f164227``. The release runs of the same commit from
-  a clean checkout were still in progress when this note was written.
 - The SRAM views are typical only, so every path to or from an SRAM, the clock arrival at the SRAM
   clock pins, the power and the IR drop are estimates, as marked above.
 - Each SRAM's power is what its view charges at the clock pin and the other pins, the view's

@@ -308,3 +308,12 @@ the typical corner, or the estimate before routing where the row says so.
      - 0
      - 9,353.4
      -
+   * - ``release_2_0``
+     - ``make signoff`` from a clean checkout of ``5430527``: ``tjd`` and ``tjd_950`` SIGNOFF PASS, every own check PASS; ``make check-handoff`` 0 findings; ``signoff --release`` PASS in both configurations
+     - +148.4 at 850 MHz; +24.4 at 950 MHz
+     - 0
+     - +17.0
+     - 0
+     - 0 judged markers
+     - 9,353.4
+     - 38.22 at 850 MHz (release 1.3: 36.97); 42.42 at 950 MHz
