@@ -356,7 +356,9 @@ Bench runs are named by their plusargs
        verdict and the union recorded: 24 draws checked 204 windows with no judged marker. The draw
        favours windows with many cells, and the other 48 (34 over the SRAMs, which are empty cells
        in the GDS) were drawn by no seed. They stay unchecked and are listed in the record.
-     - run record "Window draws of the deck on the release 1.3 layout"
+     - run record "Window draws of the deck on the release 1.3 layout"; on the release 2.0 layout,
+       run record "Window draws of the deck on the release 2.0 layout" (37 draws, 215 windows
+       checked, 37 listed)
    * - DR41
      - The trial patch rested on sign-off's equivalence because our own equivalence step did not
        decide the patched netlist, and no document said which step proves a metal-only change.

@@ -1195,10 +1195,11 @@ We list here what this hand-off leaves open and what no check covered:
 - The hand-off SDC resolves the port delays at the slow and fast corners only. The typical corner
   has no resolved mean arrival.
 - The DRC deck runs on 51 of the die's 252 windows in a run. In each sign-off run 32,867 markers in
-  13 rules that stock blocks also break were not judged. The seeded window draws on the release 2.0
-  layout were still running when this note was written (run record "Window draws of the deck on
-  the release 2.0 layout"), so the other windows are not yet checked. The SRAMs are empty cells in
-  the GDS and were taken as their LEF pins.
+  13 rules that stock blocks also break were not judged. 37 seeded window draws on the release 2.0
+  layout checked 215 of the 252 windows with no judged marker (run record "Window draws of the deck
+  on the release 2.0 layout"). The other 37 windows were drawn by no seed and are not checked: 28
+  lie over the SRAMs and 9 at or next to the die's edge, with at most 60 logic cells each. The
+  SRAMs are empty cells in the GDS and were taken as their LEF pins.
 - The kit has no LVS deck. Sign-off traced the GDS metal and vias to the cells' pins and extracted
   no device. The kit has no antenna rules either, so antennas were not checked.
 - Equivalence was proven with ``scan_en`` at 0 only and without the scan outputs. The layout is

@@ -317,3 +317,12 @@ the typical corner, or the estimate before routing where the row says so.
      - 0 judged markers
      - 9,353.4
      - 38.22 at 850 MHz (release 1.3: 36.97); 42.42 at 950 MHz
+   * - ``drc_draws_2_0``
+     - 37 window draws of the deck on the release 2.0 layout (default and seeds 2 to 37), 215 of 252 windows checked, 37 left (28 over the SRAMs, 9 at the die's edge)
+     -
+     -
+     -
+     -
+     - 0 in 215 windows
+     -
+     -

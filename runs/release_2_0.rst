@@ -292,9 +292,9 @@ could not be compared byte for byte.
 What failed or went unchecked
 -----------------------------
 
-- The DRC deck checks 51 of the 252 windows in a run. The seeded draws of record "Window draws of
-  the deck on the release 2.0 layout" checked more, with no judged marker, and list the windows that
-  no draw reached.
+- The DRC deck checks 51 of the 252 windows in a run. The 37 seeded draws of record "Window draws
+  of the deck on the release 2.0 layout" checked 215 windows with no judged marker. The other 37,
+  28 of them over the SRAMs, were drawn by no seed and stay unchecked.
 - The kit has no LVS deck and no antenna rules. The GDS holds the SRAMs as empty cells.
 - The SRAM views are typical only, so timing through the SRAMs, power and IR drop are estimates.
   Sign-off adds 1.2 mW per macro at 850 MHz and 1.35 mW at 950 MHz on top of the views' own power.
