@@ -136,6 +136,8 @@ check-cases: $(KIT)/approved_cells.txt
 	python3 scripts/pin_positions.py --check tests/cases/pins/pins.tcl tests/cases/pins/moved.lef; test $$? -eq 1
 	python3 scripts/power_breakdown.py --signoff tests/cases/power/unreadable --kit $(KIT) \
 		--clock-pins tests/cases/power/clock_pins.tsv --out $(BUILD)/cases/power_breakdown.rst; test $$? -eq 1
+	python3 scripts/unit_table.py --period 1052 --at 1040 tests/cases/unit_table/endpoints.rpt
+	python3 scripts/unit_table.py --at 1040 tests/cases/unit_table/endpoints.rpt; test $$? -eq 2
 
 # EQUIVALENCE
 # CI proves the placed netlist of the flow from scratch against the RTL. The release run proves the

@@ -7,7 +7,11 @@ slow corner with OCV and uncertainty. An endpoint fails at a period P if its sla
 difference between the run's period and P is negative. Every endpoint moves with the core period;
 those of the fabric clock have hundreds of picoseconds, so their counts are the same either way.
 
-    unit_table.py --period 1176 --at 1052 --at 1000 REPORT [--title TEXT]
+    unit_table.py [--period 1176] --at 1052 --at 1000 REPORT [--title TEXT]
+
+Sign-off's table carries the core clock's period, which is then taken from it (a --period that
+differs is an error). The flow's endpoint report does not, so it needs --period. Without either,
+the script stops with exit 2.
 
 The unit is the first part of the endpoint's instance name (u_bmu, u_acs, ...); ports and cells
 at the top level count as (top).
@@ -56,18 +60,39 @@ def read_end_report(path):
     return rows
 
 
+def period_in_report(path):
+    """The core clock's period in ps, from the create_clock line of sign-off's table, or None."""
+    if not path.endswith(".tsv"):
+        return None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[:2] == ["sdc", "create_clock"] and "core_clk" in fields and "-period" in fields:
+                return float(fields[fields.index("-period") + 1]) * 1000.0
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
-    parser.add_argument("--period", type=float, required=True, help="the run's core period in ps")
+    parser.add_argument("--period", type=float, help="the run's core period in ps, where the report lacks it")
     parser.add_argument("--at", type=float, action="append", default=[], help="a shorter period in ps")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
     try:
         rows = read_tsv(args.report) if args.report.endswith(".tsv") else read_end_report(args.report)
+        found = period_in_report(args.report)
     except (OSError, ValueError, IndexError) as error:
         print(f"unit table: cannot read {args.report}: {error}", file=sys.stderr)
         return 2
+    if found is None and args.period is None:
+        print(f"unit table: {args.report} gives no core clock period; give it with --period", file=sys.stderr)
+        return 2
+    if found is not None and args.period is not None and abs(found - args.period) > 0.05:
+        print(f"unit table: --period {args.period:g} ps, but {args.report} gives {found:g} ps", file=sys.stderr)
+        return 2
+    if args.period is None:
+        args.period = found
     if not rows:
         print(f"unit table: no setup endpoints in {args.report}", file=sys.stderr)
         return 2
