@@ -52,4 +52,32 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
+# SPARE FLOPS
+# From the tree stage on, a spare flop hangs behind its cluster's spare clock gate, whose enable and
+# test enable are both on scan_en, held at 0 above. In this mode the gate stays closed, the flop
+# takes no edge and the timer gives it no clock, so the scan input that its output drives would be
+# left unconstrained. An unused spare flop (its D on a tie-low cell) holds its output through the
+# whole mode, and its output reaches only the next flop's scan input, which scan_en deselects. Its
+# output is therefore held at 1, the value that D tied low leaves after any edge, so that the timer
+# takes that scan input as constant. A spare flop that a fix uses has D on logic, and its gate is
+# opened in metal, so it is timed like any other register. Before the tree stage the spare flops
+# hang on the clock itself and are timed as they are.
+proc spare_driver {pin} {
+  return [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+}
+set unused_spare_outputs {}
+foreach spare_flop [get_cells -quiet spare_x*_flop*] {
+  set spare_name [get_full_name $spare_flop]
+  set spare_d [spare_driver [get_pins $spare_name/D]]
+  set spare_clock [spare_driver [get_pins $spare_name/CLK]]
+  if {[llength $spare_d] == 1 && [string match TIELO* [get_property [get_cells -of_objects $spare_d] ref_name]]
+      && [llength $spare_clock] == 1 && [string match spare_x*_gate [get_full_name [get_cells -of_objects $spare_clock]]]} {
+    lappend unused_spare_outputs [get_pins $spare_name/QN]
+  }
+}
+if {[llength $unused_spare_outputs] > 0} {
+  # Unused spare flops hold their output in this mode (reason above).
+  set_case_analysis 1 $unused_spare_outputs
+}
+
 source [file join [file dirname [info script]] crossings.sdc]

@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it, eac
 failing cases through it. The table keeps each finding with its fix and the test or run that covers
 it. DR14 and DR15 came from the bench, DR16 to DR19 from a second review of the plan, and DR20 to
 DR29 from the review of the fill and zone-row change, DR30 to DR34 from the review of release 1.0,
-DR38 to DR41 from the review of release 1.2, SG1 to SG8 from the review of the speed-grade plan, and
-DR42 and DR43 from the layout runs of release 2.0.
+DR38 to DR41 from the review of release 1.2, SG1 to SG8 from the review of the speed-grade plan,
+DR42 and DR43 from the layout runs of release 2.0, and DR44 to DR48 from the clock tree runs of
+release 2.1.
 Bench runs are named by their plusargs
 (``test=NAME``), and the record of each layout run is in the run table.
 
@@ -446,3 +447,49 @@ Bench runs are named by their plusargs
      - The tree stage aims the latest sink up to 30 ps above the target, and the ECO stage's
        threshold swaps bring the top back, as on the earlier layouts.
      - own clock check at both grades (run record "Routed layout of release 2.0")
+   * - DR44
+     - The flow's stages read every clock wire with M5's values. On release 2.0's routed tree that
+       estimate read the sinks 7 to 27 ps late, by a different amount on each trunk, so a tree of
+       16 ps on the estimate came out 29 ps wide and reached the band only through the ECO stage's
+       threshold swaps.
+     - moderate
+     - From the tree stage on, estimates forecast from the kit's extraction rules, which read the same
+       routed tree within -1.7 to +4.2 ps. The swaps and the 30 ps allowance are gone, and the tree is
+       LVT from root to leaves.
+     - run records "Clock tree estimate against extraction" and "Clock trees of release 2.1"; own
+       clock check at both grades
+   * - DR45
+     - With the spare gate's enable on a tie-low cell, the timer passes no edge through the gate even
+       in shift mode, where its test enable is held at 1 and the gate is open. The scan links out of
+       the 118 spare flops (65 scan inputs) were unconstrained in both modes, and sign-off's
+       ``constrained`` check failed.
+     - serious
+     - The gate's enable is on ``scan_en`` with its test enable, which is the same function (the gate
+       opens on scan_en alone), and the timer then clocks the spare flops in shift mode. In
+       functional mode they take no edge; ``func_common.sdc`` holds the output of each unused spare
+       flop behind its gate by case analysis, so that the scan input it drives is constant.
+     - ``constrained``, ``exceptions`` and ``sdc`` of both configurations; spare check and its case
+       ``flop_ungated``; own scan shift simulation
+   * - DR46
+     - Three root delay buffers at the clock pin drove the 50 um wire up to the tree's root buffer. The
+       estimate read that wire's delay 3.3 ps slow, so the routed tree came out 4.6 ps early at the
+       median.
+     - minor
+     - The root delay buffers stand beside the tree's root buffer, so that the pin's driver drives the
+       long wire, and the last two are sized with the root buffer to the band's target.
+     - the tree reports of each stage (run record "Clock trees of release 2.1")
+   * - DR47
+     - The routing stage set the root delay again on the global routes' estimate, which read the tree
+       up to 4 ps early, and lowered the routed tree by 2.8 ps.
+     - minor
+     - The band is set at the tree stage only; the routing stage reports the tree and leaves it.
+     - the tree reports of each stage (run record "Clock trees of release 2.1")
+   * - DR48
+     - The ECO stage slowed every leaf whose sinks lay under 325 ps on the extraction. On a tree that
+       came out 4.6 ps early it resized 262 clock cells, and the final extraction read the earliest
+       sink at 317.6 ps, under the band.
+     - moderate
+     - The tree stage keeps every sink 9 ps above the floor on its estimate; the ECO stage slows a leaf
+       only where its sinks lie under the band itself, and lists every clock cell that it resizes.
+     - ``reports/eco/clock_cells_changed.txt`` of each layout (run record "Routed layout of release
+       2.1")

@@ -885,10 +885,72 @@ The core clock enters at the middle of the south edge. The tree must reach every
 SRAM clock pins within 350 ps at the slow corner, with the SRAMs on the register tree. The equalizer
 and the ECC front end are clocked at that depth, while sign-off counts port budgets from this block's
 mean arrival. We therefore build the tree to a band of 320 to 350 ps at the slow corner rather than to
-its minimum, and our own script reports the port registers' arrival against 350 ps. ``scan_en`` has
-its own buffer tree. Extraction reads the routed tree 10 to 20 ps earlier than the estimates before
-routing, so the tree stage aims its latest sink up to 30 ps above the band's target, and the ECO
-stage brings the latest sinks back under it with faster clock cells.
+its minimum, and our own script reports the port registers' arrival against 350 ps. Clock gates are
+nodes of the tree: the band holds for the registers and SRAM pins behind them, the spare flops
+included. ``scan_en`` has its own buffer tree.
+
+The band is reached at the tree stage, on the extraction that the tree will have once routed:
+
+- From the tree stage on, every estimate forecasts its wires from the kit's extraction rules. The
+  wire values of the placement stages had read release 2.0's routed tree 7 to 27 ps late, varying
+  with the layers that each trunk took, so that a tree of 16 ps on the estimate came out 29 ps wide.
+  The rules read the same routed tree within -1.7 to +4.2 ps (run record "Clock tree estimate
+  against extraction").
+- The tree is built of one threshold voltage (below), with leaf clusters of at most 24 sinks within
+  40 um.
+- One buffer at the root lifts the whole tree, and it is sized together with the tree's own root
+  buffer until the latest sink comes nearest 342 ps without passing it: 8 ps under the cap, for the
+  3 ps or so by which sign-off's extraction reads the top later than the flow's.
+- Every leaf whose sinks arrive under 329 ps (9 ps over the floor) is slowed: first a smaller size of
+  the leaf at its own threshold voltage, and where its smallest is not enough, a buffer of the tree's
+  threshold voltage in front of it, with the leaf enlarged again up to three sizes where that buffer
+  lifts its sinks past 342 ps. A leaf that no choice brings into that range is left and listed.
+- The cell that drives each SRAM clock pin alone is sized until the pin arrives with the flops'
+  median.
+
+The ECO stage then judges the band on the routed extraction and changes no clock cell's threshold
+voltage. It resizes an SRAM pin's leaf only where the pin lies more than 2 ps off the flops' median,
+slows a leaf only where its sinks arrive under the band itself, and lists every clock cell that it
+resizes or inserts.
+
+The tree's threshold voltage follows from the cap, the band, the slew limit and power. Built on the
+release 2.1 placement by ``scripts/clock_vt_trial.tcl`` and read on the rules' estimate before any
+root delay (run record "Clock trees of release 2.1"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock buffers
+     - Buffers, both trees
+     - Sinks (ps)
+     - Spread (ps)
+     - Clock group power (mW)
+   * - RVT, BUFx4 to BUFx12
+     - 958
+     - 360.0 to 373.7
+     - 13.7
+     - 6.09
+   * - RVT, BUFx4 to BUFx24
+     - 633
+     - 288.3 to 306.1
+     - 17.8
+     - 5.79
+   * - LVT, BUFx4 to BUFx12
+     - 859
+     - 285.0 to 303.5
+     - 18.5
+     - 5.71
+
+The power column is the clock group at the typical corner with default activities, for comparison
+only. At RVT the tree of the usual sizes lies over the cap before any delay is added, so RVT needs
+the largest buffers, whose wide inputs cost power. Both remaining trees leave room for one root
+buffer of about 33 ps and spread alike; the tree stage's leaf balancing takes in their tails either
+way. LVT draws 0.08 mW less, its slew at the registers is as sharp or sharper (the tree builder's
+worst is 41.9 ps, against sign-off's limit of 60 ps at typical), and its leakage is a few microwatts.
+SLVT costs internal power on every edge: on release 2.0's layout the swaps of 806 clock buffers to
+SLVT raised the same figure from 6.19 to 6.93 mW. Both trees are therefore LVT from the root to the
+leaves. The clock gates are those of synthesis, RVT or LVT (the approved list has no SLVT clock
+gate), and are sized only at their own threshold voltage.
 
 Vt plan
 ~~~~~~~
@@ -897,8 +959,8 @@ The approved cell list removes every cell below x1 drive (xp2, xp25, xp33, xp5, 
 and every SLVT flop, latch and clock gate, and keeps tap, fill and decap cells. A build-time script
 writes filtered copies of the kit's Liberty and LEF, and every step reads only those. RVT is the base,
 and synthesis picks each cell's threshold from timing and leakage among all three. SLVT is thereby kept
-to the critical loops and to the clock buffers that the ECO stage speeds up, under 28% of instances
-(5.4% in the layout of release 2.0).
+to the critical loops, under 28% of instances. No cell on a clock net is SLVT: the clock buffers are
+LVT (Clock plan), and from release 2.1 no stage changes a clock cell's threshold voltage.
 
 Timing budget of the ACS loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1038,7 +1100,7 @@ counters, fill flags, best-state handling). The mix serves those.
    * - ``gate``
      - ICGx1
      - 1
-     - clock of the two spare flops, enable tied low until a fix connects it
+     - clock of the two spare flops, open only in shift mode until a fix opens it
    * - ``low0`` to ``low2``
      - TIELOx1
      - 3
@@ -1090,7 +1152,7 @@ points fall in the delay banks and the zone table with a cluster beside them) an
 The spare report (``make spare-report``) measures these on the final layout.
 
 Holding. Every spare input is tied to one of its cluster's tie-low cells, and every gate output is
-open.
+open, except the spare clock gate's, which clocks the cluster's two spare flops.
 The logic spares and their tie nets are don't-touch, so that repair neither removes nor buffers them.
 The clusters are placed after global placement, as a stage of their own, and fixed, so that detailed
 placement, the clock tree, repair and routing place around them and never move them. Global
@@ -1098,23 +1160,37 @@ placement runs without them and is exactly that of release 1.1; the rest of the 
 where legalization makes room for a cluster (about 3 um2 of cells at each, chosen where global
 placement left the least) and where the later stages answer to the spares' own loads.
 
-Spare flops. The two flops of a cluster hang on the clock tree like every other register, with D
-tied low and SE on ``scan_en``, and are stitched into the chains by location. The chains through
-them are then timed in both modes, and a used spare flop keeps its chain place, so full scan on 16
-chains stays. The two clusters nearest the bus flops hang on ``hclk`` instead and join chain 15, so
-that a fix in the fabric domain finds flops of its own. The tree builder balances the spare flops
-with every other sink, so they arrive within the insertion band of the clock plan. A fix that clones
-an ungated register, or adds one, connects only D and QN and needs no clock change. A fix that needs a
-gated register uses the cluster's spare clock gate, whose clock pin is a sink of the tree, whose
-enable is tied low and whose output is open: the fix moves the spare flop's clock pin from its leaf
-net to the gate's output and connects the gate's enable to the bank's enable. That moves one sink of
-the tree, and the clock check must then be run on the patched layout.
+Spare flops. The two flops of a cluster hang behind the cluster's spare clock gate, with D tied low
+and SE on ``scan_en``, and are stitched into the chains by location. The gate's clock pin is a sink
+of the tree and its test enable is on ``scan_en``, like every gated register bank. In shift mode
+the gate is open and the flops shift in their chains, so full scan on 16 chains stays. In
+functional mode the gate is closed and the flops hold, and they and their clock pins draw no clock
+power. The two clusters nearest the bus flops hang on ``hclk`` instead and join chain 15, so that a
+fix in the fabric domain finds flops of its own. Until release 2.0 the spare flops hung on the tree
+directly and took every edge: on release 1.2 that cost 0.59 mW of the workload's power, most of it
+for the 177 clock pins of the spare flops and gates (run record "Release 1.2").
 
-A spare flop behind a closed spare gate would take no clock power, but it is not clocked, so the
-scan links out of it are not timed in function mode. We therefore clock the spare flops.
+The gate's enable is on ``scan_en`` too, not on a tie-low cell. A clock gate opens on its enable or
+its test enable, so with both on ``scan_en`` it opens exactly when a tie-low enable would, in every
+mode and cycle. The timer, however, passes no edge through a clock gate whose enable a tie cell holds
+at 0, even while the test enable is held at 1, so with a tie-low enable the scan links out of the
+spare flops would go untimed in shift mode (65 unconstrained scan inputs, run record "Clock trees of
+release 2.1"). In functional mode the spare flops take no edge, and the SDC holds their outputs by
+case analysis (section Constraints and sign-off configurations).
 
-Cost. 1,239 cells and 165 um2, which raises the utilization by 0.7 points. The spare flops' and gates'
-clock pins (177 sinks) toggle in every cycle, and the tree grows to reach them. We expect 0.2 to
+The spare flops move behind their gate at the tree stage, before the tree is built, so that every
+cell keeps the place that placement gave it. The tree builder balances the gate with its two flops
+against every other sink, and the band holds for the spare flops with the gate open: the flow's
+stages from the tree on, and our own clock check, time them so.
+
+A fix that uses a spare flop opens its gate in metal: the gate's enable leaves ``scan_en`` for the
+output of the cluster's tie-high cell, for a flop that clones or adds an ungated register, or for
+the bank's enable, for a gated one. The flop then keeps its clock net and chain place, and the fix
+connects D and QN. The trial patch (``eco/trial.patch``) clones an ungated register this way.
+
+Cost. 1,239 cells and 165 um2, which raises the utilization by 0.7 points. Until release 2.0 the spare
+flops' and gates' clock pins (177 sinks) toggled in every cycle, and the tree grew to reach them;
+from release 2.1 only the 59 gates' clock pins do. We expect 0.2 to
 0.4 mW more in the workload (the clock pins and the tree, and the spares' leakage) over release 1.1's
 36.38 mW, inside the 38.9 mW target.
 

@@ -3,6 +3,7 @@ source flow/reports.tcl
 load_stage 8_route {SS FF}
 set ::clock_tree_built 1
 read_timing
+open_spare_gates
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
 set report_dir $flow_dir/reports/eco
 file mkdir $report_dir
@@ -40,36 +41,30 @@ proc clock_driver {iterm} {
   return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
 }
 
-# The same clock cell at the next faster threshold voltage on the approved
-# list, which has no SLVT clock gate.
-proc faster_master {name} {
-  if {[regexp {^(BUFx\w+_ASAP7_75t_)(R|L)$} $name -> stem vt]} {
-    return $stem[dict get {R L L SL} $vt]
-  }
-  if {[regexp {^(ICGx\w+_ASAP7_75t_)R$} $name -> stem]} {
-    return ${stem}L
-  }
-  return ""
-}
-
-# Slower forms of a clock cell, nearest first: the same footprint at a
-# slower threshold voltage, then smaller sizes at RVT.
+# Slower forms of a clock cell, nearest first: smaller sizes at the same
+# threshold voltage, which the ECO stage never changes on a clock cell.
 proc slower_masters {name} {
   if {![regexp {^(BUF|ICG)x(\w+)_ASAP7_75t_(R|L|SL)$} $name -> kind size vt]} {
     return {}
-  }
-  set slower {}
-  foreach slower_vt [lrange {SL L R} [expr {[lsearch {SL L R} $vt] + 1}] end] {
-    lappend slower ${kind}x${size}_ASAP7_75t_$slower_vt
   }
   set sizes [dict get {
     BUF {24 16f 12f 12 10 8 6f 5 4f 4 3 2}
     ICG {8DC 6p67DC 5p33DC 5 4DC 4 3 2p67DC 2 1}
   } $kind]
+  set slower {}
   foreach smaller [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
-    lappend slower ${kind}x${smaller}_ASAP7_75t_R
+    lappend slower ${kind}x${smaller}_ASAP7_75t_$vt
   }
   return $slower
+}
+
+# Clock cells that the stage resizes, with the reason, for the run record.
+set clock_changes {}
+proc note_clock_change {inst before reason} {
+  set after [[$inst getMaster] getName]
+  if {$after ne $before} {
+    lappend ::clock_changes [format "%s %s -> %s: %s" [$inst getName] $before $after $reason]
+  }
 }
 
 # EXTRACTED PARASITICS
@@ -81,6 +76,7 @@ read_spef -corner ss $report_dir/routed.spef
 read_spef -corner ff $report_dir/routed.spef
 report_clock_latency_band $report_dir
 file rename -force $report_dir/latency_band.txt $report_dir/latency_band_before.txt
+report_clock_tree $report_dir/clock_tree_before.txt "routed, extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_before.rpt
 report_worst_slack -max -digits 1 > $report_dir/slack_before.rpt
 report_worst_slack -min -digits 1 >> $report_dir/slack_before.rpt
@@ -95,85 +91,24 @@ foreach inst [$block getInsts] {
 set signatures [net_signatures]
 
 # INSERTION DELAY BAND
-# The routed tree spreads over about 35 ps, and the band is 30 wide. Each
-# SRAM clock pin hangs alone on a leaf buffer below its clock gate, or on the
-# gate itself, and need not arrive with the flops, so that cell is sized
-# until the pin arrives with the flops' median.
+# Each SRAM clock pin hangs alone on a leaf buffer or clock gate, which the
+# tree stage sized until the pin arrived with the flops' median on its
+# estimate. The extraction judges that again, and the leaf is sized anew
+# only where the pin is more than the tolerance off the median.
 set sinks [all_registers -clock core_clk -clock_pins]
-set flop_arrivals {}
-set sram_pins {}
-foreach pin $sinks {
-  set reference [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match fakeram* $reference]} {
-    lappend sram_pins $pin
-  } elseif {![string match ICG* $reference]} {
-    lappend flop_arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set flop_arrivals [lsort -real $flop_arrivals]
-set median [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
-puts [format "flop median %.1f ps" $median]
-foreach pin $sram_pins {
-  set leaf [clock_driver [sta::sta_to_db_pin $pin]]
-  set gated [string match ICG* [[$leaf getMaster] getName]]
-  set output [$leaf findITerm [expr {$gated ? "GCLK" : "Y"}]]
-  if {[llength [[$output getNet] getITerms]] != 2} {
-    puts "[get_full_name $pin] shares its leaf [$leaf getName], left as it is"
-    continue
-  }
-  set best [$leaf getMaster]
-  set best_error 1e9
-  foreach cell [expr {$gated ? $sram_gate_cells : $sram_leaf_cells}] {
-    $leaf swapMaster [$database findMaster $cell]
-    set error [expr {abs([get_property $pin arrival_max_rise] - $median)}]
-    if {$error < $best_error} {
-      set best [$leaf getMaster]
-      set best_error $error
-    }
-  }
-  $leaf swapMaster $best
-  puts [format "%s on %s at %.1f ps" [get_full_name $pin] [$best getName] [get_property $pin arrival_max_rise]]
+foreach change [size_sram_leaves $sram_median_tolerance] {
+  lassign $change leaf before reason
+  note_clock_change $leaf $before $reason
 }
 
-# The clock buffers that drive the latest sinks, or the gates in front of
-# them, move to a faster threshold voltage. The footprint stays, and so do
-# the wires.
 set target [expr {[lindex $latency_band 1] - $latency_top_margin}]
-for {set round 0} {$round < 6} {incr round} {
-  lassign [sink_arrivals core_clk] earliest latest
-  puts [format "core_clk sinks at %.1f to %.1f ps" $earliest $latest]
-  if {$latest <= $target} {
-    break
-  }
-  set faster [dict create]
-  foreach pin $sinks {
-    if {[get_property $pin arrival_max_rise] <= $target} {
-      continue
-    }
-    set driver [clock_driver [sta::sta_to_db_pin $pin]]
-    while {$driver ne "NULL"} {
-      set master [faster_master [[$driver getMaster] getName]]
-      if {$master ne ""} {
-        dict set faster $driver $master
-        break
-      }
-      set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-      set driver [expr {$input eq "NULL" ? "NULL" : [clock_driver $input]}]
-    }
-  }
-  if {[dict size $faster] == 0} {
-    break
-  }
-  dict for {driver master} $faster {
-    $driver swapMaster [$database findMaster $master]
-  }
-  puts "round $round: [dict size $faster] clock cells to a faster threshold voltage"
-}
 
-# The leaf buffers and clock gates that drive sinks below the band's
-# margin are made slower, one step at a time, until those sinks reach it or
-# the latest sink would pass the top.
-set floor [expr {[lindex $latency_band 0] + $latency_margin}]
+# The tree stage put every sink at least 5 ps into the band on the
+# estimate. A leaf buffer or clock gate whose sinks the extraction still
+# reads under the band itself is made slower, one size at a time at its
+# own threshold voltage, until those sinks reach it or the latest sink
+# would pass the target. Sinks inside the band are left alone.
+set floor [lindex $latency_band 0]
 set early [dict create]
 foreach pin $sinks {
   if {[get_property $pin arrival_max_rise] < $floor} {
@@ -185,6 +120,7 @@ foreach pin $sinks {
 }
 dict for {leaf pins} $early {
   set chosen [$leaf getMaster]
+  set before [$chosen getName]
   foreach cell [slower_masters [$chosen getName]] {
     $leaf swapMaster [$database findMaster $cell]
     lassign [sink_arrivals core_clk] earliest latest
@@ -201,6 +137,7 @@ dict for {leaf pins} $early {
     }
   }
   $leaf swapMaster $chosen
+  note_clock_change $leaf $before "drives [llength $pins] sinks under [format %.0f $floor] ps"
   puts [format "leaf %s on %s for %d early sinks" [$leaf getName] [$chosen getName] [llength $pins]]
 }
 
@@ -226,10 +163,17 @@ for {set step 0} {$step < 4} {incr step} {
     }
   }
   replace_cell $buffer $best
+  lappend clock_changes "[get_full_name $buffer] inserted as $best: lifts every sink, latest at [format %.1f $best_latest] ps"
   puts [format "root buffer %s, latest sink at %.1f ps" $best $best_latest]
 }
 lassign [sink_arrivals core_clk] earliest latest
 puts [format "core_clk sinks at %.1f to %.1f ps after the edits" $earliest $latest]
+set channel [open $report_dir/clock_cells_changed.txt w]
+puts $channel "clock cells resized or inserted by the ECO stage: [llength $clock_changes]"
+foreach line $clock_changes {
+  puts $channel $line
+}
+close $channel
 
 # SLEW
 # Case analysis holds scan_en in both modes, and repair passes over

@@ -3,6 +3,7 @@ source flow/reports.tcl
 load_stage 9_eco {SS FF}
 set ::clock_tree_built 1
 read_timing
+open_spare_gates
 set report_dir $flow_dir/reports/final
 set final_dir $flow_dir/final
 file mkdir $report_dir $final_dir
@@ -30,5 +31,6 @@ read_spef -corner ff $final_dir/tjd.spef
 # REPORTS
 report_stage_timing $report_dir
 report_clock_latency_band $report_dir
+report_clock_tree $report_dir/clock_tree.txt "final, extracted"
 report_checks -path_delay min -group_path_count 3 -digits 1 > $report_dir/worst_hold.rpt
 report_wire_length -summary > $report_dir/wire_length.rpt

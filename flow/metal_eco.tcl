@@ -309,6 +309,7 @@ read_def $::env(METAL_ECO_DEF)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_timing
+open_spare_gates
 
 check_placement -verbose
 

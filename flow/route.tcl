@@ -3,6 +3,8 @@ source flow/reports.tcl
 load_stage 7_scan_hold {SS FF}
 set ::clock_tree_built 1
 read_timing
+read_extraction_rules
+open_spare_gates
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
 set report_dir $flow_dir/reports/route
 file mkdir $report_dir
@@ -13,10 +15,12 @@ write_maps $report_dir
 estimate_parasitics -global_routing
 
 # INSERTION DELAY BAND
-# Routed clock wires come out faster than the tree stage estimated, so the
-# root delay is set again on global routes.
+# The band is reached at the tree stage, on the estimate that reads the
+# routed tree best, and the tree is only reported here: the global routes'
+# estimate reads it up to 4 ps earlier than the extraction does (run record
+# "Clock trees of release 2.1").
+report_clock_tree $report_dir/clock_tree_global_route.txt "global route estimate"
 global_route -start_incremental
-delay_clock_root -global_routing
 
 # REPAIR ON GLOBAL ROUTES
 repair_timing -setup -setup_margin $setup_margin

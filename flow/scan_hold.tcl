@@ -4,6 +4,7 @@ load_stage 7_cts {SS FF}
 set ::clock_tree_built 1
 set sdc_file $sdc_shift
 read_timing
+read_extraction_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $flow_dir/reports/scan_hold
 file mkdir $report_dir

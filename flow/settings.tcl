@@ -72,22 +72,45 @@ set spare_rows {
 }
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+# Every buffer of both clock trees is LVT, the tree's one threshold voltage
+# (specification, Clock plan and Vt plan): at RVT the same cells put the
+# latest sink over the 350 ps cap before any delay is added, and SLVT costs
+# internal power on every edge.
+set clock_vt L
+set clock_buffers {}
+foreach size {4 8 12} {
+  lappend clock_buffers BUFx${size}_ASAP7_75t_$clock_vt
+}
+set clock_root_buffer BUFx12_ASAP7_75t_$clock_vt
 set latency_band {320 350}
-set latency_margin 5
-# The flow's extraction put the latest core_clk sink of release 1.0 4.8 ps earlier than the
-# sign-off extraction did (run record "Release 1.0"), so the top of the band is aimed 10 ps under
-# the cap: the difference is covered, and 5 ps remain for the next change to the layout.
-set latency_top_margin 10
-# Before routing, the tree's latest sink is aimed up to 30 ps above that target. Extraction reads
-# the routed tree's latest sink about 10 ps earlier than the tree stage's estimate and its earliest
-# about 20 ps earlier, and the ECO stage's threshold voltage swaps pull the latest sinks down by
-# about 20 ps (run record "Routed layout of release 2.0"). A tree aimed at the target itself came
-# out with its earliest sinks 12 ps under the band, on leaves that were already at their smallest.
-set latency_estimate_allowance 30
-set root_delay_cell BUFx4_ASAP7_75t_R
-set root_delay_step 20
+# The tree stage lifts every sink to 9 ps over the band's floor on its estimate, which has read the
+# routed tree's earliest sinks up to 4 ps earlier than the extraction (run record "Clock trees of
+# release 2.1").
+set latency_margin 9
+# The top of the band is aimed 10 ps under the cap: the sign-off extraction read the latest sink of
+# release 2.0 3.1 ps later than the flow's, and the flow's read it up to 4.2 ps later than the tree
+# stage's estimate (run record "Clock tree estimate against extraction").
+set latency_top_margin 8
+# From the tree stage on, estimates forecast wires from the kit's extraction rules, which read the
+# routed tree of release 2.0 within -1.7 to +4.2 ps, where the wire values of the placement stages
+# read it 7 to 27 ps late (same record).
+set extraction_rules $platform_dir/rcx_patterns.rules
+# Delay at the root, to bring the latest sink up to the band's target, comes from these cells.
+set root_delay_cells {}
+foreach size {2 3 4 6f 8 12} {
+  lappend root_delay_cells BUFx${size}_ASAP7_75t_$clock_vt
+}
+# The tree's own root buffer is sized among these when the root delay is trimmed.
+set tree_root_cells {}
+foreach size {8 12 16f 24} {
+  lappend tree_root_cells BUFx${size}_ASAP7_75t_$clock_vt
+}
+# Delay in front of a leaf whose sinks arrive under the band's floor at its smallest size, from the
+# slowest of these that lifts it enough.
+set leaf_delay_cells {}
+foreach size {2 3 4} {
+  lappend leaf_delay_cells BUFx${size}_ASAP7_75t_$clock_vt
+}
 # Options of the router's own tree builder come from the tools make include.
 set clock_tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : ""}]
 
@@ -118,21 +141,14 @@ set eco_hold_margin 5
 set root_trim_least 12
 set sram_leaf_cells {}
 foreach size {12 10 8 6f 5 4 3 2} {
-  lappend sram_leaf_cells BUFx${size}_ASAP7_75t_R
+  lappend sram_leaf_cells BUFx${size}_ASAP7_75t_$clock_vt
 }
-# A gated SRAM clock pin hangs alone on its clock gate, which is sized among these.
-set sram_gate_cells {}
-foreach vt {R L} {
-  foreach size {1 2 3 4 5} {
-    lappend sram_gate_cells ICGx${size}_ASAP7_75t_$vt
-  }
-}
-set root_trim_cells {}
-foreach vt {R L} {
-  foreach size {2 3 4 6f 8 12} {
-    lappend root_trim_cells BUFx${size}_ASAP7_75t_$vt
-  }
-}
+# An SRAM clock pin within this much of the flops' median keeps its leaf.
+set sram_median_tolerance 2.0
+# A gated SRAM clock pin hangs alone on its clock gate, which is sized among
+# these at its own threshold voltage.
+set sram_gate_sizes {1 2 3 4 5}
+set root_trim_cells $root_delay_cells
 
 # METAL ECO
 # The nets that a patch touches take the first of these layer ranges that

@@ -132,7 +132,8 @@ SPARE_DIR := $(BUILD)/spares
 SPARE_DEF ?= $(FLOW)/final/tjd.def
 SPARE_SETTINGS := flow/settings.tcl
 SPARE_CASES := $(BUILD)/cases/spares
-SPARE_BAD_CASES := cluster_removed floating_input not_fixed wrong_master output_connected macro_overlap unnamed_spare
+SPARE_BAD_CASES := cluster_removed floating_input not_fixed wrong_master output_connected macro_overlap unnamed_spare \
+	flop_ungated
 
 # The spares that the patches name are the used ones. Give PATCH= for a layout without a patch.
 SPARE_PATCHES = $(foreach patch,$(PATCH),--patch $(patch))

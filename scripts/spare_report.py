@@ -562,6 +562,12 @@ class SpareCheck:
                 continue
             if record["direction"] == "OUTPUT":
                 allowed = (master.startswith("SDFH") and pin == "QN") or master.startswith("TIELO")
+                # The spare gate's output clocks the cluster's two spare flops and nothing else.
+                if master.startswith("ICG") and pin == "GCLK" and net is not None:
+                    flops = {(cell, "CLK") for cell in cells.values()
+                             if self.layout.components[cell][0].startswith("SDFH")}
+                    loads = {member for member in self.layout.nets[net] if member != (name, pin)}
+                    allowed = bool(flops) and loads == flops
                 if net is not None and not allowed:
                     self.fail(f"{name} output {pin} is connected (net {net})")
                     connected = True
@@ -578,13 +584,24 @@ class SpareCheck:
             source = self.netlist.source(net)
             if pin == "SE" and source == ("PIN", "scan_en"):
                 continue
+            # The spare gate's enable is on scan_en with its test enable, which opens it on scan_en
+            # alone, as a tie-low enable would.
+            if master.startswith("ICG") and pin == "ENA" and source == ("PIN", "scan_en"):
+                continue
             if master.startswith("SDFH") and pin == "SI" and source and (
                     (source[0] == "PIN" and source[1].startswith("scan_in["))
                     or (source[0] != "PIN" and self.layout.components[source[0]][0].startswith("SDFH")
                         and source[1] == "QN")):
                 continue
-            if (master.startswith(("SDFH", "ICG")) and pin == "CLK" and source and source[0] == "PIN"
-                    and source[1] in CLOCK_PORTS):
+            if master.startswith("ICG") and pin == "CLK" and source and source[0] == "PIN" and source[1] in CLOCK_PORTS:
+                continue
+            # A spare flop is clocked through its cluster's spare gate, which holds it in functional mode.
+            if (master.startswith("SDFH") and pin == "CLK" and driver and driver[1] == "GCLK"
+                    and driver[0] in cells.values() and self.layout.components[driver[0]][0].startswith("ICG")):
+                continue
+            if master.startswith("SDFH") and pin == "CLK" and source and source[0] == "PIN" and source[1] in CLOCK_PORTS:
+                self.fail(f"{name} is clocked from {source[1]} and not through the spare gate of {cluster}")
+                connected = True
                 continue
             where = f"{driver[0]} {driver[1]}" if driver else "nothing"
             self.fail(f"{name} input {pin} is on net {net}, driven by {where}, not by a tie of {cluster}")

@@ -21,6 +21,7 @@ CASES = {
     "output_connected": r"output \S+ is connected",
     "macro_overlap": r"overlaps macro",
     "unnamed_spare": r"is connected and no patch names it",
+    "flop_ungated": r"is clocked from \S+ and not through the spare gate",
 }
 
 
@@ -259,6 +260,25 @@ def unnamed_spare(layout, clusters):
             members.remove((name, "A"))
     layout.nets[signal][0].append((name, "A"))
     return f"{name} A moved onto {signal}"
+
+
+def flop_ungated(layout, clusters):
+    # An unused spare flop leaves its cluster's gated clock for the clock net ahead of the gate.
+    for key in sorted(clusters):
+        cells = clusters[key]
+        gate = next((name for name in cells.values() if layout.components[name][0].startswith("ICG")), None)
+        flop = next((name for spare, name in sorted(cells.items())
+                     if layout.components[name][0].startswith("SDFH") and name not in layout.patch.used), None)
+        if not gate or not flop or gate in layout.patch.used:
+            continue
+        clock = layout.net_of(gate, "CLK")
+        gated = layout.net_of(flop, "CLK")
+        if not clock or not gated:
+            continue
+        layout.nets[gated][0].remove((flop, "CLK"))
+        layout.nets[clock][0].append((flop, "CLK"))
+        return f"{flop} CLK moved from {gated} onto {clock}"
+    sys.exit("make_cases: no unused spare flop behind a spare gate")
 
 
 def main():
