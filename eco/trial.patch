@@ -1,7 +1,14 @@
 # CLONED REGISTER
-# spare_x8y2_flop0 shares the ungated leaf clknet_leaf_299_core_clk with
-# u_survivor.read_done, so only D and QN change. The clone takes the load
-# _082500_/A, and the register keeps _082499_/A and its scan link.
+# spare_x8y2_flop0 hangs behind the cluster's spare clock gate, whose enable
+# is tied low. The gate is opened in metal: its enable leaves the tie-low net
+# for the output of the cluster's tie-high cell, so the clone takes every
+# edge, like the ungated register u_survivor.read_done. Then only D and QN
+# change. The clone takes the load _082500_/A, and the register keeps
+# _082499_/A and its scan link.
+net spare_x8y2_high_h
+connect spare_x8y2_high H spare_x8y2_high_h
+disconnect spare_x8y2_gate ENA
+connect spare_x8y2_gate ENA spare_x8y2_high_h
 disconnect spare_x8y2_flop0 D
 connect spare_x8y2_flop0 D u_survivor.read_done$_SDFF_PP0_/D
 disconnect _082500_ A

@@ -241,7 +241,9 @@ class Netlist:
                     net = pins[input_pin][0]
                     scope[input_pin] = forced.get((name, net), values[net])
                 text = function.replace("!", "~").replace("*", "&").replace("+", "|")
-                values[pins[pin][0]] = eval(text, {}, scope) & MASK
+                # A constant output (a tie cell) holds in every pattern.
+                text = {"1": "MASK", "0": "0"}.get(text.strip(), text)
+                values[pins[pin][0]] = eval(text, {"MASK": MASK}, scope) & MASK
 
     def next_state(self, register):
         kind, master, pins = self.gates[self.registers[register]]
@@ -258,6 +260,23 @@ class Netlist:
                 return self.values[pins["ENA"][0]]
             net = pins[self.cells[master][2][0]][0]
         return MASK
+
+    def clock_source(self, net):
+        # Back through buffers and clock gates to the net that they take the clock from.
+        for _ in range(64):
+            source = self.driver.get(net)
+            if source is None:
+                return net
+            kind, master, pins = self.gates[source]
+            if kind == "clock":
+                net = pins["CLK"][0]
+                continue
+            outputs, inputs = self.cells[master][1], self.cells[master][2]
+            if kind == "comb" and len(inputs) == 1 and list(outputs.values()) == [inputs[0]]:
+                net = pins[inputs[0]][0]
+                continue
+            return net
+        return net
 
     def cone(self, net):
         gates, nets, stack = set(), set(), [net]
@@ -376,19 +395,20 @@ def points(arguments, cells, hold):
     return 0
 
 
-# A flop that the new netlist lacks, on the D and clock nets of a register that it has, is a clone
-# of that register and takes its state.
+# A flop that the new netlist lacks, on the D net of a register that it has and clocked from the same
+# clock through buffers and clock gates, is a clone of that register and takes its state. Its clock
+# enable is then held to the register's.
 def clone_names(layout, known):
     sources = {}
     for key, name in layout.registers.items():
         pins = layout.gates[name][2]
         if key in known and "D" in pins and "CLK" in pins:
-            sources.setdefault((pins["D"][0], pins["CLK"][0]), key)
+            sources.setdefault((pins["D"][0], layout.clock_source(pins["CLK"][0])), key)
     names = {}
     for key, name in sorted(layout.registers.items()):
         pins = layout.gates[name][2]
         if key not in known and "D" in pins and "CLK" in pins:
-            source = sources.get((pins["D"][0], pins["CLK"][0]))
+            source = sources.get((pins["D"][0], layout.clock_source(pins["CLK"][0])))
             if source is not None:
                 names[name] = source
     return names
@@ -419,6 +439,10 @@ def verify(arguments, cells, hold):
             failures += 1
         elif new.clock_enable(register) != layout.clock_enable(register):
             print(f"FAIL: clock enable of {register} differs")
+            failures += 1
+    for spare, register in sorted(names.items()):
+        if layout.clock_enable(register_key(spare)) != layout.clock_enable(register):
+            print(f"FAIL: clock enable of clone {spare} differs from that of {register}")
             failures += 1
     for net in new.outputs:
         if any(re.fullmatch(pattern.replace("*", ".*"), net) for pattern in arguments.ignore_output):
