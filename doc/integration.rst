@@ -58,6 +58,30 @@ The two clocks are asynchronous to each other. Every crossing inside the block i
 4-phase handshake or a two-flop synchronizer, so the chip needs no relation between them. The
 core clock enters at the middle of the south edge.
 
+Each crossing, and the path from ``core_rst_n``, keeps a bound of one core period
+(``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``), which follows the mode's
+core period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Functional mode
+     - Shift mode
+   * - 850 MHz (``tjd_func.sdc``, ``tjd_shift.sdc``)
+     - 1.176 ns
+     - 1.176 ns
+   * - 950 MHz (``tjd_func_950.sdc``, ``tjd_shift.sdc``)
+     - 1.052 ns
+     - 1.176 ns
+
+Shift mode keeps the 850 MHz bound in both grades, since scan shift is the same in both. Sign-off's
+report of the 950 MHz configuration gives ``max_delays_ns`` 2.228, where the 850 MHz one gives
+1.176: its per-mode timing tables hold the three bounds at 1.052 ns in functional mode and at
+1.176 ns in shift mode, and the figure is the two distinct values added together (1.052 + 1.176),
+not a bound that any path is held to. At 850 MHz both modes hold 1.176 ns, and the figure is that
+one value.
+
 The core clock tree is built to a band of 320 to 350 ps of insertion delay at the slow corner,
 not to its minimum. The equalizer and the ECC front end hang off the same root at a depth of
 350 ps, and the band keeps the block's registers close to theirs. The SRAM clock pins sit on the

@@ -783,6 +783,15 @@ constraints there follow the grade's period. The scan ports keep the tester's 40
 func, and each crossing is bounded by one core period. The shift mode keeps ``shift.sdc`` unchanged,
 with its crossing bounds at 1,176 ps in both grades.
 
+From release 2.1 the spare flops hang behind their cluster's spare clock gate, which is closed in
+functional mode (section Spare cells). The timer then gives them no clock there, and the scan input
+that each drives would be unconstrained. ``func_common.sdc`` therefore holds the output of every
+unused spare flop behind its gate (D on a tie-low cell, clock from a spare gate) at 1 by case
+analysis, the value that D tied low leaves after any edge; the output reaches only the next flop's
+scan input, which ``scan_en`` deselects in this mode. A spare flop that a fix takes has D on logic and
+is timed like any other register. Shift mode is unchanged: the gates are open, and the links out of
+the spare flops are timed at the shift clock.
+
 Sign-off runs the bench and the power workload at the first clock's period of the design
 description that it reads. The 950 MHz configuration therefore reads its own description, with
 core_clk at 1.052 ns, so that its power and IR drop are measured on a 950 MHz workload. The flow

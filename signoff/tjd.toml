@@ -11,11 +11,11 @@ def = "build/flow/final/tjd.def"
 gds = "build/flow/final/tjd.gds"
 
 # POWER OF THE 850 MHZ GRADE
-# Release 1.1's target: 15% below release 1.0's 45.77 mW on the workload. The 950 MHz grade's
-# ceiling is in its locked limits.
+# Release 2.1's target, met: release 2.0's 38.22 mW on the workload less the 0.76 mW that its clock
+# network added over release 1.3's. The specification's limit is 38.9 mW (release 1.1's target).
 [[goal]]
 figure = "power_mw"
-max = 38.9
+max = 37.46
 
 # MODES
 [[mode]]
