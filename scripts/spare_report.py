@@ -340,10 +340,15 @@ class SpareCheck:
 
     @staticmethod
     def clock_vt_swap(actual, planned):
-        # The spare flops and clock gate stay free for the clock tree, whose
-        # insertion trim may move them to another threshold voltage.
+        # The spare flops and clock gate stay free for the clock tree. A spare flop may move to another
+        # threshold voltage. The spare gate is a leaf of the tree, which the tree stage may size at its
+        # own threshold voltage to bring the two flops into the band.
         stem = re.compile(r"^((?:SDFH|ICG)\w+_ASAP7_75t_)(R|L|SL)$")
         first, second = stem.match(actual), stem.match(planned)
+        if bool(first and second and first.group(1) == second.group(1)):
+            return True
+        gate = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
+        first, second = gate.match(actual), gate.match(planned)
         return bool(first and second and first.group(1) == second.group(1))
 
     def master(self, name):

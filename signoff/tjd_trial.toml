@@ -2,7 +2,7 @@ include = "signoff/tjd.limits.toml"
 design = "design.json"
 patience = 3
 
-# The trial patch of the metal-only stage on the release 2.0 layout (make metal-eco
+# The trial patch of the metal-only stage on the release 2.1 layout (make metal-eco
 # PATCH=eco/trial.patch METAL_ECO_BASE=build/base/tjd.def), where build/base holds a copy of the
 # final layout of make flow. The patch keeps the function, so synth is the synthesized netlist of the
 # RTL.
@@ -13,11 +13,12 @@ gds = "build/metal_eco/trial/tjd.gds"
 
 # FROZEN
 # The layers are those that the stage's report (build/metal_eco/trial/report.txt) lists as
-# unchanged.
+# unchanged. Opening the spare gate takes its enable off a scan_en net that reaches M7, which the
+# stage reroutes in full on M2 and M3, so M1 to M7 and V1 to V6 change.
 [frozen]
 start = "build/base/tjd.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9"]
 
 # MODES
 [[mode]]
