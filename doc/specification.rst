@@ -1187,6 +1187,15 @@ spare flops would go untimed in shift mode (65 unconstrained scan inputs, run re
 release 2.1"). In functional mode the spare flops take no edge, and the SDC holds their outputs by
 case analysis (section Constraints and sign-off configurations).
 
+A spare flop behind its closed gate keeps its power-up value in functional mode. It feeds only the
+next scan input, which ``scan_en`` = 0 deselects, so its value reaches no output, but sign-off's
+equivalence check cannot decide the next state of such a register against the synthesized netlist,
+which has no counterpart. Its comparison therefore holds the spare gates' enable at 1 as well as
+``scan_en`` at 0, so that each spare flop loads its tied-low D as on release 2.0's ungated spare
+clock; a spare flop that reached functional logic would still fail it. The closed gate in
+functional mode and the open gate in shift mode are checked by the spare check and the scan shift
+run (sign-off configurations, section ``[[inserted]]``).
+
 The spare flops move behind their gate at the tree stage, before the tree is built, so that every
 cell keeps the place that placement gave it. The tree builder balances the gate with its two flops
 against every other sink, and the band holds for the spare flops with the gate open: the flow's

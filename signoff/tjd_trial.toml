@@ -42,12 +42,20 @@ model = ["tests/models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["tests/models/fakeram7_64x256.sv"]
 
-# SCAN
+# SCAN AND SPARE FLOPS
+# The spare flops are not in the RTL. In functional mode their cluster's gate is closed (enable and
+# test enable on scan_en), so they keep their power-up value, which equiv cannot decide against any
+# register of the synthesized netlist: 65 of the 118 spare flops were left undecided when only
+# scan_en was held. Holding the spare gates' enable at 1 in the comparison lets each spare flop load
+# its tied-low D, a constant, as on release 2.0, where the spare flops ran on the ungated clock.
+# A spare flop feeds only the next scan input, which scan_en = 0 deselects, so a spare flop that
+# reached functional logic would still fail the comparison. That the gates stay closed in functional
+# mode and open in shift is checked by the spare check and by the scan shift run.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "spare_*_gate/ENA" = 1 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added in the layout; the RTL has the ports with scan_out tied low"
+reason = "scan flops, chains and spare cells are added in the layout; the RTL has the scan ports with scan_out tied low, and the spare gates are held open so that the spare flops load their constant D"
 
 # SCAN PORTS IN FUNC
 # In func the chains are stitched but scan_en is held at 0; the scan ports keep the shift mode's tester
