@@ -399,6 +399,7 @@ def points(arguments, cells, hold):
 # clock through buffers and clock gates, is a clone of that register and takes its state. Its clock
 # enable is then held to the register's.
 def clone_names(layout, known):
+    layout.prepare()
     sources = {}
     for key, name in layout.registers.items():
         pins = layout.gates[name][2]
