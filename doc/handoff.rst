@@ -22,6 +22,118 @@ Where a table names one of the project's own checks instead, that check ran on t
 the same build. The views, the port budgets and the resets are described in the Stonechat-TJD
 integration notes.
 
+Release 2.1
+-----------
+
+Release 2.1 replaces release 2.0 as the product. It is the same RTL, function, synthesized netlist,
+floorplan, pins, LEF abstract, macro places, grid, scan plan and placement, with a new clock tree
+and the routing after it. Its figures come from the whole sign-off runs of both configurations made
+by ``make signoff`` from a clean checkout of the judged commit ``c26503d``, each ``SIGNOFF PASS``
+with 29 checks passed, and from our own checks in the same run (run record "Release 2.1"). The rest
+of this note describes release 2.0; where it gives a figure that release 2.1 changes, this section
+holds.
+
+What changes for the integrator. The timing models in ``views/`` are rebuilt from the 2.1 layout
+(``[[rebuilt]]`` passes in both configurations); the LEF abstract is unchanged. Clock-to-output at
+the block's pins is at most 619.9 ps at SS, 428.0 ps at TT and 318.2 ps at FF (2.0: 677.6, 463.5
+and 341.2 ps). ``make check-handoff`` found nothing on the 2.1 views.
+
+Clock. Both trees are LVT from the root to the leaves, and no clock net carries an SLVT cell: 837
+core_clk buffers (BUFx2 25, BUFx3 16, BUFx4 399, BUFx4f 3, BUFx5 1, BUFx8 302, BUFx10 2, BUFx12 89)
+and 456 clock gates, against release 2.0's 1,001 buffers of which 806 SLVT and 126 LVT. The sinks
+lie at 325.7 to 342.9 ps on sign-off's SS extraction (mean 331.8), the SRAM clock pins at 330.8 to
+332.1 ps. The tree reached its band at the tree stage, and the post-route ECO stage changed no clock
+cell (specification, sections Clock plan and Vt plan).
+
+Spare cells. Each cluster's two spare flops hang behind its spare clock gate, whose enable and
+test enable are on ``scan_en``. They shift in the chains in shift mode and hold in functional mode.
+A fix that uses a spare flop opens its gate in metal (specification, section Spare cells).
+
+Power of the workload at TT (mW), sign-off's groups. Release 1.3's figures are those of its record;
+it had no split by group but the clock network.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.3, 850 MHz
+     - 2.0, 850 MHz
+     - 2.1, 850 MHz
+     - 2.0, 950 MHz
+     - 2.1, 950 MHz
+   * - Workload
+     - 36.97
+     - 38.22
+     - 36.61
+     - 42.42
+     - 40.63
+   * - Clock network
+     - 4.81
+     - 5.57
+     - 4.28
+     - 6.19
+     - 4.75
+   * - Registers
+     - not recorded
+     - not recorded
+     - 8.31
+     - not recorded
+     - 9.21
+   * - Logic
+     - not recorded
+     - not recorded
+     - 8.03
+     - not recorded
+     - 8.89
+   * - SRAMs
+     - not recorded
+     - 16.00
+     - 16.00
+     - 17.78
+     - 17.78
+   * - Leakage
+     - not recorded
+     - not recorded
+     - 0.93
+     - not recorded
+     - 0.93
+
+The clock buffers' power is inside the clock network group; it is not split by cell and threshold
+voltage, and their counts above stand for that split. The targets of release 2.1, 4.81 mW for the
+clock network and 37.46 mW at 850 MHz and 41.57 mW at 950 MHz for the workload, are met and are
+goals of the sign-off configurations.
+
+Timing, worst slack at each corner (ps); TNS is 0 in every mode and corner of both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 850 MHz, SS / TT / FF
+     - 950 MHz, SS / TT / FF
+   * - Setup, func
+     - +148.1 / +271.8 / +337.7
+     - +24.1 / +147.8 / +213.7
+   * - Hold, func
+     - +40.6 / +29.5 / +17.9
+     - +40.6 / +29.5 / +17.9
+   * - Setup, shift
+     - +914.0 / +1,004.6 / +1,052.9
+     - +914.0 / +1,004.6 / +1,052.9
+   * - Hold, shift
+     - +40.6 / +29.5 / +16.1
+     - +40.6 / +29.5 / +16.1
+
+SLVT share 2.8% (1,695 of 60,027 instances; 2.0: 5.4%). Cell list: all 51,106 instances of the
+synthesized netlist and all 138,325 of the final netlist and DEF (tap, fill and decap cells
+included) are on the approved list. IR drop 0.76% at 850 MHz and 0.84% at 950 MHz.
+
+Open in release 2.1: the trial patch's whole sign-off on the 2.1 layout was not run; no seeded DRC
+window draws were made on the 2.1 layout (each run checks 51 of 252 windows); the worst port
+boundary against neighbours at 350 ps is +5.6 ps (sample setup at SS, 950 MHz constraints), with
+its cause not traced; and what section What is open or not checked lists for release 2.0 still
+holds.
+
 Views
 -----
 

@@ -326,3 +326,48 @@ the typical corner, or the estimate before routing where the row says so.
      - 0 in 215 windows
      -
      -
+   * - ``clock_tree_estimate_2_0``
+     - each core_clk sink read on the tree stage's estimate and on the routed extraction of release 2.0: the flow's wire values read 7 to 27 ps late, the extraction rules' estimate -1.7 to +4.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``clock_trees_2_1``
+     - threshold voltage trial (LVT chosen) and ten routed tree attempts on release 2.0's placement; attempt 10 is the release layout, 323.2 to 341.4 ps on the flow's extraction with no clock cell changed after routing
+     - +20.1 (flow, final, 1,052 ps)
+     - 0
+     - +18.9 (flow, final)
+     - 0
+     - 0 router markers
+     - 9,212.8
+     -
+   * - ``layout_2_1``
+     - the release layout: tree per stage (327.2 to 342.6 ps at the tree stage, 323.2 to 341.4 ps extracted), 837 LVT buffers, 0 clock cells changed by the ECO; power before and after at both grades
+     - +20.1 (flow, final, 1,052 ps)
+     - 0
+     - +18.9 (flow, final)
+     - 0
+     - 0 router markers
+     - 9,212.8
+     - 36.61 at 850 MHz (2.0: 38.22); 40.63 at 950 MHz (2.0: 42.42)
+   * - ``metal_eco_2_1``
+     - trial patch through the metal-only stage on the release 2.1 layout: spare gate opened in metal, 9 nets rerouted, M1 to M7 changed; eco-verify PASS; whole sign-off not run
+     - +20.1 (stage, 950 MHz); touched paths +554.3
+     - 0
+     - +18.9; touched paths +23.9
+     - 0
+     - 0 on touched nets
+     - 9,212.8
+     -
+   * - ``release_2_1``
+     - ``make signoff`` from a clean checkout of ``c26503d``: ``tjd`` and ``tjd_950`` SIGNOFF PASS, every own check PASS; ``make check-handoff`` 0 findings; ``signoff --release`` for both configurations
+     - +148.1 at 850 MHz; +24.1 at 950 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0 judged markers
+     - 9,212.8
+     - 36.61 at 850 MHz; 40.63 at 950 MHz
