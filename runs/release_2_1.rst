@@ -75,7 +75,20 @@ written::
 
 The ``tjd`` run took 13 minutes 16 seconds (16:21:53 to 16:35:09).
 
-The ``tjd_950`` release run was started on the same build after it (16:35:09) and had not ended when this record was first committed.
+::
+
+    signoff run signoff/tjd_950.toml --release --out build/signoff/release_tjd_950
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 179 s
+    PASS  drc          3 of 3 items passed, 552 s
+    PASS  ir           2 of 2 items passed, 781 s
+    PASS  rtl          7 of 7 items passed, 822 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tjd_950: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The ``tjd_950`` run took 13 minutes 50 seconds (16:35:09 to 16:49:00). ``make check-handoff`` took
+3 minutes 45 seconds before them.
 
 Release 2.0 and release 2.1
 ---------------------------
