@@ -178,10 +178,32 @@ check-spares-cases: $(SPARE_DEF) $(PATCH) $(KIT)/approved_cells.txt
 
 .PHONY: spare-report check-spares check-spares-cases
 
+# TIMED ENDPOINTS AGAINST AN EARLIER LAYOUT
+# ENDPOINTS_BEFORE and ENDPOINTS_AFTER are sign-off output folders with the timing group run.
+# A lost endpoint that is not a spare flop's scan input, or one after a spare flop, fails.
+ENDPOINTS_BEFORE ?=
+ENDPOINTS_AFTER ?= $(SIGNOFF_OUT)/$(TOP)
+ENDPOINTS_CASES := tests/cases/endpoints
+
+endpoint-diff:
+	@test -n "$(ENDPOINTS_BEFORE)" || { echo "ENDPOINTS_BEFORE, the earlier sign-off run, is not set"; exit 1; }
+	@mkdir -p $(OWNCHECK)
+	python3 scripts/endpoint_diff.py --before $(ENDPOINTS_BEFORE) --after $(ENDPOINTS_AFTER) \
+		--netlist $(LAYOUT_NETLIST) --list $(OWNCHECK)/endpoints.tsv
+
+endpoint-diff-cases:
+	@mkdir -p $(OWNCHECK)
+	python3 scripts/endpoint_diff.py --before $(ENDPOINTS_CASES)/before --after $(ENDPOINTS_CASES)/after \
+		--netlist $(ENDPOINTS_CASES)/netlist.v --modes func > $(OWNCHECK)/endpoints_case.log; status=$$?; \
+		cat $(OWNCHECK)/endpoints_case.log; \
+		test $$status -eq 1 && grep -q '^ENDPOINTS FAIL: 1 lost' $(OWNCHECK)/endpoints_case.log
+
+.PHONY: endpoint-diff endpoint-diff-cases
+
 # ALL OWN CHECKS
 # Utilization, outline and pin sides are held by the floorplan check.
 owncheck: xprop scan-shift clock-insertion clock-insertion-850 check-floorplan check-pins check-spares
-owncheck-cases: xprop-cases scan-shift-cases
+owncheck-cases: xprop-cases scan-shift-cases endpoint-diff-cases
 owncheck-flow-cases: scan-shift-flow-cases clock-insertion-cases check-spares-cases
 
 .PHONY: owncheck owncheck-cases owncheck-flow-cases
