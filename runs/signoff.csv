@@ -31,16 +31,16 @@ tjd_950,timed_endpoints,39757
 tjd_950,wire_length_um,358329
 tjd_trial,bench_bits_per_cycle,2
 tjd_trial,bench_latency_cycles,780
-tjd_trial,cell_area_um2,9117.01
+tjd_trial,cell_area_um2,9212.81
 tjd_trial,core_area_um2,23015.8
 tjd_trial,die_area_um2,24356.4
 tjd_trial,excepted_endpoints,316
-tjd_trial,exceptions,8
-tjd_trial,hold_slack_ns,0.016769
+tjd_trial,exceptions,9
+tjd_trial,hold_slack_ns,0.016068
 tjd_trial,max_delays_ns,1.176
 tjd_trial,period_ns,1.176
-tjd_trial,power_mw,36.9649
-tjd_trial,setup_slack_ns,0.084047
-tjd_trial,synth_cells,49890
-tjd_trial,timed_endpoints,39938
-tjd_trial,wire_length_um,342080
+tjd_trial,power_mw,36.6162
+tjd_trial,setup_slack_ns,0.1489
+tjd_trial,synth_cells,51099
+tjd_trial,timed_endpoints,39761
+tjd_trial,wire_length_um,358372
