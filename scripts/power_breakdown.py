@@ -194,10 +194,11 @@ def main():
     gate_of_net = {}
     sinks_of_gate = collections.defaultdict(list)
     gate_of_register = {}
-    frontier = [("core_clk", None), ("hclk", None)]
+    clock_of_cell = {}
+    frontier = [("core_clk", None, "core_clk"), ("hclk", None, "hclk")]
     seen = set()
     while frontier:
-        net, gate = frontier.pop()
+        net, gate, root = frontier.pop()
         if net in seen:
             continue
         seen.add(net)
@@ -205,11 +206,13 @@ def main():
             cell = netlist[name][0]
             if cell.startswith("ICG") and pin == "CLK":
                 clock_cells[name] = "clock gates"
+                clock_of_cell[name] = root
                 if "GCLK" in netlist[name][1]:
-                    frontier.append((netlist[name][1]["GCLK"], name))
+                    frontier.append((netlist[name][1]["GCLK"], name, root))
             elif re.match(r"(BUF|INV|CKINV)", cell) and pin == "A":
                 clock_cells[name] = "clock buffers"
-                frontier.append((netlist[name][1]["Y"], gate))
+                clock_of_cell[name] = root
+                frontier.append((netlist[name][1]["Y"], gate, root))
             elif is_register(cell) and pin == "CLK":
                 gate_of_register[name] = gate
                 if gate:
@@ -315,6 +318,17 @@ def main():
                             "clock pin mW", "other pins mW", "switching mW", "leakage mW", "added mW",
                             "total mW", "clock gate"]))
 
+    # SRAM ENERGY COUNTED TWICE
+    # The added figure stands for a whole macro at full activity, while the views charge the same
+    # accesses again, so the total without the views' dynamic part is given beside the signed one.
+    views_dynamic = sum(power[name][1] + power[name][2] for name in macros)
+    views_leakage = sum(power[name][3] for name in macros)
+    out.append(f"\nSRAM power {figures['macro_power_mw']:.2f} mW: {views_dynamic * 1e3:.2f} mW dynamic from the "
+               f"views, {views_leakage * 1e3:.2f} mW leakage from the views and {added * 1e3:.2f} mW added by the "
+               f"limits. Without the views' dynamic part the workload would take "
+               f"{figures['power_mw'] - views_dynamic * 1e3:.2f} mW (an estimate), and without the added part "
+               f"{figures['power_mw'] - added * 1e3:.2f} mW (an estimate).\n")
+
     # CLOCK TREES
     out.append("\nClock trees\n\n")
     rows = []
@@ -324,6 +338,29 @@ def main():
     rows.append(["register clock pins (internal)", count["registers"], mw(register_clock_total)])
     rows.append(["sum", "", mw(totals["clock buffers"][3] + totals["clock gates"][3] + register_clock_total)])
     out.append(table(rows, ["part", "cells", "mW"]))
+
+    # CLOCK CELLS BY CELL AND THRESHOLD VOLTAGE
+    out.append("\nClock buffers and gates by clock, cell and threshold voltage\n\n")
+    by_cell = collections.defaultdict(lambda: [0, 0.0])
+    for name, kind in clock_cells.items():
+        cell = netlist[name][0]
+        flavour = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
+        if not flavour:
+            fail(f"no threshold voltage in the cell name {cell} of {name}")
+        voltage = {"SL": "SLVT", "L": "LVT", "R": "RVT"}[flavour.group(1)]
+        key = (clock_of_cell[name], kind, voltage, cell)
+        by_cell[key][0] += 1
+        by_cell[key][1] += power[name][4]
+    rows = [[clock, kind, voltage, cell, number, mw(watts)]
+            for (clock, kind, voltage, cell), (number, watts) in sorted(by_cell.items())]
+    for clock in ("core_clk", "hclk"):
+        for kind in ("clock buffers", "clock gates"):
+            for voltage in ("LVT", "RVT", "SLVT"):
+                parts = [value for key, value in by_cell.items() if key[:3] == (clock, kind, voltage)]
+                if parts:
+                    rows.append([clock, kind, voltage, "all", sum(p[0] for p in parts),
+                                 mw(sum(p[1] for p in parts))])
+    out.append(table(rows, ["clock", "kind", "Vt", "cell", "cells", "mW"]))
 
     # UNITS
     out.append("\nRegisters and combinational logic by unit (dynamic power; register clock pins shown apart)\n\n")
