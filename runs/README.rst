@@ -354,14 +354,14 @@ the typical corner, or the estimate before routing where the row says so.
      - 9,212.8
      - 36.61 at 850 MHz (2.0: 38.22); 40.63 at 950 MHz (2.0: 42.42)
    * - ``metal_eco_2_1``
-     - trial patch through the metal-only stage on the release 2.1 layout: spare gate opened in metal, 9 nets rerouted, M1 to M7 changed; eco-verify PASS; whole sign-off not run
-     - +20.1 (stage, 950 MHz); touched paths +554.3
+     - trial patch through the metal-only stage on the release 2.1 layout: spare gate opened in metal, 9 nets rerouted, M1 to M7 changed; eco-verify PASS; ``make metal-eco-signoff`` SIGNOFF PASS ``tjd_trial`` (29 checks, frozen layers unchanged), own checks PASS
+     - +148.9 (sign-off, 850 MHz); +20.1 (stage, 950 MHz)
      - 0
-     - +18.9; touched paths +23.9
+     - +16.1 (sign-off); +18.9 (stage)
      - 0
-     - 0 on touched nets
+     - 0 judged markers
      - 9,212.8
-     -
+     - 36.62 at 850 MHz
    * - ``release_2_1``
      - ``make signoff`` from a clean checkout of ``c26503d``: ``tjd`` and ``tjd_950`` SIGNOFF PASS, every own check PASS; ``make check-handoff`` 0 findings; ``signoff --release`` for both configurations
      - +148.1 at 850 MHz; +24.1 at 950 MHz
@@ -369,5 +369,14 @@ the typical corner, or the estimate before routing where the row says so.
      - +16.1
      - 0
      - 0 judged markers
+     - 9,212.8
+     - 36.61 at 850 MHz; 40.63 at 950 MHz
+   * - ``traces_2_1``
+     - timing runs of the 2.0 and 2.1 layouts: 183 lost endpoints all functional-mode scan inputs of or after spare flops; the port boundary fall (+41.7 to +5.6 ps) is a sample data path 37.6 ps slower, not the tree; SRAM power split (energy counted twice, 29.91 mW without the views' dynamic part, an estimate); clock buffer power by cell at both grades
+     - +148.1 at 850 MHz; +24.1 at 950 MHz
+     - 0
+     - +16.1
+     -
+     -
      - 9,212.8
      - 36.61 at 850 MHz; 40.63 at 950 MHz
