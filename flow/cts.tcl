@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/tree.tcl
 load_stage 6_place {SS FF}
 read_timing
 read_extraction_rules

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/tree.tcl
 load_stage 8_route {SS FF}
 set ::clock_tree_built 1
 read_timing

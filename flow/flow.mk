@@ -61,7 +61,7 @@ $(FLOW)/6_place.odb: $(STAMPS)/place.hash $(FLOW)/5_scan_stitch.odb
 $(FLOW)/6_place.v $(FLOW)/6_place.def: $(FLOW)/6_place.odb
 
 # CLOCK TREE
-$(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(CLOCK_TREE_OPTIONS),$(STAMPS)/place.hash))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/tree.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(CLOCK_TREE_OPTIONS),$(STAMPS)/place.hash))
 
 $(FLOW)/7_cts.odb: $(STAMPS)/cts.hash $(FLOW)/6_place.odb
 	$(call run_stage,cts)
@@ -80,7 +80,7 @@ $(FLOW)/8_route.odb: $(STAMPS)/route.hash $(FLOW)/7_scan_hold.odb
 	python3 flow/maps.py $(FLOW)/reports/route
 
 # ECO
-$(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/route.hash))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/tree.tcl $(FLOW_SETTINGS) $(SDC_FILES),,$(STAMPS)/route.hash))
 
 $(FLOW)/9_eco.odb: $(STAMPS)/eco.hash $(FLOW)/8_route.odb
 	$(call run_stage,eco)

@@ -49,6 +49,23 @@ proc read_timing {} {
   set_wire_rc -clock -layer M5
 }
 
+# The kit's extraction rules, from which later estimates forecast the wires.
+proc read_extraction_rules {} {
+  set_extraction_rules_file $::extraction_rules
+}
+
+# A spare gate's enable is tied low, so in functional mode its two flops
+# take no clock and the timer gives them no arrival. The stages from the
+# tree on time them with the gate open, as a fix that uses them opens it, so
+# that the band and the leaf sizing see them.
+proc open_spare_gates {} {
+  set pins [get_pins -quiet spare_x*_gate/ENA]
+  if {[llength $pins] > 0} {
+    set_case_analysis 1 $pins
+  }
+  return [llength $pins]
+}
+
 # PLACEMENT
 set place_density 0.60
 set placed_utilization_max 0.70

@@ -8,6 +8,7 @@
 #   TRIAL_OUT      report file
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/tree.tcl
 if {[info exists ::env(TRIAL_STAGE)] && $::env(TRIAL_STAGE) ne ""} {
   load_stage $::env(TRIAL_STAGE) {SS TT}
   set ::clock_tree_built 1
