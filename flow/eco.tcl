@@ -69,8 +69,8 @@ proc note_clock_change {inst before reason} {
 }
 
 # EXTRACTED PARASITICS
-# Estimates put the clock 10 to 15 ps later than extraction does, so the
-# band and the slew limits are judged on the extracted routed layout.
+# The band and the slew limits are judged on the routed layout's own
+# extraction, since the estimates read the tree a few ps off it.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/routed.spef
 read_spef -corner ss $report_dir/routed.spef
@@ -104,11 +104,11 @@ foreach change [size_sram_leaves $sram_median_tolerance] {
 
 set target [expr {[lindex $latency_band 1] - $latency_top_margin}]
 
-# The tree stage put every sink at least 5 ps into the band on the
-# estimate. A leaf buffer or clock gate whose sinks the extraction still
-# reads under the band itself is made slower, one size at a time at its
-# own threshold voltage, until those sinks reach it or the latest sink
-# would pass the target. Sinks inside the band are left alone.
+# The tree stage aimed the early leaves latency_margin over the band's
+# floor on its estimate. A leaf buffer or clock gate whose sinks the
+# extraction still reads under the band itself is made slower, one size at
+# a time at its own threshold voltage, until those sinks reach it or the
+# latest sink would pass the target. Sinks inside the band are left alone.
 set floor [lindex $latency_band 0]
 set early [dict create]
 foreach pin $sinks {

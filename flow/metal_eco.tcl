@@ -471,8 +471,7 @@ read_spef -corner ff $eco_dir/tjd.spef
 report_stage_timing $eco_dir
 report_clock_latency_band $eco_dir
 report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $eco_dir/worst_hold.rpt
-# Spare flops behind a gate whose enable is still tied low take no clock,
-# and their clock pins, without an arrival, are left out.
+# Clock pins without an arrival are left out.
 set earliest 1e9
 set latest -1e9
 foreach pin [all_registers -clock core_clk -clock_pins] {

@@ -15,10 +15,9 @@ write_maps $report_dir
 estimate_parasitics -global_routing
 
 # INSERTION DELAY BAND
-# The band is reached at the tree stage, on the estimate that reads the
-# routed tree best, and the tree is only reported here: the global routes'
-# estimate reads it up to 4 ps earlier than the extraction does (run record
-# "Clock trees of release 2.1").
+# The band is reached at the tree stage, and the tree is only reported
+# here. A root delay step on the global routes left the routed tree a
+# further 2.8 ps early (run record "Clock trees of release 2.1", attempt 5).
 report_clock_tree $report_dir/clock_tree_global_route.txt "global route estimate"
 global_route -start_incremental
 

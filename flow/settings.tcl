@@ -54,10 +54,11 @@ proc read_extraction_rules {} {
   set_extraction_rules_file $::extraction_rules
 }
 
-# A spare gate's enable is tied low, so in functional mode its two flops
-# take no clock and the timer gives them no arrival. The stages from the
-# tree on time them with the gate open, as a fix that uses them opens it, so
-# that the band and the leaf sizing see them.
+# A spare gate's enable is on scan_en, which the functional constraints
+# hold at 0, so its two flops take no clock there and the timer gives them
+# no arrival. The stages from the tree on time them with the gate open, as
+# a fix that uses them opens it, so that the band and the leaf sizing see
+# them.
 proc open_spare_gates {} {
   set pins [get_pins -quiet spare_x*_gate/ENA]
   if {[llength $pins] > 0} {
@@ -100,18 +101,13 @@ foreach size {4 8 12} {
 }
 set clock_root_buffer BUFx12_ASAP7_75t_$clock_vt
 set latency_band {320 350}
-# The tree stage lifts every sink to 9 ps over the band's floor on its estimate, which has read the
-# routed tree's earliest sinks up to 4 ps earlier than the extraction (run record "Clock trees of
-# release 2.1").
-set latency_margin 9
-# The top of the band is aimed 10 ps under the cap: the sign-off extraction read the latest sink of
-# release 2.0 3.1 ps later than the flow's, and the flow's read it up to 4.2 ps later than the tree
-# stage's estimate (run record "Clock tree estimate against extraction").
-set latency_top_margin 8
-# From the tree stage on, estimates forecast wires from the kit's extraction rules, which read the
-# routed tree of release 2.0 within -1.7 to +4.2 ps, where the wire values of the placement stages
-# read it 7 to 27 ps late (same record).
+# From the tree stage on, estimates forecast wires from the kit's extraction rules. On the release
+# 2.1 tree the tree stage's estimate read the sinks at 327.2 to 342.6 ps, the flow's extraction at
+# 323.2 to 341.4 ps and sign-off's at 325.7 to 342.9 ps (run record "Routed layout of release 2.1").
+# The margins over the band's floor and under its cap cover those offsets.
 set extraction_rules $platform_dir/rcx_patterns.rules
+set latency_margin 9
+set latency_top_margin 8
 # Delay at the root, to bring the latest sink up to the band's target, comes from these cells.
 set root_delay_cells {}
 foreach size {2 3 4 6f 8 12} {

@@ -320,10 +320,11 @@ foreach cluster $clusters {
   }
 
   # CLOCK AND SCAN
-  # The spare flops hang on the clock tree like every other register, so
-  # that the chains through them are timed. The spare clock gate is a sink
-  # of the tree too, with its enable tied low and its output open, ready for
-  # a fix that gates a spare flop.
+  # The spare flops and the spare clock gate hang on the clock net like
+  # every other register, so that the chains through them are timed. The
+  # gate's enable is tied low and its output left open. The tree stage
+  # moves the flops behind the gate, so that the placement stays that of
+  # release 2.0 (run record "Routed layout of release 2.1").
   set clock_net [[$block findBTerm $clock_name] getNet]
   dict for {name inst} $cells {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
