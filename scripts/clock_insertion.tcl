@@ -22,11 +22,12 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_64x256} {
 read_def $layout_def
 
 # SPARE GATES
-# A spare gate's enable is tied low, so in functional mode its two flops
-# take no clock. The band holds for them too, so they are measured with the
-# gate open, as in shift mode or after a fix that uses them. The timer passes
-# no edge through a clock gate whose enable is held at either value, so the
-# enable is taken off its tie net in this session, which writes nothing back.
+# A spare gate's enable is on scan_en, held at 0 in functional mode, so its
+# two flops take no clock there. The band holds for them too, so they are
+# measured with the gate open, as in shift mode or after a fix that uses them.
+# The timer passes no edge through a clock gate whose enable is held at either
+# value, so the enable is taken off its net in this session, which writes
+# nothing back.
 set spare_enables 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^spare_x\d+y\d+_gate$} [$inst getName]]} {
