@@ -1293,17 +1293,20 @@ We list here what this hand-off leaves open and what no check covered:
 - The SRAM views are typical only, so every path to or from an SRAM, the clock arrival at the SRAM
   clock pins, the power and the IR drop are estimates, as marked above.
 - Each SRAM's power is what its view charges at the clock pin and the other pins, the view's
-  leakage, and the 1.2 mW (1.35 mW at 950 MHz) that sign-off adds whatever the activity. The added
-  8.40 mW is 22% of the 850 MHz total, and the added 9.45 mW 22% of the 950 MHz total. It may count
-  part of the SRAM power twice, because the assumption stands for a whole macro at full activity
-  while the views already charge the clock-pin energy. The IR drop rests on the same power.
+  leakage, and the 1.2 mW (1.35 mW at 950 MHz) that sign-off adds whatever the activity. On the
+  release 2.1 layout the macro group of 16.00 mW at 850 MHz holds 6.70 mW of dynamic power from the
+  views, 0.90 mW of their leakage and the added 8.40 mW (at 950 MHz 7.42, 0.90 and 9.45 of
+  17.78 mW). The added term stands for a whole macro at full activity, so the views' dynamic part
+  counts the same energy a second time. Without it the workload takes 29.91 mW at 850 MHz and
+  33.21 mW at 950 MHz, both estimates (run record "Traces of release 2.1"). Sign-off's 36.61 and
+  40.63 mW stay the signed figures, and the IR drop rests on them.
 - The activity for power comes from a simulation without cell delays, so glitch power is left out.
-- The hand-off SPEF comes from the router's extraction, which finds 61.4 pF of wire capacitance
-  where sign-off's extraction of the same layout finds 55.5 pF (the totals of the two SPEF files of
-  the slow corner). The SPEF and the timing models are therefore somewhat slower than the layout
+- The hand-off SPEF comes from the router's extraction, which finds 61.05 pF of wire capacitance
+  where sign-off's extraction of the same layout finds 55.30 pF (the totals of the two SPEF files of
+  the slow corner, release 2.1 layout). The SPEF and the timing models are therefore somewhat slower than the layout
   that sign-off times.
-- The timing models carry no power, and their area of 13,622.78 um2 is that of the cells and
-  SRAMs, not the block's footprint of 24,356 um2.
+- The timing models carry no power, and their area of 13,482.16 um2 (release 2.1 views) is that of
+  the cells and SRAMs, not the block's footprint of 24,356 um2.
 - The hand-off SDC resolves the port delays at the slow and fast corners only. The typical corner
   has no resolved mean arrival.
 - The DRC deck runs on 51 of the die's 252 windows in a run. In each sign-off run 32,867 markers in
@@ -1320,14 +1323,18 @@ We list here what this hand-off leaves open and what no check covered:
 - ``STATUS.FLUSH_CUT`` cannot see a jump between tracks after a gap shorter than ``FILL_GAP``. An
   AHB reset that abandons a ``STATUS`` read after the core has seen it clears the bit, and that case
   is not tested.
-- The block has 61,352 placed cells, against the about 50,000 placed instances that the
-  requirements plan. The synthesized netlist already has 51,106 instances, and repair, the clock
-  trees and the spares add the rest.
+- The block has 60,020 placed cells on the release 2.1 layout (61,352 on release 2.0), against the
+  about 50,000 placed instances that the requirements plan. The synthesized netlist already has
+  51,106 instances, and repair, the clock trees and the spares add the rest.
 - Clock-domain crossings were searched in the functional mode only.
 - The scan chains were shifted with both resets high only, and no capture or test pattern was
   simulated.
 - The keep-out and the pin access were not tried in a chip, and no DRC ran with chip cells next to
   the block.
-- No metal-only fix has been made on release 2.0. The trial of the stage on this layout was not
-  signed off, and no sign-off configuration of a fix yet carries the 950 MHz limits. No fix on any
-  release has used a spare clock gate.
+- No metal-only fix has been made on release 2.1. The trial patch on this layout, which opens a
+  spare clock gate, passed a whole sign-off at 850 MHz (run record "Metal-only stage on the release
+  2.1 layout"). No sign-off configuration of a fix yet carries the 950 MHz limits.
+- The worst port boundary of our clock check against neighbours at 350 ps is +5.6 ps (sample setup
+  at SS under the 950 MHz constraints; +41.7 ps on release 2.0). The sample register is 4 ps earlier
+  in the band than on 2.0, and its data path from ``smp_valid`` 37.6 ps slower, because the tree
+  stage's repair left a cone that it restructured on 2.0 (run record "Traces of release 2.1").
