@@ -445,6 +445,7 @@ in version 0x02 of the block (``ID`` 0x544A0210).
   any register, and leaves the bit clear, with any cut recorded before the reset lost. An AHB reset
   that abandons a ``STATUS`` read after the core has seen its request clears the bit, and the value
   that the read took is lost with it.
+  Section `AHB reset alone`_ gives the outcome for each hclk cycle of the reset.
 
 What it cannot see:
 
@@ -690,6 +691,49 @@ request, the access completes once in the core domain and is never replayed. A r
 The holding registers are not reset and load only when a handshake starts, so a reset on one side
 never changes what the other side is still sampling. The detector keeps running through an AHB
 reset.
+
+The AHB side raises the request at an hclk edge, as the holding registers take the address and the
+write data, so at the end of the first data-phase cycle at the earliest, and at once when the
+previous handshake has returned. The reset takes effect at the first rising hclk edge at which
+``ahb_hresetn`` is low, and drops the request at that edge. A raised request is therefore up for at
+least one hclk period (2.5 ns), which holds two core edges at either grade (2.352 ns at 850 MHz and
+2.104 ns at 950 MHz). The core side's synchronizer takes it at the first or the second of them, so a
+request that was raised is always seen, and its access runs exactly once. A write whose request was
+raised takes effect, and one cut before that has none.
+
+For a ``STATUS`` read with ``FLUSH_CUT`` set, the outcome depends on the hclk cycle in which
+``ahb_hresetn`` is first low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ahb_hresetn`` first low
+     - The read in the core domain
+     - ``FLUSH_CUT`` after the reset
+   * - Before the core side has seen the request: in the address phase, or in a data-phase cycle at
+       whose end the request would be raised or that ends earlier
+     - Never runs
+     - Set. The next ``STATUS`` read returns it and clears it.
+   * - In the core cycle that sees the request: the request is up and the synchronizer takes it
+       during this hclk cycle
+     - Runs once, because the reset drops the request only at the end of the hclk cycle
+     - Clear, and the value that the read took is lost
+   * - After the core side has seen the request and before ``HREADYOUT`` returns high
+     - Runs once
+     - Clear, and the value is lost
+   * - In the hclk cycle in which the read completes (``HREADYOUT`` high)
+     - Has run
+     - Clear. The bus is in reset and does not take ``HRDATA``, so the value is lost.
+
+The core cycle that takes the request, and the hclk cycle in which the acknowledge returns, each move
+by one cycle with the phase of the two clocks. Around these moves the order of the reset and the
+core's clear is free, and both orders leave the bit clear. The outcome changes only at the edge that
+raises the request, which lies in the hclk domain, so no clock phase moves that boundary. A cut in
+the core cycle that completes a cut read is kept for the next read, as for any read.
+
+A transfer in the first hclk cycle after ``ahb_hresetn`` rises is served normally, with OKAY and its
+data. It waits until the cut handshake has returned, and the core side completes the cut read before
+it takes the new request, so a ``STATUS`` read there returns the bit as the table gives.
 
 Modes and scan
 --------------
