@@ -71,6 +71,7 @@
       "+test=zone_timing",
       "+test=reset_edge",
       "+test=short_gaps",
+      "+test=ahb_reset_status",
       "+test=ahb_reset_busy"
     ]
   },

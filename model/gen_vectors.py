@@ -245,6 +245,20 @@ class Run:
         else:
             self.queue_slot()
 
+    def abandon(self, address, data=None, runs=True):
+        """A queued read, or a write of data, that an AHB reset queued right behind it cuts.
+
+        runs says whether the core side completes it. A read then takes its effect on FLUSH_CUT and
+        a write its effect on the register, as if the core had served it at once.
+        """
+        write = data is not None
+        op = OP_WRITE if write else OP_READ
+        self.stim.append((op << 60) | (2 << 48) | (address << 32) | ((data or 0) & 0xFFFFFFFF))
+        self.expected.append((NOT_CHECKED, 0, 0, 0))
+        self.queue_slot()
+        if runs:
+            self.detector.access(write, address, data)
+
     def held_rows(self):
         """Rows that the working set or the BMU set may hold, which a bus row write reloads."""
         core = self.core
@@ -1249,6 +1263,77 @@ def run_ahb_reset_busy(seed):
     return run
 
 
+# AHB reset against a transfer. The offset counts hclk cycles from the cut transfer's address phase
+# (cycle 0) to the cycle in which ahb_hresetn first goes low. The slave takes the reset at the end of
+# that cycle, and the timings are those of the specification, section AHB reset alone.
+#   0        address phase, which the bench withdraws with the reset: before the core side has
+#            seen the request, since none is raised.
+#   1        first data-phase cycle, at whose end the handshake would start: the same.
+#   2        the request rose at the start of this cycle and the core side's synchronizer takes it
+#            during it. The reset drops it at the end, one hclk period after it rose, which holds
+#            at least two core edges at either bench period, so the read runs.
+#   3 to 5   the core side has taken the request and HREADYOUT is low at both periods (3 is still
+#            the capturing core cycle at some phases).
+#   6 and 7  the acknowledge crosses and HREADYOUT is high in one of them, by clock phase: the
+#            cycle in which the read completes, or a wait state before it.
+#   8 to 11  after the transfer completed, with nothing left to cut.
+# Only offsets 1 and 2 differ in outcome, and their boundary lies in the hclk domain, so no phase
+# moves it. The phases move the address phase over eight hclk edges, whose core clock phases step by
+# 0.148 ns at 1.176 ns and 0.396 ns at 1.052 ns, and the bench requires cuts in the address phase, in
+# a wait state and in the completing cycle.
+RESET_OFFSETS = 12
+FIRST_SEEN_OFFSET = 2
+BUS_PHASES = 8
+
+
+def run_ahb_reset_status(seed):
+    run = Run("ahb_reset_status", seed)
+    channel = Channel(seed)
+    run.mark(3)
+    zone = 9
+    run.write_row(zone, channel.variance_codes())
+    run.control(enable=1, adapt=1, fill_gap=0)
+    run.stream(channel, 400, {0: zone})
+
+    # STATUS read with FLUSH_CUT set, cut by an AHB reset, then a transfer in the first cycle after
+    # it. With FILL_GAP 0 one idle cycle is a fill step and the next real step cuts the flush.
+    for offset in range(RESET_OFFSETS):
+        runs = offset >= FIRST_SEEN_OFFSET
+        for phase in range(BUS_PHASES):
+            run.stream(channel, 2 * phase + 1)
+            run.idle(1)
+            run.stream(channel, 1)
+            assert run.core.flush_cut
+            run.abandon(tm.ADDRESS_STATUS, runs=runs)
+            run.ahb_reset(length=1 + phase % 3, delay=offset)
+            first = (offset + phase) % 3
+            index = phase % 8
+            if first == 1:
+                run.write(tm.ADDRESS_ROWBUF + 4 * index, 0x5A000000 | (offset << 8) | phase, blocking=False)
+                run.read(tm.ADDRESS_ROWBUF + 4 * index, blocking=False)
+            elif first == 2:
+                run.read(tm.ADDRESS_ID, blocking=False)
+            run.read(tm.ADDRESS_STATUS, blocking=False)
+            run.read(tm.ADDRESS_STATUS, blocking=False)
+            run.settle(channel)
+
+    # ROWBUF write cut the same way, read back in the first cycle after the reset
+    for offset in range(RESET_OFFSETS):
+        runs = offset >= FIRST_SEEN_OFFSET
+        for phase in range(BUS_PHASES // 2):
+            index = (offset + phase) % 8
+            run.stream(channel, 4 * phase + 1)
+            run.abandon(tm.ADDRESS_ROWBUF + 4 * index, 0xA5000000 | (offset << 8) | phase, runs=runs)
+            run.ahb_reset(length=1 + phase % 2, delay=offset)
+            run.read(tm.ADDRESS_ROWBUF + 4 * index, blocking=False)
+            run.settle(channel)
+
+    run.drain()
+    run.read_status(cut=False)
+    run.read(tm.ADDRESS_ID)
+    return run
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "gaps_fill": (run_gaps_fill, 12),
@@ -1262,6 +1347,7 @@ RUNS = {
     "reset_edge": (run_reset_edge, 20),
     "short_gaps": (run_short_gaps, 21),
     "ahb_reset_busy": (run_ahb_reset_busy, 22),
+    "ahb_reset_status": (run_ahb_reset_status, 23),
 }
 
 
