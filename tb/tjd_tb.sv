@@ -148,6 +148,23 @@ module tjd_tb;
   int window_last_cycle = -1;    // last input cycle of the window
   int window_outputs = 0;
 
+  // TRANSFERS CUT BY AN AHB RESET
+  // Counted by the bus cycle in which ahb_hresetn first goes low. A run that marks them (OP_MARK 3)
+  // must cut transfers in all three, so that its offsets reach the cycle in which a read completes.
+  int cuts_in_address = 0;
+  int cuts_in_wait = 0;
+  int cuts_in_completion = 0;
+  bit cuts_required = 1'b0;
+
+  task automatic count_cut(input bit address_taken);
+    if (!address_taken)
+      cuts_in_address++;
+    else if (ahb_hreadyout === 1'b1)
+      cuts_in_completion++;
+    else
+      cuts_in_wait++;
+  endtask
+
   task automatic fail(input int kind, input string message);
     errors[kind]++;
     if (errors[kind] <= PRINT_LIMIT)
@@ -164,6 +181,12 @@ module tjd_tb;
   task automatic finish_run();
     int total;
     print_figures();
+    if (cuts_required) begin
+      $display("AHB reset cuts: %0d in the address phase, %0d in a wait state, %0d in the completing cycle",
+               cuts_in_address, cuts_in_wait, cuts_in_completion);
+      if (cuts_in_address == 0 || cuts_in_wait == 0 || cuts_in_completion == 0)
+        fail(KIND_RUN, "the AHB resets did not cut a transfer in each bus cycle");
+    end
 
     // The fastest step shows the pipeline depth, and no gap pattern may
     // delay any step by more than the fill budget beyond it.
@@ -427,6 +450,8 @@ module tjd_tb;
     result = RESULT_CUT;
     rdata = '0;
     forever begin
+      if (cut_due(index))
+        count_cut(address_taken);
       if (cut_due(index))
         break;
       ahb_edge();
@@ -776,6 +801,8 @@ module tjd_tb;
             window_first_step = steps_applied;
           else if (word[7:0] == 8'd2)
             window_last_cycle = off_grid ? core_cycle : core_cycle - 1;
+          else if (word[7:0] == 8'd3)
+            cuts_required = 1'b1;
         end
         default:
           abort_run($sformatf("stim.hex word %0d has unknown op %0d", line, word[63:60]));
