@@ -72,6 +72,7 @@
       "+test=reset_edge",
       "+test=short_gaps",
       "+test=ahb_reset_status",
+      "+test=core_reset_samples",
       "+test=ahb_reset_busy"
     ]
   },

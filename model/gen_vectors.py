@@ -92,6 +92,15 @@ class Run:
                 self.tick()
             count -= chunk
 
+    def ignored_sample(self, channel, zone):
+        """A valid sample with a sector start that the core must ignore, as in reset."""
+        _, y0, y1 = channel.step(None)
+        word = (OP_CYCLE << 60) | (1 << 32) | (1 << 28) | (1 << 24)
+        word |= ((zone & 63) << 16) | ((y1 & 63) << 8) | (y0 & 63)
+        self.stim.append(word)
+        self.detector.cycle(0, 0, 0, 0, 0)
+        self.tick()
+
     def stream(self, channel, steps, sectors=(), bits=None):
         """Feed steps from the channel; sectors maps a step index to its zone."""
         sectors = dict(sectors)
@@ -1334,6 +1343,36 @@ def run_ahb_reset_status(seed):
     return run
 
 
+def run_core_reset_samples(seed):
+    run = Run("core_reset_samples", seed)
+    channel = Channel(seed)
+    zone = 5
+    other = 6
+    run.write_row(zone, channel.variance_codes())
+    run.write_row(other, channel.variance_codes(1.5))
+    run.control(enable=1, adapt=1)
+    run.stream(channel, 700, {0: zone})
+
+    # Core resets in mid-traffic with samples driven from the first core edge after core_rst_n
+    # rises. The bench raises the pin a quarter period after an edge, so the sample at the second
+    # edge after it meets the synchronized reset and must be ignored, sector start and zone
+    # included, and the one at the third edge is step 0. A read in the first hclk cycle gets ERROR,
+    # and one 200 steps later is served. A one-cycle pulse is left out: the synchronized reset then
+    # asserts after the pin has risen, and the bench, which starts the next segment at the pin,
+    # would count the last decisions of the old stream as new ones.
+    for length in (2, 3, 4, 6, 16):
+        run.core_reset(length=length, quiet=0)
+        run.read(tm.ADDRESS_ID, blocking=False, allowed=ALLOW_ERROR)
+        run.ignored_sample(channel, other)
+        run.stream(channel, 200, {0: zone})
+        run.read(tm.ADDRESS_CTRL, blocking=False)
+        run.stream(channel, 400 + 37 * length)
+    run.drain()
+    run.read_status(cut=False)
+    run.read(tm.ADDRESS_ID)
+    return run
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "gaps_fill": (run_gaps_fill, 12),
@@ -1348,6 +1387,7 @@ RUNS = {
     "short_gaps": (run_short_gaps, 21),
     "ahb_reset_busy": (run_ahb_reset_busy, 22),
     "ahb_reset_status": (run_ahb_reset_status, 23),
+    "core_reset_samples": (run_core_reset_samples, 24),
 }
 
 
