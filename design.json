@@ -71,8 +71,6 @@
       "+test=zone_timing",
       "+test=reset_edge",
       "+test=short_gaps",
-      "+test=ahb_reset_status",
-      "+test=core_reset_samples",
       "+test=ahb_reset_busy"
     ]
   },

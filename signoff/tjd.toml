@@ -17,6 +17,14 @@ gds = "build/flow/final/tjd.gds"
 figure = "power_mw"
 max = 37.46
 
+# RESET RUNS BEYOND THE TWELVE
+# design.json may list twelve bench runs, all taken. The runs of the AHB reset against a STATUS read
+# and of samples at a core reset release run as a second list of the same bench.
+[[extra_bench]]
+top = "tjd_tb"
+files = ["tb/tjd_tb.sv"]
+plusargs = ["+test=ahb_reset_status", "+test=core_reset_samples"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -4,6 +4,7 @@ BENCH_SOURCES := tb/tjd_tb.sv
 BENCH_DIR := $(BUILD)/bench
 BENCH_PERIOD_NS := 1.176
 BENCH_RUNS ?= $(or $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null),workload gaps_fill zones regs resets extremes targets)
+BENCH_RUNS += ahb_reset_status core_reset_samples
 BENCH_4STATE_RUNS ?= $(BENCH_RUNS)
 BENCH_TIMEOUT_S := 300
 BENCH_PLUSARGS ?=
