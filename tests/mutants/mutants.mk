@@ -3,6 +3,7 @@
 # bench runs, unless the survivor list gives the reason why it cannot.
 MUTANT_LISTS := tests/mutants/flush_cut.toml
 MUTANT_LISTS += tests/mutants/ahb_reset.toml
+MUTANT_LISTS += tests/mutants/core_reset.toml
 MUTANT_SURVIVORS := tests/mutants/survivors.toml
 MUTANT_DIR := $(BUILD)/mutants
 MUTANT_TIMEOUT_S := 300
