@@ -6,8 +6,8 @@ failing cases through it. The table keeps each finding with its fix and the test
 it. DR14 and DR15 came from the bench, DR16 to DR19 from a second review of the plan, and DR20 to
 DR29 from the review of the fill and zone-row change, DR30 to DR34 from the review of release 1.0,
 DR38 to DR41 from the review of release 1.2, SG1 to SG8 from the review of the speed-grade plan,
-DR42 and DR43 from the layout runs of release 2.0, and DR44 to DR48 from the clock tree runs of
-release 2.1.
+DR42 and DR43 from the layout runs of release 2.0, DR44 to DR48 from the clock tree runs of
+release 2.1, and DR49 and DR50 from the bench runs of the reset rows of the collision table.
 Bench runs are named by their plusargs
 (``test=NAME``), and the record of each layout run is in the run table.
 
@@ -94,7 +94,9 @@ Bench runs are named by their plusargs
      - ``ahb_hresetn`` is synchronous to hclk and resets the AHB side directly. ``core_rst_n`` stays
        asynchronous with a synchronizer, and samples before its release are ignored.
      - ``test=resets`` and ``test=reset_edge`` (a write and a read in the first cycle after each
-       reset, after core resets of one to six cycles)
+       reset, after core resets of one to six cycles); ``test=ahb_reset_status`` (a transfer in the
+       first cycle after each of 144 AHB resets in traffic); ``test=core_reset_samples`` (samples from
+       the first core edge after ``core_rst_n`` rises)
    * - DR10
      - After reset the current zone reads 0, so a first sector in zone 5 writes reset values back to
        row 0, and a first sector in zone 0 never loads its row.
@@ -176,7 +178,9 @@ Bench runs are named by their plusargs
      - Already handled. After an AHB reset the request stays low until the acknowledge has been seen
        low, at least two hclk cycles, and a request that drops while the core is busy completes
        without an acknowledge.
-     - ``test=ahb_reset_busy`` (twelve reset phases while a zone-table read waits for the detector)
+     - ``test=ahb_reset_busy`` (twelve reset phases while a zone-table read waits for the detector);
+       ``test=ahb_reset_status`` (an ID read, a ROWBUF write or a STATUS read right after a STATUS
+       read cut in its completing cycle, where the acknowledge is up at the reset)
    * - DR20
      - The plan gave the metric-register clock gate the enable ``step & branch_valid & real``. A core
        reset, which brings no step, would then never clear the path metrics, the decision register,
@@ -493,3 +497,86 @@ Bench runs are named by their plusargs
        only where its sinks lie under the band itself, and lists every clock cell that it resizes.
      - ``reports/eco/clock_cells_changed.txt`` of each layout (run record "Routed layout of release
        2.1")
+   * - DR49
+     - The specification gave the outcome of an AHB reset against a ``STATUS`` read with
+       ``FLUSH_CUT`` set only for a reset after the core had seen the request, and no run tried any
+       timing of it. Read as written, a reset in the core cycle that sees the request left the
+       outcome open.
+     - moderate
+     - The specification (section AHB reset alone) gives the outcome for each hclk cycle of the
+       reset. A raised request is up for at least one hclk period, which holds two core edges at
+       either grade, so it is always seen. The bit is kept only where the reset is taken at or
+       before the edge that would raise the request, and that boundary does not move with the clock
+       phase. No RTL change.
+     - ``test=ahb_reset_status`` (STATUS reads cut at hclk offsets 0 to 11 over eight bus phases in
+       traffic, and ROWBUF writes cut the same way); its own mutants in ``make mutant-check``
+   * - DR50
+     - No run drove samples in the cycles after ``core_rst_n`` rises, so the rule that samples
+       before the synchronized release are ignored was never checked (every core reset of the bench
+       was followed by idle cycles or a drained bus).
+     - minor
+     - A run that streams from the first core edge after the pin rises. The sample at the second
+       edge, with a sector start into another zone, must be ignored, and the one at the third edge
+       is step 0. A one-cycle pulse in traffic is not run, because the bench starts the new segment
+       at the pin and the synchronized reset asserts only after it.
+     - ``test=core_reset_samples`` (core resets of 2, 3, 4, 6 and 16 cycles in traffic)
+
+Reset rows of the collision table
+---------------------------------
+
+Each reset row of the interface specification's collision table is covered by the runs below. A
+part is named by its comment in the run's generator, and we list what that part leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Row
+     - Runs and parts
+     - Not checked
+   * - Core reset alone during a handshake
+     - ``test=resets``, part "core reset during a write and during a read": a ROWBUF write and an ID
+       read cut 2 and 3 core cycles after they start by 16-cycle resets, OKAY or ERROR accepted, and
+       ROWBUF then reads its reset value, which a replay would change. Part "core reset pulses at each
+       phase of a zone-table write": row writes cut 0 to 15 core cycles after they start by pulses of
+       one to three cycles, and every word of the row read back must be the old or the new one.
+       ``test=reset_edge``: a write in the first hclk cycle after resets of one to four cycles gets
+       ERROR and leaves no trace (DR14).
+     - ERROR is required only for the STATUS read of the next row and for transfers started after
+       the reset. A cut write or read may end OKAY in these parts.
+   * - Core reset alone during a write or a read
+     - ``test=resets``, part "core reset during a STATUS read with FLUSH_CUT set": the read is cut
+       one core cycle after it starts by a 16-cycle reset and must end with ERROR, and the next STATUS read returns
+       the bit clear. The parts of the row above cover writes. ``HRDATA`` 0 with ERROR is held by the
+       bench's protocol monitor in every run.
+     - As above.
+   * - AHB reset alone during a handshake, write or read
+     - ``test=ahb_reset_status``: STATUS reads with ``FLUSH_CUT`` set cut at hclk offsets 0 to 11,
+       eight bus phases each, in traffic. The bit must be set after offsets 0 and 1 and clear from 2
+       on. ROWBUF writes cut the same way must read back the old word after offsets 0 and 1 and the
+       written one from 2 on. ``test=resets``, part "AHB reset during a write and during a read":
+       offsets 1, 2, 3, 5 and 8 with the input idle, either word accepted. ``test=ahb_reset_busy``:
+       twelve one-cycle resets against a zone-table read waiting for the detector, in traffic. In
+       every run the decisions are compared with the model, so a detector stopped by an AHB reset
+       fails.
+     - A replay of a write with its own data cannot be seen. A cut read that completes in the core
+       is checked only through its effect on ``FLUSH_CUT``.
+   * - First cycle after an AHB reset
+     - ``test=ahb_reset_status``: a STATUS read, a ROWBUF write and its read-back, or an ID read in
+       the first hclk cycle after each of 96 resets of one to three cycles, and a ROWBUF read after
+       each of 48 more, all in traffic. The bench counts the cuts in the address phase, in a wait
+       state and in the completing cycle, and fails the run unless each occurs. ``test=resets``, part
+       "AHB reset alone in mid-traffic, then a write and a read at once", and the ADAPT read after
+       each cut read. ``test=ahb_reset_busy``: an ID or TARGET read after each reset.
+     - Nothing open.
+   * - First cycle after a core reset
+     - ``test=core_reset_samples``: samples from the first core edge after ``core_rst_n`` rises, the
+       one at the second edge ignored and the next one step 0, after resets of 2 to 16 cycles in
+       traffic, with an ID read in the first hclk cycle (ERROR) and a CTRL read 200 steps later
+       (OKAY). ``test=resets``, part "core reset alone in mid-traffic, then a write and a read at
+       once" (the write must get ERROR, the read OKAY or ERROR) and part "a read in the first cycle
+       after core resets of every short length" (ERROR after resets of one to six cycles, OKAY 46
+       idle cycles later). ``test=reset_edge`` as in the first row.
+     - The end of the ERROR window (16 core cycles and two hclk cycles after the release) is not
+       found exactly, only ERROR at the start and service well after it. Samples during a one-cycle
+       pulse in traffic are not run.
