@@ -56,3 +56,22 @@ bench-4state: $(BENCH_DIR)/files.f
 	test -z "$$failed" || { echo "failing runs:$$failed (logs in $(BENCH_DIR))"; exit 1; }
 
 .PHONY: bench bench-4state
+
+# EXTRA RUNS ON THE NETLISTS
+# Sign-off's design description holds twelve runs at most, so the runs of [[extra_bench]] go through
+# its netlist simulation in a configuration of their own: a copy of each grade's configuration and
+# design description with those runs as the bench's runs.
+EXTRA_GATESIM_DIR := $(BUILD)/gatesim_extra
+EXTRA_GATESIM_CONFIGS := tjd tjd_950
+
+gatesim-extra:
+	@mkdir -p $(EXTRA_GATESIM_DIR)
+	@for config in $(EXTRA_GATESIM_CONFIGS); do \
+		python3 scripts/extra_runs.py --config signoff/$$config.toml --out $(EXTRA_GATESIM_DIR)/$$config || exit 1; \
+		signoff run $(EXTRA_GATESIM_DIR)/$$config/extra.toml --only gatesim -j $(THREADS) \
+			--out $(EXTRA_GATESIM_DIR)/$$config/run > $(EXTRA_GATESIM_DIR)/$$config.log 2>&1; \
+		tail -n 1 $(EXTRA_GATESIM_DIR)/$$config.log; \
+		grep -q '^PASS  gatesim' $(EXTRA_GATESIM_DIR)/$$config.log || exit 1; \
+	done
+
+.PHONY: gatesim-extra
