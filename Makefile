@@ -204,6 +204,7 @@ clock-cells: $(KIT)/approved_cells.txt
 signoff: all
 	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT)/$(TOP)
 	signoff run signoff/$(TOP)_950.toml --record --out $(SIGNOFF_OUT)/$(TOP)_950
+	$(MAKE) gatesim-extra
 	$(MAKE) owncheck $(foreach corner,SS FF TT,CLOCK_INPUT_SPEF_$(corner)=$(SIGNOFF_PARASITICS)/$(corner).spef)
 
 # TOP TARGETS
@@ -211,6 +212,7 @@ signoff: all
 test:
 	$(MAKE) lint speed-grade-check check-cases model-test owncheck-cases check-floorplan-cases
 	$(MAKE) signoff-function
+	$(MAKE) bench
 	$(MAKE) mutant-check mutant-check-case
 	$(MAKE) place
 	$(MAKE) equivalence
