@@ -22,6 +22,26 @@ Where a table names one of the project's own checks instead, that check ran on t
 the same build. The views, the port budgets and the resets are described in the Stonechat-TJD
 integration notes.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's layout, unchanged: the final DEF and netlist of ``make flow`` have the
+MD5 sums of release 2.1, the GDS equals it record by record (dates aside), and the committed views
+equal the views built from it. Its figures are those of release 2.1 below at both grades, from the
+whole sign-off runs of ``make signoff`` on a clean checkout of the judged commit ``f026a05`` (run
+record "Release 2.2"). What changed is around the layout:
+
+- The bench has two more runs (``ahb_reset_status`` and ``core_reset_samples``), which pass on the
+  RTL and on the synthesized and final netlists at both grades. The Stonechat-TJD specification,
+  section AHB reset alone, now gives the outcome of an AHB reset against a ``STATUS`` read for each
+  hclk cycle of the reset. No case failed, so the function and the RTL are those of release 2.1.
+- The trial patch passed a whole sign-off on this layout, and 37 seeded DRC window draws ran on it
+  (run records "Metal-only stage on the release 2.1 layout" and "Window draws of the deck on the
+  release 2.1 layout").
+- The open items below give release 2.1's figures, with the SRAM power split, the estimate that
+  leaves out the energy counted twice, and the clock buffers' power by cell (run record "Traces of
+  release 2.1").
+
 Release 2.1
 -----------
 
@@ -98,8 +118,11 @@ it had no split by group but the clock network.
      - not recorded
      - 0.93
 
-The clock buffers' power is inside the clock network group; it is not split by cell and threshold
-voltage, and their counts above stand for that split. The targets of release 2.1, 4.81 mW for the
+Every clock buffer is LVT. By cell, the core clock's buffers draw 1.60 mW in 295 ``BUFx8``, 1.21 mW
+in 398 ``BUFx4``, 0.82 mW in 74 ``BUFx12`` and 0.09 mW in the other 47 (3.72 mW in all; 4.14 mW at
+950 MHz), and hclk's 23 buffers 0.04 mW. The 456 clock gates draw 0.54 mW (0.60 mW), 0.47 mW of it
+in 318 LVT gates and 0.06 mW in 138 RVT ones (run record "Traces of release 2.1", from make
+power-breakdown). The targets of release 2.1, 4.81 mW for the
 clock network and 37.46 mW at 850 MHz and 41.57 mW at 950 MHz for the workload, are met and are
 goals of the sign-off configurations.
 
@@ -128,11 +151,10 @@ SLVT share 2.8% (1,695 of 60,027 instances; 2.0: 5.4%). Cell list: all 51,106 in
 synthesized netlist and all 138,325 of the final netlist and DEF (tap, fill and decap cells
 included) are on the approved list. IR drop 0.76% at 850 MHz and 0.84% at 950 MHz.
 
-Open in release 2.1: the trial patch's whole sign-off on the 2.1 layout was not run; no seeded DRC
-window draws were made on the 2.1 layout (each run checks 51 of 252 windows); the worst port
-boundary against neighbours at 350 ps is +5.6 ps (sample setup at SS, 950 MHz constraints), with
-its cause not traced; and what section What is open or not checked lists for release 2.0 still
-holds.
+Release 2.2 closes what release 2.1 left open: the trial patch's whole sign-off, the DRC window
+draws on this layout, the trace of the port boundary (+5.6 ps, a slower sample data path rather
+than the tree) and the clock buffers' power by cell. What section What is open or not checked lists
+still holds.
 
 Views
 -----
@@ -1309,20 +1331,24 @@ We list here what this hand-off leaves open and what no check covered:
   the cells and SRAMs, not the block's footprint of 24,356 um2.
 - The hand-off SDC resolves the port delays at the slow and fast corners only. The typical corner
   has no resolved mean arrival.
-- The DRC deck runs on 51 of the die's 252 windows in a run. In each sign-off run 32,867 markers in
-  13 rules that stock blocks also break were not judged. 37 seeded window draws on the release 2.0
-  layout checked 215 of the 252 windows with no judged marker (run record "Window draws of the deck
-  on the release 2.0 layout"). The other 37 windows were drawn by no seed and are not checked: 28
-  lie over the SRAMs and 9 at or next to the die's edge, with at most 60 logic cells each. The
-  SRAMs are empty cells in the GDS and were taken as their LEF pins.
+- The DRC deck runs on 51 of the die's 252 windows in a run. In each sign-off run about 32,900
+  markers in the rules that stock blocks also break were not judged. 37 seeded window draws on the
+  release 2.1 layout checked 215 of the 252 windows with no judged marker (run record "Window draws
+  of the deck on the release 2.1 layout"). The other 37 windows, the same as on release 2.0, were
+  drawn by no seed and are not checked: 28 lie over the SRAMs and 9 at or next to the die's edge,
+  with at most 42 logic cells each. The SRAMs are empty cells in the GDS and were taken as their LEF
+  pins.
 - The kit has no LVS deck. Sign-off traced the GDS metal and vias to the cells' pins and extracted
   no device. The kit has no antenna rules either, so antennas were not checked.
 - Equivalence was proven with ``scan_en`` at 0 only and without the scan outputs. The layout is
-  proven equal to the synthesized netlist in every point, and against the RTL itself 909 of 28,945
-  compare points rest on 20,000 random cycles (``rtl`` check of both runs).
+  proven equal to the synthesized netlist in every point, and against the RTL itself 700 of 28,945
+  compare points rest on 20,000 random cycles (``rtl`` check of both runs of release 2.2; 909 on
+  release 2.0).
 - ``STATUS.FLUSH_CUT`` cannot see a jump between tracks after a gap shorter than ``FILL_GAP``. An
-  AHB reset that abandons a ``STATUS`` read after the core has seen it clears the bit, and that case
-  is not tested.
+  AHB reset against a ``STATUS`` read is tested at every hclk cycle of the read (bench run
+  ``ahb_reset_status``), but a one-cycle core reset with samples in traffic is not run, and the end
+  of the ERROR window after a core reset is not found exactly (Stonechat-TJD design review, section
+  Reset rows of the collision table).
 - The block has 60,020 placed cells on the release 2.1 layout (61,352 on release 2.0), against the
   about 50,000 placed instances that the requirements plan. The synthesized netlist already has
   51,106 instances, and repair, the clock trees and the spares add the rest.

@@ -380,3 +380,21 @@ the typical corner, or the estimate before routing where the row says so.
      -
      - 9,212.8
      - 36.61 at 850 MHz; 40.63 at 950 MHz
+   * - ``drc_draws_2_1``
+     - 37 window draws of the deck on the release 2.1 layout (default and seeds 2 to 37), 215 of 252 windows checked, the same 37 left as on 2.0 (28 over the SRAMs, 9 at the die's edge)
+     -
+     -
+     -
+     -
+     - 0 in 215 windows
+     -
+     -
+   * - ``release_2_2``
+     - ``make signoff`` from a clean checkout of ``f026a05`` (release 2.1's layout, DEF and netlist MD5 equal): ``tjd`` and ``tjd_950`` SIGNOFF PASS, new bench runs PASS on both netlists at both grades, own checks PASS; ``make check-handoff`` 0 findings; ``signoff --release`` PASS for both configurations
+     - +148.1 at 850 MHz; +24.1 at 950 MHz
+     - 0
+     - +16.1
+     - 0
+     - 0 judged markers
+     - 9,212.8
+     - 36.61 at 850 MHz; 40.63 at 950 MHz
