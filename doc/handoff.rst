@@ -1,10 +1,12 @@
 Stonechat-TJD hand-off note
 ===========================
 
-``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 61,352 standard
-cells (tap, fill and decap cells aside, 1,239 spare cells among them) and seven SRAM macros, built
-on the fab's approved cell list. Its AHB slave runs at 400 MHz. Its core runs at 850 MHz in the
-drive SoC and at 950 MHz in the faster derivative, on the same layout. Release 2.0 is a new layout
+``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 60,020 standard
+cells in release 2.2 (tap, fill and decap cells aside, 1,239 spare cells among them; 61,352 in
+release 2.0) and seven SRAM macros, built on the fab's approved cell list. Its AHB slave runs at
+400 MHz. Its core runs at 850 MHz in the drive SoC and at 950 MHz in the faster derivative, on the
+same layout. Release 2.2 is release 2.1's layout, and release 2.1 release 2.0's netlist and
+placement with a new clock tree (sections Release 2.2 and Release 2.1). Release 2.0 is a new layout
 of every mask, built by ``make flow`` from release 1.3's RTL and closed at 950 MHz. The same GDS is
 signed off twice, as configuration ``tjd`` against the 850 MHz limits and as ``tjd_950`` against
 the 950 MHz limits (Stonechat-TJD specification, section Speed grades). The function at the ports
