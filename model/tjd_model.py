@@ -212,6 +212,8 @@ class Core:
         self.adapt_zone = 0
         self.zone_loaded = 0
         self.in_flight = 0
+        self.lookup_from_bmu = False
+        self.load_read_last = False
         self.adapt_open = False
         self.update_pipe = [None] * UPDATE_STEPS
         depth = max(WRITE_BACK_STEP, REOPEN_STEP, WORK_LOAD_STEP) + 1
@@ -358,7 +360,7 @@ class Core:
         self.weight[index] = WEIGHT[code]
         self.log[index] = LOG[code]
         rr = self.round_robin
-        if self.in_flight > 0:
+        if self.lookup_from_bmu:
             self.bus.append((rr, self.bmu_set[rr]))
         else:
             self.bus.append((rr, encode(self.variance[rr])))
@@ -436,6 +438,11 @@ class Core:
         if load:
             self.load_row = self.bmu_zone
         reopen = self.load_pipe[REOPEN_STEP]
+        # the BMU set serves the lookup while a change is in flight and, after the last one has
+        # arrived, until the working-set load that ends it commits
+        self.lookup_from_bmu = (in_flight_next > 0 or marked or any(self.load_pipe[1:WORK_LOAD_STEP + 1])
+                                or self.load_read_last)
+        self.load_read_last = work_read_issue
         self.write_back_pipe = [False, marked and self.adapt_open] + self.write_back_pipe[1:-1]
         self.marked_pipe = [False, marked] + self.marked_pipe[1:-1]
         self.load_pipe = [False, load] + self.load_pipe[1:-1]

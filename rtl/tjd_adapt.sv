@@ -711,6 +711,9 @@ module tjd_adapt #(
   // Entry rr of each set is fetched at the step before, as it will stand after that step's
   // edge, so the lookup itself holds only the encoder and the table. This keeps the broadcast
   // exactly that of the source set during the step.
+  // The BMU set is the source while any zone change is in flight and, once the last one has
+  // arrived, until the working-set load that ends it commits: from the arrival's edge (marked)
+  // through the load's read (load_1 to load_4) to the step before the commit (load_commit_1).
 
   logic [7:0]          lookup_bmu_next;
   logic [7:0]          lookup_code;
@@ -752,7 +755,7 @@ module tjd_adapt #(
       rr_select <= rr_select_next;
       lookup_variance <= lookup_variance_next;
       lookup_bmu_code <= lookup_bmu_next;
-      lookup_from_bmu <= in_flight_next != 10'd0;
+      lookup_from_bmu <= (in_flight_next != 10'd0) | marked | load_1 | load_2 | load_3 | load_4 | load_commit_1;
       bc_index <= rr;
       bc_weight <= lookup_weight;
       bc_log <= lookup_log;
