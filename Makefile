@@ -212,14 +212,14 @@ signoff: all
 test:
 	$(MAKE) lint speed-grade-check check-cases model-test owncheck-cases check-floorplan-cases
 	$(MAKE) signoff-function
-	$(MAKE) bench
+	$(MAKE) bench bench-states8
 	$(MAKE) mutant-check mutant-check-case
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 
-all: kit synth vectors bench flow handoff check-cells slvt
+all: kit synth vectors bench bench-states8 flow handoff check-cells slvt
 	$(MAKE) equivalence EQ_NETLIST=$(SYNTH_NETLIST)
 
 .PHONY: all kit synth lint check-cells slvt check-cases equivalence speed-grade-check signoff-function signoff-early signoff power-breakdown power-breakdown-950 clock-cells test

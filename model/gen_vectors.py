@@ -1373,6 +1373,51 @@ def run_core_reset_samples(seed):
     return run
 
 
+def run_zone_lookup(seed, states=16):
+    """Lookup source from a zone change's arrival at the adaptation to the commit of its load.
+
+    Adaptation is off and the two rows lie far apart (W 255 and L 29 against W 2 and L 129), so
+    that random samples give decisions that follow every broadcast weight and log term. Each
+    working-set load is reached in another way: the first zone after a core reset, a change after
+    changes every 700 steps, the last of two changes 300 steps apart after a suspension, and a
+    change that starts one to four steps after the arrival of the one before.
+    """
+    run = Run("zone_lookup" if states == 16 else "zone_lookup_%d" % states, seed, states)
+    patterns = 2 * states
+    rows = {0: [0x30] * patterns, 1: [0xC0] * patterns}
+    for row, codes in rows.items():
+        run.write_row(row, codes)
+    run.control(enable=1, adapt=0)
+
+    def stream_random(steps, sectors=()):
+        sectors = dict(sectors)
+        for i in range(steps):
+            y0, y1 = run.random.randrange(64), run.random.randrange(64)
+            run.sample(y0, y1, int(i in sectors), sectors.get(i, 0))
+
+    # the first zone after a core reset, then a change every 700 steps
+    stream_random(700 * 14, {700 * i: i % 2 for i in range(14)})
+
+    # two changes 300 steps apart: the first arrives while the second is in flight
+    stream_random(1400, {0: 1, 300: 0})
+
+    # a change one to four steps after the arrival of the one before, at the arrival plus offset
+    for offset in range(1, tm.WORK_LOAD_STEP + 1):
+        start = tm.DECIDED_LAG + offset
+        stream_random(start + 700, {0: 1, start: 0})
+    run.drain()
+    run.read(tm.ADDRESS_STATUS)
+    run.read_variances()
+
+    # the first zone after another core reset is zone 1
+    run.core_reset()
+    run.control(enable=1, adapt=0)
+    stream_random(1400, {0: 1, 700: 0})
+    run.drain()
+    run.read(tm.ADDRESS_STATUS)
+    return run
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "gaps_fill": (run_gaps_fill, 12),
@@ -1388,6 +1433,8 @@ RUNS = {
     "ahb_reset_busy": (run_ahb_reset_busy, 22),
     "ahb_reset_status": (run_ahb_reset_status, 23),
     "core_reset_samples": (run_core_reset_samples, 24),
+    "zone_lookup": (run_zone_lookup, 25),
+    "zone_lookup_8": (lambda seed: run_zone_lookup(seed, states=8), 26),
 }
 
 

@@ -1056,6 +1056,67 @@ class HeldRowWrite(ZoneTableCase):
         self.assertFalse(self.core.work_stale)
 
 
+class LookupSource(ZoneTableCase):
+    """The lookup serves the BMU set from a zone change to the commit of the load that ends it."""
+
+    LOAD_COMMIT = tm.WORK_LOAD_STEP + tm.SET_COMMIT_STEPS
+
+    def broadcasts(self, first, last):
+        """Step to last and return the code broadcast in each step from first on, with its entry."""
+        self.steps_to(first)
+        seen = {}
+        while self.core.steps <= last:
+            n = self.core.steps
+            self.steps(1)
+            seen[n] = self.core.bus[-1]
+        return seen
+
+    def expect_row(self, seen, steps, row):
+        for n in steps:
+            entry, code = seen[n]
+            self.assertEqual(code, self.rows[row][entry], "step %d, entry %d" % (n, entry))
+
+    def expect_load(self, change, arrival):
+        """From the arrival to the commit the lookup serves ROW_NEXT from the BMU set, and in the
+        step after the commit entry 0 of the working set, which holds the same row."""
+        seen = self.broadcasts(arrival, arrival + self.LOAD_COMMIT + 1)
+        self.expect_row(seen, seen, ROW_NEXT)
+        self.assertEqual(seen[arrival + self.LOAD_COMMIT + 1][0], 0)
+        self.assertFalse(self.core.lookup_from_bmu)
+
+    def test_first_zone_after_a_core_reset(self):
+        self.from_reset()
+        self.steps(1, ROW_NEXT)
+        self.expect_load(0, tm.DECIDED_LAG)
+
+    def test_change_from_an_adapted_zone(self):
+        change = self.core.steps
+        self.steps(1, ROW_NEXT)
+        self.expect_load(change, change + tm.DECIDED_LAG)
+
+    def test_change_after_a_suspension(self):
+        change = self.core.steps + 300
+        self.steps(300, ROW_LATER)
+        self.steps(1, ROW_NEXT)
+        self.steps_to(change + tm.DECIDED_LAG - 300 + 1)
+        self.assertTrue(self.core.lookup_from_bmu)
+        self.expect_load(change, change + tm.DECIDED_LAG)
+
+    def test_change_up_to_the_load_read(self):
+        for offset in range(0, tm.WORK_LOAD_STEP + 1):
+            with self.subTest(offset=offset):
+                self.setUp()
+                change = self.core.steps
+                self.steps(1, ROW_NEXT)
+                arrival = change + tm.DECIDED_LAG
+                self.steps_to(arrival + offset)
+                self.steps(1, ROW_LATER)
+                while self.core.steps <= arrival + self.LOAD_COMMIT + 10:
+                    self.assertTrue(self.core.lookup_from_bmu, "step %d" % self.core.steps)
+                    self.steps(1)
+                self.assertEqual(self.core.bmu_set, self.rows[ROW_LATER])
+
+
 class PortSchedule(ZoneTableCase):
     """BMU-set loads around the write-back and working-set load of a zone change's arrival."""
 

@@ -3,6 +3,7 @@
 VECTOR_RUNS := workload gaps_fill zones regs resets extremes targets lookup zone_timing reset_edge short_gaps ahb_reset_busy
 VECTOR_RUNS += ahb_reset_status
 VECTOR_RUNS += core_reset_samples
+VECTOR_RUNS += zone_lookup zone_lookup_8
 VECTOR_FILES := $(foreach run,$(VECTOR_RUNS),$(addprefix tests/cases/$(run)/,stim.hex dec.hex ahb.hex))
 MODEL_SOURCES := model/tjd_model.py model/channel.py model/gen_vectors.py
 

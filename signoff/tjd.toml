@@ -23,7 +23,7 @@ max = 37.46
 [[extra_bench]]
 top = "tjd_tb"
 files = ["tb/tjd_tb.sv"]
-plusargs = ["+test=ahb_reset_status", "+test=core_reset_samples"]
+plusargs = ["+test=ahb_reset_status", "+test=core_reset_samples", "+test=zone_lookup"]
 
 # MODES
 [[mode]]

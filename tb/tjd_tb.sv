@@ -97,7 +97,13 @@ module tjd_tb;
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
+  // The bench builds for STATES = 8 with TB_STATES defined as 8. Left undefined, the design takes
+  // its default, and a netlist, which has no parameter, fits the same instance.
+`ifdef TB_STATES
+  tjd #(.STATES(`TB_STATES)) dut (
+`else
   tjd dut (
+`endif
     .core_clk         (core_clk),
     .hclk             (hclk),
     .core_rst_n       (core_rst_n),
