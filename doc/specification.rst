@@ -509,13 +509,14 @@ A zone change is seen twice:
   one, or the first sector start after a core reset, is a zone change. The new zone becomes current,
   a count of zone changes in flight goes up, the step carries a zone-change flag down the delay line,
   and the zone's row is read from the zone table into the 256-bit BMU variance set. While any change
-  is in flight the lookup serves the slices from the BMU set.
+  is in flight, and until the working-set load that ends it has committed, the lookup serves the
+  slices from the BMU set.
 - When the flagged step reaches the adaptation, about 530 steps later, the working set is written
   back to the old zone's row (only if a zone was loaded and adaptation is not suspended) and the
   count goes down. If no other change is in flight, the working set is loaded with the current zone's
-  row, the zone-loaded flag is set, and the lookup returns to the working set. If another change is
-  still in flight, adaptation is suspended until the last one arrives, so intermediate zones are
-  neither adapted nor written back.
+  row, the zone-loaded flag is set, and the lookup returns to the working set when the load commits.
+  If another change is still in flight, adaptation is suspended until the last one arrives, so
+  intermediate zones are neither adapted nor written back.
 
 The choice between load and suspension, and the row to load, are fixed in the step of the arrival
 (a change that starts in that step counts as in flight). A change that starts in the four steps up to
