@@ -262,9 +262,9 @@ Bench runs are named by their plusargs
      - every bench run (each output checked in order, and no output beyond the model's)
    * - DR29
      - When the next sector's samples do not continue the track (a jump between tracks) and it
-       arrives before the flush of the sector before has completed, the last one or two steps before
-       the boundary are decided jointly with the new sector and can go wrong (31 of 40 seeds after a
-       300-cycle gap).
+       arrives before the flush of the sector before has completed, the last steps of the old read
+       and the first steps of the new one are decided jointly and can go wrong (31 of 40 seeds after
+       a 300-cycle gap).
      - moderate
      - An operating rule. Between reads that do not continue the track, the input must stay idle
        until the flush completes (``FILL_GAP + 522`` cycles, 778 at the reset value). With the clear

@@ -1198,10 +1198,12 @@ function from the RTL.
 
 The bit is set when a real step arrives after a gap of at least ``FILL_GAP`` idle cycles, once fill
 has started and before the flush has completed (at the reset value, a step 258 to 778 cycles after
-the last real step). It flags a read that may have been cut into by the next one, so firmware reads
-``STATUS`` after each read that ends a track and retries or marks the read if the bit is set. A jump
-between tracks after a shorter gap is not seen. ``ID`` reads the same in releases 1.3 and 2.0, so
-firmware cannot tell them apart, and it has no need to, because the function is the same.
+the last real step). It flags a read that may have been cut into by the next one. If the next read
+came from another track, the last steps of the cut read and the first steps of the next can be
+misdecided, so firmware reads ``STATUS`` after each read that ends a track and retries or marks both
+reads if the bit is set. A jump between tracks after a shorter gap is not seen. ``ID`` reads the
+same in releases 1.3 and 2.0, so firmware cannot tell them apart, and it has no need to, because the
+function is the same.
 
 Release 1.3 and release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,10 +22,11 @@ From version 0x02 (``ID`` 0x544A0210) the block records a break of this rule tha
 ``STATUS.FLUSH_CUT`` (bit 3) is set when a real step arrives after a gap of at least ``FILL_GAP``
 idle cycles, once fill has started and before the flush has completed. At the reset value that is a
 step in cycles 258 to 778 after the last real step. Firmware should read ``STATUS`` after each read
-that ends a track, since the read returns the bit and clears it. A set bit means that the last one
-or two steps of the read before the cut may be misdecided, if the new samples came from another
-track. A jump after a shorter gap leaves the bit clear, because the block cannot tell it from a pause
-within a stream (Stonechat-TJD specification, section Flush cut short).
+that ends a track, since the read returns the bit and clears it. A set bit means that the last
+steps of the read before the cut and the first steps of the read that cut it may be misdecided, if
+the new samples came from another track, and firmware then retries or marks both reads. A jump
+after a shorter gap leaves the bit clear, because the block cannot tell it from a pause within a
+stream (Stonechat-TJD specification, section Flush cut short).
 
 Clocks
 ------

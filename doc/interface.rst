@@ -286,7 +286,7 @@ detector read was issued in the step before.
      - The BMU-set load is issued at the first free step after the step of the change and commits at
        the second step edge after its read. Until then the lookup serves the previous contents of the
        BMU set. A working-set reload that could be issued in the same step goes first.
-   * - Zone change less than 600 steps after the previous one
+   * - Zone change 522 steps or fewer after the previous one
      - The branch-metric side switches at once. The adaptation writes back the zone it was adapting,
        pauses through the intermediate zones and resumes with the newest zone, whose row it loads.
    * - Target write in mid-traffic

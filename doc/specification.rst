@@ -117,7 +117,7 @@ the targets, the update is
 
 with ``mu`` from 1 to 8 (``ADAPT.MU + 1``). The fraction bits keep small steps from rounding away,
 which a plain integer variance does not (at ``mu = 6`` a true variance of 16 settled near 0.5).
-The squared error is at most 3,969, so ``v`` never exceeds ``3969 x 256 = 1,016,064`` and 20 bits
+The squared error is at most 3,969, so ``v`` never exceeds ``3969 x 256 + 1 = 1,016,065`` and 20 bits
 hold it without saturation. The two samples of a step share a pattern only for 00000 and 11111.
 That entry then takes one combined update,
 
@@ -145,7 +145,7 @@ One lookup pair maps a code to its weight and log term, with ``d = decode(code)`
 - ``L = 0`` for ``d = 0``, else ``clamp(floor(16 ln(d / 256) + 40.5), 0, 255)``
 
 With these scales the lane metric is about ``16 e^2 / sigma^2 + 16 ln sigma^2 + 40``, twice the
-negative log-likelihood scaled by 8. The tables hold 256 entries each as logic, generated from the
+negative log-likelihood scaled by 16. The tables hold 256 entries each as logic, generated from the
 formulas by a script that is committed with them.
 
 The lookup runs round-robin over the patterns. Each step it reads entry ``rr`` of its source set,
@@ -282,9 +282,8 @@ still sends zero samples for a fill step, but no metric formed from them is used
   the word before it, or is 0 after a clear. The tracebacks never use it.
 - The survivor store keeps a fill flag for every step beside the survivor words (see
   `Fill flags`_), and both tracebacks pass the state unchanged across a fill step.
-- The decode writes its reversal slot on every step. At a fill step the state passed through is that
-  of the last real step before it, so the slot, and ``dec_bits`` in the fill step's output cycle,
-  repeat that real step's bits while ``dec_valid`` stays low.
+- The decode writes its reversal slot on every step. ``dec_bits`` in a fill step's output cycle are
+  free while ``dec_valid`` is low.
 
 With ``fill`` the flag of the word in use, the tracebacks are, for every step::
 
@@ -414,8 +413,8 @@ add-compare-select after the stream's other fill steps and before the next strea
 step, however long the input stays idle between them.
 
 Where the samples of a new sector do not continue the bits before it (a jump between tracks), the
-trellis still fits one path across the junction if the flush has not completed. The last one or two
-steps before the junction are then decided jointly with the new sector and can go wrong. Between
+trellis still fits one path across the junction if the flush has not completed. The last steps of
+the old read and the first steps of the new one are then decided jointly and can go wrong. Between
 reads that do not continue the track, the input must therefore stay idle until the flush completes,
 for ``FILL_GAP + 522`` cycles (778 at the reset value). The new stream then starts from equal
 metrics.
@@ -530,7 +529,7 @@ cleared by reset, so the first sector start after any core reset loads its row i
 nothing is adapted or written back before it. Before that sector start the lookup serves the reset
 values (code ``8'h60`` in every entry, working variances 1024).
 
-A zone change less than 600 steps after the previous one is therefore handled as follows: the
+A zone change 522 steps or fewer after the previous one is therefore handled as follows: the
 branch-metric side switches at once, and the adaptation writes back the zone that was being adapted,
 pauses through the intermediate zone and resumes with the newest zone.
 
