@@ -196,8 +196,9 @@ Offsets are byte addresses from the slave's base. ``P`` is the pattern count (32
    * - 0x00C
      - STATUS
      - RO
-     - [0] zone loaded, [1] fill active, [2] zone change in flight, [3] FLUSH_CUT (sticky, cleared by
-       the read that returns it), [13:8] current zone, [21:16] adapted zone
+     - [0] zone loaded, [1] fill active (the core cycle before was a fill step), [2] zone change in
+       flight, [3] FLUSH_CUT (sticky, cleared by the read that returns it), [13:8] current zone,
+       [21:16] adapted zone
      - 0x00000000
    * - 0x010
      - ZT_CMD
@@ -224,11 +225,13 @@ Offsets are byte addresses from the slave's base. ``P`` is the pattern count (32
 
 Unused bits read 0 and ignore writes. A ``ZT_CMD`` write completes only after its zone-table
 operation is done. A row write (CMD 2) into a row that the working set or the BMU set holds is also
-loaded into that set at a later step, as described under `Collisions and ordering`_, and ``VAR`` reads
-return the previous working variances until then. With ``STATES = 8`` a row holds 16 codes in its low 128 bits, and ROWBUF words 4
-to 7 are stored but not used. The zone table is not initialized by reset, so every row that a sector
-will use must be written first. While the input is idle, ``VAR`` does not yet show the updates of
-the last three real steps of a stream, which complete with the next stream's first steps.
+loaded into that set at a later step, as described under `Collisions and ordering`_, and ``VAR``
+reads return the previous working variances until then. With ``STATES = 8`` a row holds 16 codes in
+its low 128 bits, and ROWBUF words 4 to 7 are written to the row's high half by CMD 2 and read back
+by CMD 1, a write-back of the detector clears that half, and the detector never uses it. The zone
+table is not initialized by reset, so every row that a sector will use must be written first. While
+the input is idle, ``VAR`` does not yet show the updates of the last three real steps of a stream,
+which complete with the next stream's first steps.
 
 Collisions and ordering
 -----------------------
@@ -252,12 +255,13 @@ detector read was issued in the step before.
        below state.
    * - Two samples of one step on one variance (patterns 00000 and 11111)
      - One combined update of that entry.
-   * - AHB row write into the row of the working set while it adapts
+   * - AHB row write into the row of the working set while it adapts, whatever ``CTRL.ADAPT_EN`` is
      - The working set reloads the row. Decided steps from step ``n`` to the reload read are not
        adapted, the read is issued at the first free step from ``n + 1`` on, and the set commits at
        the second step edge after the read with the round-robin restarted at pattern 0. The next
        write-back of the zone stores values adapted from the written row. If the zone's change
-       reaches the adaptation before the reload read is issued, the next row applies instead.
+       reaches the adaptation before the reload read is issued, the next row applies instead. A reload
+       due in the step of the arrival is still issued.
    * - AHB row write after a zone change has reached the adaptation and before its working-set
        load (or while adaptation is suspended), into the adapted zone's row
      - A write-back of that row not issued before step ``n`` is dropped, so the row keeps the written

@@ -227,8 +227,9 @@ fill:
   at the end of a stream and after long gaps. A short gap inserts no fill and leaves the pipeline
   where it is.
 - When the idle cycles of the recent steps reach a budget. Steps are grouped by 128 by step index,
-  and the input stage counts the idle cycles that pass while each group is current, for the current
-  group and the five before it (10 bits each, saturating at 1023). A 13-bit register holds their sum
+  and the input stage counts the idle cycles that pass while each group is current (in an idle
+  cycle, the group of the next step's index is current), for the current group and the five before
+  it (10 bits each, saturating at 1023). A 13-bit register holds their sum
   exactly as it stands at the start of each cycle. When the sum reaches ``FILL_BUDGET`` (504), every
   idle cycle becomes a fill step while a real step is pending.
 
@@ -482,13 +483,14 @@ The adaptation pairs each decided step with its own samples, delayed by the deci
 steps (fill steps included), in two 256 x 64 banks. Each row holds four steps of 16 bits, so the
 banks form a circular buffer written once and read once in every four steps, in different slots.
 
-For a decided real step ``m``, with ``CTRL.ADAPT_EN`` set, the zone loaded and adaptation not
-suspended, the pattern ``p0`` of sample 0 holds ``b[2m]`` and the four decided bits before it, and
-``p1`` holds ``b[2m+1]`` and the four before it. Only real steps count here. The decided-bit history
-shifts on decided real steps and holds on fill steps, so the patterns of the first real steps after a
-gap use the bits before the gap, as the trellis does. Bits before step 0 are taken as 0. When ``p0``
-and ``p1`` differ each entry takes its own update, and when they are equal the entry takes the
-combined update.
+For a decided real step ``m``, with ``CTRL.ADAPT_EN`` set, its zone's working-set load read in an
+earlier step and adaptation not suspended, the pattern ``p0`` of sample 0 holds ``b[2m]`` and the
+four decided bits before it, and ``p1`` holds ``b[2m+1]`` and the four before it. Only real steps
+count here. The decided-bit history shifts on decided real steps and holds on fill steps, so the
+patterns of the first real steps after a gap use the bits before the gap, as the trellis does. Bits
+before step 0 are taken as 0. When ``p0`` and ``p1`` differ each entry takes its own update, and
+when they are equal the entry takes the combined update. An update uses the ``ADAPT.MU``,
+``CTRL.ADAPT_EN`` and target that stand when its decided step reaches the adaptation.
 
 A completed flush reaches the adaptation as a run of 522 decided fill steps. The first two decided
 real steps after such a run are not adapted, because their patterns reach into the last bits of the
@@ -536,8 +538,8 @@ pauses through the intermediate zone and resumes with the newest zone.
 A bus write into a zone-table row that a set holds must reach that set, or the next write-back
 would restore the old codes. A set holds a row as follows:
 
-- The working set, while adaptation is open, holds the row that its last load read. This includes
-  the two steps between that read and its commit.
+- The working set, while adaptation is open and whatever ``CTRL.ADAPT_EN`` is, holds the row that
+  its last load read. This includes the two steps between that read and its commit.
 - The working set, from a zone change's arrival at the adaptation to its working-set load and while
   adaptation is suspended, holds the adapted zone's row.
 - The BMU set, while a zone change is in flight, holds the current zone's row.
@@ -561,11 +563,13 @@ Zone-table port
 
 The zone table is one single-port 64 x 256 macro. The detector's operations are issued only in step
 cycles, one per step, in the order write-back, working-set load or reload, BMU-set load or reload. A
-newer BMU-set load replaces one that has not been issued yet. Read data is captured in the cycle
-after the read and committed to its set at the second step edge after the read, which keeps the step
-rule. One holding register serves both sets, so a read is never issued in the step after another
-read. AHB zone-table commands use any cycle in which the detector issues nothing, so they wait for
-the detector. A write-back is dropped while the working set's reload flag is set.
+newer BMU-set load replaces one that has not been issued yet. A load that is due in the step of a
+newer change is still issued, and the newer load follows at its first free step. Read data is
+captured in the cycle after the read and committed to its set at the second step edge after the
+read, which keeps the step rule. One holding register serves both sets, so a read is never issued in
+the step after another read. AHB zone-table commands use any cycle in which the detector issues
+nothing, so they wait for the detector. A write-back is dropped while the working set's reload flag
+is set.
 
 The write-back and the working-set load of a zone change that arrives at step ``a`` have fixed slots
 at ``a + 3`` and ``a + 4``, and the other reads are placed around them:
