@@ -7,7 +7,8 @@ it. DR14 and DR15 came from the bench, DR16 to DR19 from a second review of the 
 DR29 from the review of the fill and zone-row change, DR30 to DR34 from the review of release 1.0,
 DR38 to DR41 from the review of release 1.2, SG1 to SG8 from the review of the speed-grade plan,
 DR42 and DR43 from the layout runs of release 2.0, DR44 to DR48 from the clock tree runs of
-release 2.1, and DR49 and DR50 from the bench runs of the reset rows of the collision table.
+release 2.1, DR49 and DR50 from the bench runs of the reset rows of the collision table, and DR51
+from a check of the lookup source around a working-set load.
 Bench runs are named by their plusargs
 (``test=NAME``), and the record of each layout run is in the run table.
 
@@ -520,6 +521,20 @@ Bench runs are named by their plusargs
        is step 0. A one-cycle pulse in traffic is not run, because the bench starts the new segment
        at the pin and the synchronized reset asserts only after it.
      - ``test=core_reset_samples`` (core resets of 2, 3, 4, 6 and 16 cycles in traffic)
+   * - DR51
+     - After the last zone change in flight reached the adaptation, the lookup went back to the
+       working set at once, while the working-set load was read four steps later and committed two
+       steps after that. In steps ``a + 1`` to ``a + 6`` the slices were sent the previous zone's
+       variances (the reset values for the first zone after a core reset), and those six entries kept
+       them until the round-robin came back to them, about 40 steps after every zone change.
+     - moderate
+     - The lookup serves the BMU set until the working-set load that ends the change has committed
+       (specification, section Adaptation and zones), in the RTL and the model, for the first zone
+       after a core reset, the last change after a suspension and a change that starts up to the
+       load's read. A new layout (release 2.3).
+     - ``test=zone_lookup`` and, with ``STATES = 8``, ``test=zone_lookup_8`` (``make bench-states8``):
+       random samples over two rows far apart with adaptation off, so that every broadcast entry
+       shows in the decisions; model tests ``LookupSource``
 
 Reset rows of the collision table
 ---------------------------------
