@@ -1405,6 +1405,20 @@ def run_zone_lookup(seed, states=16):
     for offset in range(1, tm.WORK_LOAD_STEP + 1):
         start = tm.DECIDED_LAG + offset
         stream_random(start + 700, {0: 1, start: 0})
+
+    # A bus write into the new zone's row after its arrival and before the load's read reaches the
+    # working set only, so the BMU set then holds other codes than the row until the commit.
+    for offset, code in zip(range(1, 4), (0x90, 0x30, 0xC0)):
+        rows[1] = [code] * patterns
+        for i in range(8):
+            group = (rows[1] + [0] * 32)[4 * i:4 * i + 4]
+            run.write(tm.ADDRESS_ROWBUF + 4 * i, group[0] | (group[1] << 8) | (group[2] << 16) | (group[3] << 24),
+                      blocking=False)
+        stream_random(200)
+        stream_random(tm.DECIDED_LAG + offset, {0: 1})
+        run.write(tm.ADDRESS_ZT_CMD, (2 << 8) | 1)
+        stream_random(700 - tm.DECIDED_LAG - offset)
+        stream_random(700, {0: 0})
     run.drain()
     run.read(tm.ADDRESS_STATUS)
     run.read_variances()

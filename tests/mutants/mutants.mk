@@ -1,9 +1,10 @@
 # OWN MUTANTS
-# Each listed mutant of the FLUSH_CUT logic is applied to a copy of the RTL and must fail one of its
+# Each listed mutant is applied to a copy of the RTL and must fail one of its
 # bench runs, unless the survivor list gives the reason why it cannot.
 MUTANT_LISTS := tests/mutants/flush_cut.toml
 MUTANT_LISTS += tests/mutants/ahb_reset.toml
 MUTANT_LISTS += tests/mutants/core_reset.toml
+MUTANT_LISTS += tests/mutants/zone_lookup.toml
 MUTANT_SURVIVORS := tests/mutants/survivors.toml
 MUTANT_DIR := $(BUILD)/mutants
 MUTANT_TIMEOUT_S := 300
