@@ -97,10 +97,9 @@ lint: $(BUILD)/lint/cell_ports.sv
 -include flow/metal_eco.mk
 
 # RELEASE LAYOUT
-# Release 2.1 is an all-layer layout of the RTL, with release 2.0's netlist and placement and a new
-# clock tree, closed at the 950 MHz grade by make flow and signed off at both grades. The hand-off
-# views, the cell checks and the own checks read it. Release 1.3's metal-only stage stays for fixes
-# on this layout (make metal-eco PATCH=...).
+# The release layout is the all-layer layout of the RTL that make flow closes at the 950 MHz grade,
+# signed off at both grades. The hand-off views, the cell checks and the own checks read it. The
+# metal-only stage stays for fixes on this layout (make metal-eco PATCH=...).
 LAYOUT_DEF := $(FLOW_FINAL_DEF)
 LAYOUT_GDS := $(FLOW_GDS)
 LAYOUT_NETLIST := $(FLOW)/final/tjd.v
