@@ -534,7 +534,9 @@ Bench runs are named by their plusargs
        load's read. A new layout (release 2.3).
      - ``test=zone_lookup`` and, with ``STATES = 8``, ``test=zone_lookup_8`` (``make bench-states8``):
        random samples over two rows far apart with adaptation off, so that every broadcast entry
-       shows in the decisions; model tests ``LookupSource``
+       shows in the decisions, and bus writes into the new zone's row between its arrival and the
+       load's read; model tests ``LookupSource``; five own mutants of the source flag in ``make
+       mutant-check``
 
 Reset rows of the collision table
 ---------------------------------

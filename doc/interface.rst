@@ -274,6 +274,10 @@ detector read was issued in the step before.
      - The BMU set reloads the row. Its read is issued at the first free step from ``n`` on and
        commits at the second step edge after it, with the round-robin restarted. The working-set load
        at the end of the change reads the written row.
+   * - AHB row write into the current zone's row after the last change in flight has reached the
+       adaptation and before its working-set load is read
+     - The BMU set does not reload. The working-set load reads the written row, and until it commits
+       the lookup serves the BMU set's earlier codes. The commit restarts the round-robin.
    * - AHB row write in the cycle of a sector start that changes the zone
      - The BMU-set load that the sector start requests reads the table later, so it takes the
        written row. A write into the outgoing zone's row reloads the working set while it adapts.
