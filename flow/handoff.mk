@@ -32,12 +32,14 @@ $(HANDOFF)/tjd.lef $(HANDOFF)/tjd.v $(HANDOFF)/tjd_power.v &: flow/handoff/abstr
 
 # MODEL CONSTRAINTS
 # The timing models read the functional constraints without port drivers, whose delay would enter
-# every arc, and without case analysis, so that the arcs of both modes stay in the model.
+# every arc, and without case analysis, so that the arcs of both modes stay in the model. That
+# includes the indented case analysis on the unused spare flops' outputs: a chain can end on a spare
+# flop, whose output is then a scan output of the block.
 VIEW_SDC := $(addprefix $(HANDOFF)/view/,$(notdir $(SDC_FILES)))
 
-$(HANDOFF)/view/%.sdc: constraints/%.sdc
+$(HANDOFF)/view/%.sdc: constraints/%.sdc flow/handoff.mk
 	@mkdir -p $(@D)
-	{ echo '# Generated from $< by flow/handoff.mk.'; sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $<; } > $@
+	{ echo '# Generated from $< by flow/handoff.mk.'; sed -e '/^set_driving_cell/d' -e '/^[[:space:]]*set_case_analysis/d' $<; } > $@
 
 # PARASITICS AND TIMING MODELS
 $(HANDOFF)/tjd_%.spef $(HANDOFF)/tjd_%.lib: flow/handoff/corner.tcl $(VIEW_SDC) $(HANDOFF_INPUTS)
