@@ -1,28 +1,133 @@
 Stonechat-TJD hand-off note
 ===========================
 
-``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 60,020 standard
-cells in release 2.2 (tap, fill and decap cells aside, 1,239 spare cells among them; 61,352 in
-release 2.0) and seven SRAM macros, built on the fab's approved cell list. Its AHB slave runs at
-400 MHz. Its core runs at 850 MHz in the drive SoC and at 950 MHz in the faster derivative, on the
-same layout. Release 2.2 is release 2.1's layout, and release 2.1 release 2.0's netlist and
-placement with a new clock tree (sections Release 2.2 and Release 2.1). Release 2.0 is a new layout
-of every mask, built by ``make flow`` from release 1.3's RTL and closed at 950 MHz. The same GDS is
-signed off twice, as configuration ``tjd`` against the 850 MHz limits and as ``tjd_950`` against
-the 950 MHz limits (Stonechat-TJD specification, section Speed grades). The function at the ports
-and the registers, with ``STATUS.FLUSH_CUT`` and ``ID`` version 0x02, are those of release 1.3. The
-outline, the pins and the LEF abstract are those of release 1.0.
+``tjd`` is delivered as a routed hard block of 177.228 x 137.43 um on ASAP7, with 60,659 standard
+cells in release 2.3 (tap, fill and decap cells aside, 1,239 spare cells among them; 60,020 in
+releases 2.1 and 2.2, 61,352 in release 2.0) and seven SRAM macros, built on the fab's approved cell
+list. Its AHB slave runs at 400 MHz. Its core runs at 850 MHz in the drive SoC and at 950 MHz in the
+faster derivative, on the same layout. Release 2.3 is a new layout of every mask from RTL that
+mends the lookup's source around a zone change (section Release 2.3). Releases 2.1 and 2.2 shared
+one layout, release 2.0's netlist and placement with a new clock tree, and release 2.0 was the
+first layout closed at 950 MHz. The same GDS is signed off twice, as configuration ``tjd`` against
+the 850 MHz limits and as ``tjd_950`` against the 950 MHz limits (Stonechat-TJD specification,
+section Speed grades). The registers, ``STATUS.FLUSH_CUT`` and ``ID`` version 0x02 are those of
+release 1.3. The outline, the pins and the LEF abstract are those of release 1.0.
 
-The figures below come from the whole sign-off runs of both configurations on the release 2.0
-layout, made by ``make signoff`` from a clean checkout of the judged commit ``5430527``
-(``build/signoff/tjd`` and ``build/signoff/tjd_950``), which each ended ``SIGNOFF PASS`` with 29
-checks passed. The release runs of both configurations on the same build passed as well (run record
-"Release 2.0"). The figures equal those of the working build of ``f164227``, on which the layout was
-closed: the two commits differ only in documents and in the power breakdown script, its bad case and its
-make target, which the layout and sign-off do not read.
-Where a table names one of the project's own checks instead, that check ran on the same layout in
-the same build. The views, the port budgets and the resets are described in the Stonechat-TJD
-integration notes.
+Section Release 2.3 gives the delivered layout's figures. The sections from Views on describe
+release 2.0, from the whole sign-off runs of both configurations made by ``make signoff`` from a
+clean checkout of its judged commit ``5430527`` (run record "Release 2.0"), and where a figure
+differs, sections Release 2.3 and Release 2.1 hold. Where a table names one of the project's own
+checks instead, that check ran on the same layout in the same build. The views, the port budgets
+and the resets are described in the Stonechat-TJD integration notes.
+
+Release 2.3
+-----------
+
+Release 2.3 replaces release 2.2 as the product. Its RTL differs in one line of the adaptation:
+after the last zone change in flight reaches the adaptation, the lookup serves the BMU set until the
+working-set load that ends the change has committed (Stonechat-TJD specification, section
+Adaptation and zones; review finding DR51). Earlier releases went back to the working set six steps
+before that commit, so six entries were sent the previous zone's variances for up to about 40 steps
+after every zone change, which firmware cannot see in any register. Decisions near zone changes
+therefore differ from release 2.2's, and the registers and ``ID`` do not. The constraints and the
+flow are those of release 2.2, and synthesis, placement, the tree and the routing are new. Its
+figures come from the whole sign-off runs of both configurations made by ``make signoff`` from a
+clean checkout of the judged commit ``4075f98``, each ``SIGNOFF PASS`` with 29 checks passed,
+and from our own checks in the same run (run record "Release 2.3").
+
+Views. The timing models in ``views/`` are rebuilt from the 2.3 layout (``[[rebuilt]]`` passes in
+both configurations), and the LEF abstract is unchanged. Clock-to-output at the block's pins is at
+most 667.3 ps at SS, 460.8 ps at TT and 343.7 ps at FF, at ``scan_out[11]`` (2.1: 619.9, 428.0
+and 318.2 ps), and at most 453.5 ps at SS at a functional output (``dec_valid``). Chain 15
+now ends on a spare flop, whose output is ``scan_out[15]``, so the models are written without the
+case analysis on the unused spare flops' outputs, which would have left that pin with no arc.
+``make check-handoff`` found nothing on the 2.3 views.
+
+Clock. Both trees are LVT from the root to the leaves: 826 clock buffers, 804 on core_clk and 22 on
+hclk (BUFx2 1, BUFx3 1, BUFx4 357, BUFx5 3, BUFx8 330, BUFx10 4, BUFx12 130 in all), and 456 clock
+gates, against release 2.1's 837 buffers of both clocks. The sinks lie at 324.1 to 338.8 ps on
+sign-off's SS extraction (mean 332.1), the SRAM clock pins at 329.2 to 336.6 ps and the 114
+core_clk spare flops at 324.1 to 338.6 ps. The post-route ECO stage changed no clock cell.
+
+Power of the workload at TT (mW), sign-off's groups, with release 2.1's from section Release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 2.1, 850 MHz
+     - 2.3, 850 MHz
+     - 2.1, 950 MHz
+     - 2.3, 950 MHz
+   * - Workload (targets 37.46 and 41.57)
+     - 36.61
+     - 37.13
+     - 40.63
+     - 41.21
+   * - Clock network (target 4.81 at 850 MHz)
+     - 4.28
+     - 4.53
+     - 4.75
+     - 5.04
+   * - Registers
+     - 8.31
+     - 8.55
+     - 9.21
+     - 9.48
+   * - Logic
+     - 8.03
+     - 8.05
+     - 8.89
+     - 8.92
+   * - SRAMs
+     - 16.00
+     - 16.00
+     - 17.78
+     - 17.78
+   * - Leakage
+     - 0.93
+     - 0.94
+     - 0.93
+     - 0.94
+
+Every clock buffer is LVT. By cell, the core clock's 804 buffers draw 1.85 mW in 328 ``BUFx8``,
+1.05 mW in 355 ``BUFx4``, 1.05 mW in 112 ``BUFx12`` and 0.04 mW in the other 9 (4.00 mW in all;
+4.44 mW at 950 MHz), and hclk's 22 buffers 0.04 mW. The 456 clock gates draw 0.52 mW (0.58 mW),
+0.41 mW of it in 295 LVT gates and 0.11 mW in 161 RVT ones. Release 2.1's core clock buffers drew
+3.72 mW in 814 buffers, 74 of them ``BUFx12`` and 295 ``BUFx8``, so the larger buffers of the new
+tree account for most of the 0.26 mW that the clock network rose (run record "Release 2.3", from
+make power-breakdown).
+
+Timing, worst slack at each corner (ps); TNS is 0 in every mode and corner of both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 850 MHz, SS / TT / FF
+     - 950 MHz, SS / TT / FF
+   * - Setup, func
+     - +150.4 / +278.6 / +350.6
+     - +26.4 / +154.6 / +226.6
+   * - Hold, func
+     - +46.3 / +29.1 / +17.65
+     - +46.3 / +29.1 / +17.65
+   * - Setup, shift
+     - +916.0 / +1,004.8 / +1,051.6
+     - +916.0 / +1,004.8 / +1,051.6
+   * - Hold, shift
+     - +46.3 / +29.1 / +17.65
+     - +46.3 / +29.1 / +17.65
+
+The worst setup path at both grades runs from ``smp_valid`` to ``u_input.window_idle[12]``, and our
+clock check puts the worst port boundary against neighbours clocked at 350 ps at +7.2 ps (sample
+setup at SS with the 950 MHz constraints; 2.1: +5.6 ps).
+
+SLVT share 3.6% (2,187 of 60,666 instances; 2.1: 2.8%), within the 4.1% of release 2.1. Cell list:
+all 51,401 instances of the synthesized netlist and all 138,267 of the final netlist and DEF (tap,
+fill and decap cells included) are on the approved list. IR drop 0.72% at 850 MHz and 0.80% at
+950 MHz. The RTL check proves all but 912 of 28,950 compare points, which rest on 20,000 random
+cycles (2.1: 700 of 28,945).
 
 Release 2.2
 -----------
@@ -1324,47 +1429,56 @@ We list here what this hand-off leaves open and what no check covered:
   views, 0.90 mW of their leakage and the added 8.40 mW (at 950 MHz 7.42, 0.90 and 9.45 of
   17.78 mW). The added term stands for a whole macro at full activity, so the views' dynamic part
   counts the same energy a second time. Without it the workload takes 29.91 mW at 850 MHz and
-  33.21 mW at 950 MHz, both estimates (run record "Traces of release 2.1"). Sign-off's 36.61 and
-  40.63 mW stay the signed figures, and the IR drop rests on them.
+  33.21 mW at 950 MHz, both estimates (run record "Traces of release 2.1"). On the release 2.3
+  layout the split is 6.70, 0.90 and 8.40 mW (7.43, 0.90 and 9.45 mW at 950 MHz), and the workload
+  without the views' dynamic part takes 30.43 mW at 850 MHz and 33.78 mW at 950 MHz, both estimates
+  (run record "Release 2.3"). Sign-off's 37.13 and 41.21 mW stay the signed figures of release 2.3,
+  and the IR drop rests on them.
 - The activity for power comes from a simulation without cell delays, so glitch power is left out.
-- The hand-off SPEF comes from the router's extraction, which finds 61.05 pF of wire capacitance
-  where sign-off's extraction of the same layout finds 55.30 pF (the totals of the two SPEF files of
-  the slow corner, release 2.1 layout). The SPEF and the timing models are therefore somewhat slower than the layout
-  that sign-off times.
-- The timing models carry no power, and their area of 13,482.16 um2 (release 2.1 views) is that of
+- The hand-off SPEF comes from the router's extraction, which finds 63.01 pF of wire capacitance
+  where sign-off's extraction of the same layout finds 57.11 pF (the totals of the two SPEF files of
+  the slow corner, release 2.3 layout; 61.05 and 55.30 pF on release 2.1). The SPEF and the timing
+  models are therefore somewhat slower than the layout that sign-off times.
+- The timing models carry no power, and their area of 13,533.41 um2 (release 2.3 views) is that of
   the cells and SRAMs, not the block's footprint of 24,356 um2.
 - The hand-off SDC resolves the port delays at the slow and fast corners only. The typical corner
   has no resolved mean arrival.
-- The DRC deck runs on 51 of the die's 252 windows in a run. In each sign-off run about 32,900
+- The DRC deck runs on 51 of the die's 252 windows in a run. In each sign-off run about 33,000
   markers in the rules that stock blocks also break were not judged. 37 seeded window draws on the
-  release 2.1 layout checked 215 of the 252 windows with no judged marker (run record "Window draws
-  of the deck on the release 2.1 layout"). The other 37 windows, the same as on release 2.0, were
-  drawn by no seed and are not checked: 28 lie over the SRAMs and 9 at or next to the die's edge,
-  with at most 42 logic cells each. The SRAMs are empty cells in the GDS and were taken as their LEF
-  pins.
+  release 2.3 layout checked 209 of the 252 windows with no judged marker (run record "Window draws
+  of the deck on the release 2.3 layout"). The other 43 were drawn by no seed and are not checked:
+  29 lie over the SRAMs, one of them with 128 logic cells beside survivor bank 3, and 14 at or next
+  to the die's edge, with at most 18 logic cells each. The SRAMs are
+  empty cells in the GDS and were taken as their LEF pins.
 - The kit has no LVS deck. Sign-off traced the GDS metal and vias to the cells' pins and extracted
   no device. The kit has no antenna rules either, so antennas were not checked.
 - Equivalence was proven with ``scan_en`` at 0 only and without the scan outputs. The layout is
-  proven equal to the synthesized netlist in every point, and against the RTL itself 700 of 28,945
-  compare points rest on 20,000 random cycles (``rtl`` check of both runs of release 2.2; 909 on
-  release 2.0).
+  proven equal to the synthesized netlist in every point, and against the RTL itself 912 of 28,950
+  compare points rest on 20,000 random cycles (``rtl`` check of both runs of release 2.3; 700 on
+  release 2.1, 909 on release 2.0).
 - ``STATUS.FLUSH_CUT`` cannot see a jump between tracks after a gap shorter than ``FILL_GAP``. An
   AHB reset against a ``STATUS`` read is tested at every hclk cycle of the read (bench run
   ``ahb_reset_status``), but a one-cycle core reset with samples in traffic is not run, and the end
   of the ERROR window after a core reset is not found exactly (Stonechat-TJD design review, section
   Reset rows of the collision table).
-- The block has 60,020 placed cells on the release 2.1 layout (61,352 on release 2.0), against the
-  about 50,000 placed instances that the requirements plan. The synthesized netlist already has
-  51,106 instances, and repair, the clock trees and the spares add the rest.
+- The block has 60,659 placed cells on the release 2.3 layout (60,020 on 2.1, 61,352 on 2.0),
+  against the about 50,000 placed instances that the requirements plan. The synthesized netlist
+  already has 51,401 instances, and repair, the clock trees and the spares add the rest.
 - Clock-domain crossings were searched in the functional mode only.
 - The scan chains were shifted with both resets high only, and no capture or test pattern was
   simulated.
 - The keep-out and the pin access were not tried in a chip, and no DRC ran with chip cells next to
   the block.
-- No metal-only fix has been made on release 2.1. The trial patch on this layout, which opens a
-  spare clock gate, passed a whole sign-off at 850 MHz (run record "Metal-only stage on the release
-  2.1 layout"). No sign-off configuration of a fix yet carries the 950 MHz limits.
-- The worst port boundary of our clock check against neighbours at 350 ps is +5.6 ps (sample setup
-  at SS under the 950 MHz constraints; +41.7 ps on release 2.0). The sample register is 4 ps earlier
-  in the band than on 2.0, and its data path from ``smp_valid`` 37.6 ps slower, because the tree
-  stage's repair left a cone that it restructured on 2.0 (run record "Traces of release 2.1").
+- No metal-only fix has been made or tried on release 2.3. The trial patch, which opens a spare
+  clock gate, names cells and nets of the release 2.1 layout, where it passed a whole sign-off at
+  850 MHz (run record "Metal-only stage on the release 2.1 layout"), and it runs at ``f026a05``. No
+  sign-off configuration of a fix yet carries the 950 MHz limits.
+- The worst port boundary of our clock check against neighbours at 350 ps is +7.2 ps (sample setup
+  at SS under the 950 MHz constraints; +5.6 ps on release 2.1, +41.7 ps on release 2.0), on the
+  path from ``smp_valid`` to ``u_input.window_idle[12]``.
+- A row write into the current zone's row between its change's arrival at the adaptation and the
+  working-set load's read does not reload the BMU set, so the lookup serves the codes from before
+  the write for at most six steps (Stonechat-TJD interface specification, section Collisions and
+  ordering).
+- ``STATES = 8`` is run in the bench only (``zone_lookup_8``). It is not synthesized, laid out or
+  signed off.

@@ -265,7 +265,8 @@ Notes on the other views:
   corners loaded, the fast model would carry the slow clock-to-output delays and hide hold misses
   at the chip.
 - The models are written without port driving cells, whose delay would otherwise enter every arc,
-  and with ``scan_en`` free, so that they hold the arcs of both modes. Their arcs include the
+  and with ``scan_en`` and the unused spare flops' outputs free, so that they hold the arcs of both
+  modes. A scan chain can end on a spare flop (chain 15 does on release 2.3). Their arcs include the
   block's own clock tree, which the timer leaves out while the chip's clocks are ideal.
 - ``ahb_htrans[0]`` drives nothing, because IDLE and BUSY, like NONSEQ and SEQ, differ only in
   bit 1. Its pin has no arc in the models.
@@ -308,7 +309,9 @@ the new timing models and the new netlist, and its floorplan stays as it is.
 
 Release 2.0 is a new layout of every mask with its own spare clusters. Its outline, pins and
 abstract are those of release 1.0, so a chip moves to it with a full mask set and its floorplan
-unchanged.
+unchanged. The same holds for release 2.1 (a new clock tree and routing on release 2.0's
+placement), for release 2.2, which is release 2.1's layout, and for release 2.3, a new layout of
+every mask from its own RTL.
 
 Equivalence
 -----------

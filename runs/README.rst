@@ -398,3 +398,30 @@ the typical corner, or the estimate before routing where the row says so.
      - 0 judged markers
      - 9,212.8
      - 36.61 at 850 MHz; 40.63 at 950 MHz
+   * - ``layout_2_3``
+     - the release 2.3 layout of the RTL mended for DR51: bench before the layout (the previous RTL fails ``zone_lookup`` and six regenerated runs), tree per stage (326.7 to 340.6 ps at the tree stage, 320.6 to 336.4 ps on the flow's extraction), 826 LVT buffers, 0 clock cells changed by the ECO
+     - +22.9 (flow, final, 1,052 ps)
+     - 0
+     - +18.5 (flow, final)
+     - 0
+     - 0 router markers
+     - 9,264.0
+     - 37.13 at 850 MHz (2.1: 36.61); 41.21 at 950 MHz (2.1: 40.63)
+   * - ``release_2_3``
+     - ``make signoff`` from a clean checkout of 4075f98: ``tjd`` and ``tjd_950`` SIGNOFF PASS, the three bench runs of ``[[extra_bench]]`` PASS on both netlists at both grades, own checks PASS; ``make check-handoff`` 0 findings; ``signoff --release`` for both configurations
+     - +150.4 at 850 MHz; +26.4 at 950 MHz
+     - 0
+     - +17.65
+     - 0
+     - 0 judged markers
+     - 9,264.0
+     - 37.13 at 850 MHz; 41.21 at 950 MHz
+   * - ``drc_draws_2_3``
+     - 37 window draws of the deck on the release 2.3 layout (default and seeds 2 to 37), 209 of 252 windows checked, 43 left (29 over the SRAMs, 14 at the die's edge)
+     -
+     -
+     -
+     -
+     - 0 in 209 windows
+     -
+     -
